@@ -1,0 +1,632 @@
+Tonopah-MRB interface
+=====================
+
+Tonopah-MRB joins ring A (MAC on the north edge) to ring B (MAC on the south
+edge). Ring A's ringlets 0 and 1 are ports 0 and 1, ring B's ringlets 0 and 1
+are ports 2 and 3. This page gives what you see at the ports and registers of
+the top level ``tonopah_mrb`` and of the partition ``ringlet_port``, with the
+outcome wherever two requests can meet on one address or resource. It is the
+reference for the testbench and the reference model.
+
+Frame format
+------------
+
+A frame moves over a MAC client interface as 32-bit words, most significant
+byte first. The header is the first five words (20 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 31:0
+     - destination station address, bits 47:16
+   * - 1
+     - 31:16
+     - destination station address, bits 15:0
+   * - 1
+     - 15:0
+     - source station address, bits 47:32
+   * - 2
+     - 31:0
+     - source station address, bits 31:0
+   * - 3
+     - 31:24
+     - TTL
+   * - 3
+     - 23
+     - ringlet (RI)
+   * - 3
+     - 22
+     - flood (FL)
+   * - 3
+     - 21:6
+     - reserved, carried unchanged
+   * - 3
+     - 5:0
+     - service context (SC)
+   * - 4
+     - 31:16
+     - frame length in bytes (LEN), header included
+   * - 4
+     - 15:0
+     - header CRC (HEC)
+
+HEC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1, an initial value of
+0xFFFF, no bit reflection and no final inversion, computed over the 18 bytes of
+words 0 to 3 and word 4 bits 31:16, most significant bit first. The CRC of the
+ASCII string ``123456789`` is 0x29B1.
+
+A legal frame has 24 <= LEN <= 1600 and occupies ceil(LEN/4) words. The last
+word carries LEN mod 4 valid bytes (four when the remainder is 0), left
+aligned. A destination address with bit 40 set is a group address.
+
+On the core side two 32-bit words are packed into one 64-bit word, the earlier
+word in bits 63:32. A frame occupies ceil(LEN/8) 64-bit words, and an unused
+low half is zero.
+
+Frame classes are coded 0 (A), 1 (B committed), 2 (B excess) and 3 (C).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 125 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, asynchronous assertion, active low
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - fabric clock (50 MHz) and its reset
+   * - ``rclk0`` to ``rclk3``
+     - in
+     - 1
+     -
+     - ringlet clocks, 78.125 MHz +-100 ppm, may stop at any time
+   * - ``rrst0_n`` to ``rrst3_n``
+     - in
+     - 1
+     -
+     - ringlet resets
+   * - ``macN_rx_valid``, ``macN_rx_sof``, ``macN_rx_eof``
+     - in
+     - 1
+     - rclkN
+     - receive word valid, first word, last word
+   * - ``macN_rx_data``
+     - in
+     - 32
+     - rclkN
+     - receive data
+   * - ``macN_rx_bvalid``
+     - in
+     - 4
+     - rclkN
+     - valid bytes of the word, bit 3 for bits 31:24
+   * - ``macN_rx_ready``
+     - out
+     - 1
+     - rclkN
+     - the bridge takes the word
+   * - ``macN_tx_valid``, ``macN_tx_sof``, ``macN_tx_eof``
+     - out
+     - 1
+     - rclkN
+     - transmit word valid, first word, last word
+   * - ``macN_tx_data``
+     - out
+     - 32
+     - rclkN
+     - transmit data
+   * - ``macN_tx_bvalid``
+     - out
+     - 4
+     - rclkN
+     - valid bytes of the word
+   * - ``macN_tx_ready``
+     - in
+     - 1
+     - rclkN
+     - the MAC takes the word
+   * - ``macN_fair_rate``
+     - in
+     - 16
+     - rclkN
+     - advertised fair rate, in 1/256 byte per core cycle
+   * - ``macN_wrap``
+     - in
+     - 1
+     - rclkN
+     - the MAC's ring is wrapped
+   * - ``ahb_*``
+     - in/out
+     -
+     - hclk
+     - AHB-Lite slave, 32-bit data, 32-bit address
+   * - ``port_up``
+     - out
+     - 4
+     - clk_core
+     - port N carries traffic
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - test clock, 25 MHz, shift mode only
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 in shift mode
+   * - ``scan_in``, ``scan_out``
+     - in/out
+     - 20
+     - scan_clk
+     - chains 0 to 3 are the top's, chains 4+4N to 7+4N are port N's
+
+A transfer on a MAC interface takes place in a cycle where valid and ready are
+both high. The bridge lowers ``macN_rx_ready`` while it cannot take a word, and
+keeps it low while that port's logic is in reset or the port is down. The MAC
+must hold ``macN_tx_ready`` meaningful in every cycle. Once the bridge starts a
+frame on ``macN_tx_*`` it sends one word in every cycle where the MAC is ready,
+to the end of the frame, so the MAC never sees an underrun.
+
+AHB-Lite
+~~~~~~~~
+
+The slave takes 32-bit single transfers (``ahb_hsize`` = 2, word aligned) with
+any ``ahb_hburst`` and ``ahb_hprot``. It holds ``ahb_hreadyout`` low while the
+access crosses to the core side and back. It answers ERROR (two cycles, as
+AHB-Lite requires) to a transfer of another size and to any transfer while the
+core side is in reset. Unmapped addresses read 0 and ignore writes, with an
+OKAY response.
+
+Register map
+------------
+
+Addresses are byte addresses on ``ahb_haddr[15:0]``. Higher address bits are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4D52_4201
+     - block identifier
+   * - 0x0004
+     - PORT_STATUS
+     - RO
+     - 0
+     - bits 3:0 ``port_up``, bits 7:4 wrap state of each port, bits 9:8 ring A and ring B wrapped
+   * - 0x0008
+     - FLOOD_SEL
+     - RW
+     - 0
+     - bit 0 ring A, bit 1 ring B: the ringlet from which floods are taken while that ring is wrapped
+   * - 0x0010
+     - REMAP_INDEX
+     - RW
+     - 0
+     - bit 9 table, bits 8:0 set index
+   * - 0x0014
+     - REMAP_LO
+     - RW
+     - 0
+     - staging register, entry bits 31:0
+   * - 0x0018
+     - REMAP_HI
+     - RW
+     - 0
+     - staging register, entry bits 63:32
+   * - 0x001C
+     - REMAP_CMD
+     - WO
+     -
+     - 1 writes the staging register to the entry, 2 reads the entry into it
+   * - 0x0020
+     - TOPO_INDEX
+     - RW
+     - 0
+     - bit 8 ring (0 A, 1 B), bits 7:0 station number
+   * - 0x0024
+     - TOPO_DATA
+     - RW
+     - 0
+     - staging register for a topology entry
+   * - 0x0028
+     - TOPO_CMD
+     - WO
+     -
+     - 1 writes the staging register to the entry, 2 reads the entry into it
+   * - 0x0040
+     - CNT_INDEX
+     - RW
+     - 0
+     - counter number, 7 bits
+   * - 0x0044
+     - CNT_CMD
+     - WO
+     -
+     - 1 copies the counter into the snapshot, 3 copies it and clears the counter
+   * - 0x0048
+     - CNT_LO
+     - RO
+     - 0
+     - snapshot bits 31:0
+   * - 0x004C
+     - CNT_HI
+     - RO
+     - 0
+     - snapshot bits 47:32
+   * - 0x1000 + 0x1000*N + 4*W
+     - port N
+     - as below
+     -
+     - word W of port N's registers
+
+A command register's access completes, and its AHB response is given, only
+after the macro access has been made.
+
+Remap entry (64 bits): bits 47:0 station address, bits 55:48 far-ring station
+number, bit 56 preferred ringlet, bit 57 valid, bits 63:58 reserved (zero).
+Table 0 is indexed by the fold H0 of the destination address and table 1 by
+the fold H1::
+
+   H0 = DA[8:0] ^ DA[17:9] ^ DA[26:18] ^ DA[35:27] ^ DA[44:36] ^ {6'b0, DA[47:45]}
+   H1 = DA[47:39] ^ DA[38:30] ^ DA[29:21] ^ DA[20:12] ^ DA[11:3] ^ {DA[2:0], 6'b0}
+
+An address hits a table when the indexed entry is valid and its station
+address equals the destination address. Table 0 wins when both hit.
+
+Topology entry (32 bits) for station S of a ring: bits 7:0 hops to S on
+ringlet 0, bits 15:8 on ringlet 1, bits 23:16 on ringlet 0 while the ring is
+wrapped, bits 31:24 on ringlet 1 while wrapped. A count of 0 means that S is
+not reachable that way. Station 255 holds the flood TTLs of the ring in the
+same layout.
+
+Counters are 48 bits and wrap. Counter number {kind, port, sub}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - counts
+   * - 0x00 + 4*N + class
+     - frames received on port N, by class
+   * - 0x10 + 4*N + class
+     - bytes received on port N, by class
+   * - 0x20 + 4*N + class
+     - frames sent on port N, by class
+   * - 0x30 + 4*N + class
+     - bytes sent on port N, by class
+   * - 0x40 + 4*N + 0, 1, 2
+     - frames dropped on receive at port N: header CRC, length out of range, cut or padded
+   * - 0x50 + 4*N + 0, 1, 2
+     - frames from port N dropped at the switch: egress port down, unreachable, flood not taken during a wrap
+
+Numbers 0x43, 0x53 and 0x60 to 0x7F read 0.
+
+Port registers (word W in each partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - PORT_STATUS
+     - RO
+     - 0
+     - bit 0 ``port_up``, bit 1 wrap, bits 31:16 fair rate as seen by the shaper
+   * - 0x001
+     - SHAPER_BURST
+     - RW
+     - 0x0640
+     - shaper bucket size in bytes, bits 15:0
+   * - 0x002
+     - STOP_COUNT
+     - RO
+     - 0
+     - stops detected since ``core_rst_n``, bits 15:0, saturating
+   * - 0x100 + 4*C + 0
+     - METER_CIR
+     - RW
+     - 0x0280
+     - bits 15:0 committed rate of context C, in 1/256 byte per core cycle; bit 16 committed class (0 A, 1 B)
+   * - 0x100 + 4*C + 1
+     - METER_PIR
+     - RW
+     - 0x0280
+     - peak rate of context C
+   * - 0x100 + 4*C + 2
+     - METER_CBS
+     - RW
+     - 0x0640
+     - committed burst of context C, bytes
+   * - 0x100 + 4*C + 3
+     - METER_PBS
+     - RW
+     - 0x0640
+     - peak burst of context C, bytes
+
+Words of a context C >= ``METER_CONTEXTS`` read 0 and ignore writes. Other
+unmapped words read 0.
+
+Metering
+--------
+
+Each context C has a committed bucket Tc and a peak bucket Tp, 24 bits in units
+of 1/256 byte. Every core cycle each bucket of every context refills:
+T = min(T + rate, burst * 256). A frame of length L bytes in context C is
+colored against the buckets as they stand: red if Tp < 256*L; else yellow, and
+Tp is reduced by 256*L, if Tc < 256*L; else green, and both are reduced.
+Green gives the context's committed class (A or B committed), yellow gives B
+excess and red gives C. A frame whose service context is at or above
+``METER_CONTEXTS`` is class C and touches no bucket. Buckets start full after
+a reset or a restart.
+
+A configuration write to a rate or burst takes effect in the refill of the
+next cycle. A bucket above a reduced burst is cut to it at that refill.
+
+Shaping
+-------
+
+The shaper's bucket S counts in 1/256 byte and may go negative. Every core
+cycle S = min(S + fair rate, SHAPER_BURST * 256). A B-excess or class C frame
+may start only while S > 0, and 256*L is then subtracted. Class A and B
+committed frames pass unshaped. The scheduler serves class A, then B
+committed, then B excess and C in turn. Frames of one context that the meter
+colored differently may therefore leave out of order. Frames of one class
+leave in the order that they were admitted.
+
+A new fair rate or wrap state at the MAC governs the shaper and the forwarding
+engine within 16 core cycles, also when it changes again while the previous
+change is still crossing. A change that lasts less than 3 rclk cycles may be
+missed.
+
+Forwarding
+----------
+
+For a frame received on port P of ring R, the far ring F is the other ring.
+Far ring F is wrapped while either of its ports reports wrap.
+
+1. A group address, or a miss in both remap tables, floods. A flood goes to
+   the port of F with the same ringlet number as P, or the other port of F
+   when that one is down. Its TTL is the flood count of the chosen ringlet in
+   F's station 255 entry (the wrapped count while F is wrapped).
+2. While R is wrapped a flood is taken only from R's ringlet that FLOOD_SEL
+   names, or from the other ringlet while that port is down. Other floods are
+   dropped and counted.
+3. A hit takes the far station S from the entry and reads F's topology entry
+   for S. The preferred ringlet is used when its hop count (wrapped count
+   while F is wrapped) is not 0 and its port is up, else the other ringlet on
+   the same terms. The TTL is that hop count.
+4. A frame with no usable ringlet is dropped and counted as unreachable when
+   no hop count is usable, or as egress port down otherwise.
+
+The forwarded frame leaves with the new TTL, RI set to the chosen ringlet, FL
+set for a flood, and a new HEC. Every other bit is unchanged. No frame leaves
+on the ring it came from.
+
+Port stop and restart
+---------------------
+
+A port is stopped when its ringlet clock has shown no edge for 8 core cycles,
+and ``port_up`` then falls within 24 core cycles of the last edge. A frame in
+progress into or out of a stopped port is aborted and never delivered in part.
+Configuration survives a stop. A port whose clock returns raises ``port_up``
+and takes a new frame within 300 core cycles of the first returning edge.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect when it is asserted alone
+   * - ``core_rst_n``
+     - 200 ns
+     - every port goes down and the core side returns to its reset state, configuration included; the ringlet sides are held in reset until it ends; AHB transfers meanwhile end with ERROR
+   * - ``hresetn``
+     - 100 ns
+     - the AHB side resets; an access already passed to the core side completes there (a write takes effect, read data is dropped), and no access is made that the master did not issue
+   * - ``rrstN_n``
+     - 200 ns
+     - port N goes through a stop and a restart; frames of other ports are untouched
+
+No interface accepts a transfer while the logic behind it is in reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - REMAP_CMD or TOPO_CMD write and a lookup on the same entry in one cycle
+     - the lookup sees the old entry or the new one, never a mix; the order is free
+   * - counter snapshot-and-clear and an increment in one cycle
+     - the snapshot holds the old value and the counter holds the increment
+   * - meter configuration write and a refill or coloring in one cycle
+     - that cycle uses the old setting
+   * - fair-rate or wrap change and a frame in flight
+     - a frame already started or already forwarded is not affected
+   * - two lanes into one class queue
+     - regions are reserved in the order of the first words' arrival; if both arrive in one cycle lane 0 is first
+
+Partition ports
+---------------
+
+The four copies of ``ringlet_port`` are identical. Everything that differs
+between them comes from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_core``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock (scan_clk in shift mode) and core reset
+   * - ``rclk``, ``rrst_n``
+     - in
+     - 1
+     -
+     - ringlet clock and reset
+   * - ``mac_rx_*``, ``mac_tx_*``, ``mac_fair_rate``, ``mac_wrap``
+     - 
+     -
+     - rclk
+     - as ``macN_*`` at the top
+   * - ``port_up``
+     - out
+     - 1
+     - clk_core
+     - the port carries traffic
+   * - ``port_wrap``
+     - out
+     - 1
+     - clk_core
+     - the MAC's wrap state, synchronized
+   * - ``ing_valid``, ``ing_sof``, ``ing_eof``, ``ing_abort``
+     - out
+     - 1
+     - clk_core
+     - switch-facing receive stream, one 64-bit word per valid cycle
+   * - ``ing_data``
+     - out
+     - 64
+     - clk_core
+     - packed frame words
+   * - ``ing_class``, ``ing_len``
+     - out
+     - 2, 11
+     - clk_core
+     - class and LEN of the frame, valid with ``ing_sof``
+   * - ``ing_stall``
+     - in
+     - 1
+     - clk_core
+     - the top can take no more words
+   * - ``egr_valid``, ``egr_lane``, ``egr_sof``, ``egr_eof``, ``egr_abort``
+     - in
+     - 1
+     - clk_core
+     - switch-facing transmit stream, one 64-bit word per valid cycle
+   * - ``egr_data``
+     - in
+     - 64
+     - clk_core
+     - packed frame words, header as received
+   * - ``egr_class``, ``egr_len``, ``egr_ttl``, ``egr_ringlet``
+     - in
+     - 2, 11, 8, 1
+     - clk_core
+     - class, LEN, new TTL and new RI of the frame, valid with ``egr_sof``
+   * - ``egr_flood``
+     - in
+     - 1
+     - clk_core
+     - new FL, valid with ``egr_sof``
+   * - ``egr_full``
+     - out
+     - 2
+     - clk_core
+     - lane 0 or 1 can take no more words
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1
+     - clk_core
+     - configuration request and its direction
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 10, 32
+     - clk_core
+     - word address and write data
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - clk_core
+     - request done, read data valid with ``cfg_ack``
+   * - ``evt_rx_valid``, ``evt_rx_class``, ``evt_rx_len``
+     - out
+     - 1, 2, 11
+     - clk_core
+     - a frame was passed to the switch
+   * - ``evt_tx_valid``, ``evt_tx_class``, ``evt_tx_len``
+     - out
+     - 1, 2, 11
+     - clk_core
+     - a frame was started toward the MAC
+   * - ``evt_drop``
+     - out
+     - 3
+     - clk_core
+     - one-cycle pulses: bit 0 header CRC, bit 1 length, bit 2 cut or padded
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in/out
+     - 4
+     - clk_core
+     - the partition's four chains
+
+Switch streams. Every ``ing_*`` and ``egr_*`` signal is driven from a
+register and sampled into a register on both sides. The partition sends no
+``ing`` word in a cycle that follows a cycle in which it sampled ``ing_stall``
+high, and the top raises ``ing_stall`` while it has room for 4 words or fewer.
+The top sends no word on lane L in a cycle that follows a cycle in which it
+sampled ``egr_full[L]`` high, and the partition raises ``egr_full[L]`` while it
+has room for 4 words or fewer on that lane. A frame on a lane is a word with
+sof, the rest of its ceil(LEN/8) words, and eof on the last. A word with
+``ing_eof`` and ``ing_abort`` (or ``egr_eof`` and ``egr_abort``) ends the frame
+as bad, and may come early, in place of the rest of the frame. Lane L of port
+N's egress carries frames from the port of the other ring with ringlet number
+L.
+
+Configuration bus. The top issues a request with a one-cycle ``cfg_valid`` and
+issues no other request to that partition before its ``cfg_ack``. The
+partition answers every request with one ``cfg_ack`` pulse within 8 cycles,
+also while the port is down. Configuration registers sit on the partition's
+ungated clock and keep their values through a stop.
+
+Counter events. Each ``evt_*`` pulse lasts one core cycle and stands for one
+frame.
