@@ -69,6 +69,21 @@ low half is zero.
 
 Frame classes are coded 0 (A), 1 (B committed), 2 (B excess) and 3 (C).
 
+Receive checks
+~~~~~~~~~~~~~~
+
+The HEC is checked first. A frame whose HEC fails is dropped whole and counted
+under header CRC, whatever its LEN. A frame that ends, or is cut off by a new
+sof, before its fifth word is dropped and counted under header CRC too, because
+its header cannot be checked. A frame with a good HEC and LEN outside 24 to 1600
+is dropped whole and counted under length. Every other frame is passed on as
+ceil(LEN/4) words. When its eof comes early, or a new sof arrives before LEN is
+reached, the frame is padded with zero words to LEN, and when it runs past LEN,
+the extra words are discarded. A padded or cut frame is counted as received,
+then dropped whole at its egress port and counted under cut or padded, so it
+never leaves the bridge. Words that arrive outside a frame are discarded. The
+receive side takes the length from LEN and does not check ``macN_rx_bvalid``.
+
 Top-level ports
 ---------------
 
@@ -196,7 +211,8 @@ any ``ahb_hburst`` and ``ahb_hprot``. It holds ``ahb_hreadyout`` low while the
 access crosses to the core side and back. It answers ERROR (two cycles, as
 AHB-Lite requires) to a transfer of another size and to any transfer while the
 core side is in reset. Unmapped addresses read 0 and ignore writes, with an
-OKAY response.
+OKAY response. Likewise, writes to RO registers are ignored, WO registers read
+0, and a command register ignores values other than those listed.
 
 Register map
 ------------
@@ -328,7 +344,8 @@ Counters are 48 bits and wrap. Counter number {kind, port, sub}:
    * - 0x50 + 4*N + 0, 1, 2
      - frames from port N dropped at the switch: egress port down, unreachable, flood not taken during a wrap
 
-Numbers 0x43, 0x53 and 0x60 to 0x7F read 0.
+Numbers 0x40 + 4*N + 3 and 0x50 + 4*N + 3 (0x43, 0x47, 0x4B, 0x4F, 0x53, 0x57,
+0x5B and 0x5F) and 0x60 to 0x7F read 0.
 
 Port registers (word W in each partition):
 
@@ -354,7 +371,7 @@ Port registers (word W in each partition):
      - STOP_COUNT
      - RO
      - 0
-     - stops detected since ``core_rst_n``, bits 15:0, saturating
+     - stops detected since ``core_rst_n``, bits 15:0, saturating, not counting the stopped state in which ``core_rst_n`` leaves the port
    * - 0x100 + 4*C + 0
      - METER_CIR
      - RW
@@ -393,7 +410,8 @@ excess and red gives C. A frame whose service context is at or above
 a reset or a restart.
 
 A configuration write to a rate or burst takes effect in the refill of the
-next cycle. A bucket above a reduced burst is cut to it at that refill.
+next cycle. A bucket above a reduced burst is cut to it at that refill. A
+reduction by a frame that would take a bucket below zero leaves it at zero.
 
 Shaping
 -------
@@ -435,14 +453,23 @@ The forwarded frame leaves with the new TTL, RI set to the chosen ringlet, FL
 set for a flood, and a new HEC. Every other bit is unchanged. No frame leaves
 on the ring it came from.
 
+A frame whose lane at its egress port is full waits at the switch and holds
+back the frames behind it from the same source port, including frames for the
+other egress port. It is dropped only when its egress port is down. A full
+B-excess or C queue at a port with a low fair rate therefore slows every frame
+from the ports that feed it.
+
 Port stop and restart
 ---------------------
 
 A port is stopped when its ringlet clock has shown no edge for 8 core cycles,
 and ``port_up`` then falls within 24 core cycles of the last edge. A frame in
-progress into or out of a stopped port is aborted and never delivered in part.
-Configuration survives a stop. A port whose clock returns raises ``port_up``
-and takes a new frame within 300 core cycles of the first returning edge.
+progress from or to a stopped port is aborted, and no part of it is delivered
+to another port. Frames queued for a stopped port are discarded and are not
+counted as dropped, and a frame that the port was sending to its MAC ends there
+without eof. Configuration survives a stop. A port whose clock returns raises
+``port_up`` and takes a new frame within 300 core cycles of the first returning
+edge.
 
 Resets
 ------
@@ -509,7 +536,7 @@ between them comes from the top.
      -
      - ringlet clock and reset
    * - ``mac_rx_*``, ``mac_tx_*``, ``mac_fair_rate``, ``mac_wrap``
-     - 
+     - in/out
      -
      - rclk
      - as ``macN_*`` at the top
