@@ -59,8 +59,11 @@ module event_counters (
     wire [23:0] low_word  [0:COUNTERS];
     wire [23:0] high_word [0:COUNTERS];
     wire [WIDE-1:0] flush_term [0:95];
+    wire [WIDE-1:0] pending_value [0:95];
+    wire [WIDE-1:0] group_sum [0:23];
     integer     term;
 
+    genvar group;
     genvar number;
     genvar position;
 
@@ -84,6 +87,47 @@ module event_counters (
             receive_drop <= evt_drop;
         end
     end
+
+    // Add each event of a port and kind to the pending count of its class in one adder,
+    // since a port gives at most one such event per cycle. Receive drops have a bit per
+    // cause and keep an adder per counter.
+    generate
+        for (group = 0; group < 24; group = group + 1) begin : g_group
+            if (group / 4 != 4) begin : g_shared
+                localparam KIND = group / 4;
+                localparam PORT = group % 4;
+
+                wire [1:0]      sub;
+                wire [WIDE-1:0] amount;
+
+                if (KIND == 0 || KIND == 1) begin : g_receive
+                    assign sub = rx_class[2*PORT +: 2];
+                end else if (KIND == 2 || KIND == 3) begin : g_transmit
+                    assign sub = tx_class[2*PORT +: 2];
+                end else begin : g_switch_drop
+                    assign sub = switch_drop_cause[2*PORT +: 2];
+                end
+
+                if (KIND == 1) begin : g_receive_bytes
+                    assign amount = {{(WIDE-11){1'b0}}, rx_len[11*PORT +: 11]};
+                end else if (KIND == 3) begin : g_transmit_bytes
+                    assign amount = {{(WIDE-11){1'b0}}, tx_len[11*PORT +: 11]};
+                end else begin : g_frames
+                    assign amount = {{(WIDE-1){1'b0}}, 1'b1};
+                end
+
+                wire [WIDE-1:0] selected;
+
+                assign selected = (sub == 2'd0) ? pending_value[4*group]
+                                : (sub == 2'd1) ? pending_value[4*group + 1]
+                                : (sub == 2'd2) ? pending_value[4*group + 2]
+                                :                 pending_value[4*group + 3];
+                assign group_sum[group] = selected + amount;
+            end else begin : g_receive_drop
+                assign group_sum[group] = {WIDE{1'b0}};
+            end
+        end
+    endgenerate
 
     // Count events into each counter's pending count
     generate
@@ -118,15 +162,29 @@ module event_counters (
                 end
 
                 // Restart the pending count with this cycle's event when it is passed to the ring
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
-                        pending <= {WIDTH{1'b0}};
-                    end else if (flush_select == number) begin
-                        pending <= increment;
-                    end else begin
-                        pending <= pending + increment;
+                if (KIND == 4) begin : g_own_adder
+                    always @(posedge clk or negedge rst_n) begin
+                        if (!rst_n) begin
+                            pending <= {WIDTH{1'b0}};
+                        end else if (flush_select == number) begin
+                            pending <= increment;
+                        end else begin
+                            pending <= pending + increment;
+                        end
+                    end
+                end else begin : g_shared_adder
+                    always @(posedge clk or negedge rst_n) begin
+                        if (!rst_n) begin
+                            pending <= {WIDTH{1'b0}};
+                        end else if (flush_select == number) begin
+                            pending <= increment;
+                        end else if (event_hit) begin
+                            pending <= group_sum[number / 4][WIDTH-1:0];
+                        end
                     end
                 end
+
+                assign pending_value[number] = {{(WIDE-WIDTH){1'b0}}, pending};
 
                 if (BYTES) begin : g_wide_term
                     assign flush_term[number] = (flush_select == number) ? pending : {WIDE{1'b0}};
@@ -135,6 +193,7 @@ module event_counters (
                 end
             end else begin : g_absent
                 assign flush_term[number] = {WIDE{1'b0}};
+                assign pending_value[number] = {WIDE{1'b0}};
             end
         end
     endgenerate

@@ -48,9 +48,17 @@ module ingress_buffer (
     output reg  [1:0]  drop_cause
 );
 
-    localparam DEPTH           = 16;
-    localparam STALL_OCCUPANCY = 5'd12;
-    localparam DECISIONS       = 3'd4;
+    // Size the store from the lookup time and the stall loop. A sof waits up to 13 cycles
+    // for its decision (scan, request, 3 cycles of arbitration, 7 engine stages, slot write),
+    // and a source sends at most one word every 2 cycles, so back-to-back 24-byte frames
+    // count up to 7 words with the input register. Stalling from 8 words leaves such a
+    // source running, and the 4 words that may follow ing_stall fill the store to 12.
+    localparam DEPTH           = 12;
+    localparam STALL_OCCUPANCY = DEPTH - 4;
+
+    // Give every frame whose sof is stored a slot for its class, LEN and decision. A frame
+    // takes at least 2 words (an abort word may follow its sof), so DEPTH / 2 slots suffice.
+    localparam SLOTS = DEPTH / 2;
 
     localparam CAUSE_EGRESS_DOWN = 2'd0;
 
@@ -68,22 +76,25 @@ module ingress_buffer (
     reg  [10:0] input_len;
 
     // word store
-    // each entry is {data, class, len, sof, eof, abort}
-    wire [79:0] word_entry [0:DEPTH-1];
-    wire [79:0] read_entry;
-    wire [79:0] lookup_entry;
+    // each entry is {data, sof, eof, abort}
+    wire [66:0] word_entry [0:DEPTH-1];
+    wire [66:0] read_entry;
+    wire [66:0] lookup_entry;
     reg  [4:0]  write_pointer;
     reg  [4:0]  read_pointer;
     reg  [4:0]  lookup_pointer;
-    wire [4:0]  occupancy;
+    wire [3:0]  occupancy;
     wire        store_word;
+    wire        store_sof;
 
-    // decision queue
-    reg  [12:0] decision_store [0:3];
-    reg  [1:0]  decision_write_pointer;
-    reg  [1:0]  decision_read_pointer;
-    reg  [2:0]  decision_count;
-    reg  [2:0]  decisions_reserved;
+    // frame slots
+    reg  [12:0] frame_store [0:SLOTS-1];
+    reg  [12:0] decision_store [0:SLOTS-1];
+    reg  [3:0]  frame_write_pointer;
+    reg  [3:0]  decision_write_pointer;
+    reg  [3:0]  frame_read_pointer;
+    wire        slots_full;
+    wire [12:0] frame_head;
     wire [12:0] decision_head;
     wire        decision_ready;
     wire        head_drop;
@@ -113,6 +124,45 @@ module ingress_buffer (
 
     genvar      word;
 
+    // Count pointers to the size, with a wrap bit above the index
+    localparam [3:0] LAST_WORD = DEPTH - 1;
+    localparam [3:0] WORDS     = DEPTH;
+    localparam [2:0] LAST_SLOT = SLOTS[2:0] - 3'd1;
+
+    function [4:0] step;
+        input [4:0] pointer;
+        begin
+            if (pointer[3:0] == LAST_WORD) begin
+                step = {~pointer[4], 4'd0};
+            end else begin
+                step = pointer + 5'd1;
+            end
+        end
+    endfunction
+
+    function [3:0] slot_step;
+        input [3:0] pointer;
+        begin
+            if (pointer[2:0] == LAST_SLOT) begin
+                slot_step = {~pointer[3], 3'd0};
+            end else begin
+                slot_step = pointer + 4'd1;
+            end
+        end
+    endfunction
+
+    function [3:0] distance;
+        input [4:0] ahead;
+        input [4:0] behind;
+        begin
+            if (ahead[4] == behind[4]) begin
+                distance = ahead[3:0] - behind[3:0];
+            end else begin
+                distance = ahead[3:0] + WORDS - behind[3:0];
+            end
+        end
+    endfunction
+
     // Sample the partition's stream
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,7 +184,7 @@ module ingress_buffer (
         end
     end
 
-    assign occupancy      = write_pointer - read_pointer;
+    assign occupancy      = distance(write_pointer, read_pointer);
     assign read_index     = read_pointer[3:0];
     assign lookup_index   = lookup_pointer[3:0];
     assign read_present   = (read_pointer != write_pointer);
@@ -154,15 +204,17 @@ module ingress_buffer (
             write_pointer <= 5'd0;
             ing_stall     <= 1'b0;
         end else begin
-            ing_stall <= ({1'b0, occupancy} + {5'd0, input_valid}) >= {1'b0, STALL_OCCUPANCY};
+            ing_stall <= (occupancy + {3'd0, input_valid}) >= STALL_OCCUPANCY;
             if (store_word) begin
-                write_pointer <= write_pointer + 5'd1;
+                write_pointer <= step(write_pointer);
             end
         end
     end
 
     // Clock each word of the store only when it is written
-    assign store_word = input_valid && occupancy != DEPTH;
+    assign slots_full = (frame_write_pointer[2:0] == frame_read_pointer[2:0]) && (frame_write_pointer[3] != frame_read_pointer[3]);
+    assign store_word = input_valid && occupancy != WORDS && !(input_sof && slots_full);
+    assign store_sof  = store_word && input_sof;
 
     generate
         for (word = 0; word < DEPTH; word = word + 1) begin : g_word
@@ -175,10 +227,10 @@ module ingress_buffer (
                 .gated_clk   (word_clock)
             );
 
-            reg [79:0] entry;
+            reg [66:0] entry;
 
             always @(posedge word_clock) begin
-                entry <= {input_data, input_class, input_len, input_sof, input_eof, input_abort};
+                entry <= {input_data, input_sof, input_eof, input_abort};
             end
 
             assign word_entry[word] = entry;
@@ -188,7 +240,7 @@ module ingress_buffer (
     // Look up each frame's first word ahead of the frame being sent. The address waits in
     // its own register so that the request to the shared engine starts from a register.
     assign lookup_scan    = lookup_present && (!lookup_entry[2] || !candidate_valid || lookup_grant);
-    assign lookup_request = candidate_valid && (decisions_reserved != DECISIONS);
+    assign lookup_request = candidate_valid;
     assign lookup_address = candidate_address;
 
     always @(posedge clk or negedge rst_n) begin
@@ -198,46 +250,50 @@ module ingress_buffer (
             candidate_address <= 48'd0;
         end else begin
             if (lookup_scan) begin
-                lookup_pointer <= lookup_pointer + 5'd1;
+                lookup_pointer <= step(lookup_pointer);
             end
             if (lookup_scan && lookup_entry[2]) begin
                 candidate_valid   <= 1'b1;
-                candidate_address <= lookup_entry[79:32];
+                candidate_address <= lookup_entry[66:19];
             end else if (lookup_grant) begin
                 candidate_valid <= 1'b0;
             end
         end
     end
 
-    // Queue the decisions, with a place reserved at each grant
-    assign decision_head  = decision_store[decision_read_pointer];
-    assign decision_ready = (decision_count != 3'd0);
+    // Keep class and LEN per frame, and each decision in the slot of its frame
+    assign frame_head     = frame_store[frame_read_pointer[2:0]];
+    assign decision_head  = decision_store[frame_read_pointer[2:0]];
+    assign decision_ready = (decision_write_pointer != frame_read_pointer);
     assign head_drop      = decision_head[12];
     assign head_cause     = decision_head[11:10];
     assign head_ringlet   = decision_head[9];
 
     always @(posedge clk) begin
+        if (store_sof) begin
+            frame_store[frame_write_pointer[2:0]] <= {input_class, input_len};
+        end
         if (decision_push) begin
-            decision_store[decision_write_pointer] <= {decision_drop, decision_cause, decision_ringlet,
-                                                       decision_ttl, decision_flood};
+            decision_store[decision_write_pointer[2:0]] <= {decision_drop, decision_cause, decision_ringlet,
+                                                            decision_ttl, decision_flood};
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decision_write_pointer <= 2'd0;
-            decision_read_pointer  <= 2'd0;
-            decision_count         <= 3'd0;
-            decisions_reserved     <= 3'd0;
+            frame_write_pointer    <= 4'd0;
+            decision_write_pointer <= 4'd0;
+            frame_read_pointer     <= 4'd0;
         end else begin
+            if (store_sof) begin
+                frame_write_pointer <= slot_step(frame_write_pointer);
+            end
             if (decision_push) begin
-                decision_write_pointer <= decision_write_pointer + 2'd1;
+                decision_write_pointer <= slot_step(decision_write_pointer);
             end
             if (pop_decision) begin
-                decision_read_pointer <= decision_read_pointer + 2'd1;
+                frame_read_pointer <= slot_step(frame_read_pointer);
             end
-            decision_count     <= decision_count + {2'd0, decision_push} - {2'd0, pop_decision};
-            decisions_reserved <= decisions_reserved + {2'd0, lookup_grant} - {2'd0, pop_decision};
         end
     end
 
@@ -304,14 +360,14 @@ module ingress_buffer (
     end
 
     assign offer_ringlet = (state == STATE_IDLE) ? head_ringlet : frame_ringlet;
-    assign offer_class   = read_entry[15:14];
-    assign offer_len     = read_entry[13:3];
+    assign offer_class   = frame_head[12:11];
+    assign offer_len     = frame_head[10:0];
     assign offer_ttl     = decision_head[8:1];
     assign offer_flood   = decision_head[0];
 
     always @(*) begin
         if (offer_from_store) begin
-            offer_data  = read_entry[79:16];
+            offer_data  = read_entry[66:3];
             offer_sof   = read_sof;
             offer_eof   = read_eof;
             offer_abort = read_abort;
@@ -339,7 +395,7 @@ module ingress_buffer (
                 frame_ringlet <= head_ringlet;
             end
             if (consume) begin
-                read_pointer <= read_pointer + 5'd1;
+                read_pointer <= step(read_pointer);
             end
         end
     end
