@@ -1,0 +1,153 @@
+// Port configuration registers
+
+module rp_config #(
+    parameter CONTEXTS = 32
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+
+    // configuration bus
+    input  wire                   cfg_valid,
+    input  wire                   cfg_write,
+    input  wire [9:0]             cfg_addr,
+    input  wire [16:0]            cfg_wdata,
+    output reg                    cfg_ack,
+    output reg  [31:0]            cfg_rdata,
+
+    // status
+    input  wire                   port_up,
+    input  wire                   port_wrap,
+    input  wire [15:0]            fair_rate,
+    input  wire [15:0]            stop_count,
+
+    // settings
+    output reg  [15:0]            shaper_burst,
+    output wire [CONTEXTS*16-1:0] committed_rate,
+    output wire [CONTEXTS*16-1:0] peak_rate,
+    output wire [CONTEXTS*16-1:0] committed_burst,
+    output wire [CONTEXTS*16-1:0] peak_burst,
+    output wire [CONTEXTS-1:0]    committed_class
+);
+
+    localparam ADDRESS_PORT_STATUS  = 10'h000;
+    localparam ADDRESS_SHAPER_BURST = 10'h001;
+    localparam ADDRESS_STOP_COUNT   = 10'h002;
+
+    // Register the request
+    reg        request_valid;
+    reg        request_write;
+    reg [9:0]  request_address;
+    reg [16:0] request_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid   <= 1'b0;
+            request_write   <= 1'b0;
+            request_address <= 10'd0;
+            request_data    <= 17'd0;
+        end else begin
+            request_valid <= cfg_valid;
+            if (cfg_valid) begin
+                request_write   <= cfg_write;
+                request_address <= cfg_addr;
+                request_data    <= cfg_wdata;
+            end
+        end
+    end
+
+    // Decode
+    wire       meter_space;
+    wire [5:0] request_context;
+    wire [1:0] request_field;
+    wire       write_strobe;
+
+    assign meter_space = (request_address[9:8] == 2'b01);
+    assign request_context = request_address[7:2];
+    assign request_field = request_address[1:0];
+    assign write_strobe = request_valid & request_write;
+
+    // Port registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shaper_burst <= 16'h0640;
+        end else if (write_strobe && request_address == ADDRESS_SHAPER_BURST) begin
+            shaper_burst <= request_data[15:0];
+        end
+    end
+
+    // Meter registers, one set per context
+    genvar context_index;
+    generate
+        for (context_index = 0; context_index < CONTEXTS; context_index = context_index + 1) begin : g_context
+            reg  [16:0] committed_rate_register;
+            reg  [15:0] peak_rate_register;
+            reg  [15:0] committed_burst_register;
+            reg  [15:0] peak_burst_register;
+            wire        selected;
+
+            assign selected = write_strobe && meter_space && (request_context == context_index);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    committed_rate_register  <= 17'h00280;
+                    peak_rate_register       <= 16'h0280;
+                    committed_burst_register <= 16'h0640;
+                    peak_burst_register      <= 16'h0640;
+                end else if (selected) begin
+                    case (request_field)
+                        2'd0: committed_rate_register  <= request_data[16:0];
+                        2'd1: peak_rate_register       <= request_data[15:0];
+                        2'd2: committed_burst_register <= request_data[15:0];
+                        default: peak_burst_register   <= request_data[15:0];
+                    endcase
+                end
+            end
+
+            assign committed_rate[context_index*16 +: 16]  = committed_rate_register[15:0];
+            assign committed_class[context_index]          = committed_rate_register[16];
+            assign peak_rate[context_index*16 +: 16]       = peak_rate_register;
+            assign committed_burst[context_index*16 +: 16] = committed_burst_register;
+            assign peak_burst[context_index*16 +: 16]      = peak_burst_register;
+        end
+    endgenerate
+
+    // Read back through an AND-OR tree over the contexts
+    reg [31:0] meter_value;
+    reg [31:0] read_value;
+    integer    read_index;
+
+    always @(*) begin
+        meter_value = 32'd0;
+        for (read_index = 0; read_index < CONTEXTS; read_index = read_index + 1) begin
+            case (request_field)
+                2'd0: meter_value = meter_value | ({32{request_context == read_index[5:0]}} & {15'd0, committed_class[read_index], committed_rate[read_index*16 +: 16]});
+                2'd1: meter_value = meter_value | ({32{request_context == read_index[5:0]}} & {16'd0, peak_rate[read_index*16 +: 16]});
+                2'd2: meter_value = meter_value | ({32{request_context == read_index[5:0]}} & {16'd0, committed_burst[read_index*16 +: 16]});
+                default: meter_value = meter_value | ({32{request_context == read_index[5:0]}} & {16'd0, peak_burst[read_index*16 +: 16]});
+            endcase
+        end
+    end
+
+    always @(*) begin
+        case (request_address)
+            ADDRESS_PORT_STATUS:  read_value = {fair_rate, 14'd0, port_wrap, port_up};
+            ADDRESS_SHAPER_BURST: read_value = {16'd0, shaper_burst};
+            ADDRESS_STOP_COUNT:   read_value = {16'd0, stop_count};
+            default:              read_value = meter_space ? meter_value : 32'd0;
+        endcase
+    end
+
+    // Answer every request two cycles after it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_ack   <= 1'b0;
+            cfg_rdata <= 32'd0;
+        end else begin
+            cfg_ack <= request_valid;
+            if (request_valid) begin
+                cfg_rdata <= request_write ? 32'd0 : read_value;
+            end
+        end
+    end
+
+endmodule

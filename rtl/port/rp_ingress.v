@@ -1,0 +1,195 @@
+// Receive frames from the rx FIFO toward the switch
+
+module rp_ingress (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // rx FIFO read side
+    input  wire        fifo_read_valid,
+    output wire        fifo_read_ready,
+    input  wire [31:0] fifo_read_data,
+
+    // frame status
+    input  wire        status_valid,
+    input  wire        status_bad,
+    output wire        status_pop,
+
+    // meter
+    output reg         meter_valid,
+    output reg  [5:0]  meter_context,
+    output reg  [10:0] meter_length,
+    input  wire        class_valid,
+    input  wire [1:0]  class_value,
+
+    // switch, receive side
+    output reg         ing_valid,
+    output reg  [63:0] ing_data,
+    output reg         ing_sof,
+    output reg         ing_eof,
+    output reg         ing_abort,
+    output reg  [1:0]  ing_class,
+    output reg  [10:0] ing_len,
+    input  wire        ing_stall,
+
+    // counter events
+    output reg         evt_rx_valid,
+    output reg  [1:0]  evt_rx_class,
+    output reg  [10:0] evt_rx_len,
+    output reg         bad_frame
+);
+
+    // Word queue toward the switch
+    reg  [65:0] queue_entry [0:3];
+    reg  [1:0]  queue_head;
+    reg  [1:0]  queue_tail;
+    reg  [2:0]  queue_count;
+    wire        queue_push;
+    wire        queue_pop;
+
+    // Frame delimiting by LEN
+    reg  [8:0]  word_index;
+    reg  [8:0]  last_index;
+    reg  [31:0] upper_word;
+    reg  [5:0]  service_context;
+    wire        word_take;
+    wire        word_last;
+    wire [10:0] frame_length;
+
+    assign fifo_read_ready = (queue_count != 3'd4);
+    assign word_take = fifo_read_valid & fifo_read_ready;
+    assign word_last = (word_index > 9'd4) && (word_index == last_index);
+    assign frame_length = fifo_read_data[26:16];
+    assign queue_push = word_take & (word_index[0] | word_last);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_index      <= 9'd0;
+            last_index      <= 9'd0;
+            service_context <= 6'd0;
+            meter_valid     <= 1'b0;
+            meter_context   <= 6'd0;
+            meter_length    <= 11'd0;
+        end else begin
+            meter_valid <= 1'b0;
+            if (word_take) begin
+                if (word_last) begin
+                    word_index <= 9'd0;
+                end else begin
+                    word_index <= word_index + 9'd1;
+                end
+                if (word_index == 9'd3) begin
+                    service_context <= fifo_read_data[5:0];
+                end
+                // Send LEN and context to the meter with the fifth word
+                if (word_index == 9'd4) begin
+                    last_index    <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
+                    meter_valid   <= 1'b1;
+                    meter_context <= service_context;
+                    meter_length  <= frame_length;
+                end
+            end
+        end
+    end
+
+    // Pack two words, the earlier in the upper half
+    always @(posedge clk) begin
+        if (word_take && !word_index[0]) begin
+            upper_word <= fifo_read_data;
+        end
+    end
+
+    wire [63:0] packed_word;
+    wire        packed_sof;
+
+    assign packed_word = word_index[0] ? {upper_word, fifo_read_data} : {fifo_read_data, 32'd0};
+    assign packed_sof = (word_index == 9'd1);
+
+    always @(posedge clk) begin
+        if (queue_push) begin
+            queue_entry[queue_tail] <= {word_last, packed_sof, packed_word};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            queue_head  <= queue_head + {1'b0, queue_pop};
+            queue_tail  <= queue_tail + {1'b0, queue_push};
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+        end
+    end
+
+    // Class from the meter, held until the first word leaves
+    reg        class_ready;
+    reg [1:0]  frame_class;
+    wire [65:0] head_entry;
+    wire        head_sof;
+    wire        head_eof;
+    reg         stall_seen;
+
+    assign head_entry = queue_entry[queue_head];
+    assign head_sof = head_entry[64];
+    assign head_eof = head_entry[65];
+    assign queue_pop = (queue_count != 3'd0) && !stall_seen && (!head_sof || class_ready) && (!head_eof || status_valid);
+    assign status_pop = queue_pop & head_eof;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            class_ready <= 1'b0;
+            frame_class <= 2'd0;
+            stall_seen  <= 1'b0;
+        end else begin
+            stall_seen <= ing_stall;
+            if (class_valid) begin
+                class_ready <= 1'b1;
+                frame_class <= class_value;
+            end else if (queue_pop && head_sof) begin
+                class_ready <= 1'b0;
+            end
+        end
+    end
+
+    // Frame order guarantees one class at a time
+    always @(posedge clk) begin
+        if (class_valid) begin
+            assert (!class_ready);
+        end
+    end
+
+    // Switch stream and events
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ing_valid    <= 1'b0;
+            ing_data     <= 64'd0;
+            ing_sof      <= 1'b0;
+            ing_eof      <= 1'b0;
+            ing_abort    <= 1'b0;
+            ing_class    <= 2'd0;
+            ing_len      <= 11'd0;
+            evt_rx_valid <= 1'b0;
+            evt_rx_class <= 2'd0;
+            evt_rx_len   <= 11'd0;
+            bad_frame    <= 1'b0;
+        end else begin
+            ing_valid    <= queue_pop;
+            ing_sof      <= queue_pop & head_sof;
+            ing_eof      <= queue_pop & head_eof;
+            ing_abort    <= queue_pop & head_eof & status_bad;
+            evt_rx_valid <= queue_pop & head_sof;
+            bad_frame    <= queue_pop & head_eof & status_bad;
+            if (queue_pop) begin
+                ing_data <= head_entry[63:0];
+            end
+            if (queue_pop && head_sof) begin
+                ing_class    <= frame_class;
+                ing_len      <= meter_length;
+                evt_rx_class <= frame_class;
+                evt_rx_len   <= meter_length;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,298 @@
+// Receive header check and framing
+
+module rp_rx_check (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // MAC receive
+    input  wire        mac_rx_valid,
+    output reg         mac_rx_ready,
+    input  wire [31:0] mac_rx_data,
+    input  wire        mac_rx_sof,
+    input  wire        mac_rx_eof,
+
+    // rx FIFO write side
+    output wire        fifo_write_valid,
+    input  wire        fifo_write_ready,
+    output wire [31:0] fifo_write_data,
+
+    // frame status
+    output wire        status_write,
+    output wire        status_bad,
+    input  wire        status_ready,
+
+    // drop events
+    output reg         header_crc_drop,
+    output reg         length_drop
+);
+
+    localparam STATE_IDLE   = 2'd0;
+    localparam STATE_HEADER = 2'd1;
+    localparam STATE_BODY   = 2'd2;
+    localparam STATE_PAD    = 2'd3;
+
+    // Input skid buffer, head in entry 0
+    reg  [33:0] skid_entry0;
+    reg  [33:0] skid_entry1;
+    reg  [1:0]  skid_count;
+    wire        skid_load;
+    wire        skid_take;
+    wire [1:0]  skid_count_next;
+
+    wire [31:0] word_data;
+    wire        word_sof;
+    wire        word_eof;
+    wire        word_present;
+
+    assign skid_load = mac_rx_valid & mac_rx_ready;
+    assign word_present = (skid_count != 2'd0);
+    assign word_data = skid_entry0[31:0];
+    assign word_sof  = skid_entry0[32];
+    assign word_eof  = skid_entry0[33];
+    assign skid_count_next = skid_count + {1'b0, skid_load} - {1'b0, skid_take};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_count <= 2'd0;
+        end else begin
+            skid_count <= skid_count_next;
+        end
+    end
+
+    // Shift the skid entries, whose data needs no reset
+    always @(posedge clk) begin
+        if (skid_take) begin
+            if (skid_count == 2'd2) begin
+                skid_entry0 <= skid_entry1;
+            end else begin
+                skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+            end
+        end else if (skid_load && skid_count == 2'd0) begin
+            skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+        end
+
+        if (skid_load && skid_count_next == 2'd2) begin
+            skid_entry1 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+        end
+    end
+
+    // Hold the header words here until the frame is accepted
+    reg  [33:0] queue_entry [0:7];
+    reg  [3:0]  queue_head;
+    reg  [3:0]  queue_commit;
+    reg  [3:0]  queue_tail;
+    wire        queue_has_room;
+
+    assign queue_has_room = ((queue_tail - queue_head) != 4'd8);
+
+    // Frame state
+    reg  [1:0]  state;
+    reg  [8:0]  word_index;
+    reg  [8:0]  last_index;
+    reg  [15:0] header_crc;
+
+    // Header check on the fifth word
+    wire [15:0] crc_after_word;
+    wire [15:0] crc_after_length;
+    wire [15:0] frame_length;
+    wire        crc_good;
+    wire        length_good;
+
+    crc16_word u_crc_word (
+        .crc_in  (word_sof ? 16'hFFFF : header_crc),
+        .data    (word_data),
+        .crc_out (crc_after_word)
+    );
+
+    crc16_half u_crc_half (
+        .crc_in  (header_crc),
+        .data    (word_data[31:16]),
+        .crc_out (crc_after_length)
+    );
+
+    assign frame_length = word_data[31:16];
+    assign crc_good = (crc_after_length == word_data[15:0]);
+    assign length_good = (frame_length >= 16'd24) && (frame_length <= 16'd1600);
+
+    // Framing decisions
+    reg        push;
+    reg [31:0] push_data;
+    reg        push_last;
+    reg        push_bad;
+    reg        commit_all;
+    reg        rollback;
+    reg        take;
+    reg [1:0]  state_next;
+    reg [8:0]  word_index_next;
+    reg        crc_drop_next;
+    reg        length_drop_next;
+
+    always @(*) begin
+        push             = 1'b0;
+        push_data        = word_data;
+        push_last        = 1'b0;
+        push_bad         = 1'b0;
+        commit_all       = 1'b0;
+        rollback         = 1'b0;
+        take             = 1'b0;
+        state_next       = state;
+        word_index_next  = word_index;
+        crc_drop_next    = 1'b0;
+        length_drop_next = 1'b0;
+
+        case (state)
+            STATE_IDLE: begin
+                if (word_present && queue_has_room) begin
+                    take = 1'b1;
+                    if (word_sof && word_eof) begin
+                        crc_drop_next = 1'b1;
+                    end else if (word_sof) begin
+                        push = 1'b1;
+                        word_index_next = 9'd1;
+                        state_next = STATE_HEADER;
+                    end
+                end
+            end
+
+            STATE_HEADER: begin
+                if (word_present && queue_has_room) begin
+                    take = ~word_sof;
+                    if (word_sof) begin
+                        // Drop the short frame and leave the new one for the next cycle
+                        crc_drop_next = 1'b1;
+                        rollback = 1'b1;
+                        state_next = STATE_IDLE;
+                    end else if (word_index != 9'd4) begin
+                        if (word_eof) begin
+                            crc_drop_next = 1'b1;
+                            rollback = 1'b1;
+                            state_next = STATE_IDLE;
+                        end else begin
+                            push = 1'b1;
+                            word_index_next = word_index + 9'd1;
+                        end
+                    end else if (!crc_good) begin
+                        crc_drop_next = 1'b1;
+                        rollback = 1'b1;
+                        state_next = STATE_IDLE;
+                    end else if (!length_good) begin
+                        length_drop_next = 1'b1;
+                        rollback = 1'b1;
+                        state_next = STATE_IDLE;
+                    end else begin
+                        push = 1'b1;
+                        commit_all = 1'b1;
+                        word_index_next = 9'd5;
+                        state_next = word_eof ? STATE_PAD : STATE_BODY;
+                    end
+                end
+            end
+
+            STATE_BODY: begin
+                if (word_present && queue_has_room) begin
+                    if (word_sof) begin
+                        // Leave the new frame's first word in place and pad this one
+                        state_next = STATE_PAD;
+                    end else begin
+                        take = 1'b1;
+                        push = 1'b1;
+                        commit_all = 1'b1;
+                        word_index_next = word_index + 9'd1;
+                        if (word_index == last_index) begin
+                            push_last = 1'b1;
+                            push_bad = ~word_eof;
+                            state_next = STATE_IDLE;
+                        end else if (word_eof) begin
+                            state_next = STATE_PAD;
+                        end
+                    end
+                end
+            end
+
+            default: begin
+                if (queue_has_room) begin
+                    push = 1'b1;
+                    push_data = 32'd0;
+                    commit_all = 1'b1;
+                    word_index_next = word_index + 9'd1;
+                    if (word_index == last_index) begin
+                        push_last = 1'b1;
+                        push_bad = 1'b1;
+                        state_next = STATE_IDLE;
+                    end
+                end
+            end
+        endcase
+    end
+
+    assign skid_take = take;
+
+    // Update frame state
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= STATE_IDLE;
+            word_index      <= 9'd0;
+            last_index      <= 9'd0;
+            header_crc      <= 16'hFFFF;
+            header_crc_drop <= 1'b0;
+            length_drop     <= 1'b0;
+            mac_rx_ready    <= 1'b0;
+        end else begin
+            state           <= state_next;
+            word_index      <= word_index_next;
+            header_crc_drop <= crc_drop_next;
+            length_drop     <= length_drop_next;
+            if (take && (word_sof || (state == STATE_HEADER && word_index != 9'd4))) begin
+                header_crc <= crc_after_word;
+            end
+            if (state == STATE_HEADER && word_index == 9'd4) begin
+                last_index <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
+            end
+            mac_rx_ready    <= (skid_count_next != 2'd2) && (state_next != STATE_PAD);
+        end
+    end
+
+    // Queue pointers
+    wire [3:0] tail_after_push;
+    wire       queue_pop;
+
+    assign tail_after_push = queue_tail + {3'd0, push};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head   <= 4'd0;
+            queue_commit <= 4'd0;
+            queue_tail   <= 4'd0;
+        end else begin
+            queue_head <= queue_head + {3'd0, queue_pop};
+            if (rollback) begin
+                queue_tail <= queue_commit;
+            end else begin
+                queue_tail <= tail_after_push;
+            end
+            if (commit_all) begin
+                queue_commit <= tail_after_push;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            queue_entry[queue_tail[2:0]] <= {push_bad, push_last, push_data};
+        end
+    end
+
+    // Write committed words to the rx FIFO, and the status with each last word
+    wire [33:0] head_entry;
+    wire        head_last;
+
+    assign head_entry = queue_entry[queue_head[2:0]];
+    assign head_last = head_entry[32];
+    assign queue_pop = (queue_head != queue_commit) && fifo_write_ready && (!head_last || status_ready);
+
+    assign fifo_write_valid = queue_pop;
+    assign fifo_write_data  = head_entry[31:0];
+    assign status_write     = queue_pop & head_last;
+    assign status_bad       = head_entry[33];
+
+endmodule
