@@ -1,0 +1,83 @@
+# Ringlet port functional clocks and interfaces
+
+# Core clock, 125 MHz
+create_clock -name clk_core -period 8.0 -add [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Ringlet clock, 78.125 MHz at +100 ppm
+create_clock -name rclk -period 12.7987 [get_ports rclk]
+set_clock_uncertainty -setup 0.4 [get_clocks rclk]
+set_clock_uncertainty -hold 0.05 [get_clocks rclk]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# MAC interface
+# The top's 5.1 ns budget stands at its own ports, which reach these pins through one port buffer and the
+# 15 um port band, about 0.3 ns. The partition's share is therefore 5.4 ns each way.
+set ringlet [at_mean_arrival rclk]
+set mac_inputs [get_ports {mac_rx_valid mac_rx_data* mac_rx_sof mac_rx_eof mac_rx_bvalid* mac_tx_ready mac_fair_rate* mac_wrap}]
+set mac_outputs [get_ports {mac_rx_ready mac_tx_valid mac_tx_data* mac_tx_sof mac_tx_eof mac_tx_bvalid*}]
+set_input_delay {*}$ringlet -max 5.4 $mac_inputs
+set_input_delay {*}$ringlet -min 0.0 $mac_inputs
+set_output_delay {*}$ringlet -max 5.4 $mac_outputs
+set_output_delay {*}$ringlet -min 0.0 $mac_outputs
+
+# Switch, configuration, event and status ports
+# Each runs from a register on one level to a register on the other. Of the 8.0 ns period, 0.25 ns is
+# uncertainty. The top takes 4.0 ns: 0.45 ns clock to output, up to 2.6 mm of buffered spine wire (about 2.0 ns at
+# the slow corner with derate), its port buffers, and 0.7 ns for the clk_core latency window that both levels
+# share. The partition keeps the other 3.75 ns between its pin and a register, so each side gets 4.0 ns.
+set core [at_mean_arrival clk_core]
+set core_inputs [get_ports {ing_stall egr_valid egr_lane egr_data* egr_sof egr_eof egr_abort egr_class* egr_len* egr_ttl*
+    egr_ringlet egr_flood cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set core_outputs [get_ports {port_up port_wrap ing_valid ing_data* ing_sof ing_eof ing_abort ing_class* ing_len* egr_full*
+    cfg_ack cfg_rdata* evt_*}]
+set_input_delay {*}$core -max 4.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 4.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# Scan chain ends, which sit beside the switch pins
+# They add to the scan_clk budgets, because the flow times both.
+set_input_delay {*}$core -max 4.0 -add_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$core -max 4.0 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 -add_delay [get_ports scan_out*]
+
+# Gray pointers of the rx, tx and rx status FIFOs
+# Each pointer changes one bit at a time and is read through a two-stage synchronizer, so only the skew between
+# its bits matters. One core period, the shorter of the two clocks, keeps successive values in order.
+set gray_first_stages [get_pins {u_rx_fifo.u_write_pointer_sync.sync_stage1*/D u_rx_fifo.u_read_pointer_sync.sync_stage1*/D
+    u_tx_fifo.u_write_pointer_sync.sync_stage1*/D u_tx_fifo.u_read_pointer_sync.sync_stage1*/D
+    u_rx_status_fifo.u_write_pointer_sync.sync_stage1*/D u_rx_status_fifo.u_read_pointer_sync.sync_stage1*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $gray_first_stages
+# Leave their hold to the synchronizer
+set_false_path -hold -to $gray_first_stages
+
+# Toggles of the stop detector, the MAC status publisher and the receive drop events
+# Each toggle changes at most once in three ringlet cycles and is sampled by a two-stage synchronizer.
+set toggle_first_stages [get_pins {u_stop_detect.u_toggle_sync.sync_stage1*/D u_status_sync.u_toggle_sync.sync_stage1*/D
+    u_drop_events.u_crc_sync.sync_stage1*/D u_drop_events.u_length_sync.sync_stage1*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $toggle_first_stages
+# Leave their hold to the synchronizer
+set_false_path -hold -to $toggle_first_stages
+
+# Held MAC status and rx frame status words
+# status_hold stays still for three ringlet cycles after its toggle flips, and a status bit stays still until the
+# Gray write pointer that covers it has crossed. Either is captured at least two core cycles after it settles,
+# so one core period bounds the data.
+set held_words [get_pins {u_status_sync.status_hold*/CLK u_rx_status_fifo.status_bits*/CLK}]
+set_max_delay 8.0 -ignore_clock_latency -from $held_words -to [get_clocks clk_core]
+# Skip hold on the held words, which the qualifying synchronizer already waits for
+set_false_path -hold -from $held_words -to [get_clocks clk_core]
+
+# Controller's ringlet reset request
+# rclk_run is a core-clock register that asserts the ringlet-side resets asynchronously, and their synchronizers
+# release it on rclk. One core period keeps the assertion within a cycle at either end.
+set reset_request [get_pins {u_port_ctrl.rclk_run*/CLK}]
+set ringlet_reset_pins [get_pins {u_crossing_reset.sync_stage*/RESET_B u_ringlet_reset.sync_stage*/RESET_B}]
+set_max_delay 8.0 -ignore_clock_latency -from $reset_request -to $ringlet_reset_pins
+# Leave the release to the ringlet reset synchronizers
+set_false_path -hold -from $reset_request -to $ringlet_reset_pins

@@ -1,0 +1,14 @@
+# Tonopah-MRB constraints for the flow
+
+# Time functional and shift paths together: scan_mode and scan_en stay free, so the flow also repairs the chains
+set constraints [file dirname [info script]]
+source [file join $constraints tonopah_mrb_common.sdc]
+source [file join $constraints tonopah_mrb_clocks.sdc]
+source [file join $constraints tonopah_mrb_scan.sdc]
+
+# Separate the test clock from the functional clocks behind the clock muxes
+# scan_clk replaces clk_core and hclk at their roots in scan mode, so it never runs beside either.
+set_clock_groups -physically_exclusive -group [get_clocks {clk_core hclk}] -group [get_clocks scan_clk]
+
+# Bound scan_mode and scan_en, which are static during a shift
+set_input_delay -clock scan_clk 10.0 [get_ports {scan_mode scan_en}]

@@ -1,0 +1,38 @@
+# Tonopah-MRB environment and resets
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the partitions' timing views by 10%
+# Sign-off holds these views to the derate of a macro with a view of one corner. Their boundary arcs are short,
+# so this costs the interfaces a few tenths of a nanosecond at most.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ringlet_port]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */ringlet_port]
+
+# Hold slew and fanout to the kit
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# Drive every input from the chip's buffers and load every output
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Bound the asynchronous reset inputs to the top's own synchronizers
+# Each reset asserts asynchronously and releases through reset_sync, so only its spread matters. One core period
+# keeps every synchronizer of a domain inside the same cycle of an assertion.
+set top_reset_pins [get_pins {u_west_reset.sync_stage*/RESET_B u_centre_reset.sync_stage*/RESET_B
+    u_counter_reset.sync_stage*/RESET_B u_fabric_reset.sync_stage*/RESET_B u_fabric_core_reset.sync_stage*/RESET_B}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to $top_reset_pins
+# Leave the release to the reset synchronizers
+set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $top_reset_pins
+
+# Bound the resets that pass on to the partitions' own synchronizers
+# core_rst_n runs from the west end to the four partitions at the centre, about 2.8 mm, and each rrstN_n comes
+# in at its partition's MAC edge.
+set partition_reset_pins [get_pins {u_port*/core_rst_n u_port*/rrst_n}]
+set_max_delay 8.0 -ignore_clock_latency -to $partition_reset_pins
+# Leave the release to the partitions' reset synchronizers
+set_false_path -hold -to $partition_reset_pins

@@ -1,0 +1,124 @@
+# Ringlet port partition sign-off
+
+include = "signoff/ringlet_port.limits.toml"
+design = "designs/ringlet_port.json"
+
+# Flow outputs
+[files]
+synth = "build/ringlet_port/synth/ringlet_port.v"
+def = "build/ringlet_port/place/ringlet_port.def"
+gds = "build/ringlet_port/orfs/results/ihp-sg13g2/ringlet_port/base/6_final.gds"
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/ringlet_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ringlet_port_shift.sdc"]
+
+# Port budgets, derived from the top's in the constraints
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ing_*", "egr_*", "cfg_*", "evt_*", "port_up", "port_wrap", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.0, 10.3]
+output_ns = [0.0, 10.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ing_*", "egr_*", "cfg_*", "evt_*", "port_up", "port_wrap"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["clk_core", "rclk", "core_rst_n", "rrst_n", "scan_mode", "scan_en"]
+driver = "sg13g2_buf_2"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_pointer_gray", "u_rx_fifo.read_pointer_gray", "u_tx_fifo.write_pointer_gray",
+        "u_tx_fifo.read_pointer_gray", "u_rx_status_fifo.write_pointer_gray", "u_rx_status_fifo.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stop_detect.rclk_toggle", "u_status_sync.publish_toggle", "u_drop_events.drop_toggle"]
+reason = "stop detector, MAC status and drop event toggles, which change at most once in three ringlet cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.status_hold"]
+to = ["u_status_sync.fair_rate", "u_status_sync.wrap"]
+reason = "MAC status held for three ringlet cycles and taken on a change of the synchronized publish toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_status_fifo.status_bits"]
+reason = "frame status bits, read only once the Gray write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rrst_n", "u_port_ctrl.rclk_run"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "resets are held off in shift mode, and scan_mode forces every synchronized reset inactive"
+
+# Inputs that the design reads in part or not at all
+[[allow]]
+what = "unread_input"
+names = ["mac_rx_bvalid", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+         "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the frame length sets the valid bytes of a received word, and no port register is wider than 17 bits"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,124 @@
+# Tonopah-MRB top-level sign-off
+
+include = "signoff/tonopah_mrb.limits.toml"
+design = "designs/tonopah_mrb.json"
+
+# Flow outputs
+[files]
+synth = "build/tonopah_mrb/synth/tonopah_mrb.v"
+def = "build/tonopah_mrb/place/tonopah_mrb.def"
+gds = "build/tonopah_mrb/orfs/results/ihp-sg13g2/tonopah_mrb/base/6_final.gds"
+
+# Kit memories, those inside the partitions included
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Ringlet port partition, placed four times
+[[macro]]
+name = "ringlet_port"
+lef = "build/ringlet_port/abstract/ringlet_port.lef"
+gds = "build/ringlet_port/orfs/results/ihp-sg13g2/ringlet_port/base/6_final.gds"
+lib = { slow = "build/ringlet_port/abstract/ringlet_port_slow.lib", typical = "build/ringlet_port/abstract/ringlet_port_typ.lib", fast = "build/ringlet_port/abstract/ringlet_port_fast.lib" }
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/tonopah_mrb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tonopah_mrb_shift.sdc"]
+
+# Port budgets beyond the locked MAC and AHB ones
+[[timing.port]]
+name = "port_up*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["mac*", "ahb_*", "port_up*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["clk_core", "hclk", "rclk*", "scan_clk", "core_rst_n", "hresetn", "rrst*", "scan_mode", "scan_en"]
+driver = "sg13g2_buf_2"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_register_block.bus_acknowledge"]
+reason = "AHB request and acknowledge toggles, each of which waits for the other before it flips again"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+to = ["u_register_block.address", "u_register_block.write", "u_register_block.wdata"]
+reason = "request words held from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.bus_rdata"]
+to = ["u_ahb_slave.hrdata"]
+reason = "read data held from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+to = ["u_west_reset.*", "u_centre_reset.*", "u_counter_reset.*", "u_fabric_reset.*", "u_fabric_core_reset.*"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rrst*_n"]
+to = ["u_port*.core_rst_n", "u_port*.rrst_n"]
+modes = ["func"]
+reason = "each partition releases its resets through its own synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the partitions' scan outputs are read only in shift mode, and nothing samples them in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "resets are held off in shift mode, and scan_mode forces every synchronized reset inactive"
+
+# AHB inputs that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave takes word transfers of any burst and protection, tells NONSEQ and SEQ from IDLE and BUSY by HTRANS bit 1, and decodes address bits 15 to 2"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
