@@ -44,10 +44,10 @@ module rp_egress_lane #(
     output wire                  done_aborted
 );
 
-    // Six words in all, the oldest in a register and the rest in a ring of five. Full is raised
-    // from two stored words, so that the ring still has room for 4. A word is sent at most 3 cycles
-    // after the sender last saw full low, so at most five words are ever held, and a lane still
-    // takes a burst of one word per cycle while its writes are granted.
+    // Six words in all, the oldest in a register and the rest in a ring of five. Full rises at two
+    // words held, leaving room for 4 as the switch stream rules ask. At most 3 more words arrive
+    // after it rises, so five are ever held. Below two words a lane takes one word per cycle while
+    // its writes are granted, twice what a source sends on average.
     localparam WORD_BITS  = 67;
     localparam LABEL_BITS = 23;
     localparam RING_LAST  = 3'd4;

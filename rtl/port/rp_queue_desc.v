@@ -33,13 +33,13 @@ module rp_queue_desc #(
     output wire [10:0] read_position
 );
 
-    // A descriptor is held from its frame's reservation to its pick. At most two are held by frames
-    // still being written, one for each lane, and the rest by complete frames. The scheduler takes
-    // a minimum frame (3 words, 6 tx FIFO words) in no less than 6 cycles, and picks the next one
-    // in the cycle of the last read. A freed descriptor is reserved in the next cycle and its frame
-    // is complete within about 10 cycles, its 3 writes waiting at most 2 cycles each behind reads.
-    // Two complete frames (12 cycles of reads) cover that, so 4 descriptors keep the scheduler fed,
-    // and the tx FIFO start threshold is reached from the words already read.
+    // A descriptor is held from its frame's reservation to its pick, by at most two frames still
+    // being written (one a lane) and by complete frames. The scheduler needs a complete frame at
+    // each pick and takes a minimum frame (3 words, 6 tx FIFO words) in no less than 6 cycles. A
+    // freed descriptor is reserved in the next cycle, and its minimum frame is complete 5 to 10
+    // cycles later, as its writes wait behind reads. Two complete frames (12 cycles of reads) cover
+    // that, so 4 descriptors keep the tx FIFO filling at 1.6 times the drain, well ahead of its start
+    // threshold. A longer frame takes longer to read than to write.
     localparam DEPTH = 1 << INDEX_BITS;
 
     // Descriptor storage
