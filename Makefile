@@ -1,0 +1,197 @@
+# Tonopah-MRB build
+
+include tools/tools.mk
+
+LEVELS = ringlet_port tonopah_mrb
+BUILD ?= build
+NUM_CORES ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: all flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) outline sizing pictures \
+	check-floorplan signoff-lock ci clean-flow FORCE
+all: flow
+flow: place-ringlet_port place-tonopah_mrb
+
+# Kit views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+           RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS = $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lef/$(memory).lef)
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
+TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X
+
+# Scan flops come only from the swap after the floorplan, and the clock cells only from the RTL's wrappers
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+CLOCK_CELLS = sg13g2_slgcp_1 sg13g2_mux2_2
+
+# Sources and constraints of each level
+COMMON_RTL = $(sort $(wildcard rtl/common/*.v))
+PORT_RTL = $(sort $(wildcard rtl/port/*.v))
+TOP_RTL = $(sort $(wildcard rtl/top/*.v))
+ringlet_port_SOURCES = $(COMMON_RTL) $(PORT_RTL)
+tonopah_mrb_SOURCES = $(COMMON_RTL) $(PORT_RTL) $(TOP_RTL)
+ringlet_port_BLACKBOXES =
+tonopah_mrb_BLACKBOXES = ringlet_port
+ringlet_port_SDC ?= constraints/ringlet_port.sdc
+tonopah_mrb_SDC ?= constraints/tonopah_mrb.sdc
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+
+# Parameters for synthesis alone, such as METER_CONTEXTS=16 for a size estimate
+ringlet_port_PARAMETERS ?=
+tonopah_mrb_PARAMETERS ?=
+
+# Write a key file, touching it only when its content changes
+# $(1) key file, $(2) command that prints the key
+define write_key
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "key changed: $(1)"; fi
+endef
+
+# Synthesis
+define synthesis_rules
+$(BUILD)/$(1)/keys/synth.key: FORCE
+	$$(call write_key,$$@,{ sha256sum $$($(1)_SOURCES) $$($(1)_SDC) $$(CONSTRAINTS) $$(SYNTH_SCRIPT) tools/tools.mk; \
+	    echo '$$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE) $$(SLOW_LIBS)'; } | sha256sum)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/keys/synth.key
+	@echo "synthesis of $(1)"
+	$$(call run_synthesis,$(1),$(BUILD)/$(1)/synth,$$($(1)_SOURCES),$$($(1)_BLACKBOXES),$$($(1)_SDC),$$($(1)_PARAMETERS))
+	$(PYTHON) flow/cell_counts.py $$@ $(1) $(CELL_LEF) $(MACRO_LEFS) | tee $(BUILD)/$(1)/synth/counts.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Outline of both levels from the synthesized area
+OUTLINE = $(BUILD)/flow/outline.mk
+OUTLINE_COMMAND = $(PYTHON) flow/outline.py --port-netlist $(BUILD)/ringlet_port/synth/ringlet_port.v \
+	--top-netlist $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
+$(OUTLINE): $(BUILD)/ringlet_port/synth/ringlet_port.v $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v
+	@mkdir -p $(dir $@)
+	$(OUTLINE_COMMAND) --output $@.new | tee $(BUILD)/flow/outline.txt
+	@if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv $@.new $@; fi
+outline: $(OUTLINE)
+
+# Size the partition against METER_CONTEXTS, for the outline
+SIZING_CONTEXTS ?= 8 32
+define sizing_synthesis
+	$(call run_synthesis,ringlet_port,$(BUILD)/flow/sizing/$(1),$(ringlet_port_SOURCES),,$(ringlet_port_SDC),METER_CONTEXTS=$(1))
+
+endef
+sizing: $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v
+	$(foreach contexts,$(SIZING_CONTEXTS),$(call sizing_synthesis,$(contexts)))
+	$(OUTLINE_COMMAND) $(foreach contexts,$(SIZING_CONTEXTS),--sample $(contexts)=$(BUILD)/flow/sizing/$(contexts)/ringlet_port.v) \
+	    | tee $(BUILD)/flow/sizing.txt
+
+# Place and route through the stock flow, one work folder for each level
+ORFS_RESULTS = $(abspath $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base)
+ORFS_OBJECTS = $(abspath $(BUILD)/$(1)/orfs/objects/ihp-sg13g2/$(1)/base)
+PORT_ABSTRACT = $(abspath $(BUILD)/ringlet_port/abstract)
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	    WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+	    NUM_CORES=$(NUM_CORES) \
+	    FLOORPLAN_OUTLINE=$(abspath $(OUTLINE)) \
+	    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
+	    PORT_ABSTRACT_DIR=$(PORT_ABSTRACT) \
+	    FLOW_TOOL_TCL=$(FLOW_TOOL_TCL) \
+	    $(FLOW_TOOL_VARIABLES) \
+	    -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
+endef
+
+# Key of a stage: its variables as the flow sees them, and the content of every file they name
+# $(1) level, $(2) stage, $(3) key of the stage before, $(4) further inputs
+define stage_key
+	@$(call orfs,$(1)) vars > /dev/null
+	$(call write_key,$(BUILD)/$(1)/keys/$(2).key,$(PYTHON) flow/stage_key.py --variables $(call ORFS_OBJECTS,$(1))/vars.sh \
+	    --stages $(FLOW_HOME)/scripts/variables.yaml --stage $(2) $(if $(3),--after $(3)) $(4))
+endef
+
+ringlet_port_FLOORPLAN_INPUTS = $(OUTLINE)
+tonopah_mrb_FLOORPLAN_INPUTS = $(OUTLINE) $(BUILD)/ringlet_port/abstract/ringlet_port.lef \
+	$(BUILD)/ringlet_port/abstract/ringlet_port_slow.lib $(BUILD)/ringlet_port/abstract/ringlet_port_fast.lib
+
+define flow_rules
+$(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/synth/$(1).v $$($(1)_FLOORPLAN_INPUTS) FORCE
+	$$(call stage_key,$(1),floorplan,,$(BUILD)/$(1)/synth/$(1).v $$(CONSTRAINTS) $$($(1)_FLOORPLAN_INPUTS) tools/tools.mk $$(FLOW_TOOL_TCL))
+
+$(BUILD)/$(1)/keys/place.key: $(BUILD)/$(1)/keys/floorplan.key FORCE
+	$$(call stage_key,$(1),place,$(BUILD)/$(1)/keys/floorplan.key,tools/tools.mk)
+
+# Start the flow from the netlist, dropping every later result
+$(BUILD)/$(1)/done/floorplan: $(BUILD)/$(1)/keys/floorplan.key
+	@echo "floorplan of $(1)"
+	mkdir -p $(call ORFS_RESULTS,$(1)) $$(dir $$@)
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 1_* 2_* 3_* 4_* 5_* 6_*
+	cp $(BUILD)/$(1)/synth/$(1).v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
+	echo "source $(abspath $$($(1)_SDC))" > $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1)) floorplan
+	touch $$@
+
+$(BUILD)/$(1)/done/place: $(BUILD)/$(1)/keys/place.key $(BUILD)/$(1)/done/floorplan
+	@echo "placement of $(1)"
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 3_* 4_* 5_* 6_*
+	$$(call orfs,$(1)) place
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
+	    PLACE_REPORT_DIR=$(abspath $(BUILD)/$(1)/place)
+	touch $$@
+
+floorplan-$(1): $(BUILD)/$(1)/done/floorplan
+place-$(1): $(BUILD)/$(1)/done/place
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+# Abstract of the placed partition for the top: one session for each corner
+PORT_CORNERS = slow typ fast
+define abstract_corner
+	$(call orfs,ringlet_port) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) ABSTRACT_DIR=$(PORT_ABSTRACT)
+
+endef
+$(BUILD)/ringlet_port/abstract/ringlet_port.lef: $(BUILD)/ringlet_port/done/place
+	mkdir -p $(PORT_ABSTRACT)
+	$(foreach corner,$(PORT_CORNERS),$(call abstract_corner,$(corner)))
+	touch $@
+$(foreach corner,$(PORT_CORNERS),$(BUILD)/ringlet_port/abstract/ringlet_port_$(corner).lib): \
+	$(BUILD)/ringlet_port/abstract/ringlet_port.lef
+
+# Pictures of the placed levels
+doc/%_placed.png: $(BUILD)/%/done/place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/$*/place/$*.def) PICTURE_FILE=$(abspath $@) \
+	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(if $(filter tonopah_mrb,$*),$(PORT_ABSTRACT)/ringlet_port.lef)" \
+	    $(OPENROAD) -no_init -exit flow/common/picture.tcl
+pictures: doc/ringlet_port_placed.png doc/tonopah_mrb_placed.png
+
+# Hold both placed levels to the floorplan and scan targets
+check-floorplan: place-ringlet_port place-tonopah_mrb
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	    --port-def $(BUILD)/ringlet_port/place/ringlet_port.def --port-config flow/ringlet_port/config.mk \
+	    --top-def $(BUILD)/tonopah_mrb/place/tonopah_mrb.def --top-config flow/tonopah_mrb/config.mk \
+	    --port-lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef
+
+# Sign-off steps of the landing checks
+signoff-lock:
+	signoff lock
+function-%:
+	signoff run signoff/$*.toml --only design,bench
+early-%: place-%
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def
+
+ci:
+	bash scripts/ci.sh
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow
+
+FORCE:

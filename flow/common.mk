@@ -1,0 +1,53 @@
+# Settings shared by both levels
+
+export PLATFORM = ihp-sg13g2
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Synthesis happens before the flow, which reads its netlist (SYNTH_NETLIST_FILES, given by the Makefile)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Memories, at both corners
+MEMORIES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+           RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_GDS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/gds/$(memory).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
+
+# Time and repair at both corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The platform's pad views stay out
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export SCAN_SWAP_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACE_HALO = 10 10
+export TIE_SEPARATION = 5
+
+# Placement, with the scan chains stitched by location after global placement
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.15
+export TNS_END_PERCENT = 100
+
+# Clock tree, held to the kit's fanout limit of 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair margins
+# Hold into the memories needs 0.1 ns of margin.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Fill without decap cells, which break the Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+# Outline from synthesized area
+
+import argparse
+import math
+import re
+import sys
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# Scan flops that replace each plain flop before placement
+SCAN_TWIN = {
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+}
+
+
+def read_sizes(lefs):
+    sizes = {}
+    name = None
+    for path in lefs:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                    name = None
+    return sizes
+
+
+def read_netlist(path, sizes, top):
+    # Count the instances of the top module by master
+    counts = {}
+    inside = False
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == top
+                continue
+            if line.startswith("endmodule"):
+                inside = False
+                continue
+            match = instance.match(line) if inside else None
+            if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def area_of(counts, sizes, blocks=()):
+    cells = 0.0
+    macros = 0.0
+    scan = 0.0
+    flops = 0
+    for master, count in counts.items():
+        if master in blocks:
+            continue
+        if master not in sizes:
+            sys.exit(f"outline: no LEF size for {master}")
+        width, height = sizes[master]
+        if master.startswith("RM_IHPSG13_"):
+            macros += count * width * height
+        else:
+            cells += count * width * height
+        if master in SCAN_TWIN:
+            twin = sizes[SCAN_TWIN[master]]
+            scan += count * (twin[0] * twin[1] - width * height)
+            flops += count
+    return cells, macros, scan, flops
+
+
+def snap(value, grid, up=True):
+    steps = value / grid
+    return round((math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)) * grid, 4)
+
+
+def solve(args, port, top):
+    utilization = args.utilization / 100.0
+    port_area = port["cells"] + port["scan"] + port["macros"]
+    top_area = top["cells"] + top["scan"] + top["macros"]
+
+    # Grow the die a row at a time until the top's own cells fit beside the partitions
+    die_height = snap(math.sqrt((top_area + args.copies * port_area) / utilization / 4.0), ROW_HEIGHT)
+    while True:
+        die_width = snap(4.0 * die_height, SITE_WIDTH)
+        row_width = die_width - 2 * args.top_margin_x
+
+        # Keep one partition plus the channel a whole number of strap pitches wide
+        multiple = math.floor((row_width + args.channel) / (2 * args.strap_pitch))
+        port_width = round(multiple * args.strap_pitch - args.channel, 4)
+        port_core_width = port_width - 2 * args.port_margin_x
+        port_core_height = snap(port_area / utilization / port_core_width, ROW_HEIGHT)
+        port_height = round(port_core_height + 2 * args.port_margin_y, 4)
+        core_area = row_width * (die_height - 2 * args.top_margin_y)
+        spine = die_height - 2 * args.top_margin_y - 2 * args.band - 2 * port_height
+        if core_area - args.copies * port_width * port_height >= top_area / utilization and spine >= args.min_spine:
+            break
+        die_height = round(die_height + ROW_HEIGHT, 4)
+
+    core_width = die_width - 2 * args.top_margin_x
+    core_height = die_height - 2 * args.top_margin_y
+    spine = core_height - 2 * args.band - 2 * port_height
+    top_core = core_width * core_height
+    port_core = port_core_width * port_core_height
+    flat = top_area + args.copies * port_area
+    return {
+        "PORT_DIE_WIDTH": port_width,
+        "PORT_DIE_HEIGHT": port_height,
+        "PORT_MARGIN_X": args.port_margin_x,
+        "PORT_MARGIN_Y": args.port_margin_y,
+        "PORT_CORE_RIGHT": round(port_width - args.port_margin_x, 4),
+        "PORT_CORE_TOP": round(port_height - args.port_margin_y, 4),
+        "TOP_DIE_WIDTH": die_width,
+        "TOP_DIE_HEIGHT": die_height,
+        "TOP_MARGIN_X": args.top_margin_x,
+        "TOP_MARGIN_Y": args.top_margin_y,
+        "TOP_CORE_RIGHT": round(die_width - args.top_margin_x, 4),
+        "TOP_CORE_TOP": round(die_height - args.top_margin_y, 4),
+        "PORT_CHANNEL": args.channel,
+        "PORT_BAND": args.band,
+        "SPINE_HEIGHT": round(spine, 4),
+        "STRAP_PITCH": args.strap_pitch,
+    }, {
+        "partition utilization": 100 * port_area / port_core,
+        "top utilization": 100 * top_area / (top_core - args.copies * port_width * port_height),
+        "flat utilization": 100 * flat / top_core,
+        "die area mm2": die_width * die_height / 1e6,
+        "flat cell and macro area mm2": flat / 1e6,
+    }
+
+
+def sweep(args, sizes, top):
+    # Fit partition area to the meter contexts, and find the most that fit the die limit
+    points = []
+    for sample in args.sample:
+        contexts, path = sample.split("=", 1)
+        cells, macros, scan, flops = area_of(read_netlist(path, sizes, "ringlet_port"), sizes)
+        count = sum(read_netlist(path, sizes, "ringlet_port").values())
+        points.append((int(contexts), cells + scan, macros, count))
+        print(f"METER_CONTEXTS {contexts}: {count} instances, cells with scan {(cells + scan) / 1e6:.3f} mm2")
+    points.sort()
+    (low, low_area, macros, low_count), (high, high_area, _, high_count) = points[0], points[-1]
+    slope = (high_area - low_area) / (high - low)
+    count_slope = (high_count - low_count) / (high - low)
+    print(f"each context adds {slope:.0f} um2 and {count_slope:.0f} instances to a partition")
+    best = None
+    for contexts in range(8, 37):
+        area = low_area + slope * (contexts - low)
+        port = {"cells": area, "scan": 0.0, "macros": macros}
+        settings, figures = solve(args, port, top)
+        fits = figures["die area mm2"] <= args.die_limit
+        print(f"  {contexts:2d} contexts: flat {figures['flat cell and macro area mm2']:.3f} mm2"
+              f" at {figures['flat utilization']:.1f}%,"
+              f" die {figures['die area mm2']:.3f} mm2{'' if fits else ' (over)'}")
+        if fits:
+            best = contexts
+    if best is None:
+        print(f"no METER_CONTEXTS from 8 to 36 keeps the flat {args.utilization:g}% outline within {args.die_limit} mm2")
+    else:
+        print(f"largest METER_CONTEXTS within {args.die_limit} mm2: {best}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Derive both levels' outlines from synthesized area.")
+    parser.add_argument("--port-netlist", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--copies", type=int, default=4)
+    parser.add_argument("--utilization", type=float, default=62.0)
+    parser.add_argument("--die-limit", type=float, default=7.0, help="mm2")
+    parser.add_argument("--channel", type=float, default=19.68)
+    parser.add_argument("--band", type=float, default=15.12)
+    parser.add_argument("--min-spine", type=float, default=230.0, help="room for the spine's macros, um")
+    parser.add_argument("--strap-pitch", type=float, default=72.96)
+    parser.add_argument("--port-margin-x", type=float, default=3.84)
+    parser.add_argument("--port-margin-y", type=float, default=3.78)
+    parser.add_argument("--top-margin-x", type=float, default=3.84)
+    parser.add_argument("--top-margin-y", type=float, default=3.78)
+    parser.add_argument("--sample", action="append", default=[], metavar="N=NETLIST",
+                        help="the partition synthesized at METER_CONTEXTS N, twice or more for the sizing table")
+    parser.add_argument("--output", help="make include to write")
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    port_counts = read_netlist(args.port_netlist, sizes, "ringlet_port")
+    top_counts = read_netlist(args.top_netlist, sizes, "tonopah_mrb")
+    port = dict(zip(("cells", "macros", "scan", "flops"), area_of(port_counts, sizes)))
+    top = dict(zip(("cells", "macros", "scan", "flops"), area_of(top_counts, sizes, blocks=("ringlet_port",))))
+    port["count"] = sum(port_counts.values())
+    top["count"] = sum(count for master, count in top_counts.items() if master != "ringlet_port")
+
+    for name, level in (("ringlet_port", port), ("tonopah_mrb", top)):
+        print(f"{name}: {level['count']} instances, {level['flops']} flops, cells {level['cells'] / 1e6:.3f} mm2,"
+              f" scan {level['scan'] / 1e6:.3f} mm2, macros {level['macros'] / 1e6:.3f} mm2")
+
+    settings, figures = solve(args, port, top)
+    for name, value in figures.items():
+        print(f"{name}: {value:.3f}")
+    limit = figures["die area mm2"] <= args.die_limit
+    print(f"die {settings['TOP_DIE_WIDTH']:.2f} x {settings['TOP_DIE_HEIGHT']:.2f} um,"
+          f" {'within' if limit else 'over'} the {args.die_limit} mm2 limit")
+    print(f"partition {settings['PORT_DIE_WIDTH']:.2f} x {settings['PORT_DIE_HEIGHT']:.2f} um,"
+          f" spine {settings['SPINE_HEIGHT']:.2f} um")
+
+    if args.sample:
+        sweep(args, sizes, top)
+
+    if not args.output:
+        return
+    with open(args.output, "w") as handle:
+        handle.write("# Outline derived from synthesized area by flow/outline.py\n")
+        for name, value in settings.items():
+            handle.write(f"export {name} = {value:g}\n")
+
+
+main()

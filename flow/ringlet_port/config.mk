@@ -1,0 +1,25 @@
+# Ringlet port partition
+
+export DESIGN_NAME = ringlet_port
+export DESIGN_NICKNAME = ringlet_port
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/ringlet_port.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ABSTRACT_SDC_FILE = $(PROJECT_DIR)/constraints/ringlet_port_func.sdc
+
+# Outline from synthesized area (FLOORPLAN_OUTLINE, written by flow/outline.py)
+include $(FLOORPLAN_OUTLINE)
+export DIE_AREA = 0 0 $(PORT_DIE_WIDTH) $(PORT_DIE_HEIGHT)
+export CORE_AREA = $(PORT_MARGIN_X) $(PORT_MARGIN_Y) $(PORT_CORE_RIGHT) $(PORT_CORE_TOP)
+
+# Floorplan: macros, pins and grid
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ringlet_port/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/ringlet_port/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/ringlet_port/pdn.tcl
+
+# Routing: Metal1 to Metal5, with the grid on Metal5 and TopMetal1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

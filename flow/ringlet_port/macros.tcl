@@ -1,0 +1,69 @@
+# Ringlet port macro placement
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($unit)}]
+set core_bottom [expr {[$core yMin] / double($unit)}]
+set core_right [expr {[$core xMax] / double($unit)}]
+set core_top [expr {[$core yMax] / double($unit)}]
+set centre [expr {($core_left + $core_right) / 2.0}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# Keep macros this far inside the core, so that logic and routes pass round them
+set standback 30.0
+
+# Leave this much of the north edge between the FIFOs for the MAC pins
+set mac_gap 200.0
+
+proc find_macro {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    utl::error FLW 701 "no macro matches $pattern"
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($unit)}] [expr {[$master getHeight] / double($unit)}]]
+}
+
+proc on_grid {value origin step} {
+    return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# Place one macro, fix it and give it its halo
+proc put_macro {inst x y orientation} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+    set x [on_grid $x [expr {[[$block getCoreArea] xMin] / double($unit)}] 0.48]
+    set y [on_grid $y [expr {[[$block getCoreArea] yMin] / double($unit)}] 3.78]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [expr {round($halo_x * $unit)}] [expr {round($halo_y * $unit)}] \
+        [expr {round($halo_x * $unit)}] [expr {round($halo_y * $unit)}]
+    puts [format "macro %-32s %-4s at %9.2f %8.2f" [$inst getName] $orientation $x $y]
+}
+
+# Place the rx and tx FIFOs in the north band, pins down towards the core logic
+# The rx FIFO stands west of the MAC pins and the tx FIFO east of them.
+set rx_fifo [find_macro *u_rx_fifo*]
+set tx_fifo [find_macro *u_tx_fifo*]
+lassign [size_of $rx_fifo] fifo_width fifo_height
+set north_row [expr {$core_top - $standback - $fifo_height}]
+put_macro $rx_fifo [expr {$centre - $mac_gap / 2 - $halo_x - $fifo_width}] $north_row R0
+put_macro $tx_fifo [expr {$centre + $mac_gap / 2 + $halo_x}] $north_row R0
+
+# Place the class queues in the south band from the west, pins up towards the core logic
+# Queue A sits nearest the open east end, where the switch pins and the egress logic are.
+set x [expr {$core_left + $standback}]
+foreach pattern {*u_queue_c* *u_queue_b* *u_queue_a*} {
+    set queue [find_macro $pattern]
+    lassign [size_of $queue] width height
+    put_macro $queue $x [expr {$core_bottom + $standback}] MX
+    set x [expr {$x + $width + 2 * $halo_x}]
+}

@@ -1,0 +1,32 @@
+# Tonopah-MRB top level
+
+export DESIGN_NAME = tonopah_mrb
+export DESIGN_NICKNAME = tonopah_mrb
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/tonopah_mrb.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Partitions as hard macros, from the partition's abstract (PORT_ABSTRACT_DIR, given by the Makefile)
+export ADDITIONAL_LEFS += $(PORT_ABSTRACT_DIR)/ringlet_port.lef
+export ADDITIONAL_SLOW_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_fast.lib
+
+# Outline from synthesized area (FLOORPLAN_OUTLINE, written by flow/outline.py)
+include $(FLOORPLAN_OUTLINE)
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(TOP_CORE_RIGHT) $(TOP_CORE_TOP)
+
+# Floorplan: partitions, memories, pins and grid
+# Partitions keep a narrow halo, so that the port bands and channels keep their rows; memories get their own.
+export MACRO_PLACE_HALO = 2 2
+export MEMORY_HALO = 10
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tonopah_mrb/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/tonopah_mrb/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/tonopah_mrb/pdn.tcl
+
+# Routing up to TopMetal1, which the partitions leave free but for their straps
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,84 @@
+# Tonopah-MRB partition and memory placement
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($unit)}]
+set core_bottom [expr {[$core yMin] / double($unit)}]
+set core_right [expr {[$core xMax] / double($unit)}]
+set core_top [expr {[$core yMax] / double($unit)}]
+set centre [expr {($core_left + $core_right) / 2.0}]
+set band $::env(PORT_BAND)
+set channel $::env(PORT_CHANNEL)
+lassign $::env(MACRO_PLACE_HALO) partition_halo
+set memory_halo $::env(MEMORY_HALO)
+
+# Leave this much open at the die centre for the switch paths from north to south
+set centre_channel 120.0
+
+proc find_instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 711 "no instance $name"
+    }
+    return $inst
+}
+
+proc find_macro {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    utl::error FLW 712 "no macro matches $pattern"
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($unit)}] [expr {[$master getHeight] / double($unit)}]]
+}
+
+# Place one macro exactly, fix it and give it its halo
+proc put_macro {inst x y orientation halo} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {round($x / 0.005) * 0.005}]
+    set y [expr {round($y / 0.005) * 0.005}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set width [expr {round($halo * $unit)}]
+    odb::dbBox_create $inst $width $width $width $width
+    puts [format "macro %-40s %-4s at %9.2f %8.2f" [$inst getName] $orientation $x $y]
+}
+
+# Place the partitions in two rows, each pair a whole number of strap pitches apart
+# Drawn in R0 a partition has its MAC pins on the north edge and its core-side pins at the east end of the
+# south edge. The mirrored copies bring every core-side group to the die centre, over the switch.
+lassign [size_of [find_instance u_port0]] port_width port_height
+set west [expr {$core_left + floor(($core_right - $core_left - 2 * $port_width - $channel) / 2 / 0.48) * 0.48}]
+set east [expr {$west + $port_width + $channel}]
+set south [expr {$core_bottom + $band}]
+set north [expr {$core_top - $band - $port_height}]
+put_macro [find_instance u_port0] $west $north R0 $partition_halo
+put_macro [find_instance u_port1] $east $north MY $partition_halo
+put_macro [find_instance u_port2] $west $south MX $partition_halo
+put_macro [find_instance u_port3] $east $south R180 $partition_halo
+
+# Place the remap and topology tables in a row along the top of the spine, beside the forwarding engine
+# Their pins face down into the spine. The centre channel stays open for the switch paths.
+set spine_top [expr {$north - $partition_halo - $memory_halo}]
+set x [expr {$centre - $centre_channel / 2 - $memory_halo}]
+foreach pattern {*u_remap0* *u_topology_a*} {
+    set memory [find_macro $pattern]
+    lassign [size_of $memory] width height
+    set x [expr {$x - $width}]
+    put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
+    set x [expr {$x - 2 * $memory_halo}]
+}
+set x [expr {$centre + $centre_channel / 2 + $memory_halo}]
+foreach pattern {*u_remap1* *u_topology_b*} {
+    set memory [find_macro $pattern]
+    lassign [size_of $memory] width height
+    put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
+    set x [expr {$x + $width + 2 * $memory_halo}]
+}
