@@ -509,7 +509,7 @@ Requests that meet
    * - fair-rate or wrap change and a frame in flight
      - a frame already started or already forwarded is not affected
    * - two lanes into one class queue
-     - regions are reserved in the order of the first words' arrival; if both arrive in one cycle lane 0 is first
+     - regions are reserved in the order in which the first words reach the head of their lane's buffer; if both do so in one cycle lane 0 is first
 
 Partition ports
 ---------------

@@ -893,37 +893,50 @@ It is set at the first synthesis to bring the placed total nearest 128,000
 cells as far as the 62% outline stays within 7.0 mm2, and the cell shortfall is
 reported with its cause.
 
+The first synthesis measured about 900 cells and 14,600 um2 for each context,
+near the model, but 28,000 cells for a partition outside the meters, about
+three times the estimate. After the buffers were sized to their loops the
+figures below were measured (runs, records sizing, trim and place-62). No value
+from 8 to 36 keeps the 62% outline within 7.0 mm2, so ``METER_CONTEXTS`` takes
+the smallest accepted value, 8. The cell count is not short of 128,000.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - cells, estimate at 32 contexts
-     - cells, first synthesis
-     - cell area
+     - cells, synthesis at 8 contexts
+     - cell area with scan
      - macro area
-     - outline
-     - utilization
+     - outline in use
+     - utilization after placement
    * - partition, each
      - 27,000
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 26,213
+     - 0.522 mm2
      - 0.586 mm2
-     - 2,636 x 526 um, 1.387 mm2
-     - to be measured at the first synthesis
+     - 3,044.64 x 597.24 um
+     - 65%
    * - top, own logic
      - 20,000
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 28,455
+     - 0.883 mm2
      - 0.399 mm2
-     - spine and bands
-     - to be measured at the first synthesis
+     - spine of 302.4 um and two bands
+     - 67.3%
    * - block, flat
      - 128,000
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 133,307
+     - 2.97 mm2
      - 2.743 mm2
-     - 5,292 x 1,323 um, 7.0 mm2
-     - 62% target
+     - 6,138.72 x 1,534.68 um, 9.42 mm2
+     - 64.7%
+
+The outline in use is the 62% outline, which is 2.42 mm2 over the chip's
+allotment. Within 7.0 mm2 the same cells fill 82% flat and 96% of the spine, and
+that trial did not finish detailed placement (runs, record place-7mm2). Fitting
+7.0 mm2 at a routable 75% needs about 0.5 mm2 less logic or a larger allotment.
+This is open.
 
 The size limits hold synthesis of each level to twice its estimate.
 

@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are for clk_core at the
+slow corner, register to register, with ideal clocks after placement. Hold,
+overflow and DRC are not measured before the clock tree and routing, and are
+marked as not run. Areas are cell area in mm2 without macros, scan flops
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - sizing-1
+     - 5d75c8d
+     - partition
+     - synthesis
+     - estimate met
+     -
+     - not run
+     - not run
+     - not run
+     - 0.93 (32 contexts), 0.62 (8)
+     - `sizing <sizing.rst>`_
+   * - trim-1
+     - 0166054
+     - both
+     - synthesis
+     - estimate met
+     -
+     - not run
+     - not run
+     - not run
+     - 0.52 partition, 0.88 top
+     - `trim <trim.rst>`_
+   * - place-62
+     - 2263f51
+     - partition
+     - placement
+     - +0.54
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.52
+     - `place-62 <place-62.rst>`_
+   * - place-62
+     - 2263f51
+     - top
+     - placement
+     - +0.547
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.88
+     - `place-62 <place-62.rst>`_
+   * - place-7mm2
+     - 2263f51
+     - both
+     - detailed placement, stopped
+     - not reached
+     -
+     - not run
+     - not run
+     - not run
+     - 0.52 partition, 0.88 top
+     - `place-7mm2 <place-7mm2.rst>`_
