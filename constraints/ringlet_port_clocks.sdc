@@ -56,22 +56,34 @@ set_max_delay 8.0 -ignore_clock_latency -to $gray_first_stages
 # Leave their hold to the synchronizer
 set_false_path -hold -to $gray_first_stages
 
-# Toggles of the stop detector, the MAC status publisher and the receive drop events
+# Toggles of the stop detector and the receive drop events
 # Each toggle changes at most once in three ringlet cycles and is sampled by a two-stage synchronizer.
-set toggle_first_stages [get_pins {u_stop_detect.u_toggle_sync.sync_stage1*/D u_status_sync.u_toggle_sync.sync_stage1*/D
+set toggle_first_stages [get_pins {u_stop_detect.u_toggle_sync.sync_stage1*/D
     u_drop_events.u_crc_sync.sync_stage1*/D u_drop_events.u_length_sync.sync_stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $toggle_first_stages
 # Leave their hold to the synchronizer
 set_false_path -hold -to $toggle_first_stages
 
-# Held MAC status and rx frame status words
-# status_hold stays still for three ringlet cycles after its toggle flips, and a status bit stays still until the
-# Gray write pointer that covers it has crossed. Either is captured at least two core cycles after it settles,
-# so one core period bounds the data.
-set held_words [get_pins {u_status_sync.status_hold*/CLK u_rx_status_fifo.status_bits*/CLK}]
-set_max_delay 8.0 -ignore_clock_latency -from $held_words -to [get_clocks clk_core]
+# Held rx frame status words
+# A status bit stays still until the Gray write pointer that covers it has crossed, and is captured at least two
+# core cycles after it settles, so one core period bounds the data.
+set frame_status_words [get_pins {u_rx_status_fifo.status_bits*/CLK}]
+set_max_delay 8.0 -ignore_clock_latency -from $frame_status_words -to [get_clocks clk_core]
 # Skip hold on the held words, which the qualifying synchronizer already waits for
-set_false_path -hold -from $held_words -to [get_clocks clk_core]
+set_false_path -hold -from $frame_status_words -to [get_clocks clk_core]
+
+# Fair rate and wrap state: publish toggle and held status word
+# status_hold stays still for 3 rclk cycles (38.4 ns) and is captured 2 to 4 core cycles (16 to 32 ns) after its
+# toggle flips. The 6.4 ns between 32 and 38.4 ns must cover the difference between the toggle and hold paths
+# and the clock skew of both sides (0.5 ns and 0.7 ns), so both paths are held to 4.0 ns, which leaves 1.2 ns.
+set publish_first_stage [get_pins {u_status_sync.u_toggle_sync.sync_stage1*/D}]
+set_max_delay 4.0 -ignore_clock_latency -to $publish_first_stage
+# Leave its hold to the synchronizer
+set_false_path -hold -to $publish_first_stage
+set status_words [get_pins {u_status_sync.status_hold*/CLK}]
+set_max_delay 4.0 -ignore_clock_latency -from $status_words -to [get_clocks clk_core]
+# Skip hold on the held status word, which the publish toggle's synchronizer already waits for
+set_false_path -hold -from $status_words -to [get_clocks clk_core]
 
 # Controller's ringlet reset request
 # rclk_run is a core-clock register that asserts the ringlet-side resets asynchronously, and their synchronizers

@@ -43,11 +43,12 @@ set_output_delay {*}$fabric -max 10.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # Port status and scan chain ends on the core clock
-# port_up leaves straight from the partitions, whose own budget keeps 3.75 ns from register to pin, so 4.0 ns
-# remain for the chip. The scan ports are held still in functional mode and run over the spine to the
-# partitions' scan pins, which are given 4.0 ns, so 2.0 ns are left for the chip.
+# port_up leaves a partition register at the die centre and runs the spine to the west end. Of the 7.75 ns left
+# after uncertainty, the partition keeps 3.75 ns from register to pin and the spine's 2.6 mm of buffered wire
+# takes about 2.0 ns, so 2.0 ns remain for the chip. The scan ports are held still in functional mode and run
+# over the spine to the partitions' scan pins, which are given 4.0 ns, so 2.0 ns are left for the chip.
 set core [at_mean_arrival clk_core]
-set_output_delay {*}$core -max 4.0 [get_ports port_up*]
+set_output_delay {*}$core -max 2.0 [get_ports port_up*]
 set_output_delay {*}$core -min 0.0 [get_ports port_up*]
 set_input_delay {*}$core -max 2.0 -add_delay [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 -add_delay [get_ports scan_in*]

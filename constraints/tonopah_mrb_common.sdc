@@ -6,12 +6,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the partitions' timing views by 10%
-# Sign-off holds these views to the derate of a macro with a view of one corner. Their boundary arcs are short,
-# so this costs the interfaces a few tenths of a nanosecond at most.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ringlet_port]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */ringlet_port]
-
 # Hold slew and fanout to the kit
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]

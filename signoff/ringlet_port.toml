@@ -116,6 +116,12 @@ names = ["mac_rx_bvalid", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cf
          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the frame length sets the valid bytes of a received word, and no port register is wider than 17 bits"
 
+# Scan lockup latches, added where a chain passes from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain changes clock tree only through a lockup latch, which holds the last bit of one tree for the half cycle of the next"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -42,7 +42,7 @@ sdc = ["constraints/tonopah_mrb_shift.sdc"]
 [[timing.port]]
 name = "port_up*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 2.0]
 load_ff = 20
 
 [[timing.port]]
@@ -115,6 +115,12 @@ reason = "resets are held off in shift mode, and scan_mode forces every synchron
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
 reason = "the slave takes word transfers of any burst and protection, tells NONSEQ and SEQ from IDLE and BUSY by HTRANS bit 1, and decodes address bits 15 to 2"
+
+# Scan lockup latches, added where a chain passes from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain changes clock tree only through a lockup latch, which holds the last bit of one tree for the half cycle of the next"
 
 # Scan, added after synthesis
 [[inserted]]
