@@ -72,8 +72,10 @@ Port timing
      - ``sg13g2_buf_2``, 20 fF
 
 ``port_up`` is driven from a clk_core register in each partition and changes
-only at a stop or a restart. Treat it as a status and synchronize it where
-another clock reads it.
+only at a stop or a restart. Its output delay is 2.0 ns on clk_core, because
+the register sits at the die centre and the path to the west end takes about
+2.0 ns of the period. Treat it as a status and synchronize it where another
+clock reads it.
 
 MAC-edge pin order
 ------------------
