@@ -183,10 +183,12 @@ check-floorplan: place-ringlet_port place-tonopah_mrb
 # Sign-off steps of the landing checks
 signoff-lock:
 	signoff lock
+# Each sign-off run gets a folder of its own, since a run empties its folder first
+FUNCTION_CHECKS ?= lock,design,bench
 function-%:
-	signoff run signoff/$*.toml --only design,bench
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*-function
 early-%: place-%
-	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(BUILD)/signoff/$*-early
 
 ci:
 	bash scripts/ci.sh
@@ -195,3 +197,4 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow
 
 FORCE:
+include tools/equiv.mk

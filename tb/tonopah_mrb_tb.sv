@@ -409,7 +409,7 @@ module tonopah_mrb_tb;
       destination = offer.unicast[traffic[port].range(0, offer.unicast.size() - 1)];
       flood_flag = 0;
     end else begin
-      length = offer.pick_length(random);
+      length = offer.pick_length(traffic[port]);
       context_number = offer.contexts[traffic[port].range(0, offer.contexts.size() - 1)];
       destination = pick_destination(port, offer, flood_flag);
     end
@@ -664,7 +664,9 @@ module tonopah_mrb_tb;
         tx_in_frame[i] = 0;
         tx_flush[i] = 0;
       end
-      if (tx_valid[i] === 1'b1 && tx_ready[i] === 1'b1)
+      if (!checks_armed)
+        tx_in_frame[i] = 0;
+      else if (tx_valid[i] === 1'b1 && tx_ready[i] === 1'b1)
         transmit_word(i);
       else if (tx_in_frame[i] && tx_ready[i] === 1'b1 && !port_disturbed[i] && checks_armed
                && !tx_underrun[i]) begin
@@ -2060,6 +2062,17 @@ module tonopah_mrb_tb;
                      write ? "write" : "read", size, address, status));
   endtask
 
+  // A distinct value for each meter word, so a decode fault shows as a wrong read
+  function automatic bit [31:0] meter_pattern(int port, int context_number, int field);
+    bit [31:0] value;
+    value = 32'h1000 * port + 32'h0100 * context_number + 32'h0010 * field + 32'h0005;
+    if (field == 0)
+      value[16] = context_number[0] ^ port[0];
+    return value ^ 32'h0000_A000;
+  endfunction
+
+  bit [1:0] idle_kinds [2] = '{2'b00, 2'b01};
+
   task automatic check_read_write(bit [31:0] address, bit [31:0] mask, string name);
     bit [31:0] patterns [4];
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
@@ -2191,6 +2204,49 @@ module tonopah_mrb_tb;
     reg_expect(port_register(1, WORD_SHAPER_BURST), 16'h0640, 32'hFFFF,
                "SHAPER_BURST after a refused write");
     progress("register map checked");
+
+    // every meter word of every present context, all written before any is read back
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < CONTEXTS_PRESENT; c++)
+        for (int field = 0; field < 4; field++)
+          reg_write(meter_register(p, c, field), meter_pattern(p, c, field));
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < CONTEXTS_PRESENT; c++)
+        for (int field = 0; field < 4; field++)
+          reg_expect(meter_register(p, c, field), meter_pattern(p, c, field), field == 0 ? 32'h1FFFF : 32'hFFFF,
+                     $sformatf("port %0d context %0d meter word %0d", p, c, field));
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < CONTEXTS_PRESENT; c++) begin
+        write_meter(state, p, c, 17'h0280, 16'h0280);
+        write_bursts(state, p, c, 16'h0640, 16'h0640);
+      end
+    progress("every meter word checked");
+
+    // IDLE and BUSY transfers with hsel high take no action and get no wait state
+    ahb_acquire();
+    foreach (idle_kinds[k]) begin
+      @(posedge hclk);
+      #0.1;
+      ahb_hsel = 1'b1;
+      ahb_haddr = REG_FLOOD_SEL;
+      ahb_htrans = idle_kinds[k];
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      @(posedge hclk);
+      #0.1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'h3;
+      repeat (2) begin
+        @(posedge hclk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("htrans %b with hsel gave hreadyout %b hresp %b", idle_kinds[k], ahb_hreadyout,
+                         ahb_hresp));
+      end
+    end
+    ahb_release();
+    reg_expect(REG_FLOOD_SEL, 0, 32'h3, "FLOOD_SEL after IDLE and BUSY writes");
+    progress("IDLE and BUSY transfers checked");
 
     // Counter snapshot-and-clear while the counters increment
     configure_network(state);
@@ -2441,7 +2497,7 @@ module tonopah_mrb_tb;
 
   // Watchdog in simulated time
   initial begin
-    watchdog_us = 1500.0;
+    watchdog_us = 1000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("[%t] %s: watchdog expired", $realtime, test_name);
