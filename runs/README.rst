@@ -76,3 +76,25 @@ included.
      - not run
      - 0.52 partition, 0.88 top
      - `place-7mm2 <place-7mm2.rst>`_
+   * - place-62b
+     - 0a3c9ca
+     - both
+     - placement
+     - +0.658 partition, +0.612 top
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.52 partition, 0.88 top
+     - `place-62b <place-62b.rst>`_
+   * - bench-1
+     - 7722c90
+     - top (RTL)
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-1 <bench-1.rst>`_
