@@ -19,6 +19,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's topology tables, which the top-level bench that tests the partition also simulates
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
