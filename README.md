@@ -66,6 +66,10 @@ Open:
   routed netlist waits for routing.
 - The equivalence check catches a swapped gate as "no answer" (exit 2), not as
   a counterexample, and the scan path is not compared.
+- The top's power grid does not yet join the partitions' TopMetal1 supply
+  pins: the flow's grid analysis at the top reports the four partitions' VSS and
+  VDD cut off from the main grid (PSM-0039). The grid, IR drop and power checks
+  have not run.
 - The RTL is not frozen.
 
 `signoff/pending` lists every sign-off item that fails, with its figure.
