@@ -73,7 +73,8 @@ module rp_status_sync (
 
     always @(posedge clk) begin
         hold_previous <= status_hold;
-        if (capture) begin
+        // Judge only out of reset, since the capture strobe is undefined before reset acts
+        if (capture && rst_n) begin
             assert (status_hold == hold_previous);
         end
     end
