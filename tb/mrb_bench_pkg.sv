@@ -175,6 +175,21 @@ package mrb_bench_pkg;
     endfunction
   endclass
 
+  // One register access for the bus server
+  class bus_request;
+    bit write;
+    bit [31:0] address;
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit [2:0] size;
+    bit checked;
+    string name;
+    bit [31:0] response_data;
+    int response_status;
+    realtime finished;
+    bit done;
+  endclass
+
   // Port, wrap and configuration state as the bridge may see it
   class net_state;
     realtime start_time;
@@ -215,11 +230,8 @@ package mrb_bench_pkg;
     int delivered_count;
     longint delivered_bytes[4];
     int last_id[4][4][4];
-    int returned_frames;
     realtime counter_epoch;
     realtime core_period;
-    ring_model rings[2];
-    bit ring_check;
     int max_errors_printed;
     int printed;
 
@@ -240,12 +252,10 @@ package mrb_bench_pkg;
       errors = 0;
       frame_errors = 0;
       delivered_count = 0;
-      returned_frames = 0;
       counter_epoch = 0;
       core_period = core_period_ns;
       wrap_lag = 20 * core_period_ns;
       port_lag = 8 * core_period_ns;
-      ring_check = 0;
       max_errors_printed = 40;
       printed = 0;
       for (int s = 0; s < 4; s++) begin
@@ -406,7 +416,7 @@ package mrb_bench_pkg;
                         record.origin_ring ? "B" : "A", record.origin_ring ? "B" : "A", port));
       if (!record.complete || record.rx_drop != DROP_NONE) begin
         error($sformatf("port %0d sent frame %0d, which must be dropped (%s%s)", port, id,
-                        record.complete ? "" : "partial, ",
+                        record.complete ? "whole, " : "partial, ",
                         drop_name(record.rx_drop)));
         frame_errors++;
         return;

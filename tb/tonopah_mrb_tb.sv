@@ -235,13 +235,13 @@ module tonopah_mrb_tb;
   longint   tx_words [4];
   longint   tx_edges [4];
   realtime  tx_start_time [4];
-  realtime  tx_last_word_time [4];
 
   // port state seen by the bench
   bit [3:0] port_up_seen;
   realtime  port_down_time [4];
   longint   port_down_cycle [4];
   bit       port_disturbed [4];
+  bit       port_fell [4];
   realtime  rrst_low_time [4];
   realtime  core_low_time;
   bit [3:0] wrap_state;
@@ -253,15 +253,20 @@ module tonopah_mrb_tb;
   int       unjustified_stall [4];
   bit       stall_reported [4];
 
+  bit       starve_check;
+  int       bytes_since [4][4];
+  int       window_frames [4];
+
   // shaper bookkeeping
   bit       shaper_log;
   realtime  shaped_start [$];
   int       shaped_bytes [$];
 
   // AHB master state
-  bit       ahb_busy;
   realtime  ahb_address_time;
-  longint   ahb_address_cycle;
+
+  int selected_run = 0;
+  bit run_finished = 0;
 
   // Clocks
 
@@ -572,7 +577,6 @@ module tonopah_mrb_tb;
       int target;
       fail($sformatf("frame %0d sent on port %0d with TTL %0d reaches the bridge again on ring %s",
                      record.id, port, frame.ttl(), ring ? "B" : "A"));
-      board.returned_frames++;
       target = 2 * ring + frame.ringlet();
       back = frame.copy();
       back.words[3][31:24] = frame.ttl() - hops;
@@ -626,6 +630,19 @@ module tonopah_mrb_tb;
       cls = record.frame_class();
       reserved_words[port][cls] -= (record.frame.length() + 7) / 8;
     end
+
+    // While one source waits, the other may deliver what arrives during one
+    // long frame of each, and no more
+    if (starve_check) begin
+      int other;
+      other = record.source ^ 1;
+      bytes_since[port][record.source] = 0;
+      bytes_since[port][other] += frame.wire_bytes;
+      window_frames[record.source]++;
+      if (bytes_since[port][other] > 3 * LEN_MAX)
+        fail($sformatf("port %0d sent %0d bytes from port %0d and none from port %0d", port,
+                       bytes_since[port][other], record.source, other));
+    end
     if (shaper_log && (record.class_mask == 4'b0100 || record.class_mask == 4'b1000)) begin
       shaped_start.push_back(tx_start_time[port]);
       shaped_bytes.push_back(frame.wire_bytes);
@@ -636,7 +653,6 @@ module tonopah_mrb_tb;
   function automatic void transmit_word(int port);
     check_port_open(port, "transmit");
     tx_words[port]++;
-    tx_last_word_time[port] = $realtime;
     if (tx_sof[port] === 1'b1) begin
       if (tx_in_frame[port])
         fail($sformatf("port %0d started a frame inside another", port));
@@ -686,6 +702,7 @@ module tonopah_mrb_tb;
         port_down_time[i] = FOREVER;
       end else if (port_up[i] !== 1'b1 && port_up_seen[i]) begin
         port_up_seen[i] = 1'b0;
+        port_fell[i] = 1'b1;
         port_down_time[i] = $realtime;
         port_down_cycle[i] = core_cycles;
       end
@@ -701,21 +718,11 @@ module tonopah_mrb_tb;
     ahb_htrans = 2'b00;
   end
 
-  task automatic ahb_acquire();
-    while (ahb_busy)
-      @(posedge hclk);
-    ahb_busy = 1;
-  endtask
-
-  task automatic ahb_release();
-    ahb_busy = 0;
-  endtask
-
   // One single transfer. Signals change 100 ps after a clock edge to stay
   // clear of the edge, so a caller between edges has its address phase
   // sampled at the next one.
-  task automatic ahb_access(input bit write, input bit [31:0] address, input bit [31:0] write_data,
-                            input bit [2:0] size, output bit [31:0] read_data, output int status);
+  task automatic ahb_transfer(input bit write, input bit [31:0] address, input bit [31:0] write_data,
+                              input bit [2:0] size, output bit [31:0] read_data, output int status);
     int waited;
     bit error_seen;
     read_data = 32'h0;
@@ -754,7 +761,6 @@ module tonopah_mrb_tb;
       end
     end while (ahb_hreadyout !== 1'b1);
     ahb_address_time = $realtime;
-    ahb_address_cycle = core_cycles;
     #0.1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -794,31 +800,96 @@ module tonopah_mrb_tb;
     end
   endtask
 
-  task automatic reg_write(bit [31:0] address, bit [31:0] data);
-    bit [31:0] ignored;
-    int status;
-    ahb_acquire();
-    ahb_access(1, address, data, 3'd2, ignored, status);
-    ahb_release();
-    if (status != AHB_OKAY)
-      fail($sformatf("write %08h to %08h ended with status %0d", data, address, status));
+  // Every transfer runs in one server process, in the order posted, so
+  // that the transfer code exists once. Writes and expected reads are
+  // posted without waiting; ahb_sync waits until all have been made.
+  bus_request bus_queue[$];
+  int         requests_issued;
+  int         requests_served;
+  bit [31:0]  response_data;
+  int         response_status;
+
+  initial begin
+    requests_issued = 0;
+    requests_served = 0;
+    forever begin
+      bus_request request;
+      wait (requests_issued != requests_served);
+      request = bus_queue.pop_front();
+      ahb_transfer(request.write, request.address, request.data, request.size, response_data,
+                   response_status);
+      request.response_data = response_data;
+      request.response_status = response_status;
+      request.finished = $realtime;
+      request.done = 1;
+      if (request.checked) begin
+        if (response_status != AHB_OKAY)
+          fail($sformatf("%s %s %08h ended with status %0d", request.name,
+                         request.write ? "write to" : "read from", request.address, response_status));
+        else if (!request.write && (response_data & request.mask) != (request.data & request.mask))
+          fail($sformatf("%s at %08h reads %08h, expected %08h (mask %08h)", request.name,
+                         request.address, response_data, request.data, request.mask));
+      end
+      requests_served++;
+    end
+  end
+
+  function automatic bus_request bus_post(bit write, bit [31:0] address, bit [31:0] data,
+                                          bit [31:0] mask, bit [2:0] size, bit checked, string name);
+    bus_request request;
+    request = new();
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.mask = mask;
+    request.size = size;
+    request.checked = checked;
+    request.name = name;
+    bus_queue.push_back(request);
+    requests_issued++;
+    return request;
+  endfunction
+
+  task automatic ahb_sync();
+    int ticket;
+    ticket = requests_issued;
+    while (requests_served != ticket)
+      @(posedge hclk);
   endtask
+
+  // Start one transfer after every posted one, and wait for its outcome
+  function automatic bus_request ahb_start(bit write, bit [31:0] address, bit [31:0] write_data);
+    return bus_post(write, address, write_data, 32'h0, 3'd2, 0, "");
+  endfunction
+
+  task automatic ahb_finish(bus_request request);
+    while (!request.done)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_access(input bit write, input bit [31:0] address, input bit [31:0] write_data,
+                            input bit [2:0] size, output bit [31:0] read_data, output int status);
+    bus_request request;
+    request = bus_post(write, address, write_data, 32'h0, size, 0, "");
+    ahb_finish(request);
+    read_data = request.response_data;
+    status = request.response_status;
+  endtask
+
+  function automatic void reg_write(bit [31:0] address, bit [31:0] data);
+    void'(bus_post(1, address, data, 32'h0, 3'd2, 1, "register"));
+  endfunction
+
+  function automatic void reg_expect(bit [31:0] address, bit [31:0] expected, bit [31:0] mask,
+                                     string name);
+    void'(bus_post(0, address, expected, mask, 3'd2, 1, name));
+  endfunction
 
   task automatic reg_read(bit [31:0] address, output bit [31:0] data);
     int status;
-    ahb_acquire();
     ahb_access(0, address, 32'h0, 3'd2, data, status);
-    ahb_release();
     if (status != AHB_OKAY)
       fail($sformatf("read of %08h ended with status %0d", address, status));
-  endtask
-
-  task automatic reg_expect(bit [31:0] address, bit [31:0] expected, bit [31:0] mask, string name);
-    bit [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) != (expected & mask))
-      fail($sformatf("%s at %08h reads %08h, expected %08h (mask %08h)", name, address, data,
-                     expected, mask));
   endtask
 
   function automatic bit [31:0] port_register(int port, int word);
@@ -893,7 +964,7 @@ module tonopah_mrb_tb;
     changed = board.config_change_begin();
     changed.flood_select = value;
     reg_write(REG_FLOOD_SEL, value);
-    board.config_change_done();
+    config_done();
   endtask
 
   // Stations that the standard traffic reaches: the ringlet 0 port of each
@@ -929,6 +1000,7 @@ module tonopah_mrb_tb;
       write_meter(state, port, 0, 17'h0FFFF, 16'hFFFF);
       write_meter(state, port, 1, 17'h1FFFF, 16'hFFFF);
     end
+    ahb_sync();
   endtask
 
   // Reprogram after a core reset, with the reset state possible meanwhile
@@ -937,7 +1009,7 @@ module tonopah_mrb_tb;
     changed = board.config_change_begin();
     changed.reset();
     configure_network(changed);
-    board.config_change_done();
+    config_done();
   endtask
 
   // Traffic profiles
@@ -959,11 +1031,18 @@ module tonopah_mrb_tb;
     offer.contexts = '{0, 1};
   endfunction
 
-  function automatic void traffic_on(bit [3:0] ports);
+  task automatic traffic_on(bit [3:0] ports);
+    ahb_sync();
     for (int p = 0; p < 4; p++)
       if (ports[p])
         profile[p].enabled = 1;
-  endfunction
+  endtask
+
+  // Close a configuration change once its writes have been made
+  task automatic config_done();
+    ahb_sync();
+    board.config_change_done();
+  endtask
 
   // Test steps
 
@@ -993,21 +1072,12 @@ module tonopah_mrb_tb;
     core_low_time = $realtime;
     for (int p = 0; p < 4; p++)
       rrst_low_time[p] = $realtime;
-    fork
-      begin
-        #(FABRIC_RESET_NS);
-        hresetn = 1'b1;
-      end
-      begin
-        #(CORE_RESET_NS);
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(RING_RESET_NS);
-        for (int p = 0; p < 4; p++)
-          rrst_n[p] = 1'b1;
-      end
-    join
+    #(FABRIC_RESET_NS);
+    hresetn = 1'b1;
+    #(CORE_RESET_NS - FABRIC_RESET_NS);
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 4; p++)
+      rrst_n[p] = 1'b1;
     checks_armed = 1;
     wait_core(2);
     if ($isunknown(port_up))
@@ -1106,7 +1176,10 @@ module tonopah_mrb_tb;
     last_cycle = rclk_last_edge_cycle[port];
     board.disturbance_begin(port);
     port_disturbed[port] = 1;
-    progress($sformatf("rclk%0d stopped %s mid-frame", port, rclk[port] ? "high" : "low"));
+    if (rclk[port])
+      progress($sformatf("rclk%0d stopped high mid-frame", port));
+    else
+      progress($sformatf("rclk%0d stopped low mid-frame", port));
 
     waited = 0;
     while (port_up_seen[port] && waited < 200) begin
@@ -1166,7 +1239,27 @@ module tonopah_mrb_tb;
       full_load(p);
       profile[p].long_run_left = 3;
     end
+
+    // Each MAC holds off its first frame for 32 cycles. The egress backlog
+    // then covers the crossing jitter between frames; with the clocks at
+    // one rate the backlog would otherwise grow one cycle at a time, each
+    // step a transmit gap.
+    for (int p = 0; p < 4; p++)
+      tx_ready_percent[p] = 0;
     traffic_on(4'hF);
+    begin
+      int held [4];
+      held = '{0, 0, 0, 0};
+      while (tx_ready_percent[0] + tx_ready_percent[1] + tx_ready_percent[2] + tx_ready_percent[3] < 400) begin
+        @(posedge clk_core);
+        for (int p = 0; p < 4; p++)
+          if (tx_valid[p] === 1'b1 && tx_ready_percent[p] == 0) begin
+            held[p]++;
+            if (held[p] >= 52)
+              tx_ready_percent[p] = 100;
+          end
+      end
+    end
     for (int step = 0; step < 3; step++) begin
       #(5000.0);
       progress($sformatf("%0d frames delivered", board.delivered_count));
@@ -1190,8 +1283,10 @@ module tonopah_mrb_tb;
         ratio = real'(rx_words[p] - words_start[k]) / real'(rx_edges[p] - edges_start[k]);
       else
         ratio = real'(tx_words[p] - words_start[k]) / real'(tx_edges[p] - edges_start[k]);
-      progress($sformatf("port %0d %s: %s words per rclk cycle", p, k < 4 ? "receive" : "transmit",
-                         four_decimals(ratio)));
+      if (k < 4)
+        progress($sformatf("port %0d receive: %s words per rclk cycle", p, four_decimals(ratio)));
+      else
+        progress($sformatf("port %0d transmit: %s words per rclk cycle", p, four_decimals(ratio)));
       if (ratio < lowest)
         lowest = ratio;
     end
@@ -1205,6 +1300,7 @@ module tonopah_mrb_tb;
       for (int c = CLASS_A; c <= CLASS_B; c++) begin
         numbers.push_back(counter_rx_frames(p, c));
         numbers.push_back(counter_tx_frames(p, c));
+        numbers.push_back(counter_tx_bytes(p, c));
       end
     check_counters(numbers);
   endtask
@@ -1269,26 +1365,25 @@ module tonopah_mrb_tb;
     int status;
     bit [31:0] stops;
     reg_read(port_register(port, WORD_STOP_COUNT), stops);
+    ahb_sync();
     board.disturbance_begin(port);
     port_disturbed[port] = 1;
+    port_fell[port] = 0;
     rrst_n[port] = 1'b0;
     rrst_low_time[port] = $realtime;
     rx_abandon[port] = 1;
     tx_flush[port] = 1;
-    // Watch for the stop from the start, since the port may be up again before the access below ends
-    fork
-      wait_ports(4'hF & ~(4'b1 << port), 200, $sformatf("while rrst%0d_n acts as a stop", port));
-      begin
-        #(RING_RESET_NS);
-        rrst_n[port] = 1'b1;
-        ahb_acquire();
-        ahb_access(0, port_register(port, WORD_SHAPER_BURST), 0, 3'd2, data, status);
-        ahb_release();
-        if (status != AHB_OKAY || data[15:0] != 16'h0640)
-          fail($sformatf("SHAPER_BURST of port %0d read %08h with status %0d just after rrst%0d_n", port,
-                         data, status, port));
-      end
-    join
+    #(RING_RESET_NS);
+    rrst_n[port] = 1'b1;
+    ahb_access(0, port_register(port, WORD_SHAPER_BURST), 0, 3'd2, data, status);
+    if (status != AHB_OKAY || data[15:0] != 16'h0640)
+      fail($sformatf("SHAPER_BURST of port %0d read %08h with status %0d just after rrst%0d_n", port,
+                     data, status, port));
+
+    // the port may be up again already, so look for its fall since the reset
+    wait_core(200);
+    if (!port_fell[port])
+      fail($sformatf("port_up[%0d] never fell for rrst%0d_n", port, port));
     wait_ports(4'hF, 2000, $sformatf("after rrst%0d_n", port));
     wait_core(20);
     board.disturbance_end(port, 400.0);
@@ -1299,7 +1394,6 @@ module tonopah_mrb_tb;
   endtask
 
   // Registers that no reset of the fabric side may touch
-  bit [31:0] marker_flood_select;
   bit [31:0] marker_remap_hi;
   bit [31:0] marker_topo_data;
   bit [31:0] marker_cnt_index;
@@ -1325,9 +1419,7 @@ module tonopah_mrb_tb;
                                     bit [31:0] mask, string when);
     bit [31:0] data;
     int status;
-    ahb_acquire();
     ahb_access(1, address, value, 3'd2, data, status);
-    ahb_release();
     if (status == AHB_OKAY)
       reg_expect(address, value, mask, {"write just after ", when});
     else if (status == AHB_ERROR)
@@ -1339,6 +1431,7 @@ module tonopah_mrb_tb;
   task automatic fabric_reset_alone();
     bit [31:0] previous;
     reg_read(REG_REMAP_LO, previous);
+    ahb_sync();
     #(random.range(0, 19999) / 1000.0);
     hresetn = 1'b0;
     #(FABRIC_RESET_NS);
@@ -1354,6 +1447,8 @@ module tonopah_mrb_tb;
     bit [31:0] data;
     int status;
     mrb_config fresh;
+    bus_request request;
+    realtime released;
     for (int p = 0; p < 4; p++) begin
       board.disturbance_begin(p);
       port_disturbed[p] = 1;
@@ -1361,27 +1456,24 @@ module tonopah_mrb_tb;
       tx_flush[p] = 1;
     end
     fresh = new();
+    ahb_sync();
     board.push_state(port_up_seen, wrap_state, fresh, board.port_lag);
     core_rst_n = 1'b0;
     core_low_time = $realtime;
     meter = new(fresh);
-    fork
-      begin
-        #(CORE_RESET_NS);
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(10.0);
-        ahb_acquire();
-        ahb_access(0, REG_ID, 0, 3'd2, data, status);
-        ahb_release();
-        if (status != AHB_ERROR)
-          fail($sformatf("read during core_rst_n ended with status %0d", status));
-      end
-    join
-    ahb_acquire();
+    #(10.0);
+    request = ahb_start(0, REG_ID, 0);
+    #(CORE_RESET_NS - 10.0);
+    core_rst_n = 1'b1;
+    released = $realtime;
+    ahb_finish(request);
+    if (request.finished <= released && request.response_status != AHB_ERROR)
+      fail($sformatf("read during core_rst_n ended with status %0d", request.response_status));
+    else if (!(request.response_status == AHB_ERROR
+               || request.response_status == AHB_OKAY && request.response_data == ID_VALUE))
+      fail($sformatf("read across the end of core_rst_n gave %08h with status %0d",
+                     request.response_data, request.response_status));
     ahb_access(0, REG_ID, 0, 3'd2, data, status);
-    ahb_release();
     if (!(status == AHB_ERROR || status == AHB_OKAY && data == ID_VALUE))
       fail($sformatf("ID read just after core_rst_n gave %08h with status %0d", data, status));
     wait_ports(4'hF, 3000, "after core_rst_n");
@@ -1401,6 +1493,8 @@ module tonopah_mrb_tb;
     bit [31:0] data;
     int status;
     mrb_config fresh;
+    bus_request request;
+    realtime released;
     for (int p = 0; p < 4; p++) begin
       board.disturbance_begin(p);
       port_disturbed[p] = 1;
@@ -1410,6 +1504,7 @@ module tonopah_mrb_tb;
     end
     fresh = new();
     board.push_state(port_up_seen, wrap_state, fresh, board.port_lag);
+    ahb_sync();
     meter = new(fresh);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1420,26 +1515,21 @@ module tonopah_mrb_tb;
     end
     #(FABRIC_RESET_NS);
     hresetn = 1'b1;
-    // Release core_rst_n at exactly its minimum length, whatever the AHB access in between takes
-    fork
-      begin
-        #(CORE_RESET_NS - FABRIC_RESET_NS);
-        core_rst_n = 1'b1;
-        for (int p = 0; p < 4; p++)
-          rrst_n[p] = 1'b1;
-      end
-      begin
-        ahb_acquire();
-        ahb_access(0, REG_ID, 0, 3'd2, data, status);
-        ahb_release();
-      end
-    join
-    // The access may meet the release of core_rst_n, so either outcome is legal, never a wrong value
-    if (!(status == AHB_ERROR || status == AHB_OKAY && data == ID_VALUE))
-      fail($sformatf("read across the end of core_rst_n gave %08h with status %0d", data, status));
-    ahb_acquire();
+    // An access in the first cycle after hresetn, while core_rst_n is still low
+    request = ahb_start(0, REG_ID, 0);
+    #(CORE_RESET_NS - FABRIC_RESET_NS);
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 4; p++)
+      rrst_n[p] = 1'b1;
+    released = $realtime;
+    ahb_finish(request);
+    if (request.finished <= released && request.response_status != AHB_ERROR)
+      fail($sformatf("read during core_rst_n ended with status %0d", request.response_status));
+    else if (!(request.response_status == AHB_ERROR
+               || request.response_status == AHB_OKAY && request.response_data == ID_VALUE))
+      fail($sformatf("read across the end of core_rst_n gave %08h with status %0d",
+                     request.response_data, request.response_status));
     ahb_access(0, REG_ID, 0, 3'd2, data, status);
-    ahb_release();
     if (!(status == AHB_ERROR || status == AHB_OKAY && data == ID_VALUE))
       fail($sformatf("ID read just after all resets gave %08h with status %0d", data, status));
     if ($isunknown(port_up))
@@ -1459,10 +1549,8 @@ module tonopah_mrb_tb;
     bit [31:0] data;
     int status;
     realtime began;
-    ahb_acquire();
     ahb_access(1, address, 32'h0, 3'd2, data, status);
     began = ahb_address_time;
-    ahb_release();
     cycles = int'(($realtime - began) / HCLK_NS);
   endtask
 
@@ -1478,30 +1566,25 @@ module tonopah_mrb_tb;
       bit [31:0] data;
       bit [31:0] after;
       int status;
+      realtime issued;
+      bus_request request;
       value = {8'hA5, k[7:0], random.next() & 16'hFFFF};
-      fork
-        begin
-          ahb_acquire();
-          ahb_access(1, REG_REMAP_LO, value, 3'd2, data, status);
-          ahb_release();
-        end
-        begin
-          realtime issued;
-          issued = $realtime;
-          wait (ahb_address_time > issued);
-          #(k * HCLK_NS + random.range(1, 19000) / 1000.0);
-          hresetn = 1'b0;
-          #(FABRIC_RESET_NS);
-          hresetn = 1'b1;
-        end
-      join
-      wait (ahb_busy == 0);
+      ahb_sync();
+      issued = $realtime;
+      request = ahb_start(1, REG_REMAP_LO, value);
+      wait (ahb_address_time > issued);
+      #(k * HCLK_NS + random.range(1, 19000) / 1000.0);
+      hresetn = 1'b0;
+      #(FABRIC_RESET_NS);
+      hresetn = 1'b1;
+      ahb_finish(request);
+      status = request.response_status;
       reg_read(REG_REMAP_LO, after);
       if (after != previous && after != value)
         fail($sformatf("hresetn at cycle %0d of a write left REMAP_LO at %08h, neither %08h nor %08h",
                        k, after, previous, value));
       if (status == AHB_OKAY && after != value)
-        fail($sformatf("write finished OKAY previous hresetn at cycle %0d but REMAP_LO is %08h", k, after));
+        fail($sformatf("write finished OKAY before hresetn at cycle %0d but REMAP_LO is %08h", k, after));
       previous = after;
       check_markers($sformatf("after hresetn at cycle %0d", k));
     end
@@ -1514,32 +1597,27 @@ module tonopah_mrb_tb;
     int cycles;
     measure_crossing(port_register(port, WORD_SHAPER_BURST), cycles);
     reg_write(port_register(port, WORD_SHAPER_BURST), 16'h0640);
-    for (int k = 0; k <= cycles + 1; k += 2) begin
+    for (int k = 0; k <= cycles + 1; k++) begin
       bit [31:0] value;
-      bit [31:0] data;
       int status;
+      realtime issued;
+      bus_request request;
       value = 16'h0700 + k;
       board.disturbance_begin(port);
       port_disturbed[port] = 1;
-      fork
-        begin
-          ahb_acquire();
-          ahb_access(1, port_register(port, WORD_SHAPER_BURST), value, 3'd2, data, status);
-          ahb_release();
-        end
-        begin
-          realtime issued;
-          issued = $realtime;
-          wait (ahb_address_time > issued);
-          #(k * HCLK_NS + random.range(1, 19000) / 1000.0);
-          rrst_n[port] = 1'b0;
-          rrst_low_time[port] = $realtime;
-          rx_abandon[port] = 1;
-          tx_flush[port] = 1;
-          #(RING_RESET_NS);
-          rrst_n[port] = 1'b1;
-        end
-      join
+      ahb_sync();
+      issued = $realtime;
+      request = ahb_start(1, port_register(port, WORD_SHAPER_BURST), value);
+      wait (ahb_address_time > issued);
+      #(k * HCLK_NS + random.range(1, 19000) / 1000.0);
+      rrst_n[port] = 1'b0;
+      rrst_low_time[port] = $realtime;
+      rx_abandon[port] = 1;
+      tx_flush[port] = 1;
+      #(RING_RESET_NS);
+      rrst_n[port] = 1'b1;
+      ahb_finish(request);
+      status = request.response_status;
       if (status != AHB_OKAY)
         fail($sformatf("port %0d register write with rrst%0d_n at cycle %0d ended with status %0d",
                        port, port, k, status));
@@ -1574,31 +1652,27 @@ module tonopah_mrb_tb;
       int status;
       realtime released;
       realtime completed;
+      realtime issued;
+      bus_request request;
       value = 16'h0100 + k;
-      fork
-        begin
-          ahb_acquire();
-          ahb_access(1, port_register(2, WORD_SHAPER_BURST), value, 3'd2, data, status);
-          completed = $realtime;
-          ahb_release();
-        end
-        begin
-          realtime issued;
-          issued = $realtime;
-          wait (ahb_address_time > issued);
-          @(posedge clk_core);
-          repeat (k)
-            @(posedge clk_core);
-          #(random.range(1, 7000) / 1000.0);
-          core_rst_n = 1'b0;
-          core_low_time = $realtime;
-          for (int p = 0; p < 4; p++)
-            tx_flush[p] = 1;
-          #(CORE_RESET_NS);
-          core_rst_n = 1'b1;
-          released = $realtime;
-        end
-      join
+      ahb_sync();
+      issued = $realtime;
+      request = ahb_start(1, port_register(2, WORD_SHAPER_BURST), value);
+      wait (ahb_address_time > issued);
+      @(posedge clk_core);
+      repeat (k)
+        @(posedge clk_core);
+      #(random.range(1, 7000) / 1000.0);
+      core_rst_n = 1'b0;
+      core_low_time = $realtime;
+      for (int p = 0; p < 4; p++)
+        tx_flush[p] = 1;
+      #(CORE_RESET_NS);
+      core_rst_n = 1'b1;
+      released = $realtime;
+      ahb_finish(request);
+      status = request.response_status;
+      completed = request.finished;
       if (status != AHB_OKAY && status != AHB_ERROR)
         fail($sformatf("write with core_rst_n at cycle %0d ended with status %0d", k, status));
       wait_ports(4'hF, 3000, "after core_rst_n in the sweep");
@@ -1670,29 +1744,51 @@ module tonopah_mrb_tb;
     state = board.config_now();
     configure_network(state);
 
-    // Zero rates, so the buckets only drain: context 2 runs green (B),
-    // yellow, then red; context 3 runs green (A), then red
+    // Zero rates, so the buckets only drain: context 2 runs green, yellow,
+    // then red; context 3 runs green, then red. The committed class of each
+    // differs between the ports.
     for (int p = 0; p < 4; p++) begin
-      write_meter(state, p, 2, 17'h10000, 16'h0000);
+      write_meter(state, p, 2, {p[0], 16'h0000}, 16'h0000);
       write_bursts(state, p, 2, 16'd300 + 16'd150 * p, 16'd1600 + 16'd200 * p);
-      write_meter(state, p, 3, 17'h00000, 16'h0000);
+      write_meter(state, p, 3, {~p[0], 16'h0000}, 16'h0000);
       write_bursts(state, p, 3, 16'd900, 16'd900);
     end
+    ahb_sync();
     wait_core(4);
     for (int p = 0; p < 4; p++)
       meter.refill(state, p, 1);
     progress("meters configured");
 
     // A burst of frames per port, with context 63 frames mixed in, which
-    // touch no bucket
+    // touch no bucket. Some frames take exactly what a bucket holds, which
+    // puts them on the boundary of their color.
     for (int p = 0; p < 4; p++) begin
+      longint committed [4];
+      longint peak [4];
+      for (int c = 2; c < 4; c++) begin
+        committed[c] = meter.committed[p][c];
+        peak[c] = meter.peak[p][c];
+      end
       for (int k = 0; k < 36; k++) begin
         int context_number;
         int draw;
+        int length;
         draw = random.range(0, 9);
         context_number = draw < 6 ? 2 : (draw < 8 ? 3 : 63);
+        length = random.range(LEN_MIN, 260);
+        if (context_number < 63 && random.chance(35)) begin
+          if (committed[context_number] >= 256 * LEN_MIN && committed[context_number] <= 256 * LEN_MAX)
+            length = committed[context_number] / 256;
+          else if (peak[context_number] >= 256 * LEN_MIN && peak[context_number] <= 256 * LEN_MAX)
+            length = peak[context_number] / 256;
+        end
+        if (context_number < 63 && peak[context_number] >= 256 * length) begin
+          peak[context_number] -= 256 * length;
+          if (committed[context_number] >= 256 * length)
+            committed[context_number] -= 256 * length;
+        end
         rx_pending[p].push_back(make_frame(p, profile[p].unicast[random.range(0, 1)], context_number,
-                                           random.range(LEN_MIN, 260), 0));
+                                           length, 0));
       end
       tx_ready_percent[p] = 85;
     end
@@ -1703,6 +1799,7 @@ module tonopah_mrb_tb;
         numbers.push_back(counter_rx_frames(p, c));
         numbers.push_back(counter_rx_bytes(p, c));
         numbers.push_back(counter_tx_frames(p, c));
+        numbers.push_back(counter_tx_bytes(p, c));
       end
     all_drop_counters(numbers);
     check_counters(numbers);
@@ -1744,6 +1841,7 @@ module tonopah_mrb_tb;
       profile[1].unicast.delete();
       profile[1].unicast.push_back(address);
     end
+    ahb_sync();
     wait_core(4);
     for (int p = 0; p < 2; p++)
       meter.refill(state, p, 1);
@@ -1900,6 +1998,9 @@ module tonopah_mrb_tb;
     reg_read(REG_PORT_STATUS, status_word);
     if (status_word[9:4] != 6'b10_0100)
       fail($sformatf("PORT_STATUS reads %08h with ring B wrapped at port 2", status_word));
+    reg_expect(port_register(2, WORD_STATUS), 32'h3, 32'h3, "port 2 PORT_STATUS with its wrap");
+    reg_expect(port_register(3, WORD_STATUS), 32'h1, 32'h3, "port 3 PORT_STATUS without wrap");
+    ahb_sync();
     progress($sformatf("ring B wrapped: %0d frames delivered", board.delivered_count));
     @(posedge rclk[2]);
     set_wrap(2, 0);
@@ -1939,7 +2040,7 @@ module tonopah_mrb_tb;
       mrb_config changed;
       changed = board.config_change_begin();
       write_remap(changed, 0, swap_index, entry_x);
-      board.config_change_done();
+      config_done();
     end
     profile[1].unicast.push_back(swap_x);
     profile[1].unicast.push_back(swap_y);
@@ -1955,7 +2056,7 @@ module tonopah_mrb_tb;
       reg_write(REG_REMAP_HI, entry[63:32]);
       reg_write(REG_REMAP_CMD, 1);
       changed.remap[0][swap_index] = entry;
-      board.config_change_done();
+      config_done();
       #(random.range(300, 900) * 1.0);
     end
     progress($sformatf("entry rewritten 16 times: %0d frames delivered", board.delivered_count));
@@ -2054,12 +2155,10 @@ module tonopah_mrb_tb;
   task automatic expect_error(bit write, bit [31:0] address, bit [2:0] size);
     bit [31:0] data;
     int status;
-    ahb_acquire();
     ahb_access(write, address, 32'hFFFF_FFFF, size, data, status);
-    ahb_release();
     if (status != AHB_ERROR)
       fail($sformatf("%s of size %0d at %08h ended with status %0d, expected ERROR",
-                     write ? "write" : "read", size, address, status));
+                     write ? "write" : "read ", size, address, status));
   endtask
 
   // A distinct value for each meter word, so a decode fault shows as a wrong read
@@ -2223,7 +2322,7 @@ module tonopah_mrb_tb;
     progress("every meter word checked");
 
     // IDLE and BUSY transfers with hsel high take no action and get no wait state
-    ahb_acquire();
+    ahb_sync();
     foreach (idle_kinds[k]) begin
       @(posedge hclk);
       #0.1;
@@ -2244,7 +2343,6 @@ module tonopah_mrb_tb;
                          ahb_hresp));
       end
     end
-    ahb_release();
     reg_expect(REG_FLOOD_SEL, 0, 32'h3, "FLOOD_SEL after IDLE and BUSY writes");
     progress("IDLE and BUSY transfers checked");
 
@@ -2276,7 +2374,7 @@ module tonopah_mrb_tb;
       changed = board.config_change_begin();
       changed.meter_cir[2][0] = cir;
       reg_write(meter_register(2, 0, 0), cir);
-      board.config_change_done();
+      config_done();
       #(random.range(300, 800) * 1.0);
     end
     drain(2000.0);
@@ -2311,6 +2409,17 @@ module tonopah_mrb_tb;
       progress($sformatf("port 2 counted %0d class A and %0d class B frames while its meter changed",
                          class_a, class_b));
     end
+
+    // counter numbers that count nothing
+    begin
+      int unused [4];
+      unused = '{'h43, 'h53, 'h60, 'h7F};
+      foreach (unused[k]) begin
+        counter_read(unused[k], 0, value);
+        if (value != 0)
+          fail($sformatf("counter %02h reads %0d, expected 0", unused[k], value));
+      end
+    end
     all_drop_counters(numbers);
     check_counters(numbers);
   endtask
@@ -2330,7 +2439,9 @@ module tonopah_mrb_tb;
     state = board.config_now();
     program_topology(state, '{3, 6, 11});
 
-    // every source of ring A to port 2, every source of ring B to port 0
+    // Every source of ring A sends class A to port 2, every source of ring
+    // B class B to port 0. One class per egress port, because strict
+    // priority between classes may rightly hold one source back.
     for (int p = 0; p < 4; p++) begin
       bit [47:0] address;
       int station;
@@ -2342,6 +2453,8 @@ module tonopah_mrb_tb;
       profile[p].group_percent = 0;
       profile[p].miss_percent = 0;
       profile[p].long_run_percent = 4;
+      profile[p].contexts = p < 2 ? '{0} : '{1};
+      profile[p].long_run_context = p < 2 ? 0 : 1;
       stall_check[p] = 1;
       stall_egress[p] = p < 2 ? 2 : 0;
       write_meter(state, p, 0, 17'h0FFFF, 16'hFFFF);
@@ -2350,6 +2463,7 @@ module tonopah_mrb_tb;
     progress("all sources aimed at ports 0 and 2");
     traffic_on(4'hF);
     #(8000.0);
+    starve_check = 1;
     for (int p = 0; p < 4; p++) begin
       words_start[p] = rx_words[p];
       edges_start[p] = tx_edges[p];
@@ -2359,6 +2473,7 @@ module tonopah_mrb_tb;
       #(6000.0);
       progress($sformatf("%0d frames delivered", board.delivered_count));
     end
+    starve_check = 0;
     for (int p = 0; p < 4; p++) begin
       share[p] = real'(rx_words[p] - words_start[p]);
       egress_rate[p] = real'(tx_words[p] - egress_rate[p]) / real'(tx_edges[p] - edges_start[p]);
@@ -2368,13 +2483,15 @@ module tonopah_mrb_tb;
       real total;
       first_source = e == 2 ? 0 : 2;
       total = share[first_source] + share[first_source + 1];
-      progress($sformatf("port %0d sends %.4f words per cycle, ports %0d and %0d took %.3f and %.3f of it",
+      // The shares are printed only: a window holds a few frames of random
+      // length each, so they say little. The check that both sources
+      // progress is the bound on bytes from one while the other waits.
+      progress($sformatf("port %0d sends %.4f words per cycle, ports %0d and %0d took %.3f and %.3f of it in %0d and %0d frames",
                          e, egress_rate[e], first_source, first_source + 1,
-                         share[first_source] / total, share[first_source + 1] / total));
+                         share[first_source] / total, share[first_source + 1] / total,
+                         window_frames[first_source], window_frames[first_source + 1]));
       if (egress_rate[e] < 0.95)
         fail($sformatf("port %0d sent only %.4f words per cycle under contention", e, egress_rate[e]));
-      if (share[first_source] / total < 0.3 || share[first_source + 1] / total < 0.3)
-        fail($sformatf("ports %0d and %0d did not share port %0d", first_source, first_source + 1, e));
     end
     drain(2000.0);
     for (int p = 0; p < 4; p++)
@@ -2410,7 +2527,6 @@ module tonopah_mrb_tb;
       board = new(first, core_period);
       meter = new(first);
     end
-    board.rings = rings;
 
     // idle inputs, every reset asserted
     core_rst_n = 1'b0;
@@ -2427,9 +2543,9 @@ module tonopah_mrb_tb;
     ahb_hburst = 3'b000;
     ahb_hprot = 4'b0011;
     ahb_hwdata = 32'h0;
-    ahb_busy = 0;
     ahb_address_time = 0;
     shaper_log = 0;
+    starve_check = 0;
     port_up_seen = 4'b0000;
     wrap_state = 4'b0000;
     for (int p = 0; p < 4; p++) begin
@@ -2461,11 +2577,15 @@ module tonopah_mrb_tb;
       tx_edges[p] = 0;
       port_down_time[p] = 0;
       port_disturbed[p] = 0;
+      port_fell[p] = 0;
       stall_check[p] = 0;
       stall_reported[p] = 0;
       unjustified_stall[p] = 0;
-      for (int e = 0; e < 4; e++)
+      for (int e = 0; e < 4; e++) begin
         reserved_words[p][e] = 0;
+        bytes_since[p][e] = 0;
+      end
+      window_frames[p] = 0;
       for (int c = 0; c < 64; c++)
         class_override[p][c] = 4'b0000;
       profile[p] = new();
@@ -2473,18 +2593,21 @@ module tonopah_mrb_tb;
 
     progress($sformatf("seed %0d, core clock %.3f ns", seed, core_period));
     case (test_name)
-      "workload":         test_workload();
-      "stop_restart":     test_stop_restart();
-      "resets":           test_resets();
-      "meters":           test_meters();
-      "shaper":           test_shaper();
-      "remap_flood_wrap": test_remap_flood_wrap();
-      "header_errors":    test_header_errors();
-      "ahb_regs":         test_ahb_regs();
-      "contention":       test_contention();
-      default:            fail($sformatf("no run named %s", test_name));
+      "workload":         selected_run = 1;
+      "stop_restart":     selected_run = 2;
+      "resets":           selected_run = 3;
+      "meters":           selected_run = 4;
+      "shaper":           selected_run = 5;
+      "remap_flood_wrap": selected_run = 6;
+      "header_errors":    selected_run = 7;
+      "ahb_regs":         selected_run = 8;
+      "contention":       selected_run = 9;
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        run_finished = 1;
+      end
     endcase
-
+    wait (run_finished);
     if (board.errors == 0) begin
       progress("done");
       $display("BENCH PASS");
@@ -2493,6 +2616,70 @@ module tonopah_mrb_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  end
+
+  // Each run in a process of its own keeps every process small to compile
+  initial begin
+    wait (selected_run == 1);
+    test_workload();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 2);
+    test_stop_restart();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 3);
+    test_resets();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 4);
+    test_meters();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 5);
+    test_shaper();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 6);
+    test_remap_flood_wrap();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 7);
+    test_header_errors();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 8);
+    test_ahb_regs();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 9);
+    test_contention();
+    ahb_sync();
+    run_finished = 1;
   end
 
   // Watchdog in simulated time
