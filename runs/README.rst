@@ -98,3 +98,14 @@ included.
      -
      -
      - `bench-1 <bench-1.rst>`_
+   * - bench-2
+     - c065cf2
+     - top (RTL)
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-2 <bench-2.rst>`_

@@ -31,10 +31,10 @@ Figures come from the runs named (records in `runs/`), at the commit given.
 | SRAMs | 24 | 24 placed | place-62, 2263f51 | met |
 | die | 4:1, at most 7.0 mm2 | 4:1, 9.42 mm2 | place-62, 2263f51 | **open** |
 | utilization | starts at 62% | 64.7% flat after placement (61.0% at floorplan) | place-62, 2263f51 | met at the start |
-| throughput | at least 10.0 Gb/s | 10.0 (workload run, RTL) | bench-1, 7722c90 | met on RTL |
-| isolation | at most 24 core cycles | 12 (stop_restart run, RTL) | bench-1, 7722c90 | met on RTL |
-| restart | at most 300 core cycles | 16 (stop_restart run, RTL) | bench-1, 7722c90 | met on RTL |
-| frame errors | 0 | 0 (stop_restart run, RTL) | bench-1, 7722c90 | met on RTL |
+| throughput | at least 10.0 Gb/s | 10.0 (workload run, RTL) | bench-2, c065cf2 | met on RTL |
+| isolation | at most 24 core cycles | 12 (stop_restart run, RTL) | bench-2, c065cf2 | met on RTL |
+| restart | at most 300 core cycles | 15 to 16 over draws (stop_restart run, RTL) | bench-2, c065cf2 | met on RTL |
+| frame errors | 0 | 0 (stop_restart run, RTL) | bench-2, c065cf2 | met on RTL |
 | fair rate and wrap | within 16 core cycles | 8 measured, 11 by analysis (partition unit test) | | by unit test only |
 | insertion delay, skew | clk_core 5.1/0.7 ns, rclk 4.6/0.5 ns, hclk 2.7/0.5 ns | not run (no clock tree yet) | | **open** |
 | recovery and removal | met at both corners | not run (needs clock tree and routing) | | **open** |
@@ -56,12 +56,9 @@ Open:
   (runs, place-7mm2). `METER_CONTEXTS` is 8, the smallest accepted value.
 - Clock trees, routing, antenna repair, fill, GDS, the partition's final views
   and the whole sign-off run at both levels.
-- The testbench's `contention` run fails on the present random draw (ports 2
-  and 3 took 0.739 and 0.261 of port 0, against the run's bound of 0.3 each);
-  the cause is not found. It is listed in `signoff/pending`.
-- Mutants: the top's mutant check caught 24 of 30 (80% against 85%) and 17 of
-  20 control mutants; ahb_regs gained checks for two survivors but the check was
-  not run again. Mutants and coverage join CI once every bench run passes.
+- Mutants: the top's mutant check caught 28 of 30 and 18 of 20 control mutants
+  (bench-2), a pass, on the bench before its last edits; it is not in CI yet,
+  and coverage and gate-level simulation have not run.
 - The four figures above are from RTL simulation; the stop-restart run on the
   routed netlist waits for routing.
 - The equivalence check catches a swapped gate as "no answer" (exit 2), not as
