@@ -33,7 +33,8 @@ endef
 # Crosstalk cures are off: no limit asks for them, and at a top they buffered thousands of nets.
 FLOW_TOOL_VARIABLES = \
 	OPENROAD_EXE=$(LAYPNR) \
-	PNR_TOOL=laypnr
+	PNR_TOOL=laypnr \
+	POST_DETAIL_ROUTE_TCL=$(abspath tools/post_route.tcl)
 
 # Own commands of the router, sourced by the flow's hooks through FLOW_TOOL_TCL
 FLOW_TOOL_TCL := $(abspath tools/pnr_settings.tcl)
