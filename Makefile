@@ -10,10 +10,10 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: all flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) outline sizing pictures \
-	check-floorplan signoff-lock ci clean-flow FORCE
+.PHONY: all flow $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route final,$(stage)-$(level))) outline sizing pictures \
+	check-floorplan signoff-lock signoff ci clean-flow FORCE
 all: flow
-flow: place-ringlet_port place-tonopah_mrb
+flow: final-ringlet_port final-tonopah_mrb
 
 # Kit views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -118,6 +118,13 @@ define stage_key
 	    --stages $(FLOW_HOME)/scripts/variables.yaml --stage $(2) $(if $(3),--after $(3)) $(4))
 endef
 
+# Report a stage: timing at both corners, worst paths, area, DEF and netlist in build/LEVEL/STAGE
+# $(1) level, $(2) stage, $(3) database name
+define stage_report
+	$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(2) \
+	    REPORT_STAGE=$(2) REPORT_ODB=$(3).odb REPORT_SDC=$(3).sdc REPORT_DIR=$(abspath $(BUILD)/$(1)/$(2))
+endef
+
 ringlet_port_FLOORPLAN_INPUTS = $(OUTLINE)
 tonopah_mrb_FLOORPLAN_INPUTS = $(OUTLINE) $(BUILD)/ringlet_port/abstract/ringlet_port.lef \
 	$(BUILD)/ringlet_port/abstract/ringlet_port_slow.lib $(BUILD)/ringlet_port/abstract/ringlet_port_fast.lib
@@ -128,6 +135,18 @@ $(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/synth/$(1).v $$($(1)_FLOORPLAN_I
 
 $(BUILD)/$(1)/keys/place.key: $(BUILD)/$(1)/keys/floorplan.key FORCE
 	$$(call stage_key,$(1),place,$(BUILD)/$(1)/keys/floorplan.key,tools/tools.mk)
+
+$(BUILD)/$(1)/keys/cts.key: $(BUILD)/$(1)/keys/place.key FORCE
+	$$(call stage_key,$(1),cts,$(BUILD)/$(1)/keys/place.key,$$(CONSTRAINTS))
+
+$(BUILD)/$(1)/keys/grt.key: $(BUILD)/$(1)/keys/cts.key FORCE
+	$$(call stage_key,$(1),grt,$(BUILD)/$(1)/keys/cts.key)
+
+$(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/grt.key FORCE
+	$$(call stage_key,$(1),route,$(BUILD)/$(1)/keys/grt.key)
+
+$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/route.key FORCE
+	$$(call stage_key,$(1),final,$(BUILD)/$(1)/keys/route.key)
 
 # Start the flow from the netlist, dropping every later result
 $(BUILD)/$(1)/done/floorplan: $(BUILD)/$(1)/keys/floorplan.key
@@ -143,12 +162,43 @@ $(BUILD)/$(1)/done/place: $(BUILD)/$(1)/keys/place.key $(BUILD)/$(1)/done/floorp
 	@echo "placement of $(1)"
 	cd $(call ORFS_RESULTS,$(1)) && rm -f 3_* 4_* 5_* 6_*
 	$$(call orfs,$(1)) place
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
-	    PLACE_REPORT_DIR=$(abspath $(BUILD)/$(1)/place)
+	$$(call stage_report,$(1),place,3_place)
+	touch $$@
+
+$(BUILD)/$(1)/done/cts: $(BUILD)/$(1)/keys/cts.key $(BUILD)/$(1)/done/place
+	@echo "clock tree of $(1)"
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 4_* 5_* 6_*
+	$$(call orfs,$(1)) cts
+	$$(call stage_report,$(1),cts,4_cts)
+	touch $$@
+
+$(BUILD)/$(1)/done/grt: $(BUILD)/$(1)/keys/grt.key $(BUILD)/$(1)/done/cts
+	@echo "global routing of $(1)"
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 5_* 6_*
+	$$(call orfs,$(1)) grt
+	$$(call stage_report,$(1),grt,5_1_grt)
+	touch $$@
+
+$(BUILD)/$(1)/done/route: $(BUILD)/$(1)/keys/route.key $(BUILD)/$(1)/done/grt
+	@echo "detailed routing of $(1)"
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 5_2_* 5_3_* 5_route* 6_*
+	$$(call orfs,$(1)) route
+	$$(call stage_report,$(1),route,5_route)
+	touch $$@
+
+$(BUILD)/$(1)/done/final: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/done/route
+	@echo "final layout of $(1)"
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 6_*
+	$$(call orfs,$(1)) finish
+	$$(call stage_report,$(1),final,6_final)
 	touch $$@
 
 floorplan-$(1): $(BUILD)/$(1)/done/floorplan
 place-$(1): $(BUILD)/$(1)/done/place
+cts-$(1): $(BUILD)/$(1)/done/cts
+grt-$(1): $(BUILD)/$(1)/done/grt
+route-$(1): $(BUILD)/$(1)/done/route
+final-$(1): $(BUILD)/$(1)/done/final
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 
@@ -156,22 +206,28 @@ $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 PORT_CORNERS = slow typ fast
 define abstract_corner
 	$(call orfs,ringlet_port) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) ABSTRACT_DIR=$(PORT_ABSTRACT)
+	    RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) ABSTRACT_DIR=$(PORT_ABSTRACT) ABSTRACT_STAGE=6_final
 
 endef
-$(BUILD)/ringlet_port/abstract/ringlet_port.lef: $(BUILD)/ringlet_port/done/place
+$(BUILD)/ringlet_port/abstract/ringlet_port.lef: $(BUILD)/ringlet_port/done/final
 	mkdir -p $(PORT_ABSTRACT)
 	$(foreach corner,$(PORT_CORNERS),$(call abstract_corner,$(corner)))
 	touch $@
 $(foreach corner,$(PORT_CORNERS),$(BUILD)/ringlet_port/abstract/ringlet_port_$(corner).lib): \
 	$(BUILD)/ringlet_port/abstract/ringlet_port.lef
 
-# Pictures of the placed levels
-doc/%_placed.png: $(BUILD)/%/done/place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/$*/place/$*.def) PICTURE_FILE=$(abspath $@) \
-	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(if $(filter tonopah_mrb,$*),$(PORT_ABSTRACT)/ringlet_port.lef)" \
+# Pictures of the placed and routed levels
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_FILE=$(abspath $(2)) \
+	    PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter tonopah_mrb,$(3)),$(PORT_ABSTRACT)/ringlet_port.lef)" \
 	    $(OPENROAD) -no_init -exit flow/common/picture.tcl
-pictures: doc/ringlet_port_placed.png doc/tonopah_mrb_placed.png
+endef
+doc/%_placed.png: $(BUILD)/%/done/place
+	$(call picture,$(BUILD)/$*/place/$*.def,$@,$*)
+doc/%_routed.png: $(BUILD)/%/done/final
+	$(call picture,$(BUILD)/$*/final/$*.def,$@,$*)
+pictures: $(foreach level,$(LEVELS),doc/$(level)_placed.png doc/$(level)_routed.png)
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: place-ringlet_port place-tonopah_mrb
@@ -189,6 +245,15 @@ function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*-function
 early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(BUILD)/signoff/$*-early
+
+# Whole sign-off of a level, on its final layout
+signoff-%: final-%
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+
+# Rebuild every level to GDS, then run sign-off on the partition and the top, and the project's own checks
+signoff: flow
+	$(MAKE) signoff-ringlet_port
+	$(MAKE) signoff-tonopah_mrb
 
 ci:
 	bash scripts/ci.sh

@@ -39,10 +39,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.15
 export TNS_END_PERCENT = 100
 
-# Clock tree, held to the kit's fanout limit of 8
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
+# Clock tree, held to the kit's fanout limit of 8, with its skew bounded
+# Without the bound the tree builder spends skew on data paths, which moves port registers off the mean arrival.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 150 -max_skew 0.25
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+
+# Repair after the tree against the budgets that the built tree gives
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 
 # Repair margins
 # Hold into the memories needs 0.1 ns of margin.
@@ -51,3 +55,6 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # Fill without decap cells, which break the Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports: the project's own stage reports replace the flow's metrics
+export SKIP_REPORT_METRICS = 1

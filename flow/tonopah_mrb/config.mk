@@ -26,6 +26,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tonopah_mrb/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/tonopah_mrb/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/tonopah_mrb/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/tonopah_mrb/pdn_join.tcl
+
+# Antenna diodes at the partitions' pins before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tonopah_mrb/partition_diodes.tcl
 
 # Routing up to TopMetal1, which the partitions leave free but for their straps
 export MIN_ROUTING_LAYER = Metal2
