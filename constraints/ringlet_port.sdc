@@ -19,13 +19,3 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] [get_pins 
 
 # Bound scan_mode and scan_en, which are static during a shift
 set_input_delay -clock scan_clk 10.0 [get_ports {scan_mode scan_en}]
-
-# Cut the scan steps between the ringlet and core trees on the functional clocks
-# Each such step runs through a lockup latch into a scan input (SCD). In functional mode scan_en is 0, so the flop
-# takes D and never captures a clk_core or rclk launch through SCD. In shift mode both trees run on scan_clk,
-# which still times these steps. The scan flops are swapped in after the first read, so the cut waits for them.
-set scan_inputs [get_pins -quiet */SCD]
-if {[llength $scan_inputs] > 0} {
-    set_false_path -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks rclk]
-    set_false_path -from [get_clocks rclk] -through $scan_inputs -to [get_clocks clk_core]
-}

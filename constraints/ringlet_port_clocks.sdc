@@ -46,23 +46,23 @@ set_input_delay {*}$core -min 0.0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$core -max 4.0 -add_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 -add_delay [get_ports scan_out*]
 
-# Gray pointers of the rx, tx and rx status FIFOs
-# Each pointer changes one bit at a time and is read through a two-stage synchronizer, so only the skew between
-# its bits matters. One core period, the shorter of the two clocks, keeps successive values in order.
+# Gray pointers of the rx, tx and rx status FIFOs, and Gray counts of the receive drop events
+# Each pointer or count changes one bit at a time and is read through a two-stage synchronizer, so only the skew
+# between its bits matters. One core period, the shorter of the two clocks, keeps successive values in order.
 set gray_first_stages [get_pins {u_rx_fifo.u_write_pointer_sync.sync_stage1*/D u_rx_fifo.u_read_pointer_sync.sync_stage1*/D
     u_tx_fifo.u_write_pointer_sync.sync_stage1*/D u_tx_fifo.u_read_pointer_sync.sync_stage1*/D
-    u_rx_status_fifo.u_write_pointer_sync.sync_stage1*/D u_rx_status_fifo.u_read_pointer_sync.sync_stage1*/D}]
+    u_rx_status_fifo.u_write_pointer_sync.sync_stage1*/D u_rx_status_fifo.u_read_pointer_sync.sync_stage1*/D
+    u_drop_events.u_crc_sync.sync_stage1*/D u_drop_events.u_length_sync.sync_stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $gray_first_stages
 # Leave their hold to the synchronizer
-set_false_path -hold -to $gray_first_stages
+set_false_path -hold -from [get_clocks {clk_core rclk}] -to $gray_first_stages
 
-# Toggles of the stop detector and the receive drop events
-# Each toggle changes at most once in three ringlet cycles and is sampled by a two-stage synchronizer.
-set toggle_first_stages [get_pins {u_stop_detect.u_toggle_sync.sync_stage1*/D
-    u_drop_events.u_crc_sync.sync_stage1*/D u_drop_events.u_length_sync.sync_stage1*/D}]
+# Toggle of the stop detector
+# The toggle changes once in each ringlet cycle and is sampled by a two-stage synchronizer.
+set toggle_first_stages [get_pins {u_stop_detect.u_toggle_sync.sync_stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $toggle_first_stages
 # Leave their hold to the synchronizer
-set_false_path -hold -to $toggle_first_stages
+set_false_path -hold -from [get_clocks {clk_core rclk}] -to $toggle_first_stages
 
 # Held rx frame status words
 # A status bit stays still until the Gray write pointer that covers it has crossed, and is captured at least two
@@ -79,17 +79,27 @@ set_false_path -hold -from $frame_status_words -to [get_clocks clk_core]
 set publish_first_stage [get_pins {u_status_sync.u_toggle_sync.sync_stage1*/D}]
 set_max_delay 4.0 -ignore_clock_latency -to $publish_first_stage
 # Leave its hold to the synchronizer
-set_false_path -hold -to $publish_first_stage
+set_false_path -hold -from [get_clocks {clk_core rclk}] -to $publish_first_stage
 set status_words [get_pins {u_status_sync.status_hold*/CLK}]
 set_max_delay 4.0 -ignore_clock_latency -from $status_words -to [get_clocks clk_core]
 # Skip hold on the held status word, which the publish toggle's synchronizer already waits for
 set_false_path -hold -from $status_words -to [get_clocks clk_core]
 
 # Controller's ringlet reset request
-# rclk_run is a core-clock register that asserts the ringlet-side resets asynchronously, and their synchronizers
-# release it on rclk. One core period keeps the assertion within a cycle at either end.
-set reset_request [get_pins {u_port_ctrl.rclk_run*/CLK}]
-set ringlet_reset_pins [get_pins {u_crossing_reset.sync_stage*/RESET_B u_ringlet_reset.sync_stage*/RESET_B}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_request -to $ringlet_reset_pins
-# Leave the release to the ringlet reset synchronizers
-set_false_path -hold -from $reset_request -to $ringlet_reset_pins
+# rclk_run is a core-clock level that the ringlet side takes through a two-stage synchronizer, whose output then
+# asserts the ringlet-side resets just after an rclk edge. It changes only at a stop or a restart, and the
+# controller counts three rclk edges before it releases it, so one core period bounds the path.
+set request_first_stage [get_pins {u_request_sync.sync_stage1*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $request_first_stage
+# Leave its hold to the synchronizer
+set_false_path -hold -from [get_clocks {clk_core rclk}] -to $request_first_stage
+
+# Cut the scan steps between the ringlet and core trees on the functional clocks
+# Each such step runs through a lockup latch into a scan input (SCD). In functional mode scan_en is 0, so the flop
+# takes D and never captures a clk_core or rclk launch through SCD. In shift mode both trees run on scan_clk,
+# which still times these steps. The scan flops are swapped in after the first read, so the cut waits for them.
+set scan_inputs [get_pins -quiet */SCD]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks rclk]
+    set_false_path -from [get_clocks rclk] -through $scan_inputs -to [get_clocks clk_core]
+}

@@ -61,7 +61,7 @@ set_output_delay {*}$core -min 0.0 -add_delay [get_ports scan_out*]
 set toggle_first_stages [get_pins {u_register_block.u_request_sync.sync_stage1*/D u_ahb_slave.u_acknowledge_sync.sync_stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $toggle_first_stages
 # Leave their hold to the synchronizers
-set_false_path -hold -to $toggle_first_stages
+set_false_path -hold -from [get_clocks {clk_core hclk}] -to $toggle_first_stages
 
 # AHB request words
 # request_address, request_write and request_wdata are set with the request toggle and held until the
@@ -78,3 +78,12 @@ set response_words [get_pins {u_register_block.bus_rdata*/CLK}]
 set_max_delay 8.0 -ignore_clock_latency -from $response_words -to [get_clocks hclk]
 # Skip hold on the held read data, which the acknowledge synchronizer already waits for
 set_false_path -hold -from $response_words -to [get_clocks hclk]
+
+# Cut the scan steps between the fabric and core trees on the functional clocks
+# Each such step runs through a lockup latch into a scan input (SCD), which a flop ignores while scan_en is 0. In
+# shift mode both trees run on scan_clk, which still times these steps.
+set scan_inputs [get_pins -quiet */SCD]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through $scan_inputs -to [get_clocks clk_core]
+}

@@ -87,7 +87,10 @@
       "+test=remap_flood_wrap",
       "+test=header_errors",
       "+test=ahb_regs",
-      "+test=contention"
+      "+test=contention",
+      "+test=returned_frames",
+      "+test=shaped_drop",
+      "+test=mac_edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,7 +5,8 @@ Before design work began, concrete cases were worked step by step through the
 plan of Tonopah-MRB, as the requirements and the plan gave it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Findings R1 to R13
-came from that review and findings R14 to R20 from writing the specification.
+came from that review, findings R14 to R20 from writing the specification, and
+findings R21 to R26 from a second review of the plan, made the same way.
 Each fix is part of the Tonopah-MRB specification or the Tonopah-MRB interface,
 and no target was eased. The last column names the testbench run, script or
 flow step that covers the finding.
@@ -112,10 +113,50 @@ flow step that covers the finding.
    * - R19
      - Port 2's fair rate at 1% while port 0 sends class C to port 2 and class A to port 3. Queue C at port 2 fills, the next class C frame waits at the switch, and port 0's class A frames for port 3 wait behind it.
      - moderate
-     - None. The switch holds frames back rather than drop them at a running port, and each port's receive path is a single FIFO. The interface now states this behaviour.
-     - shaper, with traffic from the shaped port's source to the other egress port
+     - See R22, which drops such a frame at the egress port while the shaper holds its queue, so that the source is not held back.
+     - shaped_drop, shaper
    * - R20
      - The interface left open the drop cause of a frame that ends inside its header, the order of the HEC and length checks, writes to RO registers and reads of WO registers, and listed only 0x43 and 0x53 of the eight unused drop counter numbers.
      - minor
      - The Tonopah-MRB interface now states each of them.
      - header_errors, ahb_regs
+   * - R21
+     - Ring B unwrapped, a group frame from ring A flooded on ringlet 0 with TTL 15. The link between stations 2 and 3 fails while the frame is queued or on the ring, station 2 wraps it, and it reaches port 3 after four hops with TTL 11. With ring B now wrapped and FLOOD_SEL naming ringlet 1, port 3 floods it back to ring A, because its TTL was chosen under the old wrap state and nothing recognized the bridge's own frame.
+     - serious
+     - Header word 3 bit 21 is the bridged mark. The rewrite sets it on every forwarded frame, under the new HEC, and the forwarding engine drops every received frame that carries it and counts it as returned (0x50 + 4*N + 3).
+     - returned_frames, remap_flood_wrap
+   * - R22
+     - Port 2's fair rate at 25 Mb/s while port 0 sends class C for port 2 among class A for idle port 3. Queue C at port 2 fills, the next class C frame waits for space at the lane, and the switch holds port 0, so class A to port 3 falls to a tenth. At a fair rate of 0 port 0 stops.
+     - serious
+     - While the shaper holds, the egress port refuses a B-excess or C frame whose region does not fit its queue at once. The lane discards it at full rate without raising ``egr_full`` and counts it on ``evt_drop`` bit 3 (0x40 + 4*N + 3). Every other frame still waits.
+     - shaped_drop, shaper
+   * - R23
+     - Ring B wrapped between stations 4 and 5 with the bridge at station 0. A flood sent on ringlet 0 visits 1 to 4, wraps and is stripped before it passes the bridge again, so stations 5 to 15 never get it. A longer TTL would let port 3 take the frame back to ring A.
+     - moderate
+     - The wrapped flood counts of station 255 cover the whole wrapped loop (up to 2*(stations-1), at most 255), and the flood passes the bridge's own MAC as transit traffic. The copy that the bridge's port takes carries the bridged mark of R21 and is dropped. The hardware is unchanged apart from R21.
+     - returned_frames, with ring B wrapped and whole-loop flood counts
+   * - R24
+     - Two lanes wait for one class queue whose four descriptors are taken. Reservation went by lane number, so when a descriptor freed, lane 0 won even if lane 1 had waited longer, and a stream of short frames on lane 0 could keep a long frame on lane 1 out. Regions are reserved before their words are free, so the word-space starvation of the review's case does not arise, and with the long frames on lane 0 it held.
+     - moderate
+     - Regions are reserved in the order in which frames began to wait, lane 0 first only when both begin in one cycle. The contention run checks the frames and bytes of each source against a floor.
+     - contention
+   * - R25
+     - ``core_rst_n`` alone, or a stop declared as the clock returns, with the MACs in mid-frame. The controller's ``rclk_run`` cleared ``mac_rx_ready`` and ``mac_tx_*`` through an asynchronous reset at any point of the rclk cycle, which breaks the MAC's 5.1 ns input budget in about 40% of cases. Timing analysis does not time that path.
+     - serious
+     - ``rclk_run`` passes a two-flop synchronizer on rclk before it drives the ringlet reset synchronizers. The MAC-facing registers are cleared asynchronously only by ``rrst_n`` and otherwise on the next rclk edge. The controller releases the request only after three rclk edges that it has seen through the stop detector.
+     - mac_edges, with an assertion that the MAC outputs change only on rclk edges; resets; stop_restart
+   * - R26
+     - rclk0 stops after word 10 of a 400-word receive frame, and its MAC resumes at word 11 when the clock returns. After a detected stop the port wants a new sof, and discarding the other 390 words takes 624 core cycles, past the 300-cycle restart target. On transmit the MAC sees a second sof without an eof. ``port_up`` was low for only about 6 rclk edges after the return, too short for a MAC to see reliably.
+     - moderate
+     - The interface gives the MAC its rule: it synchronizes ``port_up`` with two flops and abandons its frames in both directions when it sees it low. The restart holds the datapath in reset for 32 cycles, which keeps ``port_up`` low for at least 26 rclk edges after the return. The receive side discards words outside a frame and counts nothing.
+     - mac_edges, stop_restart
+   * - R27
+     - A scan shift through the partition's netlist. The reset synchronizers' own flops were cleared by their reset inputs, and three of those inputs (the controller's datapath and ringlet requests) come from registers that shift, so a shifted 0 cleared the synchronizer flops in the middle of the chains and corrupted 12 of the 16 partition chains at the top.
+     - serious
+     - Each reset synchronizer's flops are cleared by ``arst_n | scan_mode``, so no reset moves while the chains shift.
+     - scan shift simulation of both levels (``make scan-shift-ringlet_port``, ``scan-shift-tonopah_mrb``)
+   * - R28
+     - A four-state simulation of the top's netlist from power-up. The AHB state machine took its reset on the clock edge only, so a power-up state of DATA with ``phase_in_reset`` set held HREADYOUT low through reset and, after the release, started an access that no master had issued.
+     - serious
+     - ``hresetn`` clears the state machine at once. Its release needs no synchronizer, because the master leaves reset on the same ``hresetn`` and the registers' inputs equal their reset values at the first edge after the release.
+     - four-state simulation of the top (``make four-state-tonopah_mrb``); ahb_regs; resets

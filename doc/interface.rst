@@ -42,7 +42,10 @@ byte first. The header is the first five words (20 bytes).
      - 22
      - flood (FL)
    * - 3
-     - 21:6
+     - 21
+     - bridged (BR)
+   * - 3
+     - 20:6
      - reserved, carried unchanged
    * - 3
      - 5:0
@@ -58,6 +61,9 @@ HEC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1, an initial value of
 0xFFFF, no bit reflection and no final inversion, computed over the 18 bytes of
 words 0 to 3 and word 4 bits 31:16, most significant bit first. The CRC of the
 ASCII string ``123456789`` is 0x29B1.
+
+The bridge sets BR on every frame that it forwards, and never forwards a
+received frame whose BR is set (see Forwarding).
 
 A legal frame has 24 <= LEN <= 1600 and occupies ceil(LEN/4) words. The last
 word carries LEN mod 4 valid bytes (four when the remainder is 0), left
@@ -203,6 +209,15 @@ must hold ``macN_tx_ready`` meaningful in every cycle. Once the bridge starts a
 frame on ``macN_tx_*`` it sends one word in every cycle where the MAC is ready,
 to the end of the frame, so the MAC never sees an underrun.
 
+Every output toward a MAC (``macN_rx_ready``, ``macN_tx_valid``,
+``macN_tx_data``, ``macN_tx_sof``, ``macN_tx_eof`` and ``macN_tx_bvalid``)
+changes only on a rising edge of its ``rclkN``, also when ``core_rst_n`` or a
+stop takes the port down. Only ``rrstN_n``, which the MAC shares, clears them
+at once. When a port goes down, its MAC outputs fall on the fourth rising edge
+of ``rclkN`` after ``port_up[N]`` falls at the latest, and a word that moves in
+the meantime belongs to a frame that the MAC abandons (see Port stop and
+restart).
+
 AHB-Lite
 ~~~~~~~~
 
@@ -341,11 +356,12 @@ Counters are 48 bits and wrap. Counter number {kind, port, sub}:
      - bytes sent on port N, by class
    * - 0x40 + 4*N + 0, 1, 2
      - frames dropped on receive at port N: header CRC, length out of range, cut or padded
-   * - 0x50 + 4*N + 0, 1, 2
-     - frames from port N dropped at the switch: egress port down, unreachable, flood not taken during a wrap
+   * - 0x40 + 4*N + 3
+     - frames dropped at port N's B-excess or C queue while shaped
+   * - 0x50 + 4*N + 0, 1, 2, 3
+     - frames from port N dropped at the switch: egress port down, unreachable, flood not taken during a wrap, returned
 
-Numbers 0x40 + 4*N + 3 and 0x50 + 4*N + 3 (0x43, 0x47, 0x4B, 0x4F, 0x53, 0x57,
-0x5B and 0x5F) and 0x60 to 0x7F read 0.
+Numbers 0x60 to 0x7F read 0.
 
 Port registers (word W in each partition):
 
@@ -424,6 +440,18 @@ committed, then B excess and C in turn. Frames of one context that the meter
 colored differently may therefore leave out of order. Frames of one class
 leave in the order that they were admitted.
 
+The shaper holds the B-excess and C queues while S <= 0 or the fair rate is 0.
+When the first word of a B-excess or class C frame reaches its egress port
+while the shaper holds, and the frame's queue has fewer free words than the
+frame's ceil(LEN/8) or no free place for another frame, the port drops the
+frame whole. It takes every word of the frame from the switch at full rate,
+writes none of them, never raises ``egr_full`` for it, and counts it at
+0x40 + 4*N + 3. The free words of a queue are its size (256 words for B excess,
+512 for C) less the words reserved and not yet read. A frame that is waiting to
+reserve its region is dropped as soon as these conditions hold. In every other
+case the frame waits for its region as described under Forwarding, also at a
+full fair rate under full load.
+
 A new fair rate or wrap state at the MAC governs the shaper and the forwarding
 engine within 16 core cycles, also when it changes again while the previous
 change is still crossing. A change that lasts less than 3 rclk cycles may be
@@ -435,29 +463,38 @@ Forwarding
 For a frame received on port P of ring R, the far ring F is the other ring.
 Far ring F is wrapped while either of its ports reports wrap.
 
-1. A group address, or a miss in both remap tables, floods. A flood goes to
+1. A frame whose BR is set has already passed this bridge. It is dropped whole
+   and counted as returned at its source port, whatever its address.
+2. A group address, or a miss in both remap tables, floods. A flood goes to
    the port of F with the same ringlet number as P, or the other port of F
    when that one is down. Its TTL is the flood count of the chosen ringlet in
    F's station 255 entry (the wrapped count while F is wrapped).
-2. While R is wrapped a flood is taken only from R's ringlet that FLOOD_SEL
+3. While R is wrapped a flood is taken only from R's ringlet that FLOOD_SEL
    names, or from the other ringlet while that port is down. Other floods are
    dropped and counted.
-3. A hit takes the far station S from the entry and reads F's topology entry
+4. A hit takes the far station S from the entry and reads F's topology entry
    for S. The preferred ringlet is used when its hop count (wrapped count
    while F is wrapped) is not 0 and its port is up, else the other ringlet on
    the same terms. The TTL is that hop count.
-4. A frame with no usable ringlet is dropped and counted as unreachable when
+5. A frame with no usable ringlet is dropped and counted as unreachable when
    no hop count is usable, or as egress port down otherwise.
 
 The forwarded frame leaves with the new TTL, RI set to the chosen ringlet, FL
-set for a flood, and a new HEC. Every other bit is unchanged. No frame leaves
-on the ring it came from.
+set for a flood, BR set, and a new HEC. Every other bit is unchanged. No frame
+leaves on the ring it came from, and because BR marks every forwarded frame,
+none that comes back to the bridge on the far ring is sent to its source ring,
+whatever the wrap state was when its TTL was chosen.
+
+Software writes the wrapped flood counts of station 255 to cover the whole
+wrapped loop, up to 2*(stations-1) hops and at most 255. A wrapped flood then
+reaches the stations on both sides of the break and passes the bridge's own MAC
+on the far ring as transit traffic. The copy that the bridge's port on that
+ring receives carries BR, and is dropped and counted as returned.
 
 A frame whose lane at its egress port is full waits at the switch and holds
 back the frames behind it from the same source port, including frames for the
-other egress port. It is dropped only when its egress port is down. A full
-B-excess or C queue at a port with a low fair rate therefore slows every frame
-from the ports that feed it.
+other egress port. It is dropped at the switch only when its egress port is
+down, and at the egress port only by the shaping rule of Shaping.
 
 Port stop and restart
 ---------------------
@@ -469,7 +506,22 @@ to another port. Frames queued for a stopped port are discarded and are not
 counted as dropped, and a frame that the port was sending to its MAC ends there
 without eof. Configuration survives a stop. A port whose clock returns raises
 ``port_up`` and takes a new frame within 300 core cycles of the first returning
-edge.
+edge. It keeps ``port_up`` low for at least 8 rising edges of its ``rclk``
+after the first returning edge, and a stop shorter than the 8-cycle threshold
+never lowers ``port_up``.
+
+The MAC must follow these rules:
+
+* It synchronizes ``port_up[N]`` into its ``rclkN`` domain with two flops.
+* When it samples ``port_up[N]`` low, it abandons its current frame in both
+  directions. It sends no further word of a receive frame that it had started
+  and starts its next receive frame with sof. It discards a transmit frame that
+  it was taking without eof.
+* After a stop below the threshold it simply continues its frames.
+
+The receive side discards every word that comes without a frame in progress
+(no sof since the last eof or reset) and counts nothing for it, so a MAC that
+resumes a frame without abandoning it cannot corrupt a later frame.
 
 Resets
 ------
@@ -482,7 +534,7 @@ Resets
      - effect when it is asserted alone
    * - ``core_rst_n``
      - 200 ns
-     - every port goes down and the core side returns to its reset state, configuration included; the ringlet sides are held in reset until it ends; AHB transfers meanwhile end with ERROR
+     - every port goes down and the core side returns to its reset state, configuration included; each ringlet side enters reset on an edge of its own clock and stays there until its port restarts; AHB transfers meanwhile end with ERROR
    * - ``hresetn``
      - 100 ns
      - the AHB side resets; an access already passed to the core side completes there (a write takes effect, read data is dropped), and no access is made that the master did not issue
@@ -509,7 +561,7 @@ Requests that meet
    * - fair-rate or wrap change and a frame in flight
      - a frame already started or already forwarded is not affected
    * - two lanes into one class queue
-     - regions are reserved in the order in which the first words reach the head of their lane's buffer; if both do so in one cycle lane 0 is first
+     - regions are reserved in the order in which the frames began to wait, that is, in which their first words reached the head of their lane's buffer; once a lane's frame waits for a queue, no later frame of the other lane reserves space in it; if both begin in one cycle lane 0 is first
 
 Partition ports
 ---------------
@@ -622,9 +674,9 @@ between them comes from the top.
      - a frame was started toward the MAC
    * - ``evt_drop``
      - out
-     - 3
+     - 4
      - clk_core
-     - one-cycle pulses: bit 0 header CRC, bit 1 length, bit 2 cut or padded
+     - one-cycle pulses: bit 0 header CRC, bit 1 length, bit 2 cut or padded, bit 3 dropped at the B-excess or C queue while shaped
    * - ``scan_mode``, ``scan_en``
      - in
      - 1

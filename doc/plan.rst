@@ -5,8 +5,9 @@ Tonopah-MRB is the ring-to-ring bridge of the RPR aggregation node. It joins
 two dual-ring metro networks, ring A with its MAC along the north edge of the
 block and ring B with its MAC along the south edge, and passes frames between
 them at the full 2.5 Gb/s of each of the four ringlets, in both directions at
-once. A frame received on one ring always leaves on the other ring, so no frame
-returns to its source ring.
+once. A frame received on one ring always leaves on the other ring, and every
+forwarded frame carries the bridged mark, so no frame returns to its source
+ring.
 
 This page describes how the block does that, with its sizes, margins, clocking
 and floorplan. What you see at the ports and registers, including the frame
@@ -175,15 +176,22 @@ candidate ports and decides the egress port, TTL, ringlet and flood flag, or a
 drop with its cause, by the rules of Tonopah-MRB interface, Forwarding. The
 hash, both SRAM reads, the compare and the decision are pipelined over about
 seven cycles, and a port waits at most three cycles for its turn, so a lookup
-is decided within about ten cycles of a frame's first word.
+is decided within about twelve cycles of a frame's first word. The request
+leaves the switch input buffer with the frame's second 64-bit word, which holds
+header word 3 and its bridged mark (BR), one or two cycles after the first.
 
-The TTL rule keeps frames off their source ring. The TTL of every forwarded
-frame is a hop count from the far ring's table, so the frame is stripped at its
-destination, or for a flood at the last station, before it can reach the bridge
-again. While the far ring is wrapped, the wrapped counts are used, which follow
-the wrapped loop. While the source ring is wrapped, a flood can reach the bridge
-on both of its ringlets, so floods are taken only from the ringlet that
-FLOOD_SEL names, or from the other one while that port is down.
+The bridged mark keeps frames off their source ring. The TTL of every forwarded
+frame is a hop count from the far ring's table, chosen under the wrap state of
+the moment, so a frame that is already queued or on the ring when the far ring
+wraps can still come back to the bridge on the other ringlet. The rewrite sets
+BR in every forwarded frame, and the engine drops every received frame whose BR
+is set, whatever its address or TTL, and counts it as returned (finding R21).
+While the far ring is wrapped, the wrapped flood counts cover the whole wrapped
+loop, so a flood reaches the stations on both sides of the break and its copy
+that comes back into the bridge is dropped by its mark (finding R23). While the
+source ring is wrapped, a flood can reach the bridge on both of its ringlets,
+so floods are taken only from the ringlet that FLOOD_SEL names, or from the
+other one while that port is down.
 
 You write a table entry through a staging register, and the entry's macro is
 written in one cycle between lookups, so a lookup sees the old entry or the new
@@ -202,15 +210,18 @@ hold an egress port for its whole wire time. Ring A ports connect only to ring
 B ports and the reverse.
 
 A frame waits at the switch, holding back its source port, while its lane at
-the egress port is full. It is dropped whole, and counted, only when its egress
-port is down. When a source port goes down in the middle of a frame, the switch
-ends the frame on its lane with an abort.
+the egress port is full. It is dropped whole at the switch, and counted, only
+when its egress port is down or its BR is set. A shaped frame that its egress
+port refuses is taken from the lane at full rate, so it does not hold back its
+source (see Class queues and admission). When a source port goes down in the
+middle of a frame, the switch ends the frame on its lane with an abort.
 
 Counters
 ~~~~~~~~
 
 The counters of Tonopah-MRB interface, Register map, are 48-bit flop counters
-at the switch centre, beside the partitions' event pins. A frame event adds 1
+at the switch centre, beside the partitions' event pins. All 96 numbers from
+0x00 to 0x5F are counters, and they share one adder as they pass it in turn. A frame event adds 1
 to a frame counter and LEN to a byte counter. You read a counter through the
 snapshot that CNT_CMD loads in one cycle.
 
@@ -247,9 +258,13 @@ frames without holding committed ones. Queue C is the other 512x64 macro, one
 ring of 512 words.
 
 When the first word of a frame arrives on a lane, the egress unit reserves a
-region of ceil(LEN/8) words at the tail of its class queue. Regions are
-reserved in order of arrival, lane 0 first when both arrive in one cycle. The
-lane then writes its frame word by word into its region as space frees. A word
+region of ceil(LEN/8) words at the tail of its class queue and one of the
+queue's four descriptors. Regions are reserved in the order in which frames
+began to wait, lane 0 first when both begin in one cycle. A register per lane
+records that its frame waited in the previous cycle, and one more records which
+lane began first, so a frame that waits for a full descriptor ring is never
+overtaken by a later frame of the other lane (finding R24). The lane then
+writes its frame word by word into its region as space frees. A word
 may be written once it no longer overlaps unread data, and the unread words of
 the frame being sent count as space that frees as they are read. Each lane has
 its own input buffer, so a lane that waits for space does not hold the other.
@@ -258,6 +273,18 @@ switch then holds the frame.
 
 Toward the scheduler the queues are store-and-forward. A frame becomes visible
 only when its last word is written.
+
+While the shaper holds the B-excess and C queues, a frame for one of them that
+cannot reserve its whole region at once would wait at the lane for as long as
+the shaper holds, and its source port would stop for every other class and port
+(finding R22). The egress unit therefore refuses such a frame: when the shaper
+holds, and the queue has no free descriptor or fewer free words than the
+frame's region, the lane discards the frame at one word per cycle without
+writing the queue and pulses ``evt_drop`` bit 3. The free words of each of the
+two rings are kept in a register, net of the reservation made in the same
+cycle, so the figure is at most a cycle's reads low and never too high. At most
+one lane is refused in a cycle, so each refusal makes its own pulse. A frame
+whose region fits is reserved as usual and is written at once.
 
 Rollback
 ~~~~~~~~
@@ -272,15 +299,17 @@ Scheduler and shaper
 The scheduler serves queue A first, then B committed, then B excess and C in
 turn. The shaper holds B excess and C to the MAC's advertised fair rate with
 the token bucket of Tonopah-MRB interface, Shaping, refilled every core cycle.
-Class A and B committed frames pass unshaped. Frames of one class leave in the
-order of admission.
+It reports the queues as held while its bucket is at or below zero or the fair
+rate is zero. Class A and B committed frames pass unshaped. Frames of one class
+leave in the order of admission.
 
 Header rewrite and transmit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rewrite unit reads the frame's 64-bit words with two cycles of latency and
-splits each into two 32-bit words. It writes the new TTL, RI and FL into word 3,
-computes the new HEC over the rewritten header and writes it into word 4, and
+splits each into two 32-bit words. The lane has already written the new TTL,
+RI, FL and a set BR into word 3 as it queued the frame. The rewrite computes
+the new HEC over the rewritten header and writes it into word 4, and
 writes ceil(LEN/4) words into the transmit FIFO (two-port SRAM, 256x32, written
 on clk_core and read on rclk). Transmit reads have priority over lane writes at
 the queue's SRAM port, so a frame that has started is read without a pause.
@@ -323,9 +352,11 @@ The top raises ``ing_stall`` while its buffer has room for 4 words or fewer,
 counting the word in its input register. Three words can still come after the
 stall is raised: the one on the wires, the one that the partition launches
 before it samples the stall, and the one launched in the cycle of sampling. The
-fourth place is spare. While a lookup runs, for up to ten cycles, the ingress
-delivers at most one 64-bit word per two core cycles, so about 5 words wait for
-the decision. The 16 words hold them and the words in flight without a stall.
+fourth place is spare. While a lookup runs, for up to twelve cycles, the
+ingress delivers at most one 64-bit word per two core cycles, so about 6 words
+wait for the decision. The 12 words hold them and the words in flight, and a
+source that catches up from a backlog at full core rate stalls for at most a
+few cycles.
 
 Queue sizes
 ~~~~~~~~~~~
@@ -386,29 +417,55 @@ Stop sequence
 ~~~~~~~~~~~~~
 
 In the cycle after a stop is declared, the controller lowers ``port_up`` and
-clamps the switch-facing outputs (``ing_valid`` and ``evt_*`` low,
-``egr_full`` high). In the next cycle it asserts the datapath reset and its own
-rclk-side reset, which clears the FIFO pointers on both sides, the status FIFO,
-the drop-event crossing and the fair-rate crossing. These are cleared only
-after the clamp, so no reader that is still running sees a pointer jump
-(finding R7). In the third cycle the clock gate closes. Once a stop has been
-declared, the whole sequence runs, even if the clock returns at once.
+its two reset requests, one for the datapath and one for the ringlet side
+(``rclk_run``). The datapath reset asserts at once through its synchronizer and
+clamps the switch-facing outputs (``ing_valid`` and ``evt_*`` low, ``egr_full``
+high). The clock gate closes a cycle later, so the datapath sees one edge in
+reset. Once a stop has been declared, the whole sequence runs, even if the
+clock returns at once.
+
+The ringlet side takes its request through a two-flop synchronizer on rclk, on
+its own edges. It does so within 3 rclk edges when the clock is running (a stop
+caused by ``rrst_n``, or a clock that returns as the stop is declared), and
+otherwise within 3 edges of the clock's return, before the controller can
+restart. The synchronized request asserts the ringlet resets just after an
+rclk edge, and the MAC-facing outputs clear on the next edge, so they never
+change between edges (finding R25). The core side is always reset first, so
+the receive FIFO's reader never sees the write pointer jump (finding R7). The
+transmit FIFO's reader on rclk can see the write pointer return to 0 one edge
+before its own reset, but a word needs two more edges from the FIFO to the MAC
+transmit output register, which is cleared by then.
 
 Restart sequence
 ~~~~~~~~~~~~~~~~
 
-The stopped controller restarts the port on the second toggle change that it
-sees, so that one stray edge is ignored. It opens the clock gate and releases
-its rclk-side reset request, then waits 32 core cycles with the datapath held
-in reset and clocked. In that time the rclk-side reset leaves its synchronizer
-(at most 3 rclk cycles) and the fair-rate crossing delivers its first value (at
-most 16 core cycles after the request is released). The controller then
-releases the datapath reset through its clk_core reset synchronizer and raises
-``port_up`` one cycle after the datapath leaves reset. The rclk side raises
-``mac_rx_ready`` once it sees ``port_up`` through its own synchronizer. A stop
-declared during the restart returns the controller to the stopped state.
-Configuration survives a stop, and STOP_COUNT counts each stop. The fixed wait
-keeps ``port_up`` low for at least 35 cycles, so the top sees every stop.
+The stopped controller counts toggle changes only after a dwell of 5 cycles,
+one more than the toggle's path through its synchronizer and detector, so that
+each change it counts comes from an rclk edge after ``rclk_run`` fell. On the
+third such change the request has passed the ringlet side's synchronizer, and
+the ringlet side is in reset. Counting three changes also ignores a single
+stray edge. The controller then opens the clock gate and holds the datapath in
+reset, clocked, for 32 cycles. It releases the datapath reset through its
+clk_core reset synchronizer and, one cycle after the datapath leaves reset,
+raises ``port_up`` and releases ``rclk_run``. The ringlet side leaves reset at
+most 5 rclk edges later (3 through the request synchronizer and 2 through its
+reset synchronizer), and ``mac_rx_ready`` rises one edge after that, so it
+stays low while the port is down. A stop declared during the restart returns
+the controller to the stopped state. Configuration survives a stop, and
+STOP_COUNT counts each stop.
+
+The fixed wait keeps ``port_up`` low for at least 35 cycles, so the top sees
+every stop. After a stop it is low for at least 42 cycles (26 rclk edges) from
+the clock's first returning edge, more than the 8 edges that a MAC needs to see
+it low through its two flops and abandon its frames (finding R26). A stop below
+the 8-cycle threshold never reaches the controller, and the MAC continues its
+frames.
+
+The fair-rate crossing restarts with the ringlet side, so the shaper reads a
+fair rate of 0 and the top a wrap state of 0 for up to 17 cycles after
+``port_up`` rises (5 rclk edges out of reset, 3 to the first copy and 4 core
+cycles to the capture, 134.4 ns). The queues are empty then, so the shaper
+refuses no frame in that time.
 
 Worst case
 ~~~~~~~~~~
@@ -439,22 +496,26 @@ the top's ``port_up`` output straight from the partition's register.
 
    * - restart, from the clock's first returning edge
      - cycles
-   * - second change at the controller (3 for the first, 3 more for the second, 1 for the detector)
-     - 7
-   * - rest of a stop sequence, when the clock returns as the stop is declared
-     - 3
-   * - clock gate opened, rclk-side reset request released
-     - 1
-   * - fixed wait
+   * - stop declared although the clock has returned, because its first change is still in the detector
+     - 5
+   * - dwell, in which changes are not counted
+     - 5
+   * - three changes counted, each at most 3 cycles after the last
+     - 9
+   * - fixed wait, datapath in reset and clocked
      - 32
    * - datapath reset released through its synchronizer
      - 2
-   * - ``port_up`` register
+   * - ``port_up`` and ``rclk_run`` registers
      - 1
-   * - ``port_up`` to the rclk side (3 rclk cycles), ``mac_rx_ready`` register and first transfer (1 rclk cycle each), 64 ns
-     - 8
+   * - ``rclk_run`` through the rclk synchronizer (3 rclk cycles), ringlet reset through its synchronizer (2), ``mac_rx_ready`` register and first transfer (1 each), 89.6 ns
+     - 12
    * - total, against 300
-     - 54
+     - 66
+
+After a long stop the first two rows fall away and the three changes take at
+most 9 cycles from the first returning edge, so the restart takes at most 56
+cycles.
 
 When ``rrst_n`` alone is asserted, it holds the toggle, so the stop is declared
 within 12 core cycles of the assertion. The restart begins when ``rrst_n`` has
@@ -535,16 +596,16 @@ Other crossings
    * - stop detector
      - rclk to clk_core
      - toggle through a two-flop synchronizer
-   * - ``port_up`` to the rclk side
+   * - ringlet reset request (``rclk_run``)
      - clk_core to rclk
-     - two-flop synchronizer
+     - two-flop synchronizer, whose output drives the rclk reset synchronizers
    * - AHB access
      - hclk and clk_core
      - request and acknowledge toggles with held fields
    * - core reset state
      - clk_core to hclk
      - reset synchronizer on hclk, asserted at once
-   * - reset inputs and the controller's resets
+   * - reset inputs and the controller's datapath reset
      - any
      - reset synchronizer of the receiving clock
 
@@ -562,16 +623,23 @@ controller makes also pass a reset synchronizer of their clock. Every reset
 synchronizer is held off by ``scan_mode``, so no reset moves while the chains
 shift (finding R16).
 
-A port's rclk side has three reset trees. The stop detector's toggle follows
-``rrst_n`` alone. The FIFO pointers, the status FIFO write side, the drop-event
-counts and the fair-rate crossing follow the controller alone. The rest of the
-rclk side (header check and MAC transmit) follows either. The core-side FIFO
-pointers and the rest of the datapath follow the controller's datapath reset.
+A port's rclk side has three reset trees. The stop detector's toggle and the
+MAC-facing output registers follow ``rrst_n`` alone. The FIFO pointers, the
+status FIFO write side, the drop-event counts and the fair-rate crossing follow
+the controller alone. The rest of the rclk side (header check and MAC
+transmit) follows either. The controller's request reaches both of its trees
+through a two-flop synchronizer on rclk that has no reset of its own, so
+``rrst_n`` alone never clears a crossing. The MAC-facing output registers
+(``mac_rx_ready`` and ``mac_tx_*``) clear on the next rclk edge while the
+header check and MAC transmit are in reset, so only ``rrst_n``, which the MAC
+shares, changes them between edges. The core-side FIFO pointers and the rest of
+the datapath follow the controller's datapath reset.
 
 What each reset does alone is given in Tonopah-MRB interface, Resets. The
 minimum lengths given there come from the slowest observer of each reset in
 another clock domain. Every flop that a reset clears is cleared asynchronously,
-so no reset needs a clock edge to take effect.
+so no reset needs a clock edge to take effect, except the MAC-facing outputs,
+which take the controller's reset on the rclk edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -947,7 +1015,8 @@ The self-checking testbench drives the top level and checks every frame
 against the reference model, which is written from this page and from
 Tonopah-MRB interface. The partition has no testbench of its own and is tested
 where it stands. Its runs are workload, stop_restart, resets, meters, shaper,
-remap_flood_wrap, header_errors, ahb_regs and contention. The workload run
+remap_flood_wrap, header_errors, ahb_regs, contention, returned_frames,
+shaped_drop and mac_edges. The workload run
 measures throughput and gives the activity for power, and the stop_restart run
 gives the isolation and restart figures.
 

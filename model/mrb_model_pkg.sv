@@ -16,6 +16,8 @@ package mrb_model_pkg;
   localparam int DROP_PORT_DOWN   = 4;
   localparam int DROP_UNREACHABLE = 5;
   localparam int DROP_FLOOD_WRAP  = 6;
+  localparam int DROP_RETURNED    = 7;
+  localparam int DROP_SHAPED      = 8;
 
   localparam int LEN_MIN = 24;
   localparam int LEN_MAX = 1600;
@@ -44,7 +46,9 @@ package mrb_model_pkg;
       DROP_CUT:         return "cut or padded";
       DROP_PORT_DOWN:   return "egress port down";
       DROP_UNREACHABLE: return "unreachable";
-      default:          return "flood not taken";
+      DROP_FLOOD_WRAP:  return "flood not taken";
+      DROP_RETURNED:    return "returned";
+      default:          return "shaped queue full";
     endcase
   endfunction
 
@@ -65,14 +69,18 @@ package mrb_model_pkg;
     return 'h30 + 4 * port + cls;
   endfunction
 
+  // Drops at a shaped queue count at the egress port, every other drop at
+  // the port that received the frame
   function automatic int counter_drop(int port, int cause);
     case (cause)
       DROP_HEC:         return 'h40 + 4 * port + 0;
       DROP_LENGTH:      return 'h40 + 4 * port + 1;
       DROP_CUT:         return 'h40 + 4 * port + 2;
+      DROP_SHAPED:      return 'h40 + 4 * port + 3;
       DROP_PORT_DOWN:   return 'h50 + 4 * port + 0;
       DROP_UNREACHABLE: return 'h50 + 4 * port + 1;
-      default:          return 'h50 + 4 * port + 2;
+      DROP_FLOOD_WRAP:  return 'h50 + 4 * port + 2;
+      default:          return 'h50 + 4 * port + 3;
     endcase
   endfunction
 
@@ -159,6 +167,10 @@ package mrb_model_pkg;
       return words[3][22];
     endfunction
 
+    function bit bridged();
+      return words[3][21];
+    endfunction
+
     function int context_number();
       return words[3][5:0];
     endfunction
@@ -205,15 +217,21 @@ package mrb_model_pkg;
       return other;
     endfunction
 
-    // Rewrite TTL, RI and FL and seal the header again
+    // Rewrite TTL, RI and FL, set the bridged mark and seal the header again
     function mrb_frame rewritten(int new_ttl, bit new_ringlet, bit new_flood);
       mrb_frame other;
       other = copy();
       other.words[3][31:24] = new_ttl[7:0];
       other.words[3][23] = new_ringlet;
       other.words[3][22] = new_flood;
+      other.words[3][21] = 1'b1;
       other.seal();
       return other;
+    endfunction
+
+    function void mark_bridged();
+      words[3][21] = 1'b1;
+      seal();
     endfunction
 
     // Compare the valid bytes of two frames
@@ -231,8 +249,8 @@ package mrb_model_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("tag %08h LEN %0d DA %012h TTL %0d RI %0d FL %0d SC %0d", tag(), length(),
-                       destination(), ttl(), ringlet(), flood(), context_number());
+      return $sformatf("tag %08h LEN %0d DA %012h TTL %0d RI %0d FL %0d BR %0d SC %0d", tag(), length(),
+                       destination(), ttl(), ringlet(), flood(), bridged(), context_number());
     endfunction
   endclass
 
@@ -335,7 +353,7 @@ package mrb_model_pkg;
   endclass
 
   function automatic mrb_decision forward(mrb_config config_state, int source_port,
-                                          bit [47:0] destination, bit [3:0] port_up,
+                                          bit [47:0] destination, bit bridged, bit [3:0] port_up,
                                           bit [3:0] wrap);
     mrb_decision decision;
     int source_ring;
@@ -357,6 +375,13 @@ package mrb_model_pkg;
     far_ring = 1 - source_ring;
     far_wrapped = wrap[2 * far_ring] | wrap[2 * far_ring + 1];
     source_wrapped = wrap[2 * source_ring] | wrap[2 * source_ring + 1];
+
+    // A frame that the bridge sent once never passes it again, whatever its
+    // address, so the mark is tested ahead of every other rule
+    if (bridged) begin
+      decision.cause = DROP_RETURNED;
+      return decision;
+    end
 
     // look up both tables, table 0 first
     hit = 0;
@@ -470,5 +495,27 @@ package mrb_model_pkg;
       return config_state.meter_cir[port][context_number][16] ? CLASS_B : CLASS_A;
     endfunction
   endclass
+
+  // Class queue admission
+
+  // Frames enter a class queue in the order in which they begin to wait,
+  // and lane 0 goes first in a tie. With both lanes backlogged, a waiting
+  // frame is therefore passed by at most one frame of the other lane, and
+  // waits at most until the queue has drained that frame and everything
+  // admitted before it. The bound below is in 64-bit queue words sent by
+  // the egress port, which moves half a queue word per ringlet cycle.
+  function automatic int admission_wait_words(int queue_words, int length);
+    return queue_words + (LEN_MAX + 7) / 8 + (length + 7) / 8;
+  endfunction
+
+  // Fewest frames of one length that a backlogged lane must deliver from a
+  // queue in a window of ringlet cycles while the other lane is backlogged
+  // too: each frame waits at most the bound above and then moves at the
+  // lane's own rate of one 32-bit word per cycle.
+  function automatic int admission_floor(int queue_words, int length, longint cycles);
+    longint turn;
+    turn = 2 * admission_wait_words(queue_words, length) + (length + 3) / 4;
+    return int'(cycles / turn);
+  endfunction
 
 endpackage

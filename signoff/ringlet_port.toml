@@ -6,7 +6,7 @@ design = "designs/ringlet_port.json"
 # Flow outputs
 [files]
 synth = "build/ringlet_port/synth/ringlet_port.v"
-def = "build/ringlet_port/place/ringlet_port.def"
+def = "build/ringlet_port/final/ringlet_port.def"
 gds = "build/ringlet_port/orfs/results/ihp-sg13g2/ringlet_port/base/6_final.gds"
 
 # Kit memories
@@ -81,13 +81,19 @@ driver = "sg13g2_buf_2"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.write_pointer_gray", "u_rx_fifo.read_pointer_gray", "u_tx_fifo.write_pointer_gray",
-        "u_tx_fifo.read_pointer_gray", "u_rx_status_fifo.write_pointer_gray", "u_rx_status_fifo.read_pointer_gray"]
-reason = "Gray-coded FIFO pointers, of which one bit changes at a time"
+        "u_tx_fifo.read_pointer_gray", "u_rx_status_fifo.write_pointer_gray", "u_rx_status_fifo.read_pointer_gray",
+        "u_drop_events.crc_count_gray", "u_drop_events.length_count_gray"]
+reason = "Gray-coded FIFO pointers and drop counts, of which one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stop_detect.rclk_toggle", "u_status_sync.publish_toggle", "u_drop_events.drop_toggle"]
-reason = "stop detector, MAC status and drop event toggles, which change at most once in three ringlet cycles"
+from = ["u_stop_detect.rclk_toggle", "u_status_sync.publish_toggle"]
+reason = "stop detector and MAC status toggles, which change at most once in three ringlet cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_ctrl.rclk_run"]
+reason = "the controller's request for the ringlet-side resets, taken on an rclk edge through a two-flop synchronizer so that the MAC outputs change only on rclk edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,7 +108,7 @@ reason = "frame status bits, read only once the Gray write pointer that covers t
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rrst_n", "u_port_ctrl.rclk_run"]
+from = ["core_rst_n", "rrst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through each domain's reset synchronizer"
 

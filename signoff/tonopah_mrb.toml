@@ -6,7 +6,7 @@ design = "designs/tonopah_mrb.json"
 # Flow outputs
 [files]
 synth = "build/tonopah_mrb/synth/tonopah_mrb.v"
-def = "build/tonopah_mrb/place/tonopah_mrb.def"
+def = "build/tonopah_mrb/final/tonopah_mrb.def"
 gds = "build/tonopah_mrb/orfs/results/ihp-sg13g2/tonopah_mrb/base/6_final.gds"
 
 # Kit memories, those inside the partitions included
@@ -89,6 +89,13 @@ from = ["core_rst_n", "hresetn"]
 to = ["u_west_reset.*", "u_centre_reset.*", "u_counter_reset.*", "u_fabric_reset.*", "u_fabric_core_reset.*"]
 modes = ["func"]
 reason = "asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.state", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.core_wait", "u_ahb_slave.phase_in_reset"]
+modes = ["func"]
+reason = "hresetn clears the AHB state machine at once; at the first edge after its release every input of these registers equals its reset value, because the master leaves reset on the same hresetn and can drive a transfer no sooner than that edge"
 
 [[crossing]]
 scheme = "other"

@@ -72,10 +72,12 @@ package mrb_bench_pkg;
       return station > break_at ? stations - station : 2 * stations - 2 - 2 * break_at + station;
     endfunction
 
+    // A wrapped flood runs the whole wrapped loop and so comes back to the
+    // bridge, which drops it by its bridged mark
     function int flood_hops(int ringlet, bit wrap);
       if (!wrap)
         return stations - 1;
-      return ringlet == 0 ? stations - 1 + break_at : 2 * stations - 2 - break_at;
+      return 2 * stations - 2;
     endfunction
 
     function bit [31:0] topology_entry(int station);
@@ -144,6 +146,7 @@ package mrb_bench_pkg;
     int miss_percent;
     bit [47:0] unicast[$];
     int contexts[$];
+    int unicast_contexts[$];
 
     function new();
       enabled = 0;
@@ -224,6 +227,8 @@ package mrb_bench_pkg;
     net_state history[$];
     realtime disturbed_from[4][$];
     realtime disturbed_to[4][$];
+    realtime shaped_from[4][$];
+    realtime shaped_to[4][$];
     int next_id;
     int errors;
     int frame_errors;
@@ -341,6 +346,27 @@ package mrb_bench_pkg;
       return 0;
     endfunction
 
+    // Periods in which a port's fair rate is low enough that its B-excess
+    // and C queues may drop arriving frames
+    function void shaping_begin(int port);
+      shaped_from[port].push_back($realtime);
+      shaped_to[port].push_back(FOREVER);
+    endfunction
+
+    function void shaping_end(int port, realtime margin);
+      int last;
+      last = shaped_to[port].size() - 1;
+      if (last >= 0 && shaped_to[port][last] == FOREVER)
+        shaped_to[port][last] = $realtime + margin;
+    endfunction
+
+    function bit shaped(int port, realtime from_time, realtime to_time);
+      for (int i = 0; i < shaped_from[port].size(); i++)
+        if (shaped_from[port][i] <= to_time && shaped_to[port][i] >= from_time)
+          return 1;
+      return 0;
+    endfunction
+
     // Decisions of every state that may have applied in a window
     function void decisions(frame_record record, realtime from_time, realtime to_time,
                             ref mrb_decision result[$]);
@@ -354,7 +380,7 @@ package mrb_bench_pkg;
           mrb_decision decision;
           bit seen;
           decision = forward(state.config_state, record.source, record.frame.destination(),
-                             state.port_up, state.wrap);
+                             record.frame.bridged(), state.port_up, state.wrap);
           seen = 0;
           foreach (result[k])
             if (result[k].cause == decision.cause && result[k].port == decision.port
@@ -414,10 +440,22 @@ package mrb_bench_pkg;
       if (port / 2 == record.origin_ring)
         error($sformatf("frame %0d from ring %s left on ring %s at port %0d", id,
                         record.origin_ring ? "B" : "A", record.origin_ring ? "B" : "A", port));
-      if (!record.complete || record.rx_drop != DROP_NONE) begin
+      if (!record.complete || record.abandoned || record.rx_drop != DROP_NONE) begin
         error($sformatf("port %0d sent frame %0d, which must be dropped (%s%s)", port, id,
-                        record.complete ? "whole, " : "partial, ",
+                        record.complete && !record.abandoned ? "whole, " : "partial, ",
                         drop_name(record.rx_drop)));
+        frame_errors++;
+        return;
+      end
+      if (record.frame.bridged()) begin
+        error($sformatf("port %0d forwarded frame %0d from port %0d, which came in with the bridged mark",
+                        port, id, record.source));
+        frame_errors++;
+        return;
+      end
+      if (!frame.bridged()) begin
+        error($sformatf("port %0d sent frame %0d without the bridged mark: %s", port, id,
+                        frame.describe()));
         frame_errors++;
         return;
       end
@@ -488,6 +526,7 @@ package mrb_bench_pkg;
           bit allowed;
           bit source_disturbed;
           bit certain;
+          bit [3:0] shaped_ports;
           int cls;
           record = by_source[s][i];
           if (!record.started)
@@ -541,11 +580,17 @@ package mrb_bench_pkg;
           // a frame that did not arrive must have had a reason to be lost
           decisions(record, record.sof_time, settled, options);
           allowed = source_disturbed;
+          shaped_ports = 0;
           foreach (options[k]) begin
             if (options[k].dropped())
               allowed = 1;
             else if (disturbed(options[k].port, record.sof_time, settled))
               allowed = 1;
+            else if ((cls == CLASS_BX || cls == CLASS_C)
+                     && shaped(options[k].port, record.sof_time, settled)) begin
+              allowed = 1;
+              shaped_ports[options[k].port] = 1;
+            end
           end
           if (!allowed && report_losses) begin
             string outcomes;
@@ -557,21 +602,26 @@ package mrb_bench_pkg;
             frame_errors++;
           end
           if (allowed && record.sof_time >= counter_epoch) begin
-            bit [6:0] causes;
+            bit [7:0] causes;
             bit [3:0] ports;
             causes = 0;
             ports = 0;
             foreach (options[k]) begin
               if (options[k].dropped())
                 causes[options[k].cause] = 1;
-              else
+              else if (!shaped_ports[options[k].port])
                 ports[options[k].port] = 1;
             end
             if (ports != 0)
               causes[DROP_PORT_DOWN] = 1;
-            for (int cause = DROP_HEC; cause <= DROP_FLOOD_WRAP; cause++)
+            for (int cause = DROP_HEC; cause <= DROP_RETURNED; cause++)
               if (causes[cause])
-                counters.add(counter_drop(s, cause), 1, certain && ports == 0 && $countones(causes) == 1);
+                counters.add(counter_drop(s, cause), 1,
+                             certain && ports == 0 && shaped_ports == 0 && $countones(causes) == 1);
+            for (int p = 0; p < 4; p++)
+              if (shaped_ports[p])
+                counters.add(counter_drop(p, DROP_SHAPED), 1,
+                             certain && ports == 0 && causes == 0 && $countones(shaped_ports) == 1);
             for (int p = 0; p < 4; p++)
               if (ports[p])
                 for (int c = 0; c < 4; c++)

@@ -212,6 +212,13 @@ module tonopah_mrb_tb;
   longint  rclk_last_edge_cycle [4];
   realtime rclk_return_time [4];
   longint  rclk_return_cycle [4];
+  realtime rclk_rise_time [4];
+  longint  rclk_rises [4];
+  longint  rises_at_down [4];
+  longint  rises_at_core_reset [4];
+  int      edge_faults [4];
+  longint  low_edges [4];
+  longint  low_edges_at_rise [4];
 
   // receive side of each MAC
   frame_record rx_current [4];
@@ -219,6 +226,9 @@ module tonopah_mrb_tb;
   int          rx_index [4];
   int          rx_gap [4];
   bit          rx_abandon [4];
+  bit          mac_resumes [4];
+  bit          mac_up_meta [4];
+  bit          mac_up [4];
   longint      rx_words [4];
   longint      rx_edges [4];
   longint      rx_stalls [4];
@@ -238,12 +248,11 @@ module tonopah_mrb_tb;
 
   // port state seen by the bench
   bit [3:0] port_up_seen;
-  realtime  port_down_time [4];
   longint   port_down_cycle [4];
   bit       port_disturbed [4];
   bit       port_fell [4];
+  realtime  port_rise_time [4];
   realtime  rrst_low_time [4];
-  realtime  core_low_time;
   bit [3:0] wrap_state;
 
   // contention bookkeeping
@@ -302,10 +311,15 @@ module tonopah_mrb_tb;
         if (next_edge > $realtime)
           #(next_edge - $realtime);
         rclk[i] = ~rclk[i];
+        if (rclk[i]) begin
+          rclk_rise_time[i] = $realtime;
+          rclk_rises[i]++;
+        end
         if (rclk_stopped[i]) begin
           rclk_stopped[i] = 1'b0;
           rclk_return_time[i] = $realtime;
           rclk_return_cycle[i] = core_cycles;
+          low_edges[i] = 0;
         end
         rclk_last_edge[i] = $realtime;
         rclk_last_edge_cycle[i] = core_cycles;
@@ -333,19 +347,41 @@ module tonopah_mrb_tb;
   endfunction
 
   // A transfer is refused while the logic behind the port is in reset or
-  // the port is down; the allowances cover the reset's own synchronizer.
+  // the port is down. The rclk-side reset that a stop or core_rst_n asks
+  // for passes two rclk flops and acts on an rclk edge, so the MAC may still
+  // move a word on the first four rising edges after the request, however
+  // long the clock was stopped.
   function automatic void check_port_open(int port, string direction);
-    realtime now;
-    now = $realtime;
     if (!checks_armed)
       return;
-    if (rrst_n[port] === 1'b0 && now - rrst_low_time[port] > 1.01 * rclk_period[port])
+    if (rrst_n[port] === 1'b0 && $realtime - rrst_low_time[port] > 1.01 * rclk_period[port])
       fail($sformatf("port %0d %s transfer during rrst%0d_n", port, direction, port));
-    else if (core_rst_n === 1'b0 && now - core_low_time > 3.0 * RCLK_NS)
+    else if (core_rst_n === 1'b0 && rclk_rises[port] - rises_at_core_reset[port] > 4)
       fail($sformatf("port %0d %s transfer during core_rst_n", port, direction));
-    else if (port_up_seen[port] == 1'b0 && now - port_down_time[port] > 4.0 * core_period)
+    else if (port_up_seen[port] == 1'b0 && rclk_rises[port] - rises_at_down[port] > 4)
       fail($sformatf("port %0d %s transfer while port_up[%0d] is low", port, direction, port));
   endfunction
+
+  always @(negedge core_rst_n)
+    for (int p = 0; p < 4; p++)
+      rises_at_core_reset[p] = rclk_rises[p];
+
+  // Every MAC-facing output moves only at a rising edge of its rclk, since
+  // the MAC samples them with a 5.1 ns setup budget. Only rrst_n, which
+  // the MAC shares, may change them between edges.
+  function automatic void check_output_edge(int port);
+    if (!checks_armed || rrst_n[port] !== 1'b1 || $realtime == rclk_rise_time[port])
+      return;
+    edge_faults[port]++;
+    if (edge_faults[port] <= 3)
+      fail($sformatf("port %0d MAC output changed %.3f ns after rclk%0d's rising edge (rx_ready %b tx_valid %b)",
+                     port, $realtime - rclk_rise_time[port], port, rx_ready[port], tx_valid[port]));
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : mac_output_edges
+    always @(rx_ready[i], tx_valid[i], tx_data[i], tx_sof[i], tx_eof[i], tx_bvalid[i])
+      check_output_edge(i);
+  end
 
   // Frame generation
 
@@ -372,7 +408,7 @@ module tonopah_mrb_tb;
     source = {8'h02, 8'h5F, 6'd0, port[1:0], traffic[port].next()};
     tag = {port[1:0], board.next_id[29:0]};
     frame = build_frame(destination, source, traffic[port].range(1, 255), traffic[port].next() % 2, flood_flag,
-                        traffic[port].next(), context_number, length, tag);
+                        traffic[port].next() & 16'h7FFF, context_number, length, tag);
     return board.new_record(port, frame);
   endfunction
 
@@ -412,6 +448,13 @@ module tonopah_mrb_tb;
       length = LEN_MAX;
       context_number = offer.long_run_context;
       destination = offer.unicast[traffic[port].range(0, offer.unicast.size() - 1)];
+      flood_flag = 0;
+    end else if (offer.unicast_contexts.size() > 0) begin
+      int pick;
+      length = offer.pick_length(traffic[port]);
+      pick = traffic[port].range(0, offer.unicast.size() - 1);
+      destination = offer.unicast[pick];
+      context_number = offer.unicast_contexts[pick];
       flood_flag = 0;
     end else begin
       length = offer.pick_length(traffic[port]);
@@ -482,7 +525,17 @@ module tonopah_mrb_tb;
     end
   endfunction
 
+  // The MAC sees port_up through two rclk flops. While it sees it low, it
+  // sends no further word of a frame already started; a MAC that breaks
+  // that rule keeps sending, and the bridge must discard the rest.
   function automatic void receive_select(int port);
+    if (!mac_up[port] && checks_armed && rx_current[port] != null && rx_index[port] > 0) begin
+      if (!rx_current[port].abandoned) begin
+        rx_current[port].abandoned = 1;
+        if (!mac_resumes[port])
+          rx_current[port] = null;
+      end
+    end
     if (rx_abandon[port]) begin
       if (rx_current[port] != null && rx_index[port] > 0) begin
         rx_current[port].abandoned = 1;
@@ -532,6 +585,15 @@ module tonopah_mrb_tb;
     end
   endfunction
 
+  for (genvar i = 0; i < 4; i++) begin : mac_port_up
+    always @(posedge rclk[i]) begin
+      mac_up_meta[i] <= port_up[i] === 1'b1;
+      mac_up[i] <= mac_up_meta[i];
+      if (port_up[i] !== 1'b1)
+        low_edges[i]++;
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : mac_receive
     always @(posedge rclk[i]) begin
       rx_edges[i]++;
@@ -566,6 +628,10 @@ module tonopah_mrb_tb;
 
   // MAC transmit monitors
 
+  // A frame whose TTL lets it pass every station comes back to the bridge
+  // with its bridged mark, and is offered again to the port of its ringlet
+  int returned_count [4];
+
   function automatic void ring_return(int port, mrb_frame frame, frame_record record);
     int ring;
     int hops;
@@ -575,9 +641,8 @@ module tonopah_mrb_tb;
       mrb_frame back;
       frame_record returned;
       int target;
-      fail($sformatf("frame %0d sent on port %0d with TTL %0d reaches the bridge again on ring %s",
-                     record.id, port, frame.ttl(), ring ? "B" : "A"));
       target = 2 * ring + frame.ringlet();
+      returned_count[target]++;
       back = frame.copy();
       back.words[3][31:24] = frame.ttl() - hops;
       back.words[5] = {target[1:0], board.next_id[29:0]};
@@ -689,6 +754,10 @@ module tonopah_mrb_tb;
         fail($sformatf("port %0d paused inside a frame while the MAC was ready", i));
         tx_underrun[i] = 1;
       end
+
+      // drop a frame that the MAC was taking once it sees port_up low
+      if (!mac_up[i])
+        tx_in_frame[i] = 0;
       tx_ready[i] <= tx_ready_percent[i] >= 100 ? 1'b1 : ready_random[i].chance(tx_ready_percent[i]);
     end
   end
@@ -699,11 +768,12 @@ module tonopah_mrb_tb;
     for (int i = 0; i < 4; i++) begin
       if (port_up[i] === 1'b1 && !port_up_seen[i]) begin
         port_up_seen[i] = 1'b1;
-        port_down_time[i] = FOREVER;
+        low_edges_at_rise[i] = low_edges[i];
+        port_rise_time[i] = $realtime;
       end else if (port_up[i] !== 1'b1 && port_up_seen[i]) begin
         port_up_seen[i] = 1'b0;
         port_fell[i] = 1'b1;
-        port_down_time[i] = $realtime;
+        rises_at_down[i] = rclk_rises[i];
         port_down_cycle[i] = core_cycles;
       end
     end
@@ -1069,7 +1139,6 @@ module tonopah_mrb_tb;
     for (int p = 0; p < 4; p++)
       rclk_phase[p] = random.range(0, 12799) / 1000.0;
     clocks_ready = 1;
-    core_low_time = $realtime;
     for (int p = 0; p < 4; p++)
       rrst_low_time[p] = $realtime;
     #(FABRIC_RESET_NS);
@@ -1135,7 +1204,7 @@ module tonopah_mrb_tb;
 
   function automatic void all_drop_counters(ref int numbers[$]);
     for (int p = 0; p < 4; p++)
-      for (int cause = DROP_HEC; cause <= DROP_FLOOD_WRAP; cause++)
+      for (int cause = DROP_HEC; cause <= DROP_SHAPED; cause++)
         numbers.push_back(counter_drop(p, cause));
   endfunction
 
@@ -1192,8 +1261,6 @@ module tonopah_mrb_tb;
       isolation = port_down_cycle[port] - last_cycle;
 
     #(hold_ns);
-    rx_abandon[port] = 1;
-    tx_flush[port] = 1;
     rclk_resume_time[port] = $realtime + random.range(1, 12799) / 1000.0;
     rclk_hold[port] = 0;
     wait (!rclk_stopped[port]);
@@ -1209,12 +1276,20 @@ module tonopah_mrb_tb;
     else
       fail($sformatf("port %0d took no frame within 5000 cycles of its clock's return", port));
     wait_ports(4'hF, 2000, "after a restart");
+    check_low_edges(port);
     wait_core(20);
     board.disturbance_end(port, 400.0);
     port_disturbed[port] = 0;
-    progress($sformatf("port %0d back: isolation %0d cycles, restart %0d cycles", port, isolation,
-                       restart));
+    progress($sformatf("port %0d back: isolation %0d cycles, restart %0d cycles, port_up low for %0d rclk edges after the return",
+                       port, isolation, restart, low_edges_at_rise[port]));
   endtask
+
+  // The MAC must see port_up low after every detected stop, however short
+  function automatic void check_low_edges(int port);
+    if (low_edges_at_rise[port] < 8)
+      fail($sformatf("port_up[%0d] was low for only %0d rclk rising edges after the clock returned",
+                     port, low_edges_at_rise[port]));
+  endfunction
 
   // Print a figure with four decimals, cut rather than rounded
   function automatic string four_decimals(real value);
@@ -1443,23 +1518,29 @@ module tonopah_mrb_tb;
 
   // Core reset in mid-traffic: every port goes down and the configuration
   // returns to its reset values
-  task automatic core_reset_alone();
+  // A reference port of -1 leaves the phase to chance; else the reset comes
+  // at the given time after a rising edge of that port's rclk, mid-frame.
+  // The MACs are not reset and follow port_up.
+  task automatic core_reset_alone(int reference_port, realtime phase);
     bit [31:0] data;
     int status;
     mrb_config fresh;
     bus_request request;
     realtime released;
+    fresh = new();
+    ahb_sync();
+    if (reference_port >= 0) begin
+      wait_busy(reference_port);
+      @(posedge rclk[reference_port]);
+      #(phase);
+    end
     for (int p = 0; p < 4; p++) begin
       board.disturbance_begin(p);
       port_disturbed[p] = 1;
       profile[p].enabled = 0;
-      tx_flush[p] = 1;
     end
-    fresh = new();
-    ahb_sync();
     board.push_state(port_up_seen, wrap_state, fresh, board.port_lag);
     core_rst_n = 1'b0;
-    core_low_time = $realtime;
     meter = new(fresh);
     #(10.0);
     request = ahb_start(0, REG_ID, 0);
@@ -1508,7 +1589,6 @@ module tonopah_mrb_tb;
     meter = new(fresh);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    core_low_time = $realtime;
     for (int p = 0; p < 4; p++) begin
       rrst_n[p] = 1'b0;
       rrst_low_time[p] = $realtime;
@@ -1664,9 +1744,6 @@ module tonopah_mrb_tb;
         @(posedge clk_core);
       #(random.range(1, 7000) / 1000.0);
       core_rst_n = 1'b0;
-      core_low_time = $realtime;
-      for (int p = 0; p < 4; p++)
-        tx_flush[p] = 1;
       #(CORE_RESET_NS);
       core_rst_n = 1'b1;
       released = $realtime;
@@ -1711,7 +1788,7 @@ module tonopah_mrb_tb;
     fabric_reset_sweep();
     ring_reset_sweep(1);
     #(1000.0);
-    core_reset_alone();
+    core_reset_alone(-1, 0.0);
     #(random.range(1500, 3000) * 1.0);
     all_resets_together();
     #(2000.0);
@@ -1819,6 +1896,7 @@ module tonopah_mrb_tb;
       rclk_period[p] = RCLK_NS;
     fair_rate[2] = 16'h0080;
     start_bench();
+    board.shaping_begin(2);
     state = board.config_now();
     configure_network(state);
 
@@ -1928,6 +2006,7 @@ module tonopah_mrb_tb;
 
     // open the shaper to drain the held frames
     fair_rate[2] = 16'hFFFF;
+    board.shaping_end(2, 400.0);
     drain(3000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
     all_drop_counters(numbers);
@@ -2413,7 +2492,7 @@ module tonopah_mrb_tb;
     // counter numbers that count nothing
     begin
       int unused [4];
-      unused = '{'h43, 'h53, 'h60, 'h7F};
+      unused = '{'h60, 'h6D, 'h72, 'h7F};
       foreach (unused[k]) begin
         counter_read(unused[k], 0, value);
         if (value != 0)
@@ -2497,6 +2576,521 @@ module tonopah_mrb_tb;
     for (int p = 0; p < 4; p++)
       stall_check[p] = 0;
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+    short_against_long(state);
+    all_drop_counters(numbers);
+    check_counters(numbers);
+  endtask
+
+  // Port 1 sends minimum frames back to back and port 0 sends 1,600-byte
+  // frames, both class A into port 2's queue, and every fourth long frame
+  // to idle port 3. Both sources must keep delivering.
+  task automatic short_against_long(mrb_config state);
+    bit [47:0] to_port2;
+    bit [47:0] to_port3;
+    realtime window_start;
+    realtime window_end;
+    longint cycles;
+    int frames [2][4];
+    longint bytes [2][4];
+    int floor_long;
+    int floor_short;
+    to_port2 = profile[0].unicast[0];
+    to_port3 = station_address(1, 11, 6);
+    add_station(state, to_port3, 11, 1);
+    ahb_sync();
+    for (int k = 0; k < 32; k++)
+      rx_pending[0].push_back(make_frame(0, k % 4 == 3 ? to_port3 : to_port2, 0, LEN_MAX, 0));
+    full_load(1);
+    profile[1].short_percent = 100;
+    profile[1].length_low = LEN_MIN;
+    profile[1].length_high = LEN_MIN;
+    profile[1].long_run_percent = 0;
+    profile[1].gap_percent = 0;
+    profile[1].contexts = '{0};
+    profile[1].enabled = 1;
+    progress("port 0 sends 1,600-byte frames and port 1 24-byte frames to port 2");
+    #(10000.0);
+    window_start = $realtime;
+    for (int step = 0; step < 4; step++) begin
+      #(20000.0);
+      progress($sformatf("%0d frames delivered", board.delivered_count));
+    end
+    window_end = $realtime;
+    profile[1].enabled = 0;
+    rx_pending[0].delete();
+
+    // count what each source delivered in the window
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 4; e++) begin
+        frames[s][e] = 0;
+        bytes[s][e] = 0;
+      end
+    for (int s = 0; s < 2; s++)
+      foreach (board.by_source[s][i]) begin
+        frame_record record;
+        record = board.by_source[s][i];
+        if (record.delivered && record.delivered_time >= window_start && record.delivered_time < window_end) begin
+          frames[s][record.delivered_port]++;
+          bytes[s][record.delivered_port] += record.frame.length();
+        end
+      end
+    cycles = longint'((window_end - window_start) / RCLK_NS);
+    floor_long = admission_floor(256, LEN_MAX, cycles);
+    floor_short = admission_floor(256, LEN_MIN, cycles);
+    progress($sformatf("in %0d rclk cycles port 2 sent %0d frames (%0d bytes) from port 0 and %0d frames (%0d bytes) from port 1, port 3 sent %0d from port 0; floors %0d and %0d frames",
+                       cycles, frames[0][2], bytes[0][2], frames[1][2], bytes[1][2], frames[0][3],
+                       floor_long, floor_short));
+    if (frames[0][2] < floor_long)
+      fail($sformatf("port 0 delivered %0d frames (%0d bytes) to port 2 against a floor of %0d (%0d bytes)",
+                     frames[0][2], bytes[0][2], floor_long, floor_long * LEN_MAX));
+    if (frames[1][2] < floor_short)
+      fail($sformatf("port 1 delivered %0d frames (%0d bytes) to port 2 against a floor of %0d (%0d bytes)",
+                     frames[1][2], bytes[1][2], floor_short, floor_short * LEN_MIN));
+    if (frames[0][3] < 1)
+      fail("port 0 delivered no frame to idle port 3 while its frames for port 2 waited");
+    drain(2000.0);
+    progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+  endtask
+
+  // Run: frames that come back to the bridge
+
+  // Queue frames with the bridged mark at a port, each to a remapped
+  // station, a missed address or a group address, between plain frames
+  task automatic push_returned(int port, int count, ref int pushed [4]);
+    repeat (count) begin
+      frame_record record;
+      bit [47:0] destination;
+      int kind;
+      kind = random.range(0, 2);
+      if (kind == 0) begin
+        destination = profile[port].unicast[random.range(0, profile[port].unicast.size() - 1)];
+      end else begin
+        do begin
+          destination = random.address();
+          destination[40] = kind == 2;
+        end while (kind == 1 && remap_hit(destination));
+      end
+      record = make_frame(port, destination, random.range(0, 1), random.range(LEN_MIN, 400), kind != 0);
+      record.frame.mark_bridged();
+      rx_pending[port].push_back(record);
+      pushed[port]++;
+      push_good(port, random.range(1, 2));
+    end
+  endtask
+
+  task automatic test_returned_frames();
+    int numbers[$];
+    int pushed [4];
+    for (int p = 0; p < 4; p++) begin
+      rclk_period[p] = RCLK_NS;
+      pushed[p] = 0;
+      returned_count[p] = 0;
+    end
+    start_bench();
+    configure_network(board.config_now());
+    for (int p = 0; p < 4; p++) begin
+      full_load(p);
+      profile[p].gap_percent = 20;
+      profile[p].gap_max = 30;
+    end
+    progress("network configured");
+
+    // no ring wrapped
+    for (int p = 0; p < 4; p++)
+      push_returned(p, 6, pushed);
+    drain(1500.0);
+    progress($sformatf("marked frames with no wrap sent, %0d frames delivered", board.delivered_count));
+
+    // ring B wrapped, then ring A wrapped
+    @(posedge rclk[3]);
+    set_wrap(3, 1);
+    #(500.0);
+    for (int p = 0; p < 4; p++)
+      push_returned(p, 6, pushed);
+    drain(1500.0);
+    progress($sformatf("marked frames with ring B wrapped sent, %0d frames delivered", board.delivered_count));
+    @(posedge rclk[3]);
+    set_wrap(3, 0);
+    @(posedge rclk[0]);
+    set_wrap(0, 1);
+    #(500.0);
+    for (int p = 0; p < 4; p++)
+      push_returned(p, 6, pushed);
+    drain(1500.0);
+    progress($sformatf("marked frames with ring A wrapped sent, %0d frames delivered", board.delivered_count));
+
+    // Floods with a whole-loop TTL into the wrapped far ring: every copy
+    // comes back to that ring's port of its ringlet. Ring A stays wrapped
+    // while ring B sends, then ring B is wrapped while ring A sends.
+    for (int p = 0; p < 4; p++) begin
+      profile[p].group_percent = 60;
+      profile[p].miss_percent = 40;
+      profile[p].long_run_percent = 0;
+      profile[p].long_run_left = 0;
+      profile[p].length_high = 600;
+    end
+    traffic_on(4'b1100);
+    #(10000.0);
+    drain(1500.0);
+    @(posedge rclk[0]);
+    set_wrap(0, 0);
+    @(posedge rclk[3]);
+    set_wrap(3, 1);
+    #(500.0);
+    traffic_on(4'b0011);
+    #(10000.0);
+    drain(1500.0);
+    @(posedge rclk[3]);
+    set_wrap(3, 0);
+    progress($sformatf("drained, %0d frames delivered, %0d, %0d, %0d and %0d came back to ports 0 to 3",
+                       board.delivered_count, returned_count[0], returned_count[1], returned_count[2],
+                       returned_count[3]));
+    for (int p = 0; p < 4; p++)
+      if (returned_count[p] == 0)
+        fail($sformatf("no flood came back to the bridge at port %0d", p));
+
+    // every marked frame is counted as returned at the port that took it
+    for (int p = 0; p < 4; p++) begin
+      longint value;
+      counter_read(counter_drop(p, DROP_RETURNED), 0, value);
+      progress($sformatf("port %0d counted %0d returned frames, %0d sent marked and %0d came back",
+                         p, value, pushed[p], returned_count[p]));
+      if (value != pushed[p] + returned_count[p])
+        fail($sformatf("port %0d counted %0d returned frames, expected %0d", p, value,
+                       pushed[p] + returned_count[p]));
+    end
+    all_drop_counters(numbers);
+    for (int p = 0; p < 4; p++)
+      for (int c = CLASS_A; c <= CLASS_B; c++) begin
+        numbers.push_back(counter_rx_frames(p, c));
+        numbers.push_back(counter_tx_frames(p, c));
+      end
+    check_counters(numbers);
+  endtask
+
+  // Run: drops at a shaped queue
+
+  // Words per rclk cycle that a port's MAC moved into the bridge meanwhile
+  function automatic real receive_rate(int port, longint words_start, longint edges_start);
+    return real'(rx_words[port] - words_start) / real'(rx_edges[port] - edges_start);
+  endfunction
+
+  task automatic test_shaped_drop();
+    int numbers[$];
+    mrb_config state;
+    bit [47:0] to_port2;
+    bit [47:0] to_port3;
+    bit [15:0] rates [2];
+    longint dropped;
+    longint later;
+    int lost;
+    for (int p = 0; p < 4; p++)
+      rclk_period[p] = RCLK_NS;
+    fair_rate[2] = 16'h0000;
+    start_bench();
+    board.shaping_begin(2);
+    state = board.config_now();
+    configure_network(state);
+
+    // context 3 always red at ports 0 and 1
+    for (int p = 0; p < 2; p++) begin
+      write_meter(state, p, 3, 17'h10000, 16'h0000);
+      write_bursts(state, p, 3, 16'd1600, 16'd0);
+    end
+    to_port2 = station_address(1, 3, 5);
+    add_station(state, to_port2, 3, 0);
+    to_port3 = station_address(1, 11, 5);
+    add_station(state, to_port3, 11, 1);
+    ahb_sync();
+    wait_core(4);
+    for (int p = 0; p < 2; p++)
+      meter.refill(state, p, 1);
+
+    // Port 0 sends class C to port 2 and class A to port 3, which nothing
+    // else feeds
+    full_load(0);
+    profile[0].long_run_percent = 0;
+    profile[0].unicast = '{to_port2, to_port3};
+    profile[0].unicast_contexts = '{3, 0};
+    progress("port 0 sends class C to port 2 and class A to port 3");
+    traffic_on(4'b0001);
+
+    // Send enough class C to fill port 2's queue and its shaper's burst
+    // twice over before measuring
+    begin
+      longint bytes;
+      int waited;
+      bytes = 0;
+      waited = 0;
+      while (bytes < 2 * (4096 + 1600) && waited < 100) begin
+        #(1000.0);
+        waited++;
+        bytes = 0;
+        foreach (board.by_source[0][i])
+          if (board.by_source[0][i].complete && board.by_source[0][i].frame_class() == CLASS_C)
+            bytes += board.by_source[0][i].frame.length();
+      end
+      progress($sformatf("port 0 sent %0d bytes of class C", bytes));
+      if (bytes < 2 * (4096 + 1600))
+        fail($sformatf("port 0 sent only %0d bytes of class C in 100 us with port 2's fair rate at 0", bytes));
+    end
+
+    // fair rate 0, then about 25 Mb/s
+    rates = '{16'h0000, 16'h0006};
+    foreach (rates[k]) begin
+      longint words_start;
+      longint edges_start;
+      real rate;
+      fair_rate[2] = rates[k];
+      #(2000.0);
+      words_start = rx_words[0];
+      edges_start = rx_edges[0];
+      #(15000.0);
+      rate = receive_rate(0, words_start, edges_start);
+      progress($sformatf("fair rate %04h at port 2: port 0 receives %.4f words per cycle, %0d frames delivered",
+                         rates[k], rate, board.delivered_count));
+      if (rate < 0.98)
+        fail($sformatf("port 0 received only %.4f words per cycle with port 2's fair rate at %04h",
+                       rate, rates[k]));
+    end
+    profile[0].enabled = 0;
+    fair_rate[2] = 16'hFFFF;
+    board.shaping_end(2, 400.0);
+    drain(2000.0);
+
+    // every class C frame that did not leave is counted at port 2
+    lost = 0;
+    foreach (board.by_source[0][i])
+      if (board.by_source[0][i].complete && !board.by_source[0][i].delivered) begin
+        lost++;
+        if (board.by_source[0][i].frame_class() != CLASS_C)
+          fail($sformatf("frame %0d of class %s was lost", board.by_source[0][i].id,
+                         class_name(board.by_source[0][i].frame_class())));
+      end
+    counter_read(counter_drop(2, DROP_SHAPED), 0, dropped);
+    progress($sformatf("%0d class C frames were dropped at port 2, %0d counted", lost, dropped));
+    if (lost == 0)
+      fail("no class C frame was dropped while port 2's fair rate was 0");
+    if (dropped != lost)
+      fail($sformatf("port 2 counted %0d drops at its shaped queue, %0d frames were lost", dropped, lost));
+
+    // At the full fair rate both ports of ring A overload port 2's C
+    // queue, whose MAC takes 40% of the cycles: the sources are held back
+    // and nothing is dropped. Runs of 1,600-byte frames take the shaper's
+    // bucket of the same size to 0.
+    tx_ready_percent[2] = 40;
+    for (int p = 0; p < 2; p++) begin
+      full_load(p);
+      profile[p].long_run_percent = 25;
+      profile[p].long_run_context = 3;
+      profile[p].unicast = '{to_port2};
+      profile[p].unicast_contexts = '{3};
+    end
+    traffic_on(4'b0011);
+    begin
+      longint words_start [2];
+      longint edges_start [2];
+      longint sent_start;
+      longint sent_edges;
+      #(20000.0);
+      for (int p = 0; p < 2; p++) begin
+        words_start[p] = rx_words[p];
+        edges_start[p] = rx_edges[p];
+      end
+      sent_start = tx_words[2];
+      sent_edges = tx_edges[2];
+      #(24000.0);
+      progress($sformatf("full fair rate: ports 0 and 1 receive %.4f and %.4f words per cycle, port 2 sends %.4f",
+                         receive_rate(0, words_start[0], edges_start[0]),
+                         receive_rate(1, words_start[1], edges_start[1]),
+                         real'(tx_words[2] - sent_start) / real'(tx_edges[2] - sent_edges)));
+      if (receive_rate(0, words_start[0], edges_start[0]) + receive_rate(1, words_start[1], edges_start[1]) > 0.9)
+        fail("port 2's C queue never held back its sources at the full fair rate");
+    end
+    tx_ready_percent[2] = 100;
+    drain(3000.0);
+    progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+    counter_read(counter_drop(2, DROP_SHAPED), 0, later);
+    if (later != dropped)
+      fail($sformatf("port 2 dropped %0d frames at its shaped queue at the full fair rate", later - dropped));
+    all_drop_counters(numbers);
+    for (int c = CLASS_A; c <= CLASS_C; c++) begin
+      numbers.push_back(counter_tx_frames(2, c));
+      numbers.push_back(counter_tx_frames(3, c));
+    end
+    check_counters(numbers);
+  endtask
+
+  // Run: MAC-facing outputs and the MAC's frame after a clock stop
+
+  // Hold rclk so that its rising edges are the given time apart, which is
+  // below the stop threshold
+  task automatic short_stop(int port, realtime rising_gap);
+    rclk_hold_level[port] = random.next() % 2;
+    rclk_hold[port] = 1;
+    wait (rclk_stopped[port]);
+    rclk_resume_time[port] = rclk_last_edge[port] + rising_gap - rclk_period[port] / 2.0;
+    rclk_hold[port] = 0;
+    wait (!rclk_stopped[port]);
+  endtask
+
+  // Stop rclk mid-frame and bring it back a given number of core cycles
+  // after its last edge, near the moment the stop is declared
+  task automatic stop_near_declaration(int port, real offset_cycles, output longint restart,
+                                       output bit declared);
+    realtime return_time;
+    int waited;
+    restart = -1;
+    wait_busy(port);
+    port_fell[port] = 0;
+    rclk_hold_level[port] = random.next() % 2;
+    rclk_hold[port] = 1;
+    wait (rclk_stopped[port]);
+    board.disturbance_begin(port);
+    port_disturbed[port] = 1;
+    rclk_resume_time[port] = rclk_last_edge[port] + offset_cycles * core_period;
+    rclk_hold[port] = 0;
+    wait (!rclk_stopped[port]);
+    return_time = rclk_return_time[port];
+    wait_core(60);
+    declared = port_fell[port];
+    if (declared) begin
+      wait_ports(4'hF, 2000, "after a stop near its declaration");
+      waited = 0;
+      while (!(rx_sof_time[port] > port_rise_time[port]) && waited < 5000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (rx_sof_time[port] > port_rise_time[port])
+        restart = rx_sof_cycle[port] - rclk_return_cycle[port];
+      else
+        fail($sformatf("port %0d took no frame within 5000 cycles of its clock's return", port));
+      check_low_edges(port);
+    end
+    wait_core(20);
+    board.disturbance_end(port, 400.0);
+    port_disturbed[port] = 0;
+    if (declared)
+      progress($sformatf("rclk%0d back %.1f cycles after its last edge: stop declared, restart %0d cycles, port_up low for %0d rclk edges",
+                         port, offset_cycles, restart, low_edges_at_rise[port]));
+    else
+      progress($sformatf("rclk%0d back %.1f cycles after its last edge: no stop", port, offset_cycles));
+  endtask
+
+  // A MAC that resumes its frame after a detected stop: the bridge discards
+  // the rest of the frame and takes the next one whole
+  task automatic resuming_mac(int port);
+    frame_record long_frame;
+    int waited;
+    long_frame = make_frame(port, profile[port].unicast[0], 0, LEN_MAX, 0);
+    rx_pending[port].push_back(long_frame);
+    waited = 0;
+    while (!(rx_current[port] == long_frame && rx_index[port] >= 10) && waited < 20000) begin
+      @(posedge rclk[port]);
+      waited++;
+    end
+    if (rx_current[port] != long_frame) begin
+      fail($sformatf("port %0d never started its long frame", port));
+      return;
+    end
+    mac_resumes[port] = 1;
+    board.disturbance_begin(port);
+    port_disturbed[port] = 1;
+    rclk_hold_level[port] = random.next() % 2;
+    rclk_hold[port] = 1;
+    wait (rclk_stopped[port]);
+    #(2000.0);
+    rclk_resume_time[port] = $realtime + random.range(1, 12799) / 1000.0;
+    rclk_hold[port] = 0;
+    wait_ports(4'hF, 2000, "after a stop with a resuming MAC");
+    waited = 0;
+    while (rx_current[port] == long_frame && waited < 5000) begin
+      @(posedge rclk[port]);
+      waited++;
+    end
+    mac_resumes[port] = 0;
+    if (!long_frame.abandoned)
+      fail($sformatf("the MAC of port %0d never saw port_up low", port));
+    wait_core(20);
+    board.disturbance_end(port, 400.0);
+    port_disturbed[port] = 0;
+    progress($sformatf("port %0d discarded the resumed rest of frame %0d", port, long_frame.id));
+  endtask
+
+  task automatic test_mac_edges();
+    int numbers[$];
+    longint isolation;
+    longint restart;
+    longint worst_restart;
+    longint reference [4];
+    bit declared;
+    int declared_count;
+    rclk_period[0] = RCLK_NS * (1.0 + 100.0e-6);
+    rclk_period[1] = RCLK_NS * (1.0 - 100.0e-6);
+    rclk_period[2] = RCLK_NS;
+    rclk_period[3] = RCLK_NS * (1.0 + 100.0e-6);
+    start_bench();
+    configure_network(board.config_now());
+    for (int p = 0; p < 4; p++)
+      full_load(p);
+    traffic_on(4'hF);
+    #(3000.0);
+
+    // stops below the threshold: the frames go on
+    for (int p = 0; p < 4; p++)
+      port_fell[p] = 0;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        wait_busy(p);
+        short_stop(p, 20.0 + 10.0 * k);
+        #(random.range(200, 600) * 1.0);
+      end
+    for (int p = 0; p < 4; p++) begin
+      if (port_fell[p])
+        fail($sformatf("port_up[%0d] fell for a stop under the threshold", p));
+      reg_expect(port_register(p, WORD_STOP_COUNT), 0, 32'hFFFF,
+                 $sformatf("port %0d STOP_COUNT after short stops", p));
+    end
+    ahb_sync();
+    progress("short stops passed");
+
+    // core_rst_n alone at eight phases of the ringlet clocks
+    for (int k = 0; k < 8; k++) begin
+      core_reset_alone(k % 4, k * RCLK_NS / 8.0 + random.range(0, 1500) / 1000.0);
+      #(1500.0);
+    end
+
+    // detected stops, then clocks that return near the declaration
+    worst_restart = 0;
+    for (int p = 0; p < 4; p++) begin
+      #(random.range(500, 1500) * 1.0);
+      wait_busy(p);
+      stop_and_restart(p, random.range(1000, 2000) * 1.0, isolation, restart);
+      reference[p] = isolation;
+      if (restart < 0 || restart > worst_restart)
+        worst_restart = restart < 0 ? 1000000 : restart;
+    end
+    declared_count = 0;
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 6; j++) begin
+        #(random.range(300, 900) * 1.0);
+        stop_near_declaration(p, reference[p] - 5.0 + 1.1 * j + random.range(0, 100) / 200.0, restart, declared);
+        if (declared) begin
+          declared_count++;
+          if (restart < 0 || restart > worst_restart)
+            worst_restart = restart < 0 ? 1000000 : restart;
+        end
+      end
+    progress($sformatf("%0d of 24 stops near their declaration were declared, worst restart %0d cycles",
+                       declared_count, worst_restart));
+    if (worst_restart > 300)
+      fail($sformatf("restart took %0d core cycles, more than 300", worst_restart));
+
+    #(1000.0);
+    resuming_mac(1);
+    #(2000.0);
+    drain(2000.0);
+    progress($sformatf("drained, %0d frames delivered", board.delivered_count));
     all_drop_counters(numbers);
     check_counters(numbers);
   endtask
@@ -2566,6 +3160,18 @@ module tonopah_mrb_tb;
       rx_index[p] = 0;
       rx_gap[p] = 0;
       rx_abandon[p] = 0;
+      mac_resumes[p] = 0;
+      mac_up_meta[p] = 0;
+      mac_up[p] = 0;
+      edge_faults[p] = 0;
+      low_edges[p] = 0;
+      low_edges_at_rise[p] = 0;
+      rclk_rise_time[p] = 0;
+      rclk_rises[p] = 0;
+      rises_at_down[p] = 0;
+      rises_at_core_reset[p] = 0;
+      returned_count[p] = 0;
+      port_rise_time[p] = 0;
       rx_words[p] = 0;
       rx_edges[p] = 0;
       rx_stalls[p] = 0;
@@ -2575,7 +3181,6 @@ module tonopah_mrb_tb;
       tx_flush[p] = 0;
       tx_words[p] = 0;
       tx_edges[p] = 0;
-      port_down_time[p] = 0;
       port_disturbed[p] = 0;
       port_fell[p] = 0;
       stall_check[p] = 0;
@@ -2602,12 +3207,18 @@ module tonopah_mrb_tb;
       "header_errors":    selected_run = 7;
       "ahb_regs":         selected_run = 8;
       "contention":       selected_run = 9;
+      "returned_frames":  selected_run = 10;
+      "shaped_drop":      selected_run = 11;
+      "mac_edges":        selected_run = 12;
       default: begin
         fail($sformatf("no run named %s", test_name));
         run_finished = 1;
       end
     endcase
     wait (run_finished);
+    for (int p = 0; p < 4; p++)
+      if (edge_faults[p] > 0)
+        progress($sformatf("port %0d MAC outputs changed %0d times between rclk edges", p, edge_faults[p]));
     if (board.errors == 0) begin
       progress("done");
       $display("BENCH PASS");
@@ -2678,6 +3289,27 @@ module tonopah_mrb_tb;
   initial begin
     wait (selected_run == 9);
     test_contention();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 10);
+    test_returned_frames();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 11);
+    test_shaped_drop();
+    ahb_sync();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (selected_run == 12);
+    test_mac_edges();
     ahb_sync();
     run_finished = 1;
   end

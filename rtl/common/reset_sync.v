@@ -7,12 +7,16 @@ module reset_sync (
     output wire rst_n
 );
 
-    reg sync_stage1;
-    reg sync_stage2;
+    reg  sync_stage1;
+    reg  sync_stage2;
+    wire clear_n;
+
+    // Hold the synchronizer itself off in scan mode, since its reset input may come from shifting logic
+    assign clear_n = arst_n | scan_mode;
 
     // Assert at once and release on the second edge
-    always @(posedge clk or negedge arst_n) begin
-        if (!arst_n) begin
+    always @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
             sync_stage1 <= 1'b0;
             sync_stage2 <= 1'b0;
         end else begin

@@ -71,7 +71,7 @@ module ringlet_port #(
     output wire        evt_tx_valid,
     output wire [1:0]  evt_tx_class,
     output wire [10:0] evt_tx_len,
-    output wire [2:0]  evt_drop,
+    output wire [3:0]  evt_drop,
 
     // scan
     input  wire        scan_mode,
@@ -118,9 +118,10 @@ module ringlet_port #(
         .rst_n     (datapath_reset_n)
     );
 
-    // Reset the stop detector's toggle by rrst_n alone, everything that crosses
-    // by the controller alone, and the rest of the ringlet side by both
+    // Reset the stop detector's toggle and the MAC outputs by rrst_n alone, everything that
+    // crosses by the controller alone, and the rest of the ringlet side by both
     wire rclk_run;
+    wire ringlet_run;
     wire toggle_reset_n;
     wire crossing_reset_n;
     wire ringlet_reset_n;
@@ -132,16 +133,26 @@ module ringlet_port #(
         .rst_n     (toggle_reset_n)
     );
 
+    // Take the controller's request on an rclk edge, so that the MAC outputs, which it clears
+    // through the ringlet reset at the next edge, never change between edges. The synchronizer
+    // has no reset of its own, so that rrst_n alone leaves the crossings to the controller.
+    bit_sync u_request_sync (
+        .clk   (rclk_muxed),
+        .rst_n (1'b1),
+        .d     (rclk_run),
+        .q     (ringlet_run)
+    );
+
     reset_sync u_crossing_reset (
         .clk       (rclk_muxed),
-        .arst_n    (rclk_run),
+        .arst_n    (ringlet_run),
         .scan_mode (scan_mode),
         .rst_n     (crossing_reset_n)
     );
 
     reset_sync u_ringlet_reset (
         .clk       (rclk_muxed),
-        .arst_n    (rrst_n & rclk_run),
+        .arst_n    (rrst_n & ringlet_run),
         .scan_mode (scan_mode),
         .rst_n     (ringlet_reset_n)
     );
@@ -233,6 +244,7 @@ module ringlet_port #(
     rp_rx_check u_rx_check (
         .clk              (rclk_muxed),
         .rst_n            (ringlet_reset_n),
+        .mac_rst_n        (toggle_reset_n),
         .mac_rx_valid     (mac_rx_valid),
         .mac_rx_ready     (mac_rx_ready),
         .mac_rx_data      (mac_rx_data),
@@ -337,6 +349,9 @@ module ringlet_port #(
         .committed_class (committed_class)
     );
 
+    wire [2:0] receive_drop;
+    wire       shaped_drop;
+
     rp_drop_events u_drop_events (
         .rclk            (rclk_muxed),
         .rclk_rst_n      (crossing_reset_n),
@@ -345,8 +360,10 @@ module ringlet_port #(
         .clk             (clk_datapath),
         .rst_n           (datapath_reset_n),
         .bad_frame       (bad_frame),
-        .evt_drop        (evt_drop)
+        .evt_drop        (receive_drop)
     );
+
+    assign evt_drop = {shaped_drop, receive_drop};
 
     // Egress, tx FIFO and MAC transmit
     wire        txf_write_valid;
@@ -378,6 +395,7 @@ module ringlet_port #(
         .evt_tx_valid    (evt_tx_valid),
         .evt_tx_class    (evt_tx_class),
         .evt_tx_len      (evt_tx_len),
+        .evt_shaped_drop (shaped_drop),
         .txf_write_valid (txf_write_valid),
         .txf_write_ready (txf_write_ready),
         .txf_write_data  (txf_write_data),
@@ -402,6 +420,7 @@ module ringlet_port #(
     rp_mac_tx u_mac_tx (
         .rclk           (rclk_muxed),
         .rst_n          (ringlet_reset_n),
+        .mac_rst_n      (toggle_reset_n),
         .txf_read_valid (txf_read_valid),
         .txf_read_ready (txf_read_ready),
         .txf_read_data  (txf_read_data),

@@ -26,6 +26,7 @@ module rp_egress (
     output wire        evt_tx_valid,
     output wire [1:0]  evt_tx_class,
     output wire [10:0] evt_tx_len,
+    output reg         evt_shaped_drop,
 
     // tx FIFO write side
     output wire        txf_write_valid,
@@ -55,6 +56,8 @@ module rp_egress (
     wire [1:0]  reserve_queue   [0:1];
     wire [10:0] reserve_len     [0:1];
     wire [1:0]  reserve_grant;
+    wire [1:0]  reserve_refused;
+    wire [7:0]  reserve_words   [0:1];
     wire [1:0]  write_request;
     wire [1:0]  write_memory    [0:1];
     wire [8:0]  write_address   [0:1];
@@ -87,6 +90,7 @@ module rp_egress (
     wire [8:0]  read_address;
     wire        credit_return;
     wire        shaper_open;
+    wire        shaper_holding;
     wire        shaped_start;
     wire [10:0] shaped_len;
     wire        info_full;
@@ -151,7 +155,9 @@ module rp_egress (
                 .reserve_request  (reserve_request[lane]),
                 .reserve_queue    (reserve_queue[lane]),
                 .reserve_len      (reserve_len[lane]),
+                .reserve_words    (reserve_words[lane]),
                 .reserve_grant    (reserve_grant[lane]),
+                .reserve_refused  (reserve_refused[lane]),
                 .reserve_position (tail_position[reserve_queue[lane]*11 +: 11]),
                 .reserve_index    (tail_index[reserve_queue[lane]*INDEX_BITS +: INDEX_BITS]),
                 .read_positions   (read_positions),
@@ -168,11 +174,83 @@ module rp_egress (
         end
     endgenerate
 
-    // Reserve regions in admission order, lane 0 first within a cycle.
-    // Two reservations into one queue in one cycle are not allowed, so lane 1 waits a cycle.
-    assign reserve_grant[0] = reserve_request[0] && !queue_full[reserve_queue[0]];
-    assign reserve_grant[1] = reserve_request[1] && !queue_full[reserve_queue[1]] &&
-                              !(reserve_request[0] && (reserve_queue[0] == reserve_queue[1]));
+    // Keep the free words of the B-excess and C rings, net of this cycle's reservation. Reads
+    // in this cycle are counted in the next one, so the figure is never too high.
+    reg  [10:0] free_excess;
+    reg  [10:0] free_c;
+    wire [10:0] free_excess_now;
+    wire [10:0] free_c_now;
+    wire [10:0] free_now [0:1];
+    wire [1:0]  room;
+    wire [1:0]  shaped_lane;
+    wire [1:0]  refuse;
+
+    assign free_excess_now = 11'd256 - (tail_position[32:22] - read_positions[32:22]);
+    assign free_c_now      = 11'd512 - (tail_position[43:33] - read_positions[43:33]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_excess <= 11'd256;
+            free_c      <= 11'd512;
+        end else begin
+            if (reserve_grant[0] && reserve_queue[0] == 2'd2) begin
+                free_excess <= free_excess_now - {3'd0, reserve_words[0]};
+            end else if (reserve_grant[1] && reserve_queue[1] == 2'd2) begin
+                free_excess <= free_excess_now - {3'd0, reserve_words[1]};
+            end else begin
+                free_excess <= free_excess_now;
+            end
+            if (reserve_grant[0] && reserve_queue[0] == 2'd3) begin
+                free_c      <= free_c_now - {3'd0, reserve_words[0]};
+            end else if (reserve_grant[1] && reserve_queue[1] == 2'd3) begin
+                free_c      <= free_c_now - {3'd0, reserve_words[1]};
+            end else begin
+                free_c      <= free_c_now;
+            end
+        end
+    end
+
+    // Refuse a B-excess or C frame whose region does not fit while the shaper holds its queue.
+    // The lane then discards it at full rate, one refusal per cycle so that each is counted.
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_admit
+            assign free_now[lane]    = reserve_queue[lane][0] ? free_c : free_excess;
+            assign shaped_lane[lane] = reserve_request[lane] && reserve_queue[lane][1];
+            assign room[lane]        = !queue_full[reserve_queue[lane]] && (free_now[lane] >= {3'd0, reserve_words[lane]});
+            assign refuse[lane]      = shaped_lane[lane] && shaper_holding && !room[lane];
+        end
+    endgenerate
+
+    assign reserve_refused[0] = refuse[0];
+    assign reserve_refused[1] = refuse[1] && !refuse[0];
+
+    // Reserve regions in the order in which frames began to wait, lane 0 first within a cycle.
+    // A lane that waits for one queue keeps the other lane's later frame out of it, and two
+    // reservations into one queue in one cycle are not allowed.
+    reg  [1:0] waiting;
+    reg        lane1_earlier;
+    wire       lane1_first;
+    wire       same_queue;
+
+    assign lane1_first = waiting[1] && (!waiting[0] || lane1_earlier);
+    assign same_queue  = reserve_request[0] && reserve_request[1] && (reserve_queue[0] == reserve_queue[1]);
+
+    assign reserve_grant[0] = reserve_request[0] && !queue_full[reserve_queue[0]] && !refuse[0] &&
+                              !(same_queue && lane1_first);
+    assign reserve_grant[1] = reserve_request[1] && !queue_full[reserve_queue[1]] && !refuse[1] &&
+                              !(same_queue && !lane1_first);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting         <= 2'd0;
+            lane1_earlier   <= 1'b0;
+            evt_shaped_drop <= 1'b0;
+        end else begin
+            waiting         <= reserve_request & ~reserve_grant & ~reserve_refused;
+            lane1_earlier   <= lane1_first;
+            evt_shaped_drop <= reserve_refused[0] | reserve_refused[1];
+        end
+    end
 
     // Class queues
     generate
@@ -242,7 +320,8 @@ module rp_egress (
         .shaper_burst (shaper_burst),
         .start        (shaped_start),
         .start_len    (shaped_len),
-        .open         (shaper_open)
+        .open         (shaper_open),
+        .holding      (shaper_holding)
     );
 
     // Map the read onto its memory, as the lanes do

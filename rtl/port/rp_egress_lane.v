@@ -23,7 +23,9 @@ module rp_egress_lane #(
     output wire                  reserve_request,
     output wire [1:0]            reserve_queue,
     output wire [10:0]           reserve_len,
+    output wire [7:0]            reserve_words,
     input  wire                  reserve_grant,
+    input  wire                  reserve_refused,
     input  wire [10:0]           reserve_position,
     input  wire [INDEX_BITS-1:0] reserve_index,
 
@@ -49,7 +51,7 @@ module rp_egress_lane #(
     // after it rises, so five are ever held. Below two words a lane takes one word per cycle while
     // its writes are granted, twice what a source sends on average.
     localparam WORD_BITS  = 67;
-    localparam LABEL_BITS = 23;
+    localparam LABEL_BITS = 32;
     localparam RING_LAST  = 3'd4;
     localparam FULL_COUNT = 3'd2;
 
@@ -75,6 +77,7 @@ module rp_egress_lane #(
     reg                  busy;
     reg                  first;
     reg                  dropping;
+    reg                  unqueued;
     reg [1:0]            queue;
     reg [10:0]           position;
     reg [7:0]            words_left;
@@ -87,6 +90,8 @@ module rp_egress_lane #(
     wire [WORD_BITS-1:0]  push_word;
     wire [LABEL_BITS-1:0] push_label;
     wire                  push_labelled;
+    wire                  push_bad;
+    wire [7:0]            push_words;
     reg  [WORD_BITS-1:0]  ring_word;
     wire                  ring_labelled;
     wire                  refill;
@@ -119,11 +124,17 @@ module rp_egress_lane #(
     wire                  discard;
     wire                  data_word;
     wire                  written;
+    wire                  refused;
+    wire                  frame_end;
     wire                  pop;
     wire [2:0]            count_next;
 
     assign push_word     = {push_data, push_sof, push_eof, push_abort};
-    assign push_label    = {push_class, push_len, push_ttl, push_ringlet, push_flood};
+    // Size the region as the word arrives, none for a length outside 24 to 1600 bytes, which is
+    // dropped. The label carries the size, to keep it out of the reservation path.
+    assign push_bad      = (push_len < 11'd24) | (push_len > 11'd1600);
+    assign push_words    = push_bad ? 8'd0 : (push_len[10:3] + {7'd0, |push_len[2:0]});
+    assign push_label    = {push_class, push_len, push_bad, push_words, push_ttl, push_ringlet, push_flood};
     assign push_labelled = push_sof && !push_abort;
 
     // Unpack the oldest word
@@ -131,15 +142,13 @@ module rp_egress_lane #(
     assign head_sof     = head[2];
     assign head_eof     = head[1];
     assign head_abort   = head[0];
-    assign head_class   = head_label[22:21];
-    assign head_len     = head_label[20:10];
+    assign head_class   = head_label[31:30];
+    assign head_len     = head_label[29:19];
+    assign head_bad     = head_label[18];
+    assign head_words   = head_label[17:10];
     assign head_ttl     = head_label[9:2];
     assign head_ringlet = head_label[1];
     assign head_flood   = head_label[0];
-
-    // Size the region, none for a length outside 24 to 1600 bytes, which is dropped
-    assign head_bad   = (head_len < 11'd24) | (head_len > 11'd1600);
-    assign head_words = head_len[10:3] + {7'd0, |head_len[2:0]};
 
     // Check the ring space of the next word a cycle ahead. The unread position only moves
     // forward, so the registered answer is safe, and it keeps the space subtraction out of the
@@ -174,22 +183,26 @@ module rp_egress_lane #(
     assign data_word       = busy && head_valid && !cut && !head_abort && !dropping && (words_left != 8'd0);
     assign write_request   = data_word && space;
     assign written         = write_request && write_grant;
-    assign pop             = stray || abort_word || discard || written;
+    assign refused         = reserve_request && reserve_refused;
+    assign pop             = stray || abort_word || discard || written || refused;
 
     // Describe the frame to its queue
     assign reserve_queue   = head_class;
     assign reserve_len     = head_bad ? 11'd0 : head_len;
+    assign reserve_words   = head_words;
 
     // Map the ring position onto its memory
     assign write_memory  = (queue == 2'd0) ? 2'd0 : (queue == 2'd3) ? 2'd2 : 2'd1;
     assign write_address = (queue == 2'd3) ? position[8:0] : {(queue == 2'd2), position[7:0]};
 
-    // Put the new TTL, RI and FL into header word 3 as the frame is queued
-    assign write_data = second ? {head_data[63:32], ttl, ringlet, flood, head_data[21:0]} : head_data;
+    // Put the new TTL, RI and FL and the bridged mark into header word 3 as the frame is queued
+    assign write_data = second ? {head_data[63:32], ttl, ringlet, flood, 1'b1, head_data[20:0]} : head_data;
 
     // End the frame, good only when eof lands on its last word.
     // A sof before eof cuts the frame, and the sof word then starts the next one.
-    assign done_valid   = cut || abort_word || ((discard || written) && head_eof);
+    // A frame refused by its queue holds no region and ends without telling the queue.
+    assign frame_end    = cut || abort_word || ((discard || written) && head_eof);
+    assign done_valid   = frame_end && !unqueued;
     assign done_queue   = queue;
     assign done_index   = index;
     assign done_aborted = cut || abort_word || discard || (words_left != 8'd1);
@@ -272,6 +285,7 @@ module rp_egress_lane #(
             busy       <= 1'b0;
             first      <= 1'b0;
             dropping   <= 1'b0;
+            unqueued   <= 1'b0;
             queue      <= 2'd0;
             position   <= 11'd0;
             words_left <= 8'd0;
@@ -285,15 +299,25 @@ module rp_egress_lane #(
             busy       <= 1'b1;
             first      <= 1'b1;
             dropping   <= head_bad;
+            unqueued   <= 1'b0;
             queue      <= head_class;
             position   <= reserve_position;
-            words_left <= head_bad ? 8'd0 : head_words;
+            words_left <= head_words;
             index      <= reserve_index;
             second     <= 1'b0;
             ttl        <= head_ttl;
             ringlet    <= head_ringlet;
             flood      <= head_flood;
             space      <= fits_start;
+        end else if (refused) begin
+            // Discard the rest of a refused frame at one word per cycle, its sof word now
+            busy       <= !head_eof;
+            first      <= 1'b0;
+            dropping   <= 1'b1;
+            unqueued   <= 1'b1;
+            queue      <= head_class;
+            words_left <= 8'd0;
+            space      <= 1'b0;
         end else begin
             space <= written ? fits_next : fits;
             if (pop) begin
@@ -304,7 +328,7 @@ module rp_egress_lane #(
                 position   <= position + 11'd1;
                 words_left <= words_left - 8'd1;
             end
-            if (done_valid) begin
+            if (frame_end) begin
                 busy <= 1'b0;
             end
         end

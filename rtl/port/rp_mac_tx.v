@@ -3,6 +3,7 @@
 module rp_mac_tx (
     input  wire        rclk,
     input  wire        rst_n,
+    input  wire        mac_rst_n,
 
     // tx FIFO read side, first word falls through
     input  wire        txf_read_valid,
@@ -161,9 +162,17 @@ module rp_mac_tx (
         end
     end
 
-    // Drive the MAC from registers, one word in every ready cycle once a frame has started
-    always @(posedge rclk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Drive the MAC from registers, one word in every ready cycle once a frame has started.
+    // They clear on an rclk edge while the ringlet reset holds the logic behind them, and at
+    // once only for rrst_n, which the MAC shares.
+    always @(posedge rclk or negedge mac_rst_n) begin
+        if (!mac_rst_n) begin
+            mac_tx_valid  <= 1'b0;
+            mac_tx_data   <= 32'd0;
+            mac_tx_sof    <= 1'b0;
+            mac_tx_eof    <= 1'b0;
+            mac_tx_bvalid <= 4'd0;
+        end else if (!rst_n) begin
             mac_tx_valid  <= 1'b0;
             mac_tx_data   <= 32'd0;
             mac_tx_sof    <= 1'b0;

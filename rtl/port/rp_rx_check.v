@@ -3,6 +3,7 @@
 module rp_rx_check (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        mac_rst_n,
 
     // MAC receive
     input  wire        mac_rx_valid,
@@ -236,7 +237,6 @@ module rp_rx_check (
             header_crc      <= 16'hFFFF;
             header_crc_drop <= 1'b0;
             length_drop     <= 1'b0;
-            mac_rx_ready    <= 1'b0;
         end else begin
             state           <= state_next;
             word_index      <= word_index_next;
@@ -248,7 +248,16 @@ module rp_rx_check (
             if (state == STATE_HEADER && word_index == 9'd4) begin
                 last_index <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
             end
-            mac_rx_ready    <= (skid_count_next != 2'd2) && (state_next != STATE_PAD);
+        end
+    end
+
+    // Clear ready on an rclk edge while the ringlet reset holds the logic behind it, and at once
+    // only for rrst_n, which the MAC shares
+    always @(posedge clk or negedge mac_rst_n) begin
+        if (!mac_rst_n) begin
+            mac_rx_ready <= 1'b0;
+        end else begin
+            mac_rx_ready <= rst_n && (skid_count_next != 2'd2) && (state_next != STATE_PAD);
         end
     end
 

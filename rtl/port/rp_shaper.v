@@ -7,7 +7,8 @@ module rp_shaper (
     input  wire [15:0] shaper_burst,
     input  wire        start,
     input  wire [10:0] start_len,
-    output wire        open
+    output wire        open,
+    output wire        holding
 );
 
     // Bucket in 1/256 byte, signed
@@ -31,6 +32,9 @@ module rp_shaper (
     // Find the cap from its own sum, so that no compare waits for the refill
     assign excess  = bucket + {10'd0, fair_rate} - ceiling - 26'sd1 - debit;
     assign open    = primed && !pending && !bucket[25] && (bucket != 26'sd0);
+
+    // Report the queues as held while the bucket has no credit or the fair rate is zero
+    assign holding = !primed || bucket[25] || (bucket == 26'sd0) || (fair_rate == 16'd0);
 
     // Refill every cycle up to the burst, and start full after reset
     always @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,8 @@
 
 module ahb_slave (
     input  wire        clk,
+    input  wire        arst_n,
+    input  wire        scan_mode,
     input  wire        rst_n,
     input  wire        core_rst_n,
 
@@ -67,21 +69,32 @@ module ahb_slave (
     assign accept         = hsel & hready & htrans[1];
     assign launch         = rst_n && state == STATE_DATA && !phase_size_error && core_ready && handshake_idle;
 
-    // Run the transfer state machine. Its reset is applied on the clock edge so that an
-    // address phase in the first cycle after hresetn rises, while the synchronizer still
-    // holds the reset, is captured and served once the reset is released.
-    always @(posedge clk) begin
-        if (!rst_n) begin
+    // Clear the state machine at once with hresetn, so that no state left from power-up holds
+    // HREADYOUT low in reset or starts an access afterwards. The release needs no synchronizer:
+    // the master leaves reset with the same hresetn and samples it on the same edges, so its first
+    // transfer can reach this slave no sooner than the second edge after the release, and at the
+    // first edge every input of these registers equals its reset value.
+    wire state_clear_n;
+
+    assign state_clear_n = arst_n | scan_mode;
+
+    // Run the transfer state machine. Its synchronized reset is applied on the clock edge so that
+    // an address phase in the first cycle after hresetn rises, while the synchronizer still holds
+    // the reset, is captured and served once the reset is released.
+    always @(posedge clk or negedge state_clear_n) begin
+        if (!state_clear_n) begin
+            hreadyout      <= 1'b1;
+            hresp          <= 1'b0;
+            core_wait      <= 2'd0;
+            phase_in_reset <= 1'b0;
+            state          <= STATE_IDLE;
+        end else if (!rst_n) begin
             hresp     <= 1'b0;
-            hrdata    <= 32'd0;
             core_wait <= 2'd0;
             if (accept) begin
-                phase_address    <= haddr;
-                phase_write      <= hwrite;
-                phase_size_error <= (hsize != 3'd2);
-                phase_in_reset   <= 1'b1;
-                hreadyout        <= 1'b0;
-                state            <= STATE_DATA;
+                phase_in_reset <= 1'b1;
+                hreadyout      <= 1'b0;
+                state          <= STATE_DATA;
             end else if (state == STATE_DATA && phase_in_reset) begin
                 hreadyout <= 1'b0;
             end else begin
@@ -96,12 +109,9 @@ module ahb_slave (
                     hresp     <= 1'b0;
                     core_wait <= 2'd0;
                     if (accept) begin
-                        phase_address    <= haddr;
-                        phase_write      <= hwrite;
-                        phase_size_error <= (hsize != 3'd2);
-                        phase_in_reset   <= 1'b0;
-                        hreadyout        <= 1'b0;
-                        state            <= STATE_DATA;
+                        phase_in_reset <= 1'b0;
+                        hreadyout      <= 1'b0;
+                        state          <= STATE_DATA;
                     end
                 end
 
@@ -121,7 +131,6 @@ module ahb_slave (
                         hresp <= 1'b1;
                         state <= STATE_ERROR;
                     end else if (handshake_idle) begin
-                        hrdata    <= response_data;
                         hreadyout <= 1'b1;
                         state     <= STATE_IDLE;
                     end
@@ -132,6 +141,20 @@ module ahb_slave (
                     state     <= STATE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Capture the address phase and the read data
+    always @(posedge clk) begin
+        if (accept && (!rst_n || state == STATE_IDLE)) begin
+            phase_address    <= haddr;
+            phase_write      <= hwrite;
+            phase_size_error <= (hsize != 3'd2);
+        end
+        if (!rst_n) begin
+            hrdata <= 32'd0;
+        end else if (state == STATE_WAIT && core_ready && handshake_idle) begin
+            hrdata <= response_data;
         end
     end
 

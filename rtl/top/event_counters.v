@@ -11,7 +11,7 @@ module event_counters (
     input  wire [3:0]  evt_tx_valid,
     input  wire [7:0]  evt_tx_class,
     input  wire [43:0] evt_tx_len,
-    input  wire [11:0] evt_drop,
+    input  wire [15:0] evt_drop,
 
     // drops at the switch, by source port
     input  wire [3:0]  switch_drop_valid,
@@ -30,8 +30,8 @@ module event_counters (
     // into the ring as the counter passes the adder, so one adder serves all of them.
     // The upper half of each counter has a ring of its own that runs one cycle behind
     // the lower half, so that the carry between the halves is registered.
-    localparam COUNTERS   = 88;
-    localparam LAST       = 7'h5E;
+    localparam COUNTERS   = 96;
+    localparam LAST       = 7'h5F;
     localparam WIDE       = 18;
 
     reg  [3:0]  rx_valid;
@@ -40,7 +40,7 @@ module event_counters (
     reg  [3:0]  tx_valid;
     reg  [7:0]  tx_class;
     reg  [43:0] tx_len;
-    reg  [11:0] receive_drop;
+    reg  [15:0] receive_drop;
 
     reg  [6:0]  flush_select;
     reg  [WIDE-1:0] flush_pending;
@@ -76,7 +76,7 @@ module event_counters (
             tx_valid     <= 4'd0;
             tx_class     <= 8'd0;
             tx_len       <= 44'd0;
-            receive_drop <= 12'd0;
+            receive_drop <= 16'd0;
         end else begin
             rx_valid     <= evt_rx_valid;
             rx_class     <= evt_rx_class;
@@ -89,7 +89,7 @@ module event_counters (
     end
 
     // Add each event of a port and kind to the pending count of its class in one adder,
-    // since a port gives at most one such event per cycle. Receive drops have a bit per
+    // since a port gives at most one such event per cycle. Drops at a port have a bit per
     // cause and keep an adder per counter.
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_group
@@ -132,68 +132,63 @@ module event_counters (
     // Count events into each counter's pending count
     generate
         for (number = 0; number < 96; number = number + 1) begin : g_counter
-            if (number < 64 || number % 4 != 3) begin : g_present
-                localparam KIND  = number / 16;
-                localparam PORT  = (number / 4) % 4;
-                localparam SUB   = number % 4;
-                localparam BYTES = (KIND == 1) || (KIND == 3);
-                localparam WIDTH = BYTES ? WIDE : 7;
+            localparam KIND  = number / 16;
+            localparam PORT  = (number / 4) % 4;
+            localparam SUB   = number % 4;
+            localparam BYTES = (KIND == 1) || (KIND == 3);
+            localparam WIDTH = BYTES ? WIDE : 7;
 
-                reg  [WIDTH-1:0] pending;
-                wire [WIDTH-1:0] increment;
-                wire             event_hit;
+            reg  [WIDTH-1:0] pending;
+            wire [WIDTH-1:0] increment;
+            wire             event_hit;
 
-                if (KIND == 0 || KIND == 1) begin : g_receive
-                    assign event_hit = rx_valid[PORT] && rx_class[2*PORT +: 2] == SUB[1:0];
-                end else if (KIND == 2 || KIND == 3) begin : g_transmit
-                    assign event_hit = tx_valid[PORT] && tx_class[2*PORT +: 2] == SUB[1:0];
-                end else if (KIND == 4) begin : g_receive_drop
-                    assign event_hit = receive_drop[3*PORT + SUB];
-                end else begin : g_switch_drop
-                    assign event_hit = switch_drop_valid[PORT] && switch_drop_cause[2*PORT +: 2] == SUB[1:0];
-                end
+            if (KIND == 0 || KIND == 1) begin : g_receive
+                assign event_hit = rx_valid[PORT] && rx_class[2*PORT +: 2] == SUB[1:0];
+            end else if (KIND == 2 || KIND == 3) begin : g_transmit
+                assign event_hit = tx_valid[PORT] && tx_class[2*PORT +: 2] == SUB[1:0];
+            end else if (KIND == 4) begin : g_receive_drop
+                assign event_hit = receive_drop[4*PORT + SUB];
+            end else begin : g_switch_drop
+                assign event_hit = switch_drop_valid[PORT] && switch_drop_cause[2*PORT +: 2] == SUB[1:0];
+            end
 
-                if (KIND == 1) begin : g_receive_bytes
-                    assign increment = event_hit ? {{(WIDTH-11){1'b0}}, rx_len[11*PORT +: 11]} : {WIDTH{1'b0}};
-                end else if (KIND == 3) begin : g_transmit_bytes
-                    assign increment = event_hit ? {{(WIDTH-11){1'b0}}, tx_len[11*PORT +: 11]} : {WIDTH{1'b0}};
-                end else begin : g_frames
-                    assign increment = {{(WIDTH-1){1'b0}}, event_hit};
-                end
+            if (KIND == 1) begin : g_receive_bytes
+                assign increment = event_hit ? {{(WIDTH-11){1'b0}}, rx_len[11*PORT +: 11]} : {WIDTH{1'b0}};
+            end else if (KIND == 3) begin : g_transmit_bytes
+                assign increment = event_hit ? {{(WIDTH-11){1'b0}}, tx_len[11*PORT +: 11]} : {WIDTH{1'b0}};
+            end else begin : g_frames
+                assign increment = {{(WIDTH-1){1'b0}}, event_hit};
+            end
 
-                // Restart the pending count with this cycle's event when it is passed to the ring
-                if (KIND == 4) begin : g_own_adder
-                    always @(posedge clk or negedge rst_n) begin
-                        if (!rst_n) begin
-                            pending <= {WIDTH{1'b0}};
-                        end else if (flush_select == number) begin
-                            pending <= increment;
-                        end else begin
-                            pending <= pending + increment;
-                        end
-                    end
-                end else begin : g_shared_adder
-                    always @(posedge clk or negedge rst_n) begin
-                        if (!rst_n) begin
-                            pending <= {WIDTH{1'b0}};
-                        end else if (flush_select == number) begin
-                            pending <= increment;
-                        end else if (event_hit) begin
-                            pending <= group_sum[number / 4][WIDTH-1:0];
-                        end
+            // Restart the pending count with this cycle's event when it is passed to the ring
+            if (KIND == 4) begin : g_own_adder
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        pending <= {WIDTH{1'b0}};
+                    end else if (flush_select == number) begin
+                        pending <= increment;
+                    end else begin
+                        pending <= pending + increment;
                     end
                 end
-
-                assign pending_value[number] = {{(WIDE-WIDTH){1'b0}}, pending};
-
-                if (BYTES) begin : g_wide_term
-                    assign flush_term[number] = (flush_select == number) ? pending : {WIDE{1'b0}};
-                end else begin : g_narrow_term
-                    assign flush_term[number] = (flush_select == number) ? {{(WIDE-WIDTH){1'b0}}, pending} : {WIDE{1'b0}};
+            end else begin : g_shared_adder
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        pending <= {WIDTH{1'b0}};
+                    end else if (flush_select == number) begin
+                        pending <= increment;
+                    end else if (event_hit) begin
+                        pending <= group_sum[number / 4][WIDTH-1:0];
+                    end
                 end
-            end else begin : g_absent
-                assign flush_term[number] = {WIDE{1'b0}};
-                assign pending_value[number] = {WIDE{1'b0}};
+            end
+
+            assign pending_value[number] = {{(WIDE-WIDTH){1'b0}}, pending};
+
+            if (BYTES) begin : g_wide_term
+                assign flush_term[number] = (flush_select == number) ? pending : {WIDE{1'b0}};
+            end else begin : g_narrow_term
+                assign flush_term[number] = (flush_select == number) ? {{(WIDE-WIDTH){1'b0}}, pending} : {WIDE{1'b0}};
             end
         end
     endgenerate
@@ -232,7 +227,7 @@ module event_counters (
     endgenerate
 
     // Step through the counter numbers that exist
-    assign command_valid_number = (count_index < 7'h60) && !(count_index[6] && count_index[1:0] == 2'd3);
+    assign command_valid_number = (count_index < 7'h60);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -252,8 +247,6 @@ module event_counters (
             flush_pending <= flush_collect;
             if (flush_select == LAST) begin
                 flush_select <= 7'd0;
-            end else if (flush_select[6] && flush_select[1:0] == 2'd2) begin
-                flush_select <= flush_select + 7'd2;
             end else begin
                 flush_select <= flush_select + 7'd1;
             end

@@ -7,6 +7,7 @@ module forwarding_engine (
     // lookup requests, destination address of each port
     input  wire [3:0]   lookup_request,
     input  wire [191:0] lookup_address,
+    input  wire [3:0]   lookup_bridged,
     output wire [3:0]   lookup_grant,
 
     // decisions, in request order
@@ -36,6 +37,7 @@ module forwarding_engine (
     localparam CAUSE_EGRESS_DOWN = 2'd0;
     localparam CAUSE_UNREACHABLE = 2'd1;
     localparam CAUSE_FLOOD_WRAP  = 2'd2;
+    localparam CAUSE_RETURNED    = 2'd3;
 
     // fold of the destination address into a set index of each table
     function [8:0] fold_table0;
@@ -81,26 +83,32 @@ module forwarding_engine (
 
     reg         stage1_valid;
     reg  [1:0]  stage1_port;
+    reg         stage1_bridged;
     reg  [47:0] stage1_address;
     wire [8:0]  stage1_index0;
     wire [8:0]  stage1_index1;
     reg         stage2_valid;
     reg  [1:0]  stage2_port;
+    reg         stage2_bridged;
     reg  [47:0] stage2_address;
     reg         stage3_valid;
     reg  [1:0]  stage3_port;
+    reg         stage3_bridged;
     reg  [47:0] stage3_address;
     reg         stage4_valid;
     reg  [1:0]  stage4_port;
+    reg         stage4_bridged;
     reg         stage4_flood;
     reg  [7:0]  stage4_station;
     reg         stage4_preferred;
     reg         stage5_valid;
     reg  [1:0]  stage5_port;
+    reg         stage5_bridged;
     reg         stage5_flood;
     reg         stage5_preferred;
     reg         stage6_valid;
     reg  [1:0]  stage6_port;
+    reg         stage6_bridged;
     reg         stage6_flood;
     reg         stage6_preferred;
 
@@ -285,24 +293,30 @@ module forwarding_engine (
             flood_select_local <= 2'd0;
             stage1_valid       <= 1'b0;
             stage1_port        <= 2'd0;
+            stage1_bridged     <= 1'b0;
             stage1_address     <= 48'd0;
             stage2_valid       <= 1'b0;
             stage2_port        <= 2'd0;
+            stage2_bridged     <= 1'b0;
             stage2_address     <= 48'd0;
             stage3_valid       <= 1'b0;
             stage3_port        <= 2'd0;
+            stage3_bridged     <= 1'b0;
             stage3_address     <= 48'd0;
             stage4_valid       <= 1'b0;
             stage4_port        <= 2'd0;
+            stage4_bridged     <= 1'b0;
             stage4_flood       <= 1'b0;
             stage4_station     <= 8'd0;
             stage4_preferred   <= 1'b0;
             stage5_valid       <= 1'b0;
             stage5_port        <= 2'd0;
+            stage5_bridged     <= 1'b0;
             stage5_flood       <= 1'b0;
             stage5_preferred   <= 1'b0;
             stage6_valid       <= 1'b0;
             stage6_port        <= 2'd0;
+            stage6_bridged     <= 1'b0;
             stage6_flood       <= 1'b0;
             stage6_preferred   <= 1'b0;
             decision_valid     <= 1'b0;
@@ -321,19 +335,23 @@ module forwarding_engine (
                 last_port      <= grant_port;
                 stage1_port    <= grant_port;
                 stage1_address <= granted_address;
+                stage1_bridged <= lookup_bridged[grant_port];
             end
 
             // Stages 2 and 3: remap read
             stage2_valid   <= stage1_valid;
             stage2_port    <= stage1_port;
+            stage2_bridged <= stage1_bridged;
             stage2_address <= stage1_address;
             stage3_valid   <= stage2_valid;
             stage3_port    <= stage2_port;
+            stage3_bridged <= stage2_bridged;
             stage3_address <= stage2_address;
 
             // Stage 4: far station or the flood entry
             stage4_valid     <= stage3_valid;
             stage4_port      <= stage3_port;
+            stage4_bridged   <= stage3_bridged;
             stage4_flood     <= flood;
             stage4_station   <= flood ? 8'hFF : entry_station;
             stage4_preferred <= flood ? stage3_port[0] : entry_preferred;
@@ -341,21 +359,25 @@ module forwarding_engine (
             // Stages 5 and 6: topology read
             stage5_valid     <= stage4_valid;
             stage5_port      <= stage4_port;
+            stage5_bridged   <= stage4_bridged;
             stage5_flood     <= stage4_flood;
             stage5_preferred <= stage4_preferred;
             stage6_valid     <= stage5_valid;
             stage6_port      <= stage5_port;
+            stage6_bridged   <= stage5_bridged;
             stage6_flood     <= stage5_flood;
             stage6_preferred <= stage5_preferred;
 
-            // Stage 7: decision
+            // Stage 7: decision, never forwarding a frame that this bridge has already forwarded
             decision_valid   <= stage6_valid;
             decision_port    <= stage6_port;
-            decision_drop    <= flood_refused || no_ringlet;
+            decision_drop    <= stage6_bridged || flood_refused || no_ringlet;
             decision_ringlet <= chosen_ringlet;
             decision_ttl     <= chosen_ringlet ? count1 : count0;
             decision_flood   <= stage6_flood;
-            if (flood_refused) begin
+            if (stage6_bridged) begin
+                decision_cause <= CAUSE_RETURNED;
+            end else if (flood_refused) begin
                 decision_cause <= CAUSE_FLOOD_WRAP;
             end else if (count0 != 8'd0 || count1 != 8'd0) begin
                 decision_cause <= CAUSE_EGRESS_DOWN;

@@ -38,6 +38,7 @@ module frame_switch (
     // forwarding engine
     output wire [3:0]   lookup_request,
     output wire [191:0] lookup_address,
+    output wire [3:0]   lookup_bridged,
     input  wire [3:0]   lookup_grant,
     input  wire         decision_valid,
     input  wire [1:0]   decision_port,
@@ -96,6 +97,7 @@ module frame_switch (
                 .egress_up        (port_up_sampled[2*(1-port/2) +: 2]),
                 .lookup_request   (lookup_request[port]),
                 .lookup_address   (lookup_address[48*port +: 48]),
+                .lookup_bridged   (lookup_bridged[port]),
                 .lookup_grant     (lookup_grant[port]),
                 .decision_push    (decision_valid && decision_port == port),
                 .decision_drop    (decision_drop),

@@ -22,6 +22,7 @@ module ingress_buffer (
     // lookup of each frame's destination
     output wire        lookup_request,
     output wire [47:0] lookup_address,
+    output wire        lookup_bridged,
     input  wire        lookup_grant,
     input  wire        decision_push,
     input  wire        decision_drop,
@@ -48,11 +49,12 @@ module ingress_buffer (
     output reg  [1:0]  drop_cause
 );
 
-    // Size the store from the lookup time and the stall loop. A sof waits up to 13 cycles
-    // for its decision (scan, request, 3 cycles of arbitration, 7 engine stages, slot write),
-    // and a source sends at most one word every 2 cycles, so back-to-back 24-byte frames
-    // count up to 7 words with the input register. Stalling from 8 words leaves such a
-    // source running, and the 4 words that may follow ing_stall fill the store to 12.
+    // Size the store from the lookup time and the stall loop. A sof waits up to 15 cycles
+    // for its decision (scan, the word with the bridged mark, request, 3 cycles of arbitration,
+    // 7 engine stages, slot write), and a source sends at most one word every 2 cycles, so
+    // back-to-back 24-byte frames count up to 8 words with the input register. Such a source
+    // stalls at most briefly while it catches up, and the 4 words that may follow ing_stall
+    // fill the store to 12.
     localparam DEPTH           = 12;
     localparam STALL_OCCUPANCY = DEPTH - 4;
 
@@ -111,9 +113,16 @@ module ingress_buffer (
     wire        read_eof;
     wire        read_abort;
     wire        lookup_present;
+    wire        lookup_sof;
+    wire        lookup_eof;
     wire        lookup_scan;
+    wire        candidate_free;
+    wire        mark_word;
+    wire        mark_absent;
     reg         candidate_valid;
+    reg         candidate_waiting;
     reg  [47:0] candidate_address;
+    reg         candidate_bridged;
     wire        source_ended;
     reg         consume;
     reg         pop_decision;
@@ -237,24 +246,45 @@ module ingress_buffer (
         end
     endgenerate
 
-    // Look up each frame's first word ahead of the frame being sent. The address waits in
-    // its own register so that the request to the shared engine starts from a register.
-    assign lookup_scan    = lookup_present && (!lookup_entry[2] || !candidate_valid || lookup_grant);
+    // Look up each frame ahead of the frame being sent. The request waits for the word after
+    // the first, whose header word 3 carries the bridged mark, and the address waits in its own
+    // register so that the request to the shared engine starts from a register.
+    assign lookup_sof     = lookup_entry[2];
+    assign lookup_eof     = lookup_entry[1];
+    assign candidate_free = !candidate_valid || lookup_grant;
+    assign lookup_scan    = lookup_present && (!lookup_sof || (candidate_free && !candidate_waiting));
+
+    // Take the mark from the second word, or none when the frame ends without one
+    assign mark_word   = candidate_waiting && lookup_present && !lookup_sof;
+    assign mark_absent = candidate_waiting && (lookup_present ? lookup_sof : source_ended);
+
     assign lookup_request = candidate_valid;
     assign lookup_address = candidate_address;
+    assign lookup_bridged = candidate_bridged;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lookup_pointer    <= 5'd0;
             candidate_valid   <= 1'b0;
+            candidate_waiting <= 1'b0;
             candidate_address <= 48'd0;
+            candidate_bridged <= 1'b0;
         end else begin
             if (lookup_scan) begin
                 lookup_pointer <= step(lookup_pointer);
             end
-            if (lookup_scan && lookup_entry[2]) begin
-                candidate_valid   <= 1'b1;
+            if (lookup_scan && lookup_sof) begin
+                candidate_valid   <= lookup_eof;
+                candidate_waiting <= !lookup_eof;
                 candidate_address <= lookup_entry[66:19];
+                candidate_bridged <= 1'b0;
+            end else if (mark_word) begin
+                candidate_valid   <= 1'b1;
+                candidate_waiting <= 1'b0;
+                candidate_bridged <= lookup_entry[24];
+            end else if (mark_absent) begin
+                candidate_valid   <= 1'b1;
+                candidate_waiting <= 1'b0;
             end else if (lookup_grant) begin
                 candidate_valid <= 1'b0;
             end

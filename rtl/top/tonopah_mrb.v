@@ -143,6 +143,7 @@ module tonopah_mrb (
     // forwarding engine
     wire [3:0]   lookup_request;
     wire [191:0] lookup_address;
+    wire [3:0]   lookup_bridged;
     wire [3:0]   lookup_grant;
     wire         decision_valid;
     wire [1:0]   decision_port;
@@ -190,7 +191,7 @@ module tonopah_mrb (
     wire [3:0]   evt_tx_valid;
     wire [7:0]   evt_tx_class;
     wire [43:0]  evt_tx_len;
-    wire [11:0]  evt_drop;
+    wire [15:0]  evt_drop;
 
     // Select the test clock at the clock roots in scan mode
     clock_mux u_core_clock_mux (
@@ -247,6 +248,8 @@ module tonopah_mrb (
     // AHB slave and register decode at the west end
     ahb_slave u_ahb_slave (
         .clk             (fabric_clock),
+        .arst_n          (hresetn),
+        .scan_mode       (scan_mode),
         .rst_n           (fabric_rst_n),
         .core_rst_n      (fabric_core_rst_n),
         .hsel            (ahb_hsel),
@@ -323,6 +326,7 @@ module tonopah_mrb (
         .rst_n            (centre_rst_n),
         .lookup_request   (lookup_request),
         .lookup_address   (lookup_address),
+        .lookup_bridged   (lookup_bridged),
         .lookup_grant     (lookup_grant),
         .decision_valid   (decision_valid),
         .decision_port    (decision_port),
@@ -373,6 +377,7 @@ module tonopah_mrb (
         .egr_full          (egr_full),
         .lookup_request    (lookup_request),
         .lookup_address    (lookup_address),
+        .lookup_bridged    (lookup_bridged),
         .lookup_grant      (lookup_grant),
         .decision_valid    (decision_valid),
         .decision_port     (decision_port),
@@ -462,7 +467,7 @@ module tonopah_mrb (
         .evt_tx_valid  (evt_tx_valid[0]),
         .evt_tx_class  (evt_tx_class[1:0]),
         .evt_tx_len    (evt_tx_len[10:0]),
-        .evt_drop      (evt_drop[2:0]),
+        .evt_drop      (evt_drop[3:0]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[7:4]),
@@ -523,7 +528,7 @@ module tonopah_mrb (
         .evt_tx_valid  (evt_tx_valid[1]),
         .evt_tx_class  (evt_tx_class[3:2]),
         .evt_tx_len    (evt_tx_len[21:11]),
-        .evt_drop      (evt_drop[5:3]),
+        .evt_drop      (evt_drop[7:4]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:8]),
@@ -584,7 +589,7 @@ module tonopah_mrb (
         .evt_tx_valid  (evt_tx_valid[2]),
         .evt_tx_class  (evt_tx_class[5:4]),
         .evt_tx_len    (evt_tx_len[32:22]),
-        .evt_drop      (evt_drop[8:6]),
+        .evt_drop      (evt_drop[11:8]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[15:12]),
@@ -645,7 +650,7 @@ module tonopah_mrb (
         .evt_tx_valid  (evt_tx_valid[3]),
         .evt_tx_class  (evt_tx_class[7:6]),
         .evt_tx_len    (evt_tx_len[43:33]),
-        .evt_drop      (evt_drop[11:9]),
+        .evt_drop      (evt_drop[15:12]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[19:16]),
