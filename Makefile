@@ -263,3 +263,5 @@ clean-flow:
 
 FORCE:
 include tools/equiv.mk
+include scripts/netlist_checks.mk
+include scripts/flat_timing.mk

@@ -1,0 +1,67 @@
+# Scan shift and four-state checks on the netlists
+
+include tools/netlist_sim.mk
+
+BUILD ?= build
+PYTHON ?= python3
+NETLIST_LEVELS = ringlet_port tonopah_mrb
+NETLIST_CHECKS ?= $(BUILD)/netlist_checks
+
+# Stage of the netlists: the latest present when empty, or one of place cts grt route final
+NETLIST_STAGE ?=
+netlist_of = $(if $(NETLIST_STAGE),$(BUILD)/$(1)/$(NETLIST_STAGE)/$(1).v,$(lastword $(foreach stage,place cts grt route final,$(wildcard $(BUILD)/$(1)/$(stage)/$(1).v))))
+
+# The partition's netlist for the top's checks, when it should not be the flow's of the same stage
+PARTITION_NETLIST ?=
+partition_option = $(if $(PARTITION_NETLIST),--partition-netlist $(PARTITION_NETLIST))
+
+# Bad inputs: a chain of the partition cut at one flop, and a control output whose flop has no reset
+BROKEN_CHAIN ?= 2
+BROKEN_POSITION ?= 100
+UNKNOWN_OUTPUT ?= port_up
+
+.PHONY: netlist-checks scan-shift-broken four-state-broken \
+	$(foreach level,$(NETLIST_LEVELS),scan-shift-$(level) four-state-$(level) four-state-rtl-$(level))
+
+define netlist_check_rules
+scan-shift-$(1):
+	$(PYTHON) scripts/scan_shift.py --level $(1) --build $(BUILD) --stage '$(NETLIST_STAGE)' $$(partition_option) \
+	    --work $(NETLIST_CHECKS)/$(1)/scan_shift --simulator '$(NETLIST_SIM)'
+
+four-state-$(1):
+	$(PYTHON) scripts/four_state.py --level $(1) --source netlist --build $(BUILD) --stage '$(NETLIST_STAGE)' $$(partition_option) \
+	    --work $(NETLIST_CHECKS)/$(1)/four_state --simulator '$(NETLIST_SIM)'
+
+four-state-rtl-$(1):
+	$(PYTHON) scripts/four_state.py --level $(1) --source rtl --rtl $$($(1)_SOURCES) \
+	    --work $(NETLIST_CHECKS)/$(1)/four_state_rtl --simulator '$(NETLIST_SIM)'
+endef
+$(foreach level,$(NETLIST_LEVELS),$(eval $(call netlist_check_rules,$(level))))
+
+# Run a check that must fail, and require the named failure in its report
+# $(1) work folder, $(2) check command, $(3) pattern of the expected failure
+define expect_failure
+	@{ $(2); echo $$? > $(1)/status; } | tee $(1)/report.txt
+	@if [ "$$(cat $(1)/status)" = 0 ]; then echo "the check passed a bad input"; exit 1; fi
+	@grep -q -E '$(3)' $(1)/report.txt || { echo "the check failed, but not with: $(3)"; exit 1; }
+	@echo "the check failed on the bad input, as it must"
+endef
+
+scan-shift-broken:
+	@mkdir -p $(NETLIST_CHECKS)/broken_chain
+	$(PYTHON) tests/cases/break_scan_chain.py $(call netlist_of,ringlet_port) $(NETLIST_CHECKS)/broken_chain/ringlet_port.v \
+	    --chain $(BROKEN_CHAIN) --position $(BROKEN_POSITION)
+	$(call expect_failure,$(NETLIST_CHECKS)/broken_chain,$(PYTHON) scripts/scan_shift.py --level ringlet_port \
+	    --netlist $(NETLIST_CHECKS)/broken_chain/ringlet_port.v --work $(NETLIST_CHECKS)/broken_chain \
+	    --simulator '$(NETLIST_SIM)',^FAIL: chain $(BROKEN_CHAIN): .* lost at flop $(BROKEN_POSITION) )
+
+four-state-broken:
+	@mkdir -p $(NETLIST_CHECKS)/unknown_output
+	$(PYTHON) tests/cases/cut_control_reset.py $(call netlist_of,ringlet_port) $(NETLIST_CHECKS)/unknown_output/ringlet_port.v \
+	    --output $(UNKNOWN_OUTPUT)
+	$(call expect_failure,$(NETLIST_CHECKS)/unknown_output,$(PYTHON) scripts/four_state.py --level ringlet_port \
+	    --source netlist --netlist $(NETLIST_CHECKS)/unknown_output/ringlet_port.v \
+	    --work $(NETLIST_CHECKS)/unknown_output --simulator '$(NETLIST_SIM)',FOUR_STATE unknown $(UNKNOWN_OUTPUT) in )
+
+netlist-checks: $(foreach level,$(NETLIST_LEVELS),scan-shift-$(level) four-state-$(level) four-state-rtl-$(level)) \
+	scan-shift-broken four-state-broken
