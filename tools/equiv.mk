@@ -9,8 +9,8 @@ EQUIV_JOB := $(abspath tools/equiv_job.yaml)
 EQUIV_WORK := $(shell readlink -f $(BUILD))/equiv
 
 # Last netlist of the flow, or any other for a trial
-ringlet_port_EQUIV_NETLIST ?= $(BUILD)/ringlet_port/place/ringlet_port.v
-tonopah_mrb_EQUIV_NETLIST ?= $(BUILD)/tonopah_mrb/place/tonopah_mrb.v
+ringlet_port_EQUIV_NETLIST ?= $(BUILD)/ringlet_port/final/ringlet_port.v
+tonopah_mrb_EQUIV_NETLIST ?= $(BUILD)/tonopah_mrb/final/tonopah_mrb.v
 
 # Clocks and held inputs of each level
 ringlet_port_EQUIV_CLOCKS = clk_core rclk
@@ -33,7 +33,7 @@ equiv_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(1)))
 .PHONY: $(foreach level,$(LEVELS),equiv-$(level))
 
 define equiv_rules
-$(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/done/place ;
+$(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/done/final ;
 
 # Synthesize again with inner stages, which guide the search
 $(EQUIV_WORK)/$(1)/input/stages/ladder.txt: private SYNTH_SCRIPT = $(abspath tools/equiv_stages.tcl)
