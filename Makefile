@@ -240,11 +240,16 @@ check-floorplan: place-ringlet_port place-tonopah_mrb
 signoff-lock:
 	signoff lock
 # Each sign-off run gets a folder of its own, since a run empties its folder first
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*-function
 early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(BUILD)/signoff/$*-early
+
+# Layout checks of the landing, on the final layout: legality, grid, routing, constraints and slack
+LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,constrained,exceptions,slack
+layout-%: final-%
+	signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/$*-layout
 
 # Whole sign-off of a level, on its final layout
 signoff-%: final-%

@@ -433,7 +433,8 @@ Shaping
 -------
 
 The shaper's bucket S counts in 1/256 byte and may go negative. Every core
-cycle S = min(S + fair rate, SHAPER_BURST * 256). A B-excess or class C frame
+cycle S = min(S + fair rate, SHAPER_BURST * 256). S starts full, at
+SHAPER_BURST * 256, after a reset and after each restart of the port. A B-excess or class C frame
 may start only while S > 0, and 256*L is then subtracted. Class A and B
 committed frames pass unshaped. The scheduler serves class A, then B
 committed, then B excess and C in turn. Frames of one context that the meter

@@ -192,6 +192,7 @@ module tonopah_mrb_tb;
   bench_random random;
   bench_random traffic [4];
   bench_random ready_random [4];
+  bench_random bubble_random [4];
   scoreboard board;
   mrb_meter meter;
   ring_model rings [2];
@@ -227,6 +228,7 @@ module tonopah_mrb_tb;
   int          rx_gap [4];
   bit          rx_abandon [4];
   bit          mac_resumes [4];
+  int          rx_bubble_percent [4];
   bit          mac_up_meta [4];
   bit          mac_up [4];
   longint      rx_words [4];
@@ -596,17 +598,29 @@ module tonopah_mrb_tb;
 
   for (genvar i = 0; i < 4; i++) begin : mac_receive
     always @(posedge rclk[i]) begin
+      bit moved;
+      moved = 0;
       rx_edges[i]++;
       if (rx_valid[i] === 1'b1 && rx_ready[i] === 1'b1) begin
         receive_word(i);
         unjustified_stall[i] = 0;
+        moved = 1;
       end else if (rx_valid[i] === 1'b1) begin
         rx_stalls[i]++;
         if (stall_check[i] && port_up_seen[i])
           check_stall(i);
       end
       receive_select(i);
-      if (rx_current[i] == null) begin
+
+      // Leave a cycle without a word after some words of a frame
+      if (moved && rx_current[i] != null && rx_index[i] > 0 && rx_bubble_percent[i] > 0
+          && bubble_random[i].chance(rx_bubble_percent[i])) begin
+        rx_valid[i] <= 1'b0;
+        rx_sof[i] <= 1'b0;
+        rx_eof[i] <= 1'b0;
+        rx_bvalid[i] <= 4'h0;
+        rx_data[i] <= bubble_random[i].next();
+      end else if (rx_current[i] == null) begin
         rx_valid[i] <= 1'b0;
         rx_sof[i] <= 1'b0;
         rx_eof[i] <= 1'b0;
@@ -1837,8 +1851,8 @@ module tonopah_mrb_tb;
     progress("meters configured");
 
     // A burst of frames per port, with context 63 frames mixed in, which
-    // touch no bucket. Some frames take exactly what a bucket holds, which
-    // puts them on the boundary of their color.
+    // touch no bucket. Some frames take exactly what a bucket holds, or one
+    // byte more, which puts them on the boundary of their color.
     for (int p = 0; p < 4; p++) begin
       longint committed [4];
       longint peak [4];
@@ -1853,11 +1867,15 @@ module tonopah_mrb_tb;
         draw = random.range(0, 9);
         context_number = draw < 6 ? 2 : (draw < 8 ? 3 : 63);
         length = random.range(LEN_MIN, 260);
-        if (context_number < 63 && random.chance(35)) begin
-          if (committed[context_number] >= 256 * LEN_MIN && committed[context_number] <= 256 * LEN_MAX)
-            length = committed[context_number] / 256;
-          else if (peak[context_number] >= 256 * LEN_MIN && peak[context_number] <= 256 * LEN_MAX)
-            length = peak[context_number] / 256;
+        if (context_number < 63 && random.chance(45)) begin
+          longint level;
+          int over;
+          over = random.range(0, 1);
+          level = committed[context_number];
+          if (level < 256 * LEN_MIN || random.chance(40))
+            level = peak[context_number];
+          if (level >= 256 * LEN_MIN && level + 256 * over <= 256 * LEN_MAX)
+            length = level / 256 + over;
         end
         if (context_number < 63 && peak[context_number] >= 256 * length) begin
           peak[context_number] -= 256 * length;
@@ -1954,7 +1972,11 @@ module tonopah_mrb_tb;
     #(10000.0);
     stalls_start = rx_stalls[1];
     edges_start = rx_edges[1];
+
+    // Mix a class C frame of 256 bytes or more into each step, since port 0's
+    // own frames are all shorter
     for (int step = 0; step < 8; step++) begin
+      rx_pending[0].push_back(make_frame(0, profile[0].unicast[0], 3, random.range(256, 400), 0));
       #(10000.0);
       progress($sformatf("%0d frames delivered, %0d shaped", board.delivered_count,
                          shaped_start.size()));
@@ -2213,9 +2235,12 @@ module tonopah_mrb_tb;
     start_bench();
     configure_network(board.config_now());
     progress("network configured");
+
+    // Let every MAC pause between the words of its frames, headers included
     for (int p = 0; p < 4; p++) begin
       full_load(p);
       tx_ready_percent[p] = 80;
+      rx_bubble_percent[p] = 20;
       push_good(p, 2);
       for (int round = 0; round < 3; round++)
         for (int kind = 0; kind < 6; kind++) begin
@@ -2577,6 +2602,7 @@ module tonopah_mrb_tb;
       stall_check[p] = 0;
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
     short_against_long(state);
+    wait_beside_full_queue(state);
     all_drop_counters(numbers);
     check_counters(numbers);
   endtask
@@ -2648,6 +2674,63 @@ module tonopah_mrb_tb;
                      frames[1][2], bytes[1][2], floor_short, floor_short * LEN_MIN));
     if (frames[0][3] < 1)
       fail("port 0 delivered no frame to idle port 3 while its frames for port 2 waited");
+    drain(2000.0);
+    progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+  endtask
+
+  // Port 2's MAC takes nothing while port 1 fills queue A there, so that
+  // port 1's next frame waits for a region. Port 0's class B frame for port 2
+  // must still take its region in queue B, and port 0 goes on sending to
+  // port 3.
+  task automatic wait_beside_full_queue(mrb_config state);
+    bit [47:0] to_port2;
+    bit [47:0] to_port3;
+    longint held_start;
+    longint stalls_start;
+    longint edges_start;
+    real stalled;
+    to_port2 = profile[0].unicast[0];
+    to_port3 = station_address(1, 11, 7);
+    add_station(state, to_port3, 11, 1);
+    ahb_sync();
+    tx_ready_percent[2] = 0;
+
+    // fill port 2's transmit FIFO and queue A with minimum frames
+    full_load(1);
+    profile[1].short_percent = 100;
+    profile[1].length_low = LEN_MIN;
+    profile[1].length_high = LEN_MIN;
+    profile[1].long_run_percent = 0;
+    profile[1].group_percent = 0;
+    profile[1].miss_percent = 0;
+    profile[1].contexts = '{0};
+    traffic_on(4'b0010);
+    #(10000.0);
+    held_start = rx_stalls[1];
+    #(1000.0);
+    if (rx_stalls[1] - held_start < 60)
+      fail($sformatf("port 1 stalled for only %0d cycles of 1 us while port 2's MAC took nothing",
+                     rx_stalls[1] - held_start));
+    progress("queue A at port 2 is full and port 1 is held back");
+
+    // one class B frame to port 2, then class B to port 3
+    rx_pending[0].push_back(make_frame(0, to_port2, 1, 64, 0));
+    full_load(0);
+    profile[0].unicast = '{to_port3};
+    profile[0].contexts = '{1};
+    profile[0].long_run_percent = 0;
+    profile[0].group_percent = 0;
+    profile[0].miss_percent = 0;
+    traffic_on(4'b0001);
+    #(2000.0);
+    stalls_start = rx_stalls[0];
+    edges_start = rx_edges[0];
+    #(8000.0);
+    stalled = real'(rx_stalls[0] - stalls_start) / real'(rx_edges[0] - edges_start);
+    progress($sformatf("port 0 stalled in %.4f of its cycles while port 1 waited for queue A", stalled));
+    if (stalled > 0.02)
+      fail($sformatf("port 0 stalled in %.4f of its cycles behind port 1's wait for another queue", stalled));
+    tx_ready_percent[2] = 100;
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
   endtask
@@ -3045,6 +3128,13 @@ module tonopah_mrb_tb;
         short_stop(p, 20.0 + 10.0 * k);
         #(random.range(200, 600) * 1.0);
       end
+
+    // Rising edges 7.5 core cycles apart, just under the 8-cycle threshold
+    for (int p = 0; p < 4; p++) begin
+      wait_busy(p);
+      short_stop(p, 7.5 * core_period);
+      #(random.range(200, 600) * 1.0);
+    end
     for (int p = 0; p < 4; p++) begin
       if (port_fell[p])
         fail($sformatf("port_up[%0d] fell for a stop under the threshold", p));
@@ -3112,6 +3202,7 @@ module tonopah_mrb_tb;
     for (int p = 0; p < 4; p++) begin
       traffic[p] = new(random.next() + p);
       ready_random[p] = new(random.next() + 16 + p);
+      bubble_random[p] = new(seed * 64'd7919 + 32 + p);
     end
     for (int r = 0; r < 2; r++)
       rings[r] = new(r, RING_STATIONS, r == 0 ? BREAK_A : BREAK_B);
@@ -3161,6 +3252,7 @@ module tonopah_mrb_tb;
       rx_gap[p] = 0;
       rx_abandon[p] = 0;
       mac_resumes[p] = 0;
+      rx_bubble_percent[p] = 0;
       mac_up_meta[p] = 0;
       mac_up[p] = 0;
       edge_faults[p] = 0;
