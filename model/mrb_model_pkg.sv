@@ -496,6 +496,31 @@ package mrb_model_pkg;
     endfunction
   endclass
 
+  // Fair-rate shaper buckets of all four ports
+
+  class mrb_shaper;
+    longint bucket [4];
+
+    function new(mrb_config config_state);
+      for (int p = 0; p < 4; p++)
+        fill(config_state, p);
+    endfunction
+
+    // Fill a port's bucket, as after a reset or a restart
+    function void fill(mrb_config config_state, int port);
+      bucket[port] = longint'(config_state.shaper_burst[port]) * 256;
+    endfunction
+
+    // A B-excess or class C frame may start only while the bucket holds credit
+    function bit may_start(int port);
+      return bucket[port] > 0;
+    endfunction
+
+    function void start(int port, int length);
+      bucket[port] -= longint'(length) * 256;
+    endfunction
+  endclass
+
   // Class queue admission
 
   // Frames enter a class queue in the order in which they begin to wait,

@@ -159,3 +159,35 @@ mutants 7, 10, 12 and 98 fail them with seed 2 as well.
 The simulation time of the twelve runs stays near 15 s at the top and 17 s at
 the partition, against the 40 s allowed. The mutant draw and its seed were not
 changed, and no mutant was checked on a gate-level netlist.
+
+Starting bucket
+---------------
+
+The interface now states that the shaper's bucket S starts full, at
+SHAPER_BURST * 256, after a reset and after each restart of the port
+(Tonopah-MRB interface, Shaping). This makes top mutant 99 testable. The
+``shaper`` run now holds the fair rate of every port at 0x0008 until the
+check is done. It sends each port a burst of class C frames (context 63, 24 to
+400 bytes) that total at most SHAPER_BURST bytes, once after the reset and once
+more after each port has been through ``rrstN_n``. The model's shaper bucket
+confirms that every frame of the burst finds credit, so the burst must leave
+at line rate. It must end within the time of its words plus 16 ringlet cycles
+per frame, where the fair rate would need about 410 us.
+
+On the current RTL every burst takes 5.2 to 6.3 us against a bound of 6.2 to
+7.6 us, with seeds 1, 2 and 3. Mutant 99 sends one frame of port 3's burst and
+holds the rest, after the reset and again after the restart. A copy of the RTL
+whose shaper starts every bucket at 0 fails the run at all four ports.
+
+    signoff run signoff/tonopah_mrb.toml --only mutants
+    PASS  all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    PASS  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    signoff run signoff/ringlet_port.toml --only mutants
+    PASS  all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    PASS  control  90 % (at least 70), 18 of 20 caught
+
+The check adds 27 us to the 2,217 us that the twelve runs simulate. At the
+partition, 15 mutants that the unchanged ``stop_restart`` run used to fail at
+its watchdog are now reported as hung, which counts as caught as well. The
+survivors are the same as before at the partition, and only mutant 90 is left
+at the top.

@@ -195,6 +195,7 @@ module tonopah_mrb_tb;
   bench_random bubble_random [4];
   scoreboard board;
   mrb_meter meter;
+  mrb_shaper shaper;
   ring_model rings [2];
   traffic_profile profile [4];
   bit [3:0] class_override [4][64];
@@ -1902,6 +1903,105 @@ module tonopah_mrb_tb;
 
   // Run: shaper
 
+  // Send every port a burst of class C frames that its full bucket covers.
+  // The fair rates are low, so a bucket that started empty would hold the
+  // burst for about 32 core cycles per byte. The interface sets no gap between
+  // frames at the MAC, so each frame may take 16 ringlet cycles more than its
+  // words at line rate.
+  localparam int BURST_GAP_CYCLES = 16;
+
+  function automatic realtime sent_start(frame_record record);
+    return record.delivered_time - (record.frame.words.size() - 1) * RCLK_NS;
+  endfunction
+
+  task automatic starting_bursts(mrb_config state, string when);
+    frame_record burst [4][$];
+    int total [4];
+    realtime line_time [4];
+    realtime limit;
+    realtime waited;
+    bit done;
+
+    // plan each burst against the model's bucket
+    limit = 0;
+    for (int egress = 0; egress < 4; egress++) begin
+      int source;
+      source = 2 * (1 - egress / 2) + egress % 2;
+      shaper.fill(state, egress);
+      total[egress] = 0;
+      line_time[egress] = 0;
+      forever begin
+        int length;
+        frame_record record;
+        length = random.range(LEN_MIN, 400);
+        if (total[egress] + length > state.shaper_burst[egress])
+          length = state.shaper_burst[egress] - total[egress];
+        if (length < LEN_MIN)
+          break;
+        if (!shaper.may_start(egress))
+          fail($sformatf("the model holds frame %0d of port %0d's burst", burst[egress].size(), egress));
+        shaper.start(egress, length);
+        record = make_frame(source, profile[source].unicast[0], 63, length, 0);
+        burst[egress].push_back(record);
+        rx_pending[source].push_back(record);
+        total[egress] += length;
+        line_time[egress] += (record.frame.words.size() + BURST_GAP_CYCLES) * RCLK_NS;
+      end
+      if (line_time[egress] > limit)
+        limit = line_time[egress];
+    end
+
+    // wait until every burst has left, or for twice its time at line rate
+    limit = 2.0 * limit + 2000.0;
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      #(200.0);
+      waited += 200.0;
+      done = 1;
+      for (int egress = 0; egress < 4; egress++)
+        foreach (burst[egress][k])
+          if (!burst[egress][k].delivered)
+            done = 0;
+    end
+
+    // check that each burst left at line rate
+    for (int egress = 0; egress < 4; egress++) begin
+      frame_record first;
+      frame_record last;
+      int held;
+      realtime lag;
+      realtime span;
+      real fair_us;
+      first = burst[egress][0];
+      last = burst[egress][burst[egress].size() - 1];
+      held = 0;
+      lag = 0;
+      foreach (burst[egress][k]) begin
+        frame_record record;
+        record = burst[egress][k];
+        if (!record.delivered || record.delivered_port != egress)
+          held++;
+        else if (sent_start(record) - record.eof_time > lag)
+          lag = sent_start(record) - record.eof_time;
+      end
+      fair_us = total[egress] * 256.0 / fair_rate[egress] * core_period / 1000.0;
+      if (held > 0) begin
+        fail($sformatf("port %0d sent %0d of the %0d frames of its %0d-byte burst within %.1f us %s (%.1f us at its fair rate)",
+                       egress, burst[egress].size() - held, burst[egress].size(), total[egress],
+                       limit / 1000.0, when, fair_us));
+        continue;
+      end
+      span = last.delivered_time - sent_start(first);
+      progress($sformatf("port %0d sent %0d frames, %0d bytes, in %.0f ns %s (bound %.0f ns, %.1f us at the fair rate), each starting at most %.0f ns after its arrival",
+                         egress, burst[egress].size(), total[egress], span, when, line_time[egress],
+                         fair_us, lag));
+      if (span > line_time[egress])
+        fail($sformatf("port %0d took %.0f ns %s for a burst that needs %.0f ns at line rate", egress,
+                       span, when, line_time[egress]));
+    end
+  endtask
+
   task automatic test_shaper();
     int numbers[$];
     mrb_config state;
@@ -1910,13 +2010,24 @@ module tonopah_mrb_tb;
     longint total;
     real rate;
     real expected_rate;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       rclk_period[p] = RCLK_NS;
-    fair_rate[2] = 16'h0080;
+      fair_rate[p] = 16'h0008;
+    end
     start_bench();
     board.shaping_begin(2);
     state = board.config_now();
     configure_network(state);
+
+    // Check the starting bucket after the reset and after a restart of every port
+    starting_bursts(state, "after reset");
+    for (int p = 0; p < 4; p++) begin
+      ring_reset(p);
+      meter.fill(state, p);
+    end
+    starting_bursts(state, "after a restart");
+    for (int p = 0; p < 4; p++)
+      fair_rate[p] = p == 2 ? 16'h0080 : 16'hFFFF;
 
     // context 2 always yellow, context 3 always red
     for (int p = 0; p < 2; p++) begin
@@ -3211,6 +3322,7 @@ module tonopah_mrb_tb;
       first = new();
       board = new(first, core_period);
       meter = new(first);
+      shaper = new(first);
     end
 
     // idle inputs, every reset asserted
