@@ -105,6 +105,7 @@ define orfs
 	    FLOORPLAN_OUTLINE=$(abspath $(OUTLINE)) \
 	    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
 	    PORT_ABSTRACT_DIR=$(PORT_ABSTRACT) \
+	    $(if $(filter tonopah_mrb,$(1)),PORT_GDS=$(call ORFS_RESULTS,ringlet_port)/6_final.gds) \
 	    FLOW_TOOL_TCL=$(FLOW_TOOL_TCL) \
 	    $(FLOW_TOOL_VARIABLES) \
 	    -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
@@ -209,7 +210,7 @@ define abstract_corner
 	    RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) ABSTRACT_DIR=$(PORT_ABSTRACT) ABSTRACT_STAGE=6_final
 
 endef
-$(BUILD)/ringlet_port/abstract/ringlet_port.lef: $(BUILD)/ringlet_port/done/final
+$(BUILD)/ringlet_port/abstract/ringlet_port.lef: $(BUILD)/ringlet_port/done/final flow/common/abstract.tcl
 	mkdir -p $(PORT_ABSTRACT)
 	$(foreach corner,$(PORT_CORNERS),$(call abstract_corner,$(corner)))
 	touch $@
@@ -240,7 +241,7 @@ check-floorplan: place-ringlet_port place-tonopah_mrb
 signoff-lock:
 	signoff lock
 # Each sign-off run gets a folder of its own, since a run empties its folder first
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*-function
 early-%: place-%

@@ -26,6 +26,7 @@ export LOAD_ADDITIONAL_FILES = 0
 # Floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export GRT_ADJUSTMENTS ?= 0.65 0.5 0.15
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export SCAN_SWAP_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACE_HALO = 10 10

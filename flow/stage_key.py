@@ -24,7 +24,9 @@ OWN_STAGES = {
     "SCAN_SWAP_TCL": ["floorplan"],
     "MEMORY_HALO": ["floorplan"],
     "PORT_ABSTRACT_DIR": ["floorplan"],
+    "PORT_GDS": ["final"],
     "SCAN_CHAINS": ["place"],
+    "GRT_ADJUSTMENTS": ["place", "grt"],
     "ABSTRACT_SDC_FILE": [],
 }
 

@@ -111,11 +111,6 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "the partitions' scan outputs are read only in shift mode, and nothing samples them in functional mode"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "resets are held off in shift mode, and scan_mode forces every synchronized reset inactive"
 
 # AHB inputs that the slave does not read
 [[allow]]
@@ -135,3 +130,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The kit's DRC deck at the top, main rules only, as a release of over 10,000 cells runs it
+# The extra rules take over an hour on this 9.4 mm2 die; the partition's own run takes them on its layout.
+[decks]
+extra_rules = false

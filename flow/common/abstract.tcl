@@ -22,7 +22,9 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner and the LEF
+# The LEF grows the partition's own shapes into obstructions rather than closing each layer it uses, which
+# would cover its TopMetal1 supply pins with an obstruction and leave the top no TopMetal1 tracks between them.
 set corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
 write_timing_model -scene $corner -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+write_abstract_lef -bloat_factor 10 $::env(ABSTRACT_DIR)/$design.lef

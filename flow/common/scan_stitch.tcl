@@ -145,6 +145,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port_index [expr {$first_chain + $chain}]
     set members [lrange $ordered [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
 
+    # Start the chain at its end nearer the scan input pin, which keeps the pin's wire short
+    set pin_box [[$block findBTerm scan_in\[$port_index\]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set distances {}
+    foreach end [list [lindex $members 0 3] [lindex $members end 3]] {
+        lassign [$end getLocation] x y
+        lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }
+    if {[lindex $distances 1] < [lindex $distances 0]} {
+        set members [lreverse $members]
+    }
+
     # Keep a synchronizer's first stage off the end of the chain
     set last [lindex $members end 3]
     if {[string match *sync_stage1* [$last getName]] && [llength $members] > 1} {

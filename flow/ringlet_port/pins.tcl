@@ -132,9 +132,11 @@ proc place_row {bits edge start end} {
         [expr {$x - $pitch}] $pitch [join $layers " and "]]
 }
 
-# Centre the MAC pins in the gap between the FIFOs
+# Centre the MAC pins on the gap between the FIFOs
+# At the top each pin gets a port buffer in the 15 um band above the partition, so a wide pitch keeps those
+# buffers under their pins and the band's wires short.
 set mac_bits [port_bits $mac_order]
-set mac_pitch 1.44
+set mac_pitch 2.88
 set mac_span [expr {[llength $mac_bits] * $mac_pitch}]
 set centre [expr {($die_left + $die_right) / 2.0}]
 place_row $mac_bits north [expr {$centre - $mac_span / 2}] [expr {$centre + $mac_span / 2}]

@@ -12,6 +12,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS += $(PORT_ABSTRACT_DIR)/ringlet_port.lef
 export ADDITIONAL_SLOW_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_fast.lib
+export ADDITIONAL_GDS += $(PORT_GDS)
 
 # Outline from synthesized area (FLOORPLAN_OUTLINE, written by flow/outline.py)
 include $(FLOORPLAN_OUTLINE)
@@ -30,6 +31,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/tonopah_mrb/pdn_join.tcl
 
 # Antenna diodes at the partitions' pins before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tonopah_mrb/partition_diodes.tcl
+
+# Global routing capacity
+# The port bands and the spine's centre, which every west-east switch wire crosses, need more of the lower layers
+# than the partition's default shares leave.
+export GRT_ADJUSTMENTS = 0.3 0.25 0.1
 
 # Routing up to TopMetal1, which the partitions leave free but for their straps
 export MIN_ROUTING_LAYER = Metal2

@@ -13,8 +13,6 @@ set channel $::env(PORT_CHANNEL)
 lassign $::env(MACRO_PLACE_HALO) partition_halo
 set memory_halo $::env(MEMORY_HALO)
 
-# Leave this much open at the die centre for the switch paths from north to south
-set centre_channel 120.0
 
 proc find_instance {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -64,21 +62,49 @@ put_macro [find_instance u_port1] $east $north MY $partition_halo
 put_macro [find_instance u_port2] $west $south MX $partition_halo
 put_macro [find_instance u_port3] $east $south R180 $partition_halo
 
-# Place the remap and topology tables in a row along the top of the spine, beside the forwarding engine
-# Their pins face down into the spine. The centre channel stays open for the switch paths.
+# Find how far the partitions' spine-facing pins reach from the die centre
+# Every core-side pin of the four copies lies within this span, and the tables must leave it open, because over
+# a macro the top has only Metal5 and TopMetal1 and a pin under one would have no way in.
+set partition [find_instance u_port0]
+set partition_middle [expr {([[$partition getBBox] yMin] + [[$partition getBBox] yMax]) / 2.0 / $unit}]
+set pin_west $centre
+foreach iterm [$partition getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMax] / double($unit) < $partition_middle} {
+        set pin_west [expr {min($pin_west, [$box xMin] / double($unit))}]
+    }
+}
+set pin_span [expr {$centre - $pin_west}]
+puts [format "partition core-side pins reach %.1f um from the centre" $pin_span]
+
+# Place the remap and topology tables at the two ends of the spine, against its top edge
+# A table leaves only about 90 um of the 300 um spine beside it, so any table between the spine's logic and the
+# centre would squeeze every wire of that logic into that gap. At the ends nothing lies beyond them. Their pins
+# face down into the spine, and the tables stay clear of the partitions' core-side pins at the centre.
 set spine_top [expr {$north - $partition_halo - $memory_halo}]
-set x [expr {$centre - $centre_channel / 2 - $memory_halo}]
-foreach pattern {*u_remap0* *u_topology_a*} {
+# At the west end the AHB pins enter the spine, so the tables leave them a corridor
+set ahb_corridor 60.0
+set x [expr {$core_left + $ahb_corridor + $memory_halo}]
+foreach pattern {*u_topology_a* *u_remap0*} {
+    set memory [find_macro $pattern]
+    lassign [size_of $memory] width height
+    put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
+    set x [expr {$x + $width + 2 * $memory_halo}]
+}
+if {$x > $centre - $pin_span} {
+    utl::error FLW 715 "the west tables reach the partitions' pins"
+}
+set x [expr {$core_right - $memory_halo}]
+foreach pattern {*u_topology_b* *u_remap1*} {
     set memory [find_macro $pattern]
     lassign [size_of $memory] width height
     set x [expr {$x - $width}]
     put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
     set x [expr {$x - 2 * $memory_halo}]
 }
-set x [expr {$centre + $centre_channel / 2 + $memory_halo}]
-foreach pattern {*u_remap1* *u_topology_b*} {
-    set memory [find_macro $pattern]
-    lassign [size_of $memory] width height
-    put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
-    set x [expr {$x + $width + 2 * $memory_halo}]
+if {$x < $centre + $pin_span} {
+    utl::error FLW 716 "the east tables reach the partitions' pins"
 }
