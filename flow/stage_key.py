@@ -13,7 +13,7 @@ STAGES = ["floorplan", "place", "cts", "grt", "route", "final"]
 IGNORED = re.compile(r"^(NUM_CORES|OPENROAD_ARGS|OPENROAD_CMD|OPENROAD_NO_EXIT_CMD|OPENROAD_GUI_CMD|TIME_CMD|MAKEFLAGS"
                      r"|MFLAGS|MAKELEVEL|COMMAND_LINE_ARGS|ISSUE_VARIABLES|ISSUE_VARIABLES_NAMES|UNSET_VARIABLES_NAMES"
                      r"|RESULTS_(ODB|DEF|GDS|OAS|V)|OLDPWD|PWD|SHLVL|_|TERM|HOME|PATH|USER|LOGNAME|HOSTNAME"
-                     r"|SSH_.*|DISPLAY|LANG|LC_.*|TMPDIR)$")
+                     r"|SSH_.*|DISPLAY|LANG|LC_.*|TMPDIR|QT_.*|XDG_.*|CI|DEBIAN_FRONTEND|SHELL|MAIL|EDITOR|PAGER|LS_COLORS)$")
 
 
 # Stages of the project's own variables, which the flow's list does not know
