@@ -94,12 +94,13 @@ set_max_delay 8.0 -ignore_clock_latency -to $request_first_stage
 # Leave its hold to the synchronizer
 set_false_path -hold -from [get_clocks {clk_core rclk}] -to $request_first_stage
 
-# Cut the scan steps between the ringlet and core trees on the functional clocks
+# Bound the scan steps between the ringlet and core trees on the functional clocks
 # Each such step starts at a lockup latch, clocked by one tree, and ends at a scan input (SCD) on the other. In
-# functional mode scan_en is 0, so the flop takes D and never captures the latch. In shift mode both trees run on
-# scan_clk, which still times these steps. The latches come with the scan chains, so the cut waits for them.
+# functional mode scan_en is 0, so the flop takes D and never captures the latch, and the step is bounded like the
+# other crossings by one core period. In shift mode both trees run on scan_clk, which times these steps in full.
+# The latches come with the scan chains, so the bound waits for them.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-    set_false_path -from $lockup_outputs -to [get_clocks rclk]
-    set_false_path -from $lockup_outputs -to [get_clocks clk_core]
+    set_max_delay 8.0 -ignore_clock_latency -from $lockup_outputs -to [get_clocks {clk_core rclk}]
+    set_false_path -hold -from $lockup_outputs -to [get_clocks {clk_core rclk}]
 }

@@ -79,12 +79,13 @@ set_max_delay 8.0 -ignore_clock_latency -from $response_words -to [get_clocks hc
 # Skip hold on the held read data, which the acknowledge synchronizer already waits for
 set_false_path -hold -from $response_words -to [get_clocks hclk]
 
-# Cut the scan steps between the fabric and core trees on the functional clocks
+# Bound the scan steps between the fabric and core trees on the functional clocks
 # Each such step starts at a lockup latch, clocked by one tree, and ends at a scan input (SCD) on the other. In
-# functional mode scan_en is 0, so the flop takes D and never captures the latch. In shift mode both trees run on
-# scan_clk, which still times these steps. The latches come with the scan chains, so the cut waits for them.
+# functional mode scan_en is 0, so the flop takes D and never captures the latch, and the step is bounded like the
+# other crossings by one core period. In shift mode both trees run on scan_clk, which times these steps in full.
+# The latches come with the scan chains, so the bound waits for them.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-    set_false_path -from $lockup_outputs -to [get_clocks hclk]
-    set_false_path -from $lockup_outputs -to [get_clocks clk_core]
+    set_max_delay 8.0 -ignore_clock_latency -from $lockup_outputs -to [get_clocks {clk_core hclk}]
+    set_false_path -hold -from $lockup_outputs -to [get_clocks {clk_core hclk}]
 }
