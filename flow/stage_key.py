@@ -9,10 +9,10 @@ import sys
 
 STAGES = ["floorplan", "place", "cts", "grt", "route", "final"]
 
-# Variables that name the machine or the run, not the design
+# Variables that name the machine, the run or the flow's own outputs, not the design
 IGNORED = re.compile(r"^(NUM_CORES|OPENROAD_ARGS|OPENROAD_CMD|OPENROAD_NO_EXIT_CMD|OPENROAD_GUI_CMD|TIME_CMD|MAKEFLAGS"
                      r"|MFLAGS|MAKELEVEL|COMMAND_LINE_ARGS|ISSUE_VARIABLES|ISSUE_VARIABLES_NAMES|UNSET_VARIABLES_NAMES"
-                     r"|RESULTS_(ODB|DEF|GDS|OAS|V)|OLDPWD|PWD|SHLVL|_|TERM|HOME|PATH|USER|LOGNAME|HOSTNAME"
+                     r"|RESULTS_(ODB|DEF|GDS|OAS|V)|GDS_FINAL_FILE|GDS_MERGED_FILE|SDC_FILE_CLOCK_PERIOD|OLDPWD|PWD|SHLVL|_|TERM|HOME|PATH|USER|LOGNAME|HOSTNAME"
                      r"|SSH_.*|DISPLAY|LANG|LC_.*|TMPDIR|QT_.*|XDG_.*|CI|DEBIAN_FRONTEND|SHELL|MAIL|EDITOR|PAGER|LS_COLORS)$")
 
 
