@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run that decided something. WNS and TNS are for clk_core at the
-slow corner, register to register, with ideal clocks after placement. Hold,
+slow corner, register to register, with ideal clocks after placement and with
+the built tree and extracted wires after routing. Hold,
 overflow and DRC are not measured before the clock tree and routing, and are
 marked as not run. Areas are cell area in mm2 without macros, scan flops
 included.
@@ -109,3 +110,36 @@ included.
      -
      -
      - `bench-2 <bench-2.rst>`_
+   * - bench-3
+     - 2867182
+     - top (RTL)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-3 <bench-3.rst>`_
+   * - mutants-1
+     - 733bfaa
+     - both (RTL)
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-1 <mutants-1.rst>`_
+   * - route-1
+     - 53f68de
+     - both
+     - GDS
+     - partition +0.586 registers, top -0.980 registers
+     - top -7.3
+     - partition, top met at the flow's fast corner
+     - none left at the top after the fourth floorplan
+     - 0 at both levels
+     - 0.63 partition, top see record
+     - `route-1 <route-1.rst>`_

@@ -74,3 +74,45 @@ into the top's GDS.
 What was not checked in these trials: flat timing across the hierarchy, and the
 top's clock latency against the partitions' (see the run table for the runs
 that followed).
+
+Second build
+------------
+
+With the functional scan steps bounded from the lockup latches and the stage
+keys fixed, both levels were built again from the netlists (commit 6f0bb15,
+eight threads). Both route with no DRC violation. The flow's final report at the
+top reads clk_core +0.212 ns register to register and -1.515 ns over all paths
+at the slow corner; hclk and every hold check are met.
+
+Flat timing on this build (``make flat-timing clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first build (53f68de)
+     - second build (6f0bb15)
+   * - switch setup, func, slow
+     - +3.305 ns
+     - +2.775 ns
+   * - configuration setup, func, slow
+     - +2.636 ns
+     - +2.698 ns
+   * - MAC inputs setup, func, slow
+     - +1.461 ns
+     - +1.374 ns
+   * - all setup, func, slow
+     - -3.093 ns (scan steps into SCD)
+     - -1.384 ns (scan steps into SCD)
+   * - AHB outputs hold, shift, slow
+     - met
+     - -1.700 ns at ahb_hrdata, 34 ports
+   * - clk_core insertion, skew
+     - 4.996 ns, 0.610 ns
+     - 5.137 ns, 0.600 ns
+   * - top utilization after routing
+     - 70.2%
+     - 70.2%
+
+The second build misses the clk_core insertion target by 37 ps and AHB output
+hold in shift mode; neither was repaired before this landing.

@@ -519,7 +519,9 @@ def check_scan(level):
             found = chain_step(net, seen)
             if not found:
                 break
-            kind, item, extra = found[0]
+            # Follow the scan path where a net also feeds functional output ports
+            scan_steps = [step for step in found if step[0] != "port" or str(step[1]).startswith("scan_out")]
+            kind, item, extra = (scan_steps or found)[0]
             if kind == "port":
                 ended = item
                 break

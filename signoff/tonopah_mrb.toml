@@ -104,13 +104,6 @@ to = ["u_port*.core_rst_n", "u_port*.rrst_n"]
 modes = ["func"]
 reason = "each partition releases its resets through its own synchronizers, which its own sign-off checks"
 
-[[crossing]]
-scheme = "static"
-from = ["u_port*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the partitions' scan outputs are read only in shift mode, and nothing samples them in functional mode"
-
 
 # AHB inputs that the slave does not read
 [[allow]]
