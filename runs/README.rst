@@ -143,3 +143,14 @@ included.
      - 0 at both levels
      - 0.63 partition, top see record
      - `route-1 <route-1.rst>`_
+   * - signoff-1
+     - 6f0bb15
+     - both
+     - whole sign-off
+     - partition -0.268 (scan inputs, func), top -1.764 (scan inputs, func)
+     -
+     - partition met; top AHB outputs -1.388 in shift
+     - none
+     - kit deck: partition clean; top see record
+     - 0.63 partition
+     - `signoff-1 <signoff-1.rst>`_
