@@ -17,9 +17,11 @@ centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
 **Status: routed to GDS at both levels, RTL frozen, not signed off.** The
-partition's whole sign-off run is open on the items in `signoff/pending`; the
-top misses setup by about 1 ns and is over the chip's area allotment (see
-Closed and open).
+partition's whole sign-off run is SIGNOFF OPEN (25 checks passed, DRC and LVS
+among them, three open on `signoff/pending`). The top's whole run fails on
+timing, slew, port skew in shift mode and gate-level simulation, each listed in
+`signoff/pending` (runs/signoff-1), and the die is over the chip's area
+allotment (see Closed and open).
 
 ## Targets and measured results
 
@@ -48,7 +50,9 @@ Sign-off figures are from `signoff run` on the final layouts; flat figures from
 | bench on the netlists, stop and restart on the routed netlist | all runs pass | partition: gatesim passed, 24 of 24 items, every run on the synthesized and the final netlist | signoff-1, 6f0bb15 | met at the partition |
 | mutants | 85% of 30, 70% of 20 control | partition 26 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | mutants-1, 733bfaa | met |
 | coverage | 90% of lines and branches | partition: passed (3 of 3 items) | signoff-1, 6f0bb15 | met |
-| static IR drop | 2.0% partition, 1.0% top | partition: passed, fed over its TopMetal1 pins | signoff-1, 6f0bb15 | partition met |
+| static IR drop | 2.0% partition, 1.0% top | both passed, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-1, 6f0bb15 | met, with that feed |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | netlist checks, 9b0ebed | met |
+| no unknown control output after reset, netlist | none | 19 partition and 22 top outputs known from reset release (final netlists) | netlist checks, 9b0ebed | met |
 
 ## Closed and open
 
