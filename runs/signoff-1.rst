@@ -38,11 +38,10 @@ workload, setup slack -0.268 ns, hold slack +0.049 ns).
 Top
 ---
 
-The top's run is in build/signoff/tonopah_mrb; its result is in the README and
-the pending list. Checks that passed before DRC and LVS started: lock, design,
-size, structure, placement, antenna, grid, bench, equivalence, parasitics,
-corners, macros, coverage, rtl, exceptions, sdc, routing, power and mutants
-(30 of 30, 19 of 20 control). Open:
+SIGNOFF FAIL: 23 checks passed, among them bench, coverage, mutants (30 of 30,
+19 of 20 control), equivalence, rtl, structure, placement, macros, grid,
+routing, antenna, power, static IR drop, DRC (the kit's main rules), LVS and
+goals. Failed, each now on the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +70,9 @@ corners, macros, coverage, rtl, exceptions, sdc, routing, power and mutants
    * - crossings
      - one entry matched nothing
      - the static entry for the partitions' scan outputs, since removed
+   * - levels
+     - no partition run found for this GDS
+     - not found yet; the partition's whole run read the same file
 
 Not done in this landing: an ECO on the routed top, and a second whole run after
 the fixes that the pending list names.
