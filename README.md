@@ -84,8 +84,13 @@ Open, with the reasons:
 - The top's static IR drop is fed over all its TopMetal1 straps, not over the
   chip's real feed points, which the chip's TopMetal2 grid sets and which are
   not known here.
-- The equivalence check catches a swapped gate as "no answer" (exit 2), not as
-  a counterexample, and the scan path is not compared.
+- The equivalence check of the top's final netlist against the RTL ends
+  undecided (exit 2) after 504 s, and after 1141 s with the resets named, so CI
+  proves the top's placed netlist (equivalent) and the partition's final one
+  (equivalent, 91 s). Sign-off's own checks of the top's final netlist against
+  the synthesized one (equiv) and against the RTL (rtl) pass. The equivalence
+  check also catches a swapped gate only as "no answer" (exit 2), and the scan
+  path is not compared.
 
 `signoff/pending` lists every sign-off item that fails, with its figure.
 
@@ -123,7 +128,7 @@ each final layout, which fails on an illegal macro, an unconnected supply, an
 unrouted net, a router DRC violation, an unconstrained endpoint, a constraint
 that matches nothing or negative slack that `signoff/pending` does not list;
 `signoff run --early` on each placed level; the equivalence proof of each final
-netlist against the RTL; the floorplan and scan check (`make check-floorplan`);
+netlist against the RTL (the top's placed netlist, see Closed and open); the floorplan and scan check (`make check-floorplan`);
 and the scan shift and four-state simulations of both final netlists. It ends
 with a line `N passed, N failed`.
 
