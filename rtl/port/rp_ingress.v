@@ -153,8 +153,20 @@ module rp_ingress (
     end
 
     // Frame order guarantees one class at a time
+    // Simulation only: set once the reset has acted, so that a random start state (before
+    // any reset) is never judged
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
-        if (class_valid) begin
+        if (class_valid && rst_n && reset_seen) begin
             assert (!class_ready);
         end
     end

@@ -70,11 +70,23 @@ module rp_status_sync (
 
     // Check that the held value did not move in the cycle it was captured
     reg [16:0] hold_previous;
+    // Simulation only: set once the core reset has acted, so that a random start state
+    // (before any reset) is never judged
+    reg        reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         hold_previous <= status_hold;
-        // Judge only out of reset, since the capture strobe is undefined before reset acts
-        if (capture && rst_n) begin
+        // Judge only out of reset, and only after a reset has acted, since the capture
+        // strobe is undefined before that
+        if (capture && rst_n && reset_seen) begin
             assert (status_hold == hold_previous);
         end
     end
