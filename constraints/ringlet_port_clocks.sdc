@@ -99,8 +99,10 @@ set_false_path -hold -from [get_clocks {clk_core rclk}] -to $request_first_stage
 # functional mode scan_en is 0, so the flop takes D and never captures the latch, and the step is bounded like the
 # other crossings by one core period. In shift mode both trees run on scan_clk, which times these steps in full.
 # The latches come with the scan chains, so the bound waits for them.
+# A latch output is not a start point, so the bound names the paths through it: those that the latch launches
+# and those that pass its open gate.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-    set_max_delay 8.0 -ignore_clock_latency -from $lockup_outputs -to [get_clocks {clk_core rclk}]
-    set_false_path -hold -from $lockup_outputs -to [get_clocks {clk_core rclk}]
+    set_max_delay 8.0 -ignore_clock_latency -through $lockup_outputs -to [get_clocks {clk_core rclk}]
+    set_false_path -hold -through $lockup_outputs -to [get_clocks {clk_core rclk}]
 }

@@ -12,3 +12,9 @@ set_clock_groups -physically_exclusive -group [get_clocks {clk_core hclk}] -grou
 
 # Bound scan_mode and scan_en, which are static during a shift
 set_input_delay -clock scan_clk 10.0 [get_ports {scan_mode scan_en}]
+
+# Aim the flow's repairs below the slew limit
+# Sign-off extracts the routed wires afresh with its slow corner's rules, about 11% above the nominal ones that the
+# flow extracts with, and read slews up to 16% above the flow's on the first routed build. The flow therefore holds
+# every net to 0.85 ns against the 1.0 ns limit that the mode constraints set.
+set_max_transition 0.85 [current_design]
