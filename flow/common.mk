@@ -48,6 +48,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 # Repair after the tree against the budgets that the built tree gives
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+# Read again behind each built tree, by the hooks after the clock tree and after routing
+export REREAD_CONSTRAINTS_TCL = $(FLOW_DIR)/common/reread_constraints.tcl
 
 # Repair margins
 # Hold into the memories needs 0.1 ns of margin.

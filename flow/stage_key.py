@@ -28,6 +28,8 @@ OWN_STAGES = {
     "SCAN_CHAINS": ["place"],
     "GRT_ADJUSTMENTS": ["place", "grt"],
     "ABSTRACT_SDC_FILE": [],
+    "REREAD_CONSTRAINTS_TCL": ["cts", "route"],
+    "SCAN_CLOCK_BALANCE": ["cts"],
 }
 
 

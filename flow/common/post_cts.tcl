@@ -20,9 +20,90 @@ foreach {name pin net_name} $::clock_mux_inputs {
 
 # Count port budgets from the built tree
 # The flow's own SDC variable is gone by this stage, so the constraints come from FLOW_SDC_FILE.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+source $::env(REREAD_CONSTRAINTS_TCL)
+reread_constraints $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# Delay the test clock into a short tree so that, in shift mode, its registers come with the main tree's
+# SCAN_CLOCK_BALANCE names the mux of the short tree, the mux of the main tree and the clocks that each serves in
+# functional mode. In shift mode the test clock reaches both muxes from one net, and the short tree's registers
+# would take it some nanoseconds before the main tree's, so that ports on the two trees could not be timed against
+# one mean arrival. Delay cells on the short tree's test input close that gap; functional mode does not pass them.
+proc mean_pin_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc tree_sinks {clock} {
+    # Register clock pins of standard cells only; macros and partitions keep latencies of their own
+    set sinks {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc shift_arrival {mux clock} {
+    # Test clock arrival at the mux input, plus the tree from the mux output to the registers of its clock (the
+    # mux's own delay, alike at both muxes, is left out)
+    set sinks [tree_sinks $clock]
+    return [expr {[mean_pin_arrival [get_pins $mux/A1]] + [mean_pin_arrival $sinks] \
+        - [mean_pin_arrival [get_pins $mux/X]]}]
+}
+
+if {[info exists ::env(SCAN_CLOCK_BALANCE)] && [llength $::env(SCAN_CLOCK_BALANCE)] == 4} {
+    lassign $::env(SCAN_CLOCK_BALANCE) short_mux short_clock main_mux main_clock
+    set block [ord::get_db_block]
+    set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set mux_inst [$block findInst $short_mux]
+    set gap [expr {[shift_arrival $main_mux $main_clock] - [shift_arrival $short_mux $short_clock]}]
+    puts [format "scan clock balance: %s trails %s by %.3f ns in shift mode" $short_clock $main_clock $gap]
+    set location [$mux_inst getLocation]
+    set count 0
+    # Add one delay cell at a time while it brings the gap nearer zero
+    set step 0.0
+    while {$gap > $step / 2.0 && $count < 12} {
+        set before [mean_pin_arrival [get_pins $short_mux/A1]]
+        set iterm [$mux_inst findITerm A1]
+        set source [$iterm getNet]
+        set name "scan_clock_delay_$count"
+        set cell [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block "${name}_out"]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $source
+        [$cell findITerm X] connect $net
+        $mux_inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $mux_inst setDoNotTouch 1
+        $cell setLocation [lindex $location 0] [lindex $location 1]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        estimate_parasitics -placement
+        set step [expr {[mean_pin_arrival [get_pins $short_mux/A1]] - $before}]
+        if {$gap - $step < -$gap} {
+            # This cell would overshoot by more than the gap it closes, so take it out again
+            $mux_inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $source
+            $mux_inst setDoNotTouch 1
+            $cell setDoNotTouch 0
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            break
+        }
+        set gap [expr {$gap - $step}]
+        incr count
+        puts [format "scan clock balance: %s adds %.3f ns, gap now %.3f ns" $name $step $gap]
+    }
+    puts [format "scan clock balance: %d delay cells on %s/A1, %.3f ns left" $count $short_mux $gap]
+}
 
 # Repair setup and hold against the propagated clocks
 repair_timing_helper

@@ -40,3 +40,6 @@ export GRT_ADJUSTMENTS = 0.3 0.25 0.1
 # Routing up to TopMetal1, which the partitions leave free but for their straps
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Delay the test clock into the fabric tree, so that in shift mode it comes with the core tree (post_cts.tcl)
+export SCAN_CLOCK_BALANCE = u_fabric_clock_mux.u_cell hclk u_core_clock_mux.u_cell clk_core
