@@ -41,3 +41,6 @@ FLOW_TOOL_TCL := $(abspath tools/pnr_settings.tcl)
 
 # Shell for scripts on a saved database
 PNR_SHELL = $(LAYPNR) -no_init -threads $(NUM_CORES) -exit
+
+# Engineering change on the routed layout, a stage of its own between routing and the final layout
+ECO_TCL := $(abspath tools/eco.tcl)

@@ -1,0 +1,30 @@
+# Engineering change on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(REREAD_CONSTRAINTS_TCL)
+reread_constraints $::env(FLOW_SDC_FILE)
+
+# Take the filler cells out, so that repair cells find room
+set fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "eco: $fillers filler cells taken out"
+
+# Repair setup on wires extracted with sign-off's slow capacitance
+# Every failing end counts, and a round stays for any gain, since the worst ends are memory reads that sizing
+# cannot speed up. Hold waits for the nominal wires, on which the fast corner is no slower than sign-off's.
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains \
+    -repair_args {-repair_tns 100} -extract_args [list -ext_model_file $::env(ECO_RULES)]
+
+# Repair hold on the nominal wires
+repair_routed_timing -setup_margin 0.0 -hold_margin 0.08 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Fill the rows again and save the layout for the final stage
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
