@@ -130,6 +130,17 @@ ringlet_port_FLOORPLAN_INPUTS = $(OUTLINE)
 tonopah_mrb_FLOORPLAN_INPUTS = $(OUTLINE) $(BUILD)/ringlet_port/abstract/ringlet_port.lef \
 	$(BUILD)/ringlet_port/abstract/ringlet_port_slow.lib $(BUILD)/ringlet_port/abstract/ringlet_port_fast.lib
 
+# Extraction rules with sign-off's slow wire capacitance, the rules' own times 1.12, for the engineering change
+ECO_CAPACITANCE_FACTOR = 1.12
+ECO_RULES = $(BUILD)/flow/rcx_slow.rules
+$(ECO_RULES): flow/common/scale_rules.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/common/scale_rules.py --factor $(ECO_CAPACITANCE_FACTOR) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $@
+
+# Stage whose layout the final stage takes: the router's, or the engineering change's where a level has one
+ringlet_port_ROUTED_STAGE = route
+tonopah_mrb_ROUTED_STAGE = eco
+
 define flow_rules
 $(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/synth/$(1).v $$($(1)_FLOORPLAN_INPUTS) FORCE
 	$$(call stage_key,$(1),floorplan,,$(BUILD)/$(1)/synth/$(1).v $$(CONSTRAINTS) $$($(1)_FLOORPLAN_INPUTS) tools/tools.mk $$(FLOW_TOOL_TCL))
@@ -146,8 +157,11 @@ $(BUILD)/$(1)/keys/grt.key: $(BUILD)/$(1)/keys/cts.key FORCE
 $(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/grt.key FORCE
 	$$(call stage_key,$(1),route,$(BUILD)/$(1)/keys/grt.key)
 
-$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/route.key FORCE
-	$$(call stage_key,$(1),final,$(BUILD)/$(1)/keys/route.key)
+$(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/keys/route.key $(ECO_RULES) FORCE
+	$$(call stage_key,$(1),eco,$(BUILD)/$(1)/keys/route.key,$(ECO_TCL) flow/common/reread_constraints.tcl $(ECO_RULES))
+
+$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/$$($(1)_ROUTED_STAGE).key FORCE
+	$$(call stage_key,$(1),final,$(BUILD)/$(1)/keys/$$($(1)_ROUTED_STAGE).key)
 
 # Start the flow from the netlist, dropping every later result
 $(BUILD)/$(1)/done/floorplan: $(BUILD)/$(1)/keys/floorplan.key
@@ -184,10 +198,19 @@ $(BUILD)/$(1)/done/route: $(BUILD)/$(1)/keys/route.key $(BUILD)/$(1)/done/grt
 	@echo "detailed routing of $(1)"
 	cd $(call ORFS_RESULTS,$(1)) && rm -f 5_2_* 5_3_* 5_route* 6_*
 	$$(call orfs,$(1)) route
+	cp $(call ORFS_RESULTS,$(1))/5_route.odb $(call ORFS_RESULTS,$(1))/5_route_routed.odb
 	$$(call stage_report,$(1),route,5_route)
 	touch $$@
 
-$(BUILD)/$(1)/done/final: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/done/route
+# Repair the routed layout again, always from the router's own result
+$(BUILD)/$(1)/done/eco: $(BUILD)/$(1)/keys/eco.key $(BUILD)/$(1)/done/route
+	@echo "engineering change of $(1)"
+	cd $(call ORFS_RESULTS,$(1)) && rm -f 6_* && cp 5_route_routed.odb 5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=eco ECO_RULES=$(abspath $(ECO_RULES))
+	$$(call stage_report,$(1),eco,5_route)
+	touch $$@
+
+$(BUILD)/$(1)/done/final: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/done/$$($(1)_ROUTED_STAGE)
 	@echo "final layout of $(1)"
 	cd $(call ORFS_RESULTS,$(1)) && rm -f 6_*
 	$$(call orfs,$(1)) finish
@@ -199,6 +222,7 @@ place-$(1): $(BUILD)/$(1)/done/place
 cts-$(1): $(BUILD)/$(1)/done/cts
 grt-$(1): $(BUILD)/$(1)/done/grt
 route-$(1): $(BUILD)/$(1)/done/route
+eco-$(1): $(BUILD)/$(1)/done/eco
 final-$(1): $(BUILD)/$(1)/done/final
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "place", "cts", "grt", "route", "final"]
+STAGES = ["floorplan", "place", "cts", "grt", "route", "eco", "final"]
 
 # Variables that name the machine, the run or the flow's own outputs, not the design
 IGNORED = re.compile(r"^(NUM_CORES|OPENROAD_ARGS|OPENROAD_CMD|OPENROAD_NO_EXIT_CMD|OPENROAD_GUI_CMD|TIME_CMD|MAKEFLAGS"
@@ -30,6 +30,7 @@ OWN_STAGES = {
     "ABSTRACT_SDC_FILE": [],
     "REREAD_CONSTRAINTS_TCL": ["cts", "route"],
     "SCAN_CLOCK_BALANCE": ["cts"],
+    "ECO_SETUP_MARGIN": ["eco"],
 }
 
 

@@ -7,17 +7,14 @@ load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
 # Time with the parasitics that the stage gives
 if {$stage in {place}} {
     estimate_parasitics -placement
-} elseif {$stage in {cts}} {
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC_FILE)
-    estimate_parasitics -placement
-} elseif {$stage in {grt}} {
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC_FILE)
-    estimate_parasitics -global_routing
 } else {
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC_FILE)
+    source $::env(REREAD_CONSTRAINTS_TCL)
+    reread_constraints $::env(FLOW_SDC_FILE)
+    if {$stage in {cts}} {
+        estimate_parasitics -placement
+    } elseif {$stage in {grt}} {
+        estimate_parasitics -global_routing
+    }
 }
 
 set report_dir $::env(REPORT_DIR)
@@ -25,7 +22,7 @@ file mkdir $report_dir
 set design $::env(DESIGN_NAME)
 
 # Extract a routed layout, and time it on the written parasitics
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $report_dir/$design.spef
     read_spef $report_dir/$design.spef

@@ -43,3 +43,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Delay the test clock into the fabric tree, so that in shift mode it comes with the core tree (post_cts.tcl)
 export SCAN_CLOCK_BALANCE = u_fabric_clock_mux.u_cell hclk u_core_clock_mux.u_cell clk_core
+
+
+# Engineering change after routing
+include $(FLOW_DIR)/tonopah_mrb/eco.mk
