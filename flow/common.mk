@@ -42,7 +42,10 @@ export TNS_END_PERCENT = 100
 
 # Clock tree, held to the kit's fanout limit of 8, with its skew bounded
 # Without the bound the tree builder spends skew on data paths, which moves port registers off the mean arrival.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 150 -max_skew 0.25
+# The tree builder picks its own cluster span and buffer distance: held to 50 um clusters and 150 um between
+# buffers, the partition's clk_core tree was 36 levels deep with 2.7 to 2.9 ns of latency, against 12 levels and
+# 1.8 to 2.1 ns without.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 
 # Repair after the tree against the budgets that the built tree gives
