@@ -154,3 +154,14 @@ included.
      - kit deck: partition clean; top see record
      - 0.63 partition
      - `signoff-1 <signoff-1.rst>`_
+   * - mutants-2
+     - 0cca65e, bench changed
+     - both (RTL)
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-2 <mutants-2.rst>`_

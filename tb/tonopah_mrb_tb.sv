@@ -273,9 +273,12 @@ module tonopah_mrb_tb;
   bit       shaper_log;
   realtime  shaped_start [$];
   int       shaped_bytes [$];
+  bit       turn_log;
+  int       turn_classes [$];
 
   // AHB master state
   realtime  ahb_address_time;
+  realtime  hclk_rise_time;
 
   int selected_run = 0;
   bit run_finished = 0;
@@ -301,6 +304,9 @@ module tonopah_mrb_tb;
 
   always @(posedge clk_core)
     core_cycles = core_cycles + 1;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
 
   // Each ringlet clock keeps its own phase accumulator, so an offset of
   // 100 ppm holds on average although edges fall on the 1 ps grid.
@@ -727,6 +733,8 @@ module tonopah_mrb_tb;
       shaped_start.push_back(tx_start_time[port]);
       shaped_bytes.push_back(frame.wire_bytes);
     end
+    if (turn_log && port == 2 && (record.class_mask == 4'b0100 || record.class_mask == 4'b1000))
+      turn_classes.push_back(record.frame_class());
     ring_return(port, frame, record);
   endfunction
 
@@ -1890,6 +1898,7 @@ module tonopah_mrb_tb;
     end
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+    burst_cut_sweep(state);
     for (int p = 0; p < 4; p++)
       for (int c = CLASS_A; c <= CLASS_C; c++) begin
         numbers.push_back(counter_rx_frames(p, c));
@@ -1899,6 +1908,119 @@ module tonopah_mrb_tb;
       end
     all_drop_counters(numbers);
     check_counters(numbers);
+  endtask
+
+  // Cut a peak burst to 50 bytes just as a 100-byte frame is colored against a
+  // full bucket of 100 bytes with no refill. The frame is red if the cut came
+  // first, else yellow, and its charge then leaves the bucket at zero even when
+  // the cut lands in the frame's cycle. A 24-byte probe after a slow refill
+  // finds credit only in a bucket left above zero, so it must be red. The cut
+  // moves through the coloring in 1.6 ns steps, by the phase of rclk0 to hclk.
+  localparam int SWEEP_TRIALS = 14;
+  localparam real SWEEP_FIRST_NS = 96.0;
+  localparam real SWEEP_STEP_NS = 1.6;
+  // The probe is colored about 80 cycles into the refill, when a bucket that
+  // started from zero holds about 20 bytes
+  localparam bit [15:0] SWEEP_RATE = 16'd64;
+  localparam real SWEEP_WAIT_NS = 340.0;
+
+  // Read port 0's B-excess receive count, which CNT_INDEX already selects
+  task automatic read_yellow(output longint value);
+    bit [31:0] low;
+    reg_write(REG_CNT_CMD, 1);
+    reg_read(REG_CNT_LO, low);
+    value = low;
+  endtask
+
+  // Offer a frame on the rclk0 edge whose sof, two edges later, has an hclk
+  // edge between gap and gap + 1.6 ns after it, and return that hclk edge
+  task automatic start_before_hclk(frame_record record, real gap, output realtime hclk_edge);
+    realtime sof;
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge rclk[0]);
+      #1.0;
+      edges++;
+      sof = rclk_rise_time[0] + 2.0 * rclk_period[0];
+      hclk_edge = hclk_rise_time + HCLK_NS * $ceil((sof + gap - hclk_rise_time) / HCLK_NS);
+    end while (hclk_edge - sof >= gap + 1.6 && edges < 100);
+    if (edges >= 100)
+      fail($sformatf("no rclk0 edge in 100 puts an hclk edge %.1f ns after the sof", gap));
+    rx_pending[0].push_back(record);
+  endtask
+
+  task automatic burst_cut_sweep(mrb_config state);
+    longint yellow_start;
+    longint yellow_now;
+    int yellow_frames;
+    int red_frames;
+    class_override[0][4] = 4'b1100;
+    write_meter(state, 0, 4, 17'h00000, 16'h0000);
+    reg_write(REG_CNT_INDEX, counter_rx_frames(0, CLASS_BX));
+    read_yellow(yellow_now);
+    yellow_frames = 0;
+    red_frames = 0;
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      frame_record first;
+      frame_record probe;
+      bus_request cut;
+      realtime hclk_edge;
+      realtime lead;
+      realtime offset;
+      bit [1:0] yellow;
+      string outcome;
+
+      // fill the peak bucket to its burst, then stop the refill
+      write_bursts(state, 0, 4, 16'd0, 16'd100);
+      write_meter(state, 0, 4, 17'h00000, 16'hFFFF);
+      write_meter(state, 0, 4, 17'h00000, 16'h0000);
+      ahb_sync();
+      yellow_start = yellow_now;
+
+      // cut the burst with an address phase on the chosen hclk edge
+      first = make_frame(0, profile[0].unicast[0], 4, 100, 0);
+      start_before_hclk(first, SWEEP_FIRST_NS + SWEEP_STEP_NS * trial, hclk_edge);
+      wait (first.started);
+      lead = hclk_edge - $realtime - 0.5;
+      if (lead > 0.0)
+        #(lead);
+      cut = ahb_start(1, meter_register(0, 4, 3), 32'd50);
+      ahb_finish(cut);
+      offset = ahb_address_time - first.sof_time;
+      #(200.0);
+      read_yellow(yellow_now);
+      yellow[0] = yellow_now != yellow_start;
+
+      // refill slowly and send the probe after a yellow frame
+      yellow[1] = 0;
+      outcome = "red";
+      if (yellow[0]) begin
+        write_meter(state, 0, 4, 17'h00000, SWEEP_RATE);
+        ahb_sync();
+        #(SWEEP_WAIT_NS);
+        probe = make_frame(0, profile[0].unicast[0], 4, LEN_MIN, 0);
+        rx_pending[0].push_back(probe);
+        wait (probe.started);
+        #(200.0);
+        read_yellow(yellow_now);
+        yellow[1] = yellow_now - yellow_start > 1;
+        outcome = yellow[1] ? "yellow, probe yellow" : "yellow, probe red";
+        yellow_frames++;
+      end else begin
+        red_frames++;
+      end
+      progress($sformatf("cut %.1f ns after the sof: frame %s", offset, outcome));
+      if (yellow[1])
+        fail($sformatf("the peak bucket kept credit after a frame that a cut %.1f ns after its sof took below zero",
+                       offset));
+    end
+    if (yellow_frames == 0 || red_frames == 0)
+      fail($sformatf("the cuts did not pass the coloring: %0d frames yellow and %0d red", yellow_frames,
+                     red_frames));
+    class_override[0][4] = 4'b0000;
+    drain(2000.0);
+    progress($sformatf("burst cuts done, %0d frames delivered", board.delivered_count));
   endtask
 
   // Run: shaper
@@ -2142,10 +2264,53 @@ module tonopah_mrb_tb;
     board.shaping_end(2, 400.0);
     drain(3000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+    shaped_classes_in_turn();
     all_drop_counters(numbers);
     for (int c = CLASS_A; c <= CLASS_C; c++)
       numbers.push_back(counter_tx_frames(2, c));
     check_counters(numbers);
+  endtask
+
+  // Port 0 sends B excess and port 1 class C to port 2, whose shaper stays
+  // open. Once both queues hold frames, port 2 must send the two classes in turn.
+  task automatic shaped_classes_in_turn();
+    int repeats;
+    for (int p = 0; p < 2; p++) begin
+      full_load(p);
+      profile[p].short_percent = 0;
+      profile[p].medium_percent = 100;
+      profile[p].length_high = 200;
+      profile[p].long_run_percent = 0;
+      profile[p].group_percent = 0;
+      profile[p].miss_percent = 0;
+      profile[p].contexts = p == 0 ? '{2} : '{3};
+    end
+    tx_ready_percent[2] = 0;
+    traffic_on(4'b0011);
+    #(6000.0);
+
+    // Log the classes in the order port 2 sends them, once the frames that
+    // the transmit FIFO took before the C queue held any have left
+    tx_ready_percent[2] = 100;
+    #(4000.0);
+    turn_classes.delete();
+    turn_log = 1;
+    #(12000.0);
+    turn_log = 0;
+    drain(2000.0);
+    repeats = 0;
+    for (int k = 1; k < turn_classes.size(); k++)
+      if (turn_classes[k] == turn_classes[k - 1]) begin
+        repeats++;
+        if (repeats <= 3)
+          fail($sformatf("port 2 sent two %s frames in a row, %0d and %0d of %0d, while both shaped queues held frames",
+                         class_name(turn_classes[k]), k - 1, k, turn_classes.size()));
+      end
+    if (turn_classes.size() < 20)
+      fail($sformatf("port 2 sent only %0d shaped frames while both shaped queues held frames",
+                     turn_classes.size()));
+    progress($sformatf("port 2 sent %0d B excess and C frames with %0d repeats of a class, drained, %0d frames delivered",
+                       turn_classes.size(), repeats, board.delivered_count));
   endtask
 
   // Run: remap, flood and wrap
@@ -2157,6 +2322,7 @@ module tonopah_mrb_tb;
     bit [47:0] second_station;
     bit [47:0] unreachable;
     bit [47:0] one_way;
+    bit [47:0] crossing;
     bit [47:0] swap_x;
     bit [47:0] swap_y;
     bit [63:0] entry_x;
@@ -2185,6 +2351,10 @@ module tonopah_mrb_tb;
     write_topology(state, 1, 7, {8'd0, 8'd7, 8'd0, 8'd7});
     write_topology(state, 1, 200, 32'h0);
 
+    // a ring A station that port 2 reaches on ringlet 1, through port 1's lane 0
+    crossing = station_address(0, 13, 2);
+    add_station(state, crossing, 13, 1);
+
     for (int p = 0; p < 4; p++) begin
       full_load(p);
       profile[p].gap_percent = 30;
@@ -2198,6 +2368,7 @@ module tonopah_mrb_tb;
     profile[0].unicast.push_back(unreachable);
     profile[1].unicast.push_back(one_way);
     profile[1].unicast.push_back(first_station);
+    profile[2].unicast.push_back(crossing);
     progress("tables configured");
     traffic_on(4'hF);
     #(8000.0);
@@ -3342,6 +3513,7 @@ module tonopah_mrb_tb;
     ahb_hwdata = 32'h0;
     ahb_address_time = 0;
     shaper_log = 0;
+    turn_log = 0;
     starve_check = 0;
     port_up_seen = 4'b0000;
     wrap_state = 4'b0000;
