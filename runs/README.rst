@@ -165,3 +165,14 @@ included.
      -
      -
      - `mutants-2 <mutants-2.rst>`_
+   * - signoff-2
+     - b25dc24
+     - both
+     - GDS, whole sign-off
+     - +0.789 partition, +0.275 top
+     - 0.00
+     - met
+     - none
+     - 0 at both levels
+     - 0.62 partition
+     - `signoff-2 <signoff-2.rst>`_

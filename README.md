@@ -11,93 +11,104 @@ four at once, 10 Gb/s in total.
 
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
-The picture is the routed top level (cell density, run route-1, second build, commit
-6f0bb15): the four partitions, the spine with the switch and counters at its
+The picture is the routed top level (cell density, run signoff-2, commit
+b25dc24): the four partitions, the spine with the switch and counters at its
 centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: routed to GDS at both levels, RTL frozen, not signed off.** The
-partition's whole sign-off run is SIGNOFF OPEN (25 checks passed, DRC and LVS
-among them, three open on `signoff/pending`). The top's whole run fails on
-timing, slew, port skew in shift mode and gate-level simulation, each listed in
-`signoff/pending` (runs/signoff-1), and the die is over the chip's area
-allotment (see Closed and open).
+**Status: routed to GDS at both levels, RTL frozen, not signed off.** Both
+whole sign-off runs are SIGNOFF OPEN (runs/signoff-2). The partition passes 27
+checks, DRC, LVS, timing in both modes at all three corners and gatesim among
+them, and its mutant check is open at 24 of 30 against 26. The top passes 29
+checks, and only its levels check is open, because that check takes only a
+passing run of the partition. The die is over the chip's area allotment (see
+Closed and open).
 
 ## Targets and measured results
 
 Figures come from the runs named (records in `runs/`), at the commit given.
 Sign-off figures are from `signoff run` on the final layouts; flat figures from
 `make flat-timing clock-tree` (both netlists, each copy's extracted parasitics).
+The layouts of run signoff-2 come from commit b25dc24, and its bench from
+3296898.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| clk_core period, partition | 8.0 ns, every mode and corner | met on every functional path; -0.268 ns in func mode on 4 chain-start paths from scan_in into scan inputs | signoff-1, 6f0bb15 | **open** (pending) |
-| clk_core period, top | 8.0 ns | +0.212 ns register to register, -1.515 ns over all paths with the partitions' views, at the slow corner (flow's final report); hold met | route-1, 6f0bb15 | **open** |
-| hclk | 20 ns | +6.88 ns setup, +0.17 ns hold (flow's final report) | route-1, 6f0bb15 | met |
-| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | switch +2.78 ns, configuration +2.70 ns, MAC in +1.37 ns, AHB in +6.89 ns setup at the slow corner in func; AHB output hold -1.70 ns in shift mode | route-1, 6f0bb15 | AHB shift hold **open** |
-| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 5.137 ns, 0.600 ns (latency window 4.538 to 5.137 ns); the first build had 4.996 ns | route-1, 6f0bb15 | insertion **open** by 37 ps |
-| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 2.45 ns, 0.32 ns | route-1, 6f0bb15 | met |
-| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 2.25 ns, 0.009 ns | route-1, 6f0bb15 | met |
+| clk_core period, partition | 8.0 ns, every mode and corner | +0.789 ns setup, +0.095 ns hold (sign-off, worst of both modes and three corners) | signoff-2, b25dc24 | met |
+| clk_core period, top | 8.0 ns | +0.275 ns setup, +0.091 ns hold (sign-off, with the partitions' views) | signoff-2, b25dc24 | met |
+| hclk | 20 ns | met in every mode and corner (sign-off slack check, 42 of 42 items) | signoff-2, b25dc24 | met |
+| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes; switch +3.70 ns, configuration +3.14 ns, MAC in +1.91 ns setup at the slow corner in func | signoff-2, b25dc24 | met |
+| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.211 ns, 0.528 ns | signoff-2, b25dc24 | met |
+| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.72 ns, 0.39 ns | signoff-2, b25dc24 | met |
+| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 1.78 ns, 0.029 ns | signoff-2, b25dc24 | met |
+| port skew, shift mode | 1.2 ns at the top | 0.29 ns (sign-off clocks check) | signoff-2, b25dc24 | met |
 | cells | about 128,000 | 136,247 synthesized (4 x 26,757 + 29,219) | route-1, 53f68de | met (size check: within 1.5 times the plan) |
-| SRAMs | 24 | 24 placed and routed | route-1, 53f68de | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 9.56 mm2 (6184.32 x 1546.02 um) | route-1, 53f68de | **open** |
-| utilization | 62% +- 5% | partition 66.9%, top 71.2% after routing | route-1, 6f0bb15 | top **open** |
-| router DRC | none | 0 at both levels | route-1, 6f0bb15 | met |
-| throughput | at least 10.0 Gb/s | 10.0 (workload run, RTL) | bench-3, 2867182 | met on RTL |
-| isolation | at most 24 core cycles | 12 (stop_restart run, RTL) | bench-3, 2867182 | met on RTL |
-| restart | at most 300 core cycles | 52 (stop_restart run, RTL) | bench-3, 2867182 | met on RTL |
-| frame errors | 0 | 0 (stop_restart run, RTL) | bench-3, 2867182 | met on RTL |
-| bench on the netlists, stop and restart on the routed netlist | all runs pass | partition: gatesim passed, 24 of 24 items, every run on the synthesized and the final netlist | signoff-1, 6f0bb15 | met at the partition |
-| mutants | 85% of 30, 70% of 20 control | partition 26 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | mutants-1, 733bfaa | met |
-| coverage | 90% of lines and branches | partition: passed (3 of 3 items) | signoff-1, 6f0bb15 | met |
-| static IR drop | 2.0% partition, 1.0% top | both passed, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-1, 6f0bb15 | met, with that feed |
-| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | netlist checks, 9b0ebed | met |
-| no unknown control output after reset, netlist | none | 19 partition and 22 top outputs known from reset release (final netlists) | netlist checks, 9b0ebed | met |
+| SRAMs | 24 | 24 placed and routed | signoff-2, b25dc24 | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 9.56 mm2 (6184.32 x 1546.02 um) | signoff-2, b25dc24 | **open** |
+| utilization | 62% +- 5% | partition 66.5%, top 70.2%, flat 66.6% after routing | signoff-2, b25dc24 | top **open** |
+| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules) and LVS pass at both levels | signoff-2, b25dc24 | met |
+| throughput | at least 10.0 Gb/s | 10.0 (workload run) | signoff-2, 3296898 | met |
+| isolation | at most 24 core cycles | 12 | signoff-2, 3296898 | met |
+| restart | at most 300 core cycles | 52 | signoff-2, 3296898 | met |
+| frame errors | 0 | 0 | signoff-2, 3296898 | met |
+| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | signoff-2, b25dc24 | met |
+| mutants | 85% of 30, 70% of 20 control | partition 24 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | mutants-2, 3296898 | partition **open** |
+| coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.1% | mutants-2, 3296898 | met |
+| power on the workload | reported | partition 42.1 mW, top 236.2 mW (macros 169.3 mW) | signoff-2, b25dc24 | reported |
+| static IR drop | 2.0% partition, 1.0% top | 0.11% and 0.21%, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-2, b25dc24 | met, with that feed |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | signoff-2, b25dc24 | met |
+| no unknown control output after reset, netlist | none | 19 partition and 22 top outputs (final netlists) | signoff-2, b25dc24 | met |
+| equivalence with the RTL | proved | partition final netlist and top placed netlist: equivalent | signoff-2, b25dc24 | top final netlist **open** |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), with review rows R1 to R28;
-the RTL of both levels, now frozen (below); the self-checking testbench with its
+the RTL of both levels, frozen (below); the self-checking testbench with its
 reference model, twelve runs; constraints by mode and by clock and interface;
 synthesis, floorplan, macro and pin placement, power grid, scan, clock trees,
-global and detailed routing, antenna repair, fill and GDS at both levels; the
-partition's LEF and one Liberty view a corner, each written in a session of its
-own, used by the top; the scan shift and four-state netlist checks; flat timing
-and the clock tree check; mutants and coverage in CI.
+global and detailed routing, an engineering change stage at the top, antenna
+repair, fill and GDS at both levels; the partition's LEF and one Liberty view a
+corner, each written in a session of its own, used by the top; timing,
+electrical, clock, crossing and constraint checks of sign-off at both levels;
+the scan shift and four-state netlist checks; flat timing and the clock tree
+check; coverage in CI.
 
 Open, with the reasons:
-- The top misses setup by 1.5 ns at the slow corner on paths to and from the
-  partitions, as the top times them with the partitions' views; register to
-  register it meets (+0.212 ns), and flat timing meets every switch and
-  configuration path. The flow's routed repair ends short of its target, and no
-  ECO has been written yet.
-- The second build misses the clk_core insertion target by 37 ps (5.137 ns) and
-  AHB output hold in shift mode (-1.70 ns at the slow corner), by flat timing.
+- The partition's mutant check catches 24 of 30 against 26. The RTL change that
+  gates two assertions on a reset changed the draw. Of its six survivors, two
+  (the datapath clock gate left open) show only on the gated clock inside the
+  partition, which sign-off's design check forbids the bench to reach, and four
+  change nothing that the interface fixes (runs, mutants-2). The partition is
+  therefore SIGNOFF OPEN, and the top's levels check, which takes only a
+  passing partition run, is open with it.
 - The die is 9.56 mm2 against the 7.0 mm2 that the chip allots, and the top's
   own utilization is 70.2% against 62 +- 5%. The logic and macros need 5.79 mm2,
   so 62% needs 9.4 mm2 and more; `METER_CONTEXTS` is already 8, the least that
   the plan accepts (runs, place-7mm2).
-- Flat timing also fails in func mode on the scan steps from the lockup latches
-  into scan inputs (-1.38 ns), which the partition's constraints bound from the
-  latch outputs; sign-off does not take that bound either (pending).
-- The top's whole sign-off run: see `signoff/pending` and runs/signoff-1.
+- The floorplan check lists four items (partition outline, die area, and pins
+  within 100 um of macro spans at both levels), each in `signoff/pending`.
 - The top's static IR drop is fed over all its TopMetal1 straps, not over the
   chip's real feed points, which the chip's TopMetal2 grid sets and which are
   not known here.
-- The equivalence check of the top's final netlist against the RTL ends
-  undecided (exit 2) after 504 s, and after 1141 s with the resets named, so CI
-  proves the top's placed netlist (equivalent) and the partition's final one
-  (equivalent, 91 s). Sign-off's own checks of the top's final netlist against
-  the synthesized one (equiv) and against the RTL (rtl) pass. The equivalence
-  check also catches a swapped gate only as "no answer" (exit 2), and the scan
-  path is not compared.
+- The equivalence check of the top's final netlist against the RTL ended
+  undecided (exit 2) in the first runs, after 504 s and after 1141 s, and was
+  not tried on this build, so CI proves the top's placed netlist (equivalent)
+  and the partition's final one (equivalent). Sign-off's own checks of the
+  top's final netlist against the synthesized one (equiv) and against the RTL
+  (rtl) pass. The equivalence check also catches a swapped gate only as "no
+  answer" (exit 2), and the scan path is not compared.
+- The kit's extra DRC rules and density are not run at either level
+  (`[decks] extra_rules = false`, as sign-off allows above 10,000 cells).
 
-`signoff/pending` lists every sign-off item that fails, with its figure.
+`signoff/pending` lists every sign-off item that is open, with its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2867182 with the fixes of R27 and R28. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. One has been
+made since: commit 2c91f2c makes the two RTL assertions wait for a reset to
+act, because the top's gate-level simulation stopped on one of them from a
+random start (sign-off gatesim report). Nothing is synthesized from it.
 
 | figure | value |
 |---|---|
@@ -122,7 +133,7 @@ The test command, which CI runs:
 
 It runs, each as a make target: `signoff lock`; `signoff run --only
 lock,design,bench,coverage,mutants` on each level; the flow of both levels at
-full size through detailed routing, fill and GDS (`make flow`); `signoff run
+full size through detailed routing, the top's engineering change, fill and GDS (`make flow`); `signoff run
 --only placement,macros,grid,routing,antenna,constrained,exceptions,slack` on
 each final layout, which fails on an illegal macro, an unconnected supply, an
 unrouted net, a router DRC violation, an unconstrained endpoint, a constraint
@@ -134,7 +145,7 @@ with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off on the
 partition, then on the top. Other targets: `make <stage>-<level>` for the stages
-synth, floorplan, place, cts, grt, route and final; `make flat-timing` and
+synth, floorplan, place, cts, grt, route, eco (top only) and final; `make flat-timing` and
 `make clock-tree`; `make scan-shift-<level>`, `make four-state-<level>` and the
 failing demonstrations `make scan-shift-broken four-state-broken`; `make
 sizing`; `make pictures`.
