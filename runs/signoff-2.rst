@@ -127,6 +127,7 @@ netlists; the equivalence check proves the partition's final netlist and the
 top's placed netlist equal to the RTL.
 
 Not checked here: the kit's extra DRC rules and density (off at both levels, as
-in the first runs), and the top's final netlist against the RTL with the
-team's equivalence check, which ended undecided in the first runs and was not
-tried again.
+in the first runs), and a proof of the top's final netlist against the RTL with the
+team's equivalence check: with a budget of 1800 s it ended INCONCLUSIVE (exit 2)
+after about 19 minutes, as in the first runs, with no relation found between
+the registers.

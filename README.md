@@ -91,8 +91,9 @@ Open, with the reasons:
   chip's real feed points, which the chip's TopMetal2 grid sets and which are
   not known here.
 - The equivalence check of the top's final netlist against the RTL ended
-  undecided (exit 2) in the first runs, after 504 s and after 1141 s, and was
-  not tried on this build, so CI proves the top's placed netlist (equivalent)
+  undecided (exit 2) in the first runs, after 504 s and after 1141 s, and again
+  on this build (commit b25dc24, budget 1800 s), after about 19 minutes with no
+  relation found between the registers, so CI proves the top's placed netlist (equivalent)
   and the partition's final one (equivalent). Sign-off's own checks of the
   top's final netlist against the synthesized one (equiv) and against the RTL
   (rtl) pass. The equivalence check also catches a swapped gate only as "no
