@@ -176,3 +176,14 @@ included.
      - 0 at both levels
      - 0.62 partition
      - `signoff-2 <signoff-2.rst>`_
+   * - mutants-3
+     - aca1c29, bench changed
+     - both (RTL)
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-3 <mutants-3.rst>`_

@@ -108,6 +108,7 @@ package mrb_bench_pkg;
     int source;
     mrb_frame frame;
     bit omit_eof;
+    int last_word_delay;
     int rx_drop;
     bit [3:0] class_mask;
     int origin_ring;

@@ -230,6 +230,7 @@ module tonopah_mrb_tb;
   bit          rx_abandon [4];
   bit          mac_resumes [4];
   int          rx_bubble_percent [4];
+  int          rx_held [4];
   bit          mac_up_meta [4];
   bit          mac_up [4];
   longint      rx_words [4];
@@ -558,6 +559,7 @@ module tonopah_mrb_tb;
       end else begin
         rx_current[port] = next_frame(port);
         rx_index[port] = 0;
+        rx_held[port] = 0;
       end
     end
   endfunction
@@ -619,9 +621,18 @@ module tonopah_mrb_tb;
       end
       receive_select(i);
 
-      // Leave a cycle without a word after some words of a frame
-      if (moved && rx_current[i] != null && rx_index[i] > 0 && rx_bubble_percent[i] > 0
-          && bubble_random[i].chance(rx_bubble_percent[i])) begin
+      // Leave a cycle without a word after some words of a frame, and
+      // before a last word that the frame holds back
+      if (rx_current[i] != null && rx_index[i] == rx_current[i].frame.words.size() - 1
+          && rx_held[i] < rx_current[i].last_word_delay) begin
+        rx_held[i]++;
+        rx_valid[i] <= 1'b0;
+        rx_sof[i] <= 1'b0;
+        rx_eof[i] <= 1'b0;
+        rx_bvalid[i] <= 4'h0;
+        rx_data[i] <= bubble_random[i].next();
+      end else if (moved && rx_current[i] != null && rx_index[i] > 0 && rx_bubble_percent[i] > 0
+                   && bubble_random[i].chance(rx_bubble_percent[i])) begin
         rx_valid[i] <= 1'b0;
         rx_sof[i] <= 1'b0;
         rx_eof[i] <= 1'b0;
@@ -2445,8 +2456,60 @@ module tonopah_mrb_tb;
     progress($sformatf("entry rewritten 16 times: %0d frames delivered", board.delivered_count));
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+
+    // Word 1 of these frames carries 3 in bits 26:16, where word 4 carries
+    // LEN, so a start rule that read the wrong word would start them early
+    transmit_start(station_address(0, 3, 0));
     all_drop_counters(numbers);
     check_counters(numbers);
+  endtask
+
+  // Port 2 sends a 1,600-byte and a 64-byte frame in turn, each alone, to
+  // idle port 0. The long frame waits for 32 words in the transmit FIFO and
+  // the short one for all 16 of its words, and the rewrite writes one word
+  // per core cycle, so the long frame starts 128 ns later after its eof.
+  // Each delay carries up to one core cycle of receive crossing and one
+  // rclk cycle of transmit crossing, so the difference is 107 ns or more
+  // under the rule, and 21 ns or less for a start that waits for the same
+  // words in both frames. The bound sits halfway, at 64 ns.
+  task automatic transmit_start(bit [47:0] destination);
+    realtime delay [2];
+    realtime difference;
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int k = 0; k < 2; k++) begin
+        frame_record record;
+        int waited;
+        record = make_frame(2, destination, 0, k == 0 ? LEN_MAX : 64, 0);
+
+        // Hold the last word back for 40 rclk cycles, so that it finds the
+        // hold queue, the lookup and the switch caught up and passes the
+        // receive path as fast whatever the frame's length
+        record.last_word_delay = 40;
+        rx_pending[2].push_back(record);
+
+        // wait for the frame at port 0
+        waited = 0;
+        while (!record.delivered && waited < 4000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (!record.delivered || record.delivered_port != 0) begin
+          fail($sformatf("frame %0d of %0d bytes from port 2 did not leave port 0", record.id,
+                         record.frame.length()));
+          return;
+        end
+        delay[k] = tx_start_time[0] - record.eof_time;
+
+        // leave both ports idle before the next frame
+        #(300.0);
+      end
+      difference = delay[0] - delay[1];
+      progress($sformatf("sof at port 0 %.1f ns after eof at port 2 for 1,600 bytes, %.1f ns for 64 bytes, %.1f ns apart",
+                         delay[0], delay[1], difference));
+      if (difference < 64.0)
+        fail($sformatf("a 1,600-byte frame left idle port 0 only %.1f ns later after its eof than a 64-byte frame, expected 64 ns or more",
+                       difference));
+    end
   endtask
 
   // Run: header errors
@@ -3537,6 +3600,7 @@ module tonopah_mrb_tb;
       rx_abandon[p] = 0;
       mac_resumes[p] = 0;
       rx_bubble_percent[p] = 0;
+      rx_held[p] = 0;
       mac_up_meta[p] = 0;
       mac_up[p] = 0;
       edge_faults[p] = 0;
