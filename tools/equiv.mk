@@ -10,9 +10,12 @@ EQUIV_WORK := $(shell readlink -f $(BUILD))/equiv
 
 # Last netlist of the flow, or any other for a trial
 ringlet_port_EQUIV_NETLIST ?= $(BUILD)/ringlet_port/final/ringlet_port.v
-# The top's final netlist stays undecided (exit 2) within 1500 s, after the repairs that follow placement
-# rebuild its logic; its placed netlist is proved instead, and the final one is open.
+# The top's final netlist stays undecided (exit 2) against the RTL within 1800 s, with or without its resets
+# named. Its placed netlist is proved against the RTL instead, and the final one against the placed one,
+# register by register (equiv-step-tonopah_mrb), so that the two proofs chain.
 tonopah_mrb_EQUIV_NETLIST ?= $(BUILD)/tonopah_mrb/place/tonopah_mrb.v
+tonopah_mrb_EQUIV_STEP_NETLIST ?= $(BUILD)/tonopah_mrb/final/tonopah_mrb.v
+EQUIV_STEP_JOB := $(abspath tools/equiv_step_job.yaml)
 
 # Clocks and held inputs of each level
 ringlet_port_EQUIV_CLOCKS = clk_core rclk
@@ -32,7 +35,7 @@ equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 equiv_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(1)))
 
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level))
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level)) equiv-step-tonopah_mrb
 
 define equiv_rules
 $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/done/final ;
@@ -83,3 +86,33 @@ equiv-$(1): $(EQUIV_WORK)/$(1)/input/stages/ladder.txt $(EQUIV_WORK)/$(1)/input/
 	    echo "equivalence of $(1): exit $$$$status"; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# Prove a later netlist of a level equal to the one that the proof above takes, register by register
+define equiv_step_rules
+$(EQUIV_WORK)/$(1)-step/input/golden.v: $$($(1)_EQUIV_NETLIST) tools/drop_ports.py FORCE
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) tools/drop_ports.py --top $(1) $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port)) $$< $$@
+
+$(EQUIV_WORK)/$(1)-step/input/netlist.v: $$($(1)_EQUIV_STEP_NETLIST) tools/drop_ports.py FORCE
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) tools/drop_ports.py --top $(1) $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port)) $$< $$@
+
+$(EQUIV_WORK)/$(1)-step/input/reference.v.boxes: $(EQUIV_WORK)/$(1)/input/reference.v
+	@mkdir -p $$(dir $$@)
+	cp $(EQUIV_WORK)/$(1)/input/reference.v.boxes $$@
+
+equiv-step-$(1): $(EQUIV_WORK)/$(1)-step/input/golden.v $(EQUIV_WORK)/$(1)-step/input/netlist.v \
+	$(EQUIV_WORK)/$(1)-step/input/reference.v.boxes
+	@echo "equivalence of $(1): $$($(1)_EQUIV_STEP_NETLIST) against $$($(1)_EQUIV_NETLIST)"
+	sed -e "s|@TOP@|$(1)|g" \
+	    -e "s|@LIBERTY@|$$(call equiv_list,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
+	    -e "s|@CLOCKS@|$$(call equiv_list,$$(foreach clock,$$($(1)_EQUIV_CLOCKS),'$$(clock)'))|" \
+	    -e "s|@CONSTANTS@|$$(subst =,: ,$$(call equiv_list,$$(addsuffix =0,$(EQUIV_CONSTANTS))))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    $(EQUIV_STEP_JOB) > $(EQUIV_WORK)/$(1)-step/job.yaml
+	cd $(EQUIV_WORK)/$(1)-step && rm -f report.json eqcheck.log && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$$$?; grep -h "Verdict" $(EQUIV_WORK)/$(1)-step/eqcheck.out || tail -5 $(EQUIV_WORK)/$(1)-step/eqcheck.out; \
+	    echo "equivalence of $(1), later netlist: exit $$$$status"; exit $$$$status
+endef
+$(eval $(call equiv_step_rules,tonopah_mrb))
