@@ -11,7 +11,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 .PHONY: all flow $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route final,$(stage)-$(level))) outline sizing pictures \
-	check-floorplan signoff-lock signoff ci clean-flow FORCE
+	check-floorplan signoff-lock signoff ci clean-flow handoff FORCE
 all: flow
 flow: final-ringlet_port final-tonopah_mrb
 
@@ -227,19 +227,44 @@ final-$(1): $(BUILD)/$(1)/done/final
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 
-# Abstract of the placed partition for the top: one session for each corner
-PORT_CORNERS = slow typ fast
+# Abstract of a routed level: its LEF and one timing view a corner, each corner in a session of its own
 define abstract_corner
-	$(call orfs,ringlet_port) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) ABSTRACT_DIR=$(PORT_ABSTRACT) ABSTRACT_STAGE=6_final
+	$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$(2) CORNERS=$(2) ABSTRACT_DIR=$(abspath $(BUILD)/$(1)/abstract) ABSTRACT_STAGE=6_final $(3)
 
 endef
+
+# The partition's abstract, which the top reads
+PORT_CORNERS = slow typ fast
 $(BUILD)/ringlet_port/abstract/ringlet_port.lef: $(BUILD)/ringlet_port/done/final flow/common/abstract.tcl
 	mkdir -p $(PORT_ABSTRACT)
-	$(foreach corner,$(PORT_CORNERS),$(call abstract_corner,$(corner)))
+	$(foreach corner,$(PORT_CORNERS),$(call abstract_corner,ringlet_port,$(corner)))
 	touch $@
 $(foreach corner,$(PORT_CORNERS),$(BUILD)/ringlet_port/abstract/ringlet_port_$(corner).lib): \
 	$(BUILD)/ringlet_port/abstract/ringlet_port.lef
+
+# The top's abstract for the chip, at the corners that the top is signed off at
+TOP_CORNERS = slow fast
+TOP_ABSTRACT_SDC = $(abspath constraints/tonopah_mrb_func.sdc)
+$(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef: $(BUILD)/tonopah_mrb/done/final flow/common/abstract.tcl $(CONSTRAINTS)
+	mkdir -p $(BUILD)/tonopah_mrb/abstract
+	$(foreach corner,$(TOP_CORNERS),$(call abstract_corner,tonopah_mrb,$(corner),ABSTRACT_SDC_FILE=$(TOP_ABSTRACT_SDC)))
+	touch $@
+
+# Hand-off of the routed top: GDS with the partitions merged in, abstract, netlists, parasitics, DEF and
+# constraints, with a list of their checksums
+HANDOFF = $(BUILD)/handoff
+handoff: $(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(call ORFS_RESULTS,tonopah_mrb)/6_final.gds $(HANDOFF)/tonopah_mrb.gds
+	cp $(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef $(HANDOFF)/
+	cp $(foreach corner,$(TOP_CORNERS),$(BUILD)/tonopah_mrb/abstract/tonopah_mrb_$(corner).lib) $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).def \
+	    $(BUILD)/$(level)/final/$(level).spef $(HANDOFF)/ &&) true
+	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off files in $(HANDOFF)"
 
 # Pictures of the placed and routed levels
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)

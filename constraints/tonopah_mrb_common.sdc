@@ -11,7 +11,11 @@ set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
 # Drive every input from the chip's buffers and load every output
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# SDC_NO_DRIVERS leaves the drivers out where the timing views are written, because a view counts the clock
+# pin's driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Bound the asynchronous reset inputs to the top's own synchronizers

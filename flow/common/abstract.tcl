@@ -1,4 +1,4 @@
-# Partition abstract, one corner a session
+# Abstract of a routed level, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -6,7 +6,7 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
 # Read the functional constraints without the drivers, which a timing view would count into every arc
 # The flow's own constraints also put the test clock on the clk_core pin, which would give the MAC inputs arcs
-# against clk_core that no functional path has. A routed partition is timed on its built tree.
+# against clk_core that no functional path has. A routed level is timed on its built tree.
 set routed [expr {$::env(ABSTRACT_STAGE) eq "6_final"}]
 set ::clock_tree_built $routed
 set ::env(SDC_NO_DRIVERS) 1
