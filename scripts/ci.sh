@@ -23,7 +23,7 @@ run_step() {
     fi
 }
 
-for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist}; do
+for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist handoff}; do
     case "${step}" in
         lock)      run_step lock make signoff-lock ;;
         function)  run_step function-ringlet_port make function-ringlet_port
@@ -34,12 +34,14 @@ for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist}
         early)     run_step early-ringlet_port make early-ringlet_port
                    run_step early-tonopah_mrb make early-tonopah_mrb ;;
         equiv)     run_step equiv-ringlet_port make equiv-ringlet_port
-                   run_step equiv-tonopah_mrb make equiv-tonopah_mrb ;;
+                   run_step equiv-tonopah_mrb make equiv-tonopah_mrb
+                   run_step equiv-step-tonopah_mrb make equiv-step-tonopah_mrb ;;
         floorplan) run_step floorplan make check-floorplan ;;
         netlist)   run_step scan-shift-ringlet_port make scan-shift-ringlet_port
                    run_step scan-shift-tonopah_mrb make scan-shift-tonopah_mrb
                    run_step four-state-ringlet_port make four-state-ringlet_port
                    run_step four-state-tonopah_mrb make four-state-tonopah_mrb ;;
+        handoff)   run_step handoff make handoff ;;
         *)         run_step "${step}" false ;;
     esac
 done
