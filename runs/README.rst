@@ -187,3 +187,14 @@ included.
      -
      -
      - `mutants-3 <mutants-3.rst>`_
+   * - equiv-1
+     - b25dc24 layouts, 93d2b4d
+     - top
+     - equivalence of the final netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - `equiv-1 <equiv-1.rst>`_
