@@ -58,7 +58,7 @@ The layouts of run signoff-2 come from commit b25dc24, and its bench from
 | static IR drop | 2.0% partition, 1.0% top | 0.11% and 0.21%, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-2, b25dc24 | met, with that feed |
 | scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | signoff-2, b25dc24 | met |
 | no unknown control output after reset, netlist | none | 19 partition and 22 top outputs (final netlists) | signoff-2, b25dc24 | met |
-| equivalence with the RTL | proved | partition final netlist and top placed netlist: equivalent | signoff-2, b25dc24 | top final netlist **open** |
+| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | equiv-1, 93d2b4d (layouts of b25dc24) | met; the top's direct proof is undecided |
 
 ## Closed and open
 
@@ -90,14 +90,14 @@ Open, with the reasons:
 - The top's static IR drop is fed over all its TopMetal1 straps, not over the
   chip's real feed points, which the chip's TopMetal2 grid sets and which are
   not known here.
-- The equivalence check of the top's final netlist against the RTL ended
-  undecided (exit 2) in the first runs, after 504 s and after 1141 s, and again
-  on this build (commit b25dc24, budget 1800 s), after about 19 minutes with no
-  relation found between the registers, so CI proves the top's placed netlist (equivalent)
-  and the partition's final one (equivalent). Sign-off's own checks of the
-  top's final netlist against the synthesized one (equiv) and against the RTL
-  (rtl) pass. The equivalence check also catches a swapped gate only as "no
-  answer" (exit 2), and the scan path is not compared.
+- The equivalence checker does not decide the top's final netlist against the
+  RTL directly: the job ends undecided (exit 2), also with every reset named
+  (1222 s of an 1800 s budget, runs, equiv-1). The final netlist is proved
+  through the placed one instead: the placed netlist against the RTL, and the
+  final netlist against the placed one with the registers paired by name. A
+  changed gate fails every job with NOT-EQUIVALENT and the cell named. The scan
+  path is not compared, and glitches on clocks and resets are not looked for
+  (`control_rule: off`); sign-off's crossing check covers the crossings.
 - The kit's extra DRC rules and density are not run at either level
   (`[decks] extra_rules = false`, as sign-off allows above 10,000 cells).
 
@@ -140,20 +140,41 @@ each final layout, which fails on an illegal macro, an unconnected supply, an
 unrouted net, a router DRC violation, an unconstrained endpoint, a constraint
 that matches nothing or negative slack that `signoff/pending` does not list;
 `signoff run --early` on each placed level; the equivalence proof of each final
-netlist against the RTL (the top's placed netlist, see Closed and open); the floorplan and scan check (`make check-floorplan`);
-and the scan shift and four-state simulations of both final netlists. It ends
-with a line `N passed, N failed`.
+netlist against the RTL (at the top, the placed netlist against the RTL and the
+final netlist against the placed one); the floorplan and scan check (`make
+check-floorplan`); the scan shift and four-state simulations of both final
+netlists; and the hand-off files (`make handoff`). It ends with a line `N
+passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off on the
 partition, then on the top. Other targets: `make <stage>-<level>` for the stages
 synth, floorplan, place, cts, grt, route, eco (top only) and final; `make flat-timing` and
 `make clock-tree`; `make scan-shift-<level>`, `make four-state-<level>` and the
 failing demonstrations `make scan-shift-broken four-state-broken`; `make
-sizing`; `make pictures`.
+equiv-<level>` and `make equiv-step-tonopah_mrb`; `make sizing`; `make
+pictures`; `make handoff`.
 
 `build/` may be a link to a scratch folder; CI starts with it empty. A stage is
 redone when the content of its inputs changes. Runs repeat at a fixed thread
 count (`NUM_CORES`, 8 by default).
+
+## Hand-off files
+
+`make handoff` collects what a chip needs to place Tonopah-MRB into
+`build/handoff`, with a `SHA256SUMS` list:
+
+| file | contents |
+|---|---|
+| `tonopah_mrb.gds` | the routed top with the four partitions merged in |
+| `tonopah_mrb.lef` | the top's abstract: outline, pins and obstructions |
+| `tonopah_mrb_slow.lib`, `tonopah_mrb_fast.lib` | the top's timing views at the two sign-off corners, each written in a session of its own, from the functional constraints |
+| `tonopah_mrb.v`, `ringlet_port.v` | the final netlists (the top instantiates `ringlet_port`) |
+| `tonopah_mrb.def`, `ringlet_port.def`, `*.spef` | the final layouts and their extracted parasitics |
+| `constraints/` | the constraints of both levels, by mode |
+
+The timing views leave out path exceptions with `-through` or `-to`, so they
+can be tighter than the block. The chip's TopMetal2 grid must feed the top's
+TopMetal1 supply straps; the static IR figures assume a feed at every strap.
 
 ## Layout of the repository
 
