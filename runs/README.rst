@@ -198,3 +198,14 @@ included.
      -
      -
      - `equiv-1 <equiv-1.rst>`_
+   * - mutants-4
+     - cef8a7c, partition bench added
+     - partition (RTL)
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-4 <mutants-4.rst>`_

@@ -138,3 +138,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # With the extra rules the deck ran for over 50 minutes on this layout without ending.
 [decks]
 extra_rules = false
+
+# Partition bench, which drives ing_stall itself to fill the receive path, as the top-level bench cannot
+[[extra_bench]]
+top = "ringlet_port_tb"
+files = ["model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/ringlet_port_tb.sv"]
+plusargs = ["+test=rx_fill"]
