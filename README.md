@@ -19,7 +19,7 @@ centre, and the remap and topology tables at its two ends.
 **Status: routed to GDS at both levels, RTL frozen, not signed off.** Both
 whole sign-off runs are SIGNOFF OPEN (runs/signoff-2). The partition passes 27
 checks, DRC, LVS, timing in both modes at all three corners and gatesim among
-them, and its mutant check is open at 24 of 30 against 26. The top passes 29
+them, and its mutant check is open at 25 of 30 against 26. The top passes 29
 checks, and only its levels check is open, because that check takes only a
 passing run of the partition. The die is over the chip's area allotment (see
 Closed and open).
@@ -52,7 +52,7 @@ The layouts of run signoff-2 come from commit b25dc24, and its bench from
 | restart | at most 300 core cycles | 52 | signoff-2, 3296898 | met |
 | frame errors | 0 | 0 | signoff-2, 3296898 | met |
 | bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | signoff-2, b25dc24 | met |
-| mutants | 85% of 30, 70% of 20 control | partition 24 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | mutants-2, 3296898 | partition **open** |
+| mutants | 85% of 30, 70% of 20 control | partition 25 of 30 and 18 of 20 (top-level bench and partition bench); top 27 of 30 and 18 of 20 | mutants-4, bfcdd16; mutants-3, 14b0c73 | partition **open** |
 | coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.1% | mutants-2, 3296898 | met |
 | power on the workload | reported | partition 42.1 mW, top 236.2 mW (macros 169.3 mW) | signoff-2, b25dc24 | reported |
 | static IR drop | 2.0% partition, 1.0% top | 0.11% and 0.21%, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-2, b25dc24 | met, with that feed |
@@ -74,13 +74,16 @@ the scan shift and four-state netlist checks; flat timing and the clock tree
 check; coverage in CI.
 
 Open, with the reasons:
-- The partition's mutant check catches 24 of 30 against 26. The RTL change that
-  gates two assertions on a reset changed the draw. Of its six survivors, two
-  (the datapath clock gate left open) show only on the gated clock inside the
-  partition, which sign-off's design check forbids the bench to reach, and four
-  change nothing that the interface fixes (runs, mutants-2). The partition is
-  therefore SIGNOFF OPEN, and the top's levels check, which takes only a
-  passing partition run, is open with it.
+- The partition's mutant check catches 25 of 30 against 26 (runs, mutants-3
+  and mutants-4). Of the five survivors, two (the datapath clock gate left
+  open) show only on the gated clock inside the partition, which sign-off's
+  design check forbids a bench to reach. One (the receive FIFO full at 8 free
+  words) shows at the partition's own ports as 8 words fewer taken before
+  `mac_rx_ready` falls, but the documents give no figure for the words that
+  the ingress holds, and the documented bound lies below the mutant's count.
+  Two change nothing that the interface fixes. The partition is therefore
+  SIGNOFF OPEN, and the top's levels check, which takes only a passing
+  partition run, is open with it.
 - The die is 9.56 mm2 against the 7.0 mm2 that the chip allots, and the top's
   own utilization is 70.2% against 62 +- 5%. The logic and macros need 5.79 mm2,
   so 62% needs 9.4 mm2 and more; `METER_CONTEXTS` is already 8, the least that
