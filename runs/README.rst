@@ -209,3 +209,14 @@ included.
      -
      -
      - `mutants-4 <mutants-4.rst>`_
+   * - signoff-3
+     - 4476696 (layouts as b25dc24)
+     - both
+     - GDS, whole sign-off
+     - +0.789 partition, +0.275 top
+     - 0.00
+     - met
+     - none
+     - 0 at both levels
+     - 0.62 partition
+     - `signoff-3 <signoff-3.rst>`_

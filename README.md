@@ -17,7 +17,7 @@ centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
 **Status: routed to GDS at both levels, RTL frozen, not signed off.** Both
-whole sign-off runs are SIGNOFF OPEN (runs/signoff-2). The partition passes 27
+whole sign-off runs are SIGNOFF OPEN (runs/signoff-3). The partition passes 27
 checks, DRC, LVS, timing in both modes at all three corners and gatesim among
 them, and its mutant check is open at 25 of 30 against 26. The top passes 29
 checks, and only its levels check is open, because that check takes only a
@@ -29,14 +29,15 @@ Closed and open).
 Figures come from the runs named (records in `runs/`), at the commit given.
 Sign-off figures are from `signoff run` on the final layouts; flat figures from
 `make flat-timing clock-tree` (both netlists, each copy's extracted parasitics).
-The layouts of run signoff-2 come from commit b25dc24, and its bench from
-3296898.
+The layouts of runs signoff-2 and signoff-3 come from commit b25dc24 (rebuilt
+unchanged at 561ac2d). Run signoff-3 was made at commit 4476696, with the bench
+of bfcdd16.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| clk_core period, partition | 8.0 ns, every mode and corner | +0.789 ns setup, +0.095 ns hold (sign-off, worst of both modes and three corners) | signoff-2, b25dc24 | met |
-| clk_core period, top | 8.0 ns | +0.275 ns setup, +0.091 ns hold (sign-off, with the partitions' views) | signoff-2, b25dc24 | met |
-| hclk | 20 ns | met in every mode and corner (sign-off slack check, 42 of 42 items) | signoff-2, b25dc24 | met |
+| clk_core period, partition | 8.0 ns, every mode and corner | +0.789 ns setup, +0.095 ns hold (sign-off, worst of both modes and three corners) | signoff-3, 4476696 (layouts of b25dc24) | met |
+| clk_core period, top | 8.0 ns | +0.275 ns setup, +0.091 ns hold (sign-off, with the partitions' views) | signoff-3, 4476696 (layouts of b25dc24) | met |
+| hclk | 20 ns | met in every mode and corner (sign-off slack check, 42 of 42 items) | signoff-3, 4476696 (layouts of b25dc24) | met |
 | switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes; switch +3.70 ns, configuration +3.14 ns, MAC in +1.91 ns setup at the slow corner in func | signoff-2, b25dc24 | met |
 | clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.211 ns, 0.528 ns | signoff-2, b25dc24 | met |
 | rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.72 ns, 0.39 ns | signoff-2, b25dc24 | met |
@@ -46,16 +47,16 @@ The layouts of run signoff-2 come from commit b25dc24, and its bench from
 | SRAMs | 24 | 24 placed and routed | signoff-2, b25dc24 | met |
 | die | 4:1, at most 7.0 mm2 | 4:1, 9.56 mm2 (6184.32 x 1546.02 um) | signoff-2, b25dc24 | **open** |
 | utilization | 62% +- 5% | partition 66.5%, top 70.2%, flat 66.6% after routing | signoff-2, b25dc24 | top **open** |
-| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules) and LVS pass at both levels | signoff-2, b25dc24 | met |
-| throughput | at least 10.0 Gb/s | 10.0 (workload run) | signoff-2, 3296898 | met |
-| isolation | at most 24 core cycles | 12 | signoff-2, 3296898 | met |
-| restart | at most 300 core cycles | 52 | signoff-2, 3296898 | met |
-| frame errors | 0 | 0 | signoff-2, 3296898 | met |
-| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | signoff-2, b25dc24 | met |
+| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules) and LVS pass at both levels | signoff-3, 4476696 (layouts of b25dc24) | met |
+| throughput | at least 10.0 Gb/s | 10.0 (workload run) | signoff-3, bfcdd16 | met |
+| isolation | at most 24 core cycles | 12 | signoff-3, bfcdd16 | met |
+| restart | at most 300 core cycles | 52 | signoff-3, bfcdd16 | met |
+| frame errors | 0 | 0 | signoff-3, bfcdd16 | met |
+| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | signoff-3, 4476696 (layouts of b25dc24) | met |
 | mutants | 85% of 30, 70% of 20 control | partition 25 of 30 and 18 of 20 (top-level bench and partition bench); top 27 of 30 and 18 of 20 | mutants-4, bfcdd16; mutants-3, 14b0c73 | partition **open** |
 | coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.1% | mutants-2, 3296898 | met |
-| power on the workload | reported | partition 42.1 mW, top 236.2 mW (macros 169.3 mW) | signoff-2, b25dc24 | reported |
-| static IR drop | 2.0% partition, 1.0% top | 0.11% and 0.21%, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-2, b25dc24 | met, with that feed |
+| power on the workload | reported | partition 42.1 mW, top 236.2 mW (macros 169.3 mW) | signoff-3, 4476696 (layouts of b25dc24) | reported |
+| static IR drop | 2.0% partition, 1.0% top | 0.11% and 0.21%, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-3, 4476696 (layouts of b25dc24) | met, with that feed |
 | scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | signoff-2, b25dc24 | met |
 | no unknown control output after reset, netlist | none | 19 partition and 22 top outputs (final netlists) | signoff-2, b25dc24 | met |
 | equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | equiv-1, 93d2b4d (layouts of b25dc24) | met; the top's direct proof is undecided |
