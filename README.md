@@ -148,7 +148,9 @@ netlist against the RTL (at the top, the placed netlist against the RTL and the
 final netlist against the placed one); the floorplan and scan check (`make
 check-floorplan`); the scan shift and four-state simulations of both final
 netlists; and the hand-off files (`make handoff`). It ends with a line `N
-passed, N failed`.
+passed, N failed`. A run of `.ci/run` from a clean clone at commit 4476696, with
+an empty HOME, passed all 17 steps in 31 minutes, and its final layouts of both
+levels matched the recorded build byte for byte (DEF).
 
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off on the
 partition, then on the top. Other targets: `make <stage>-<level>` for the stages
