@@ -79,3 +79,8 @@ max = 300
 [[goal]]
 figure = "bench_frame_errors"
 max = 0
+
+# Die within the chip's 7.0 mm2 allotment, the outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
