@@ -53,9 +53,11 @@ def read_netlist(path, sizes, top):
     return counts
 
 
-def area_of(counts, sizes, blocks=()):
+def area_of(counts, sizes, halo, blocks=()):
+    # Return standard-cell area, macro area, the scan flops' extra area, flops, and the macros' keep-outs
     cells = 0.0
     macros = 0.0
+    keep_out = 0.0
     scan = 0.0
     flops = 0
     for master, count in counts.items():
@@ -66,13 +68,14 @@ def area_of(counts, sizes, blocks=()):
         width, height = sizes[master]
         if master.startswith("RM_IHPSG13_"):
             macros += count * width * height
+            keep_out += count * (width + 2 * halo) * (height + 2 * halo)
         else:
             cells += count * width * height
         if master in SCAN_TWIN:
             twin = sizes[SCAN_TWIN[master]]
             scan += count * (twin[0] * twin[1] - width * height)
             flops += count
-    return cells, macros, scan, flops
+    return cells, macros, scan, flops, keep_out
 
 
 def snap(value, grid, up=True):
@@ -81,12 +84,13 @@ def snap(value, grid, up=True):
 
 
 def solve(args, port, top):
+    # Utilization is the standard-cell area, scan flops included, over the core less the macros and their halos
     utilization = args.utilization / 100.0
-    port_area = port["cells"] + port["scan"] + port["macros"]
-    top_area = top["cells"] + top["scan"] + top["macros"]
+    port_need = (port["cells"] + port["scan"]) / utilization + port["keep_out"]
+    top_need = (top["cells"] + top["scan"]) / utilization + top["keep_out"]
 
     # Grow the die a row at a time until the top's own cells fit beside the partitions
-    die_height = snap(math.sqrt((top_area + args.copies * port_area) / utilization / 4.0), ROW_HEIGHT)
+    die_height = snap(math.sqrt((top_need + args.copies * port_need) / 4.0), ROW_HEIGHT)
     while True:
         die_width = snap(4.0 * die_height, SITE_WIDTH)
         row_width = die_width - 2 * args.top_margin_x
@@ -95,11 +99,12 @@ def solve(args, port, top):
         multiple = math.floor((row_width + args.channel) / (2 * args.strap_pitch))
         port_width = round(multiple * args.strap_pitch - args.channel, 4)
         port_core_width = port_width - 2 * args.port_margin_x
-        port_core_height = snap(port_area / utilization / port_core_width, ROW_HEIGHT)
+        port_core_height = snap(port_need / port_core_width, ROW_HEIGHT)
         port_height = round(port_core_height + 2 * args.port_margin_y, 4)
         core_area = row_width * (die_height - 2 * args.top_margin_y)
         spine = die_height - 2 * args.top_margin_y - 2 * args.band - 2 * port_height
-        if core_area - args.copies * port_width * port_height >= top_area / utilization and spine >= args.min_spine:
+        partition_keep_out = (port_width + 2 * args.partition_halo) * (port_height + 2 * args.partition_halo)
+        if core_area - args.copies * partition_keep_out >= top_need and spine >= args.min_spine:
             break
         die_height = round(die_height + ROW_HEIGHT, 4)
 
@@ -108,7 +113,9 @@ def solve(args, port, top):
     spine = core_height - 2 * args.band - 2 * port_height
     top_core = core_width * core_height
     port_core = port_core_width * port_core_height
-    flat = top_area + args.copies * port_area
+    port_placeable = port_core - port["keep_out"]
+    top_placeable = top_core - args.copies * partition_keep_out - top["keep_out"]
+    flat_cells = top["cells"] + top["scan"] + args.copies * (port["cells"] + port["scan"])
     return {
         "PORT_DIE_WIDTH": port_width,
         "PORT_DIE_HEIGHT": port_height,
@@ -127,11 +134,12 @@ def solve(args, port, top):
         "SPINE_HEIGHT": round(spine, 4),
         "STRAP_PITCH": args.strap_pitch,
     }, {
-        "partition utilization": 100 * port_area / port_core,
-        "top utilization": 100 * top_area / (top_core - args.copies * port_width * port_height),
-        "flat utilization": 100 * flat / top_core,
+        "partition utilization": 100 * (port["cells"] + port["scan"]) / port_placeable,
+        "top utilization": 100 * (top["cells"] + top["scan"]) / top_placeable,
+        "flat utilization": 100 * flat_cells / (top_placeable + args.copies * port_placeable),
         "die area mm2": die_width * die_height / 1e6,
-        "flat cell and macro area mm2": flat / 1e6,
+        "flat standard-cell area with scan mm2": flat_cells / 1e6,
+        "flat macro keep-outs mm2": (top["keep_out"] + args.copies * port["keep_out"]) / 1e6,
     }
 
 
@@ -140,22 +148,22 @@ def sweep(args, sizes, top):
     points = []
     for sample in args.sample:
         contexts, path = sample.split("=", 1)
-        cells, macros, scan, flops = area_of(read_netlist(path, sizes, "ringlet_port"), sizes)
+        cells, macros, scan, flops, keep_out = area_of(read_netlist(path, sizes, "ringlet_port"), sizes, args.port_halo)
         count = sum(read_netlist(path, sizes, "ringlet_port").values())
-        points.append((int(contexts), cells + scan, macros, count))
+        points.append((int(contexts), cells + scan, keep_out, count))
         print(f"METER_CONTEXTS {contexts}: {count} instances, cells with scan {(cells + scan) / 1e6:.3f} mm2")
     points.sort()
-    (low, low_area, macros, low_count), (high, high_area, _, high_count) = points[0], points[-1]
+    (low, low_area, keep_out, low_count), (high, high_area, _, high_count) = points[0], points[-1]
     slope = (high_area - low_area) / (high - low)
     count_slope = (high_count - low_count) / (high - low)
     print(f"each context adds {slope:.0f} um2 and {count_slope:.0f} instances to a partition")
     best = None
     for contexts in range(8, 37):
         area = low_area + slope * (contexts - low)
-        port = {"cells": area, "scan": 0.0, "macros": macros}
+        port = {"cells": area, "scan": 0.0, "keep_out": keep_out}
         settings, figures = solve(args, port, top)
         fits = figures["die area mm2"] <= args.die_limit
-        print(f"  {contexts:2d} contexts: flat {figures['flat cell and macro area mm2']:.3f} mm2"
+        print(f"  {contexts:2d} contexts: flat cells {figures['flat standard-cell area with scan mm2']:.3f} mm2"
               f" at {figures['flat utilization']:.1f}%,"
               f" die {figures['die area mm2']:.3f} mm2{'' if fits else ' (over)'}")
         if fits:
@@ -176,6 +184,9 @@ def main():
     parser.add_argument("--die-limit", type=float, default=7.0, help="mm2")
     parser.add_argument("--channel", type=float, default=19.68)
     parser.add_argument("--band", type=float, default=15.12)
+    parser.add_argument("--port-halo", type=float, default=10.0, help="the partition's macro halo, um")
+    parser.add_argument("--memory-halo", type=float, default=10.0, help="the top's memory halo, um")
+    parser.add_argument("--partition-halo", type=float, default=2.0, help="the partitions' halo at the top, um")
     parser.add_argument("--min-spine", type=float, default=230.0, help="room for the spine's macros, um")
     parser.add_argument("--strap-pitch", type=float, default=72.96)
     parser.add_argument("--port-margin-x", type=float, default=3.84)
@@ -190,14 +201,16 @@ def main():
     sizes = read_sizes(args.lef)
     port_counts = read_netlist(args.port_netlist, sizes, "ringlet_port")
     top_counts = read_netlist(args.top_netlist, sizes, "tonopah_mrb")
-    port = dict(zip(("cells", "macros", "scan", "flops"), area_of(port_counts, sizes)))
-    top = dict(zip(("cells", "macros", "scan", "flops"), area_of(top_counts, sizes, blocks=("ringlet_port",))))
+    names = ("cells", "macros", "scan", "flops", "keep_out")
+    port = dict(zip(names, area_of(port_counts, sizes, args.port_halo)))
+    top = dict(zip(names, area_of(top_counts, sizes, args.memory_halo, blocks=("ringlet_port",))))
     port["count"] = sum(port_counts.values())
     top["count"] = sum(count for master, count in top_counts.items() if master != "ringlet_port")
 
     for name, level in (("ringlet_port", port), ("tonopah_mrb", top)):
         print(f"{name}: {level['count']} instances, {level['flops']} flops, cells {level['cells'] / 1e6:.3f} mm2,"
-              f" scan {level['scan'] / 1e6:.3f} mm2, macros {level['macros'] / 1e6:.3f} mm2")
+              f" scan {level['scan'] / 1e6:.3f} mm2, macros {level['macros'] / 1e6:.3f} mm2,"
+              f" macros with halos {level['keep_out'] / 1e6:.3f} mm2")
 
     settings, figures = solve(args, port, top)
     for name, value in figures.items():

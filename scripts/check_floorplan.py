@@ -405,36 +405,70 @@ def check_orientation(level):
                    f"{gap:.1f} um (limit {CHANNEL_LIMIT_UM:.0f} um)")
 
 
+def union_area(boxes):
+    # Return the area that a set of boxes covers, overlaps counted once
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        total += (right - left) * covered
+    return total
+
+
+def keep_outs(level):
+    # Return each macro's box grown by its halo and clipped to the core
+    cx0, cy0, cx1, cy1 = level.core
+    boxes = []
+    for inst in level.macros:
+        x0, y0, x1, y1 = level.box(inst.getBBox())
+        halo = halo_of(level, inst)
+        box = (max(cx0, x0 - halo), max(cy0, y0 - halo), min(cx1, x1 + halo), min(cy1, y1 + halo))
+        if box[2] > box[0] and box[3] > box[1]:
+            boxes.append(box)
+    return boxes
+
+
 def utilization(level, partition=None):
-    # Return own and flat cell and macro areas, and the core area left to the level's own cells
+    # Return the level's standard-cell area and placeable core, and the same summed over the flat design
     cells = sum(level.area(inst) for inst in level.cells)
-    macros = sum(level.area(inst) for inst in level.kit_macros())
     core = (level.core[2] - level.core[0]) * (level.core[3] - level.core[1])
-    blocks = [inst for inst in level.macros if inst not in level.kit_macros()]
-    own_core = core - sum(level.area(inst) for inst in blocks)
-    flat = cells + macros
+    placeable = core - union_area(keep_outs(level))
+    flat_cells, flat_placeable = cells, placeable
     if partition is not None:
-        part_cells, part_macros, _, _, _ = utilization(partition)
-        flat += len(blocks) * (part_cells + part_macros)
-    return cells, macros, core, own_core, flat
+        blocks = [inst for inst in level.macros if inst not in level.kit_macros()]
+        part_cells, part_placeable, _, _ = utilization(partition)
+        flat_cells += len(blocks) * part_cells
+        flat_placeable += len(blocks) * part_placeable
+    return cells, placeable, flat_cells, flat_placeable
 
 
 def check_utilization(level, partition=None):
-    cells, macros, core, own_core, flat = utilization(level, partition)
+    # Utilization is the standard-cell area, scan flops included, over the core less the macros and their halos
+    cells, placeable, flat_cells, flat_placeable = utilization(level, partition)
     low = FLAT_UTILIZATION_PCT - UTILIZATION_BAND_PCT
     high = FLAT_UTILIZATION_PCT + UTILIZATION_BAND_PCT
-    own = 100 * (cells + macros) / own_core
+    own = 100 * cells / placeable
     report(low <= own <= high, level.name, "utilization of the level",
-           f"{own:.1f}% ({cells / 1e6:.3f} mm2 cells, {macros / 1e6:.3f} mm2 macros, {own_core / 1e6:.3f} mm2 core"
+           f"{own:.1f}% ({cells / 1e6:.3f} mm2 of standard cells over {placeable / 1e6:.3f} mm2 of placeable core"
            f"; target {FLAT_UTILIZATION_PCT:.0f} +- {UTILIZATION_BAND_PCT:.0f}%)")
     setting = number(level.config.get("CORE_UTILIZATION", ""))
     if setting is not None:
         report(setting == FLAT_UTILIZATION_PCT, level.name, "flow CORE_UTILIZATION",
                f"{setting:g} (target {FLAT_UTILIZATION_PCT:.0f})")
     if partition is not None:
-        value = 100 * flat / core
+        value = 100 * flat_cells / flat_placeable
         report(low <= value <= high, "flat", "utilization",
-               f"{value:.1f}% ({flat / 1e6:.3f} mm2 over a {core / 1e6:.3f} mm2 core)")
+               f"{value:.1f}% ({flat_cells / 1e6:.3f} mm2 of standard cells over {flat_placeable / 1e6:.3f} mm2"
+               f" of placeable core)")
 
 
 def driver_of(net):

@@ -13,8 +13,15 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 # Keep macros this far inside the core, so that logic and routes pass round them
 set standback 30.0
 
-# Leave this much of the north edge between the FIFOs for the MAC pins
-set mac_gap 200.0
+# Leave the MAC pins' span between the FIFOs' keep-outs, with 10 um to spare at each end
+# The pins stand 2.88 um apart (pins.tcl), so that the top's port buffers fit under them.
+set mac_pins 0
+foreach term [$block getBTerms] {
+    if {[regexp {^(mac_|rclk$|rrst_n$)} [$term getName]]} {
+        incr mac_pins
+    }
+}
+set mac_gap [expr {$mac_pins * 2.88 + 2 * ($halo_x + 10.0)}]
 
 proc find_macro {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {

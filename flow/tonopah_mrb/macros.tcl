@@ -86,7 +86,8 @@ puts [format "partition core-side pins reach %.1f um from the centre" $pin_span]
 # face down into the spine, and the tables stay clear of the partitions' core-side pins at the centre.
 set spine_top [expr {$north - $partition_halo - $memory_halo}]
 # At the west end the AHB pins enter the spine, so the tables leave them a corridor
-set ahb_corridor 60.0
+# A keep-out within 100 um of the edge would leave the pins over its span only the upper layers.
+set ahb_corridor 100.0
 set x [expr {$core_left + $ahb_corridor + $memory_halo}]
 foreach pattern {*u_topology_a* *u_remap0*} {
     set memory [find_macro $pattern]
