@@ -220,3 +220,14 @@ included.
      - 0 at both levels
      - 0.62 partition
      - `signoff-3 <signoff-3.rst>`_
+   * - area-1
+     - 4930e3c
+     - both
+     - synthesis, every module kept
+     - estimate missed by 0.03 ns (partition), 0.02 ns (top)
+     -
+     - not run
+     - not run
+     - not run
+     - 0.534 partition, 0.917 top
+     - `area-1 <area-1.rst>`_
