@@ -702,6 +702,58 @@ as bad, and may come early, in place of the rest of the frame. Lane L of port
 N's egress carries frames from the port of the other ring with ringlet number
 L.
 
+Receive fill. While ``ing_stall`` holds the ingress, the partition goes on
+taking MAC words until every store on its receive path is full, and only then
+lowers ``mac_rx_ready``. Take one frame that arrives at one word per ``rclk``
+cycle into an empty receive path and is longer than the count below. The MAC
+words of that frame taken before the first ``rclk`` edge at which the MAC sees
+``mac_rx_ready`` low are exactly::
+
+   278 + 2 * (ing words of the frame sent)
+
+This holds whether ``ing_stall`` rises before the frame's first word or during
+the frame. Each ``ing`` word carries two MAC words, and the ``ing`` words sent
+include those that leave after ``ing_stall`` rises and before the partition
+samples it. The 278 words are those held in the partition when
+``mac_rx_ready`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - MAC words
+     - reason
+   * - receive FIFO
+     - 256
+     - its depth, because the writer stops only at a free count of 0
+   * - receive FIFO read side
+     - 4
+     - the read side fetches words from the SRAM ahead of the ingress into four
+       registers, and a fetched word no longer counts against the FIFO
+   * - ingress queue toward the switch
+     - 8
+     - four 64-bit words
+   * - hold queue
+     - 8
+     - its depth (Tonopah-MRB plan, Receive FIFO ready margin)
+   * - skid buffer
+     - 2
+     - ``mac_rx_ready`` falls as the second entry fills, and the word taken in
+       that cycle is the last
+   * - total
+     - 278
+     -
+
+The ingress adds nothing else. Its queue fills only with the second word of a
+pair, so the register for the upper word is empty when it stops reading, and
+its output register holds only a word that has already been sent. The count
+does not depend on the phase between ``rclk`` and ``clk_core``. The writer sees
+the read pointer up to 3 ``rclk`` cycles late, but the ingress makes its last
+read about 250 ``rclk`` cycles before the writer finds the FIFO full, because
+the FIFO is almost empty when the ingress stops. Note that the figure is for one
+long frame. A frame that ends in the ingress queue after an odd number of words
+leaves half of an entry empty, and a full status FIFO stops the path earlier.
+
 Configuration bus. The top issues a request with a one-cycle ``cfg_valid`` and
 issues no other request to that partition before its ``cfg_ack``. The
 partition answers every request with one ``cfg_ack`` pulse within 8 cycles,

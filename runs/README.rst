@@ -231,3 +231,14 @@ included.
      - not run
      - 0.534 partition, 0.917 top
      - `area-1 <area-1.rst>`_
+   * - mutants-5
+     - 61665d0 with the exact receive-fill check
+     - partition
+     - RTL, sign-off bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-5 <mutants-5.rst>`_

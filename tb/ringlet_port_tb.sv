@@ -8,14 +8,19 @@ module ringlet_port_tb;
   import mrb_model_pkg::*;
   import mrb_bench_pkg::*;
 
-  localparam real RCLK_NS = 12.7987;
+  // rclk at +100 ppm and -100 ppm
+  localparam real RCLK_FAST_NS = 12.7987;
+  localparam real RCLK_SLOW_NS = 12.8013;
   localparam realtime RESET_NS = 200.0;
 
-  // receive path depths
+  // receive path depths, in MAC words
   localparam int RX_FIFO_WORDS = 256;
+  localparam int RX_READ_AHEAD_WORDS = 4;
+  localparam int INGRESS_QUEUE_WORDS = 8;
   localparam int HOLD_QUEUE_WORDS = 8;
   localparam int SKID_WORDS = 2;
-  localparam int FILL_WORDS = RX_FIFO_WORDS + HOLD_QUEUE_WORDS + SKID_WORDS;
+  localparam int FILL_WORDS = RX_FIFO_WORDS + RX_READ_AHEAD_WORDS + INGRESS_QUEUE_WORDS + HOLD_QUEUE_WORDS +
+                              SKID_WORDS;
 
   localparam int FRAME_BYTES = 1600;
 
@@ -143,6 +148,8 @@ module ringlet_port_tb;
 
   string   test_name;
   real     core_period;
+  real     rclk_period = RCLK_FAST_NS;
+  real     rclk_phase;
   real     watchdog_us;
   int      errors = 0;
   bit      clocks_ready = 0;
@@ -195,9 +202,9 @@ module ringlet_port_tb;
   initial begin
     rclk = 1'b0;
     wait (clocks_ready);
-    #3.1;
+    #(rclk_phase);
     forever begin
-      #(RCLK_NS / 2.0);
+      #(rclk_period / 2.0);
       rclk = ~rclk;
     end
   end
@@ -319,14 +326,13 @@ module ringlet_port_tb;
 
   // Run rx_fill
 
-  // The receive FIFO, the hold queue and the skid buffer must all be full
-  // before mac_rx_ready falls, and every ing word already out took two MAC
-  // words more. Words that the ingress holds can only add to the count.
+  // Expect an exact count at the fall, with every store on the receive path
+  // full and two MAC words for each ing word already out.
   // A stall_at of 0 stalls the ingress before the frame arrives.
   task automatic fill_frame(int number, mrb_config config_state, mrb_meter meter, int context_number,
                             int stall_at);
     int out_at_fall;
-    int bound;
+    int expected_taken;
 
     frame = build_frame(48'h025E_0001_0003, 48'h025F_0000_0001, 9, 1'b0, 1'b0, 16'h0, context_number,
                         FRAME_BYTES, number);
@@ -364,13 +370,13 @@ module ringlet_port_tb;
     if (!ready_fell)
       return;
     out_at_fall = ing_at_fall;
-    bound = FILL_WORDS + 2 * out_at_fall;
-    if (taken_at_fall < bound)
-      fail($sformatf("mac_rx_ready fell after %0d words taken, %0d ing words out, at least %0d expected",
-                     taken_at_fall, out_at_fall, bound));
+    expected_taken = FILL_WORDS + 2 * out_at_fall;
+    if (taken_at_fall != expected_taken)
+      fail($sformatf("mac_rx_ready fell after %0d words taken, %0d ing words out, %0d expected", taken_at_fall,
+                     out_at_fall, expected_taken));
     else
-      progress($sformatf("%0d words taken, %0d ing words out, at least %0d expected", taken_at_fall,
-                         out_at_fall, bound));
+      progress($sformatf("%0d words taken, %0d ing words out, %0d expected", taken_at_fall, out_at_fall,
+                         expected_taken));
 
     // hold the stall a while
     repeat (64)
@@ -416,6 +422,12 @@ module ringlet_port_tb;
     // stall before the frame, then with its header gone
     fill_frame(1, config_state, meter, 3, 0);
     fill_frame(2, config_state, meter, 4, 20);
+
+    // repeat at the other end of the rclk tolerance, which moves the phase
+    rclk_period = RCLK_SLOW_NS;
+    progress($sformatf("rclk %.4f ns", rclk_period));
+    fill_frame(3, config_state, meter, 5, 0);
+    fill_frame(4, config_state, meter, 6, 37);
   endtask
 
   // Main
@@ -424,6 +436,8 @@ module ringlet_port_tb;
     $timeformat(-6, 3, " us", 0);
     core_period = 8.0;
     void'($value$plusargs("period_ns=%f", core_period));
+    rclk_phase = 3.1;
+    void'($value$plusargs("rclk_phase_ns=%f", rclk_phase));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "rx_fill";
 
@@ -457,7 +471,8 @@ module ringlet_port_tb;
     cfg_write = 1'b0;
     cfg_addr = 10'h0;
     cfg_wdata = 32'h0;
-    progress($sformatf("core clock %.3f ns, rclk %.4f ns", core_period, RCLK_NS));
+    progress($sformatf("core clock %.3f ns, rclk %.4f ns, rclk phase %.3f ns", core_period, rclk_period,
+                       rclk_phase));
     clocks_ready = 1;
 
     // release the resets at their minimum length
@@ -485,7 +500,7 @@ module ringlet_port_tb;
 
   // Watchdog in simulated time
   initial begin
-    watchdog_us = 40.0;
+    watchdog_us = 60.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("[%t] %s: watchdog expired", $realtime, test_name);
