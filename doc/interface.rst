@@ -312,7 +312,7 @@ ignored.
      - CNT_HI
      - RO
      - 0
-     - snapshot bits 47:32
+     - snapshot bits 39:32 in bits 7:0, bits 31:8 read 0
    * - 0x1000 + 0x1000*N + 4*W
      - port N
      - as below
@@ -339,29 +339,72 @@ wrapped, bits 31:24 on ringlet 1 while wrapped. A count of 0 means that S is
 not reachable that way. Station 255 holds the flood TTLs of the ring in the
 same layout.
 
-Counters are 48 bits and wrap. Counter number {kind, port, sub}:
+Counter number {kind, port, sub}:
 
 .. list-table::
    :header-rows: 1
 
    * - number
      - counts
+     - bits
    * - 0x00 + 4*N + class
      - frames received on port N, by class
+     - 32
    * - 0x10 + 4*N + class
      - bytes received on port N, by class
+     - 40
    * - 0x20 + 4*N + class
      - frames sent on port N, by class
+     - 32
    * - 0x30 + 4*N + class
      - bytes sent on port N, by class
+     - 40
    * - 0x40 + 4*N + 0, 1, 2
      - frames dropped on receive at port N: header CRC, length out of range, cut or padded
+     - 32
    * - 0x40 + 4*N + 3
      - frames dropped at port N's B-excess or C queue while shaped
+     - 32
    * - 0x50 + 4*N + 0, 1, 2, 3
      - frames from port N dropped at the switch: egress port down, unreachable, flood not taken during a wrap, returned
+     - 32
 
 Numbers 0x60 to 0x7F read 0.
+
+A counter wraps to 0 after its largest value. The snapshot holds the counter in
+its low bits and 0 above them, so CNT_HI reads 0 for a 32-bit counter and
+carries bits 39:32 in its bits 7:0 for a byte counter.
+
+The table below gives the shortest time in which a counter can wrap. A ringlet
+moves one word per ``rclkN`` cycle (78.133 MHz at +100 ppm). A header CRC drop
+can come with every word, because a word with sof and eof is a frame that ends
+before its header. Any other frame takes at least its five header words at its
+source port, and an egress queue takes frames from two source ports. A byte
+counter adds at most 8 bytes per core cycle (1.0 GB/s), the width of the switch
+streams, also for a padded frame, which counts its full LEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counters
+     - fastest count
+     - wrap time
+   * - 0x40 + 4*N + 0 (header CRC)
+     - 78.13 million frames/s
+     - 55.0 s
+   * - 0x40 + 4*N + 3 (shaped queue)
+     - 31.25 million frames/s
+     - 137 s
+   * - other frame and drop counters
+     - 15.63 million frames/s
+     - 275 s
+   * - byte counters
+     - 1.0 GB/s
+     - 1,100 s
+
+Software must therefore read every counter at least once every 30 s. It then
+sees at most one wrap between two reads of a counter that it does not clear,
+and takes the difference modulo 2^32 or 2^40.
 
 Port registers (word W in each partition):
 

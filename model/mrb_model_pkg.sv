@@ -69,6 +69,15 @@ package mrb_model_pkg;
     return 'h30 + 4 * port + cls;
   endfunction
 
+  // Byte counters are 40 bits, frame and drop counters 32 bits, and each wraps to 0
+  function automatic int counter_width(int number);
+    return (number / 16 == 1 || number / 16 == 3) ? 40 : 32;
+  endfunction
+
+  function automatic longint counter_wrap(int number, longint value);
+    return value & ((longint'(1) << counter_width(number)) - 1);
+  endfunction
+
   // Drops at a shaped queue count at the egress port, every other drop at
   // the port that received the frame
   function automatic int counter_drop(int port, int cause);

@@ -1011,7 +1011,10 @@ module tonopah_mrb_tb;
     reg_write(REG_CNT_CMD, clear ? 3 : 1);
     reg_read(REG_CNT_LO, low);
     reg_read(REG_CNT_HI, high);
-    value = {high[15:0], low};
+    value = {high, low};
+    if ((value >> counter_width(number)) != 0)
+      fail($sformatf("counter %02h reads %08h_%08h, set above its %0d bits", number, high, low,
+                     counter_width(number)));
   endtask
 
   // Configuration, mirrored in the model
@@ -1230,7 +1233,8 @@ module tonopah_mrb_tb;
       int number;
       number = numbers[k];
       counter_read(number, 0, value);
-      if (value < expected.low[number] || value > expected.high[number])
+      // Compare modulo the counter's width, as software reads a counter that has wrapped
+      if (counter_wrap(number, value - expected.low[number]) > expected.high[number] - expected.low[number])
         fail($sformatf("counter %02h reads %0d, expected %0d to %0d", number, value,
                        expected.low[number], expected.high[number]));
     end
@@ -2657,7 +2661,7 @@ module tonopah_mrb_tb;
     reg_expect(REG_TOPO_DATA, 0, 32'hFFFF_FFFF, "TOPO_DATA");
     reg_expect(REG_CNT_INDEX, 0, 32'h7F, "CNT_INDEX");
     reg_expect(REG_CNT_LO, 0, 32'hFFFF_FFFF, "CNT_LO");
-    reg_expect(REG_CNT_HI, 0, 32'hFFFF, "CNT_HI");
+    reg_expect(REG_CNT_HI, 0, 32'hFFFF_FFFF, "CNT_HI");
     for (int p = 0; p < 4; p++) begin
       int context_number;
       reg_expect(port_register(p, WORD_STATUS), {fair_rate[p], 16'h0001}, 32'hFFFF_0003,

@@ -79,7 +79,7 @@ module register_block (
     reg  [8:0]  topology_index;
     reg  [31:0] topology_data;
     reg  [6:0]  counter_index;
-    reg  [47:0] snapshot;
+    reg  [39:0] snapshot;
 
     wire        request_sync;
     wire        request_new;
@@ -129,7 +129,7 @@ module register_block (
             WORD_TOPO_DATA:   read_value = topology_data;
             WORD_CNT_INDEX:   read_value = {25'd0, counter_index};
             WORD_CNT_LO:      read_value = snapshot[31:0];
-            WORD_CNT_HI:      read_value = {16'd0, snapshot[47:32]};
+            WORD_CNT_HI:      read_value = {24'd0, snapshot[39:32]};
             default:          read_value = 32'd0;
         endcase
     end
@@ -150,7 +150,7 @@ module register_block (
             topology_index  <= 9'd0;
             topology_data   <= 32'd0;
             counter_index   <= 7'd0;
-            snapshot        <= 48'd0;
+            snapshot        <= 40'd0;
             cfg_valid       <= 4'd0;
             cfg_write       <= 1'b0;
             cfg_addr        <= 10'd0;
@@ -240,7 +240,7 @@ module register_block (
 
                 STATE_WAIT_COUNT: begin
                     if (count_ack) begin
-                        snapshot        <= count_value;
+                        snapshot        <= count_value[39:0];
                         bus_rdata       <= 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
