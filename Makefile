@@ -74,9 +74,12 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # Outline of both levels from the synthesized area
 OUTLINE = $(BUILD)/flow/outline.mk
+# OUTLINE_OPTIONS takes a trial's settings, such as --utilization 85 for a die within 7.0 mm2
+OUTLINE_OPTIONS ?=
 OUTLINE_COMMAND = $(PYTHON) flow/outline.py --port-netlist $(BUILD)/ringlet_port/synth/ringlet_port.v \
-	--top-netlist $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
-$(OUTLINE): $(BUILD)/ringlet_port/synth/ringlet_port.v $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v
+	--top-netlist $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	$(OUTLINE_OPTIONS)
+$(OUTLINE): $(BUILD)/ringlet_port/synth/ringlet_port.v $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v flow/outline.py
 	@mkdir -p $(dir $@)
 	$(OUTLINE_COMMAND) --output $@.new | tee $(BUILD)/flow/outline.txt
 	@if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv $@.new $@; fi
@@ -171,6 +174,7 @@ $(BUILD)/$(1)/done/floorplan: $(BUILD)/$(1)/keys/floorplan.key
 	cp $(BUILD)/$(1)/synth/$(1).v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
 	echo "source $(abspath $$($(1)_SDC))" > $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 	$$(call orfs,$(1)) floorplan
+	$$(call stage_report,$(1),floorplan,2_floorplan)
 	touch $$@
 
 $(BUILD)/$(1)/done/place: $(BUILD)/$(1)/keys/place.key $(BUILD)/$(1)/done/floorplan
@@ -284,6 +288,8 @@ check-floorplan: place-ringlet_port place-tonopah_mrb
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 	    --port-def $(BUILD)/ringlet_port/place/ringlet_port.def --port-config flow/ringlet_port/config.mk \
 	    --top-def $(BUILD)/tonopah_mrb/place/tonopah_mrb.def --top-config flow/tonopah_mrb/config.mk \
+	    --port-start-def $(BUILD)/ringlet_port/floorplan/ringlet_port.def \
+	    --top-start-def $(BUILD)/tonopah_mrb/floorplan/tonopah_mrb.def \
 	    --port-lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef
 
 # Sign-off steps of the landing checks
@@ -318,5 +324,6 @@ clean-flow:
 
 FORCE:
 include tools/equiv.mk
+include tools/area.mk
 include scripts/netlist_checks.mk
 include scripts/flat_timing.mk

@@ -6,7 +6,9 @@ plan of Tonopah-MRB, as the requirements and the plan gave it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Findings R1 to R13
 came from that review, findings R14 to R20 from writing the specification, and
-findings R21 to R26 from a second review of the plan, made the same way.
+findings R21 to R26 from a second review of the plan, made the same way,
+findings R27 and R28 from the netlist simulations, and finding R29 from the
+first full pass of the layout.
 Each fix is part of the Tonopah-MRB specification or the Tonopah-MRB interface,
 and no target was eased. The last column names the testbench run, script or
 flow step that covers the finding.
@@ -160,3 +162,8 @@ flow step that covers the finding.
      - serious
      - ``hresetn`` clears the state machine at once. Its release needs no synchronizer, because the master leaves reset on the same ``hresetn`` and the registers' inputs equal their reset values at the first edge after the release.
      - four-state simulation of the top (``make four-state-tonopah_mrb``); ahb_regs; resets
+   * - R29
+     - The 62% outline at 8 contexts, with the five macros of a partition taking 0.59 mm2 and those of the whole die 2.74 mm2. Utilization was read as cells and macros over the core, which put a partition's standard cells at 52% of the area that its macros and their halos leave, and the die at 9.56 mm2. A start utilization is a routability figure for the standard cells, and on this die the macros take about 40% of the area.
+     - moderate
+     - Utilization is the standard-cell area, scan flops included, over the core less the macros and their keep-out halos (Tonopah-MRB specification, Area and utilization). The outline script sizes each level's core that way, and the same netlists give a 62% outline of 8.34 mm2. The 7.0 mm2 ceiling and the 62% start are unchanged.
+     - the outline script (``make outline``) and the floorplan check (``make check-floorplan``)

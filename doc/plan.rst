@@ -219,11 +219,14 @@ middle of a frame, the switch ends the frame on its lane with an abort.
 Counters
 ~~~~~~~~
 
-The counters of Tonopah-MRB interface, Register map, are 48-bit flop counters
-at the switch centre, beside the partitions' event pins. All 96 numbers from
-0x00 to 0x5F are counters, and they share one adder as they pass it in turn. A frame event adds 1
-to a frame counter and LEN to a byte counter. You read a counter through the
-snapshot that CNT_CMD loads in one cycle.
+The counters of Tonopah-MRB interface, Register map, are flop counters at the
+switch centre, beside the partitions' event pins. All 96 numbers from 0x00 to
+0x5F are counters. The 64 frame and drop counters are 32 bits wide and share one
+adder as they pass it in turn, and the 32 byte counters are 40 bits wide and
+share another. Each counter's events collect in a short pending count between
+two visits. A frame event adds 1 to a frame counter and LEN to a byte counter.
+You read a counter through the snapshot that CNT_CMD loads, and you must read
+each counter at least every 30 s, because the fastest wraps after 55 s.
 
 Register port and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,7 +30,10 @@ export GRT_ADJUSTMENTS ?= 0.65 0.5 0.15
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export SCAN_SWAP_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACE_HALO = 10 10
-export TIE_SEPARATION = 5
+# Ties at no separation, so that repair merges them up to the fanout limit
+# Registers without reset take a tied-high reset pin, since the kit has no flop without one, and at 5 um each of
+# the 3,111 in a partition had a tie cell of its own (0.031 mm2 of ties, 5% of the partition's cells).
+export TIE_SEPARATION = 0
 
 # Placement, with the scan chains stitched by location after global placement
 export GPL_TIMING_DRIVEN = 1

@@ -451,14 +451,23 @@ def utilization(level, partition=None):
     return cells, placeable, flat_cells, flat_placeable
 
 
-def check_utilization(level, partition=None):
+def check_utilization(level, partition=None, start=None, start_partition=None):
     # Utilization is the standard-cell area, scan flops included, over the core less the macros and their halos
-    cells, placeable, flat_cells, flat_placeable = utilization(level, partition)
+    # It is held at the start of placement where that layout is given, and the placed figure is shown beside it.
     low = FLAT_UTILIZATION_PCT - UTILIZATION_BAND_PCT
     high = FLAT_UTILIZATION_PCT + UTILIZATION_BAND_PCT
+    if start is not None:
+        cells, placeable, _, _ = utilization(level, partition)
+        note(level.name, "utilization after placement", f"{100 * cells / placeable:.1f}% ({cells / 1e6:.3f} mm2)")
+        if partition is not None:
+            _, _, flat_cells, flat_placeable = utilization(level, partition)
+            note("flat", "utilization after placement", f"{100 * flat_cells / flat_placeable:.1f}%")
+        level, partition = start, start_partition
+    cells, placeable, flat_cells, flat_placeable = utilization(level, partition)
     own = 100 * cells / placeable
     report(low <= own <= high, level.name, "utilization of the level",
            f"{own:.1f}% ({cells / 1e6:.3f} mm2 of standard cells over {placeable / 1e6:.3f} mm2 of placeable core"
+           f"{', at the start of placement' if start is not None else ''}"
            f"; target {FLAT_UTILIZATION_PCT:.0f} +- {UTILIZATION_BAND_PCT:.0f}%)")
     setting = number(level.config.get("CORE_UTILIZATION", ""))
     if setting is not None:
@@ -593,14 +602,14 @@ def check_scan(level):
            + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
-def check_level(level, partition=None):
+def check_level(level, partition=None, start=None, start_partition=None):
     print(f"checking {level.name}: {level.def_path}, {len(level.insts)} instances, {len(level.macros)} macros", flush=True)
     check_die(level)
     check_layers(level)
     check_pins(level)
     check_keepouts(level)
     check_orientation(level)
-    check_utilization(level, partition)
+    check_utilization(level, partition, start, start_partition)
     check_scan(level)
 
 
@@ -612,6 +621,8 @@ def main():
     parser.add_argument("--port-config")
     parser.add_argument("--top-def")
     parser.add_argument("--top-config")
+    parser.add_argument("--port-start-def", help="the partition at the start of placement, for utilization")
+    parser.add_argument("--top-start-def", help="the top at the start of placement, for utilization")
     parser.add_argument("--port-lef", help="the partition's abstract, for the top")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
@@ -628,20 +639,25 @@ def main():
     lefs += args.lef
 
     partition = None
-    for name, def_path, config, extra in (("ringlet_port", args.port_def, args.port_config, []),
-                                           ("tonopah_mrb", args.top_def, args.top_config,
-                                            [args.port_lef] if args.port_lef else [])):
+    start_partition = None
+    for name, def_path, start_path, config, extra in (
+            ("ringlet_port", args.port_def, args.port_start_def, args.port_config, []),
+            ("tonopah_mrb", args.top_def, args.top_start_def, args.top_config, [args.port_lef] if args.port_lef else [])):
         if not def_path:
             continue
-        missing = [path for path in [def_path] + extra + ([config] if config else []) if not os.path.exists(path)]
+        inputs = [def_path] + ([start_path] if start_path else []) + extra + ([config] if config else [])
+        missing = [path for path in inputs if not os.path.exists(path)]
         if missing:
             report(False, name, "inputs", f"missing {', '.join(missing)}")
             continue
         print(f"reading {name}", flush=True)
         level = Level(name, def_path, config, lefs + extra)
-        check_level(level, partition if name == "tonopah_mrb" else None)
+        start = Level(name, start_path, config, lefs + extra) if start_path else None
+        check_level(level, partition if name == "tonopah_mrb" else None, start,
+                    start_partition if name == "tonopah_mrb" else None)
         if name == "ringlet_port":
             partition = level
+            start_partition = start
 
     if failures:
         print(f"FLOORPLAN FAIL: {len(failures)} checks missed: {', '.join(failures)}", flush=True)

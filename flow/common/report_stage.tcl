@@ -5,7 +5,8 @@ set stage $::env(REPORT_STAGE)
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
 
 # Time with the parasitics that the stage gives
-if {$stage in {place}} {
+if {$stage eq "floorplan"} {
+} elseif {$stage in {place}} {
     estimate_parasitics -placement
 } else {
     source $::env(REREAD_CONSTRAINTS_TCL)
@@ -20,6 +21,13 @@ if {$stage in {place}} {
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set design $::env(DESIGN_NAME)
+
+# Write the start of placement as DEF alone, for the utilization that the floorplan starts from
+if {$stage eq "floorplan"} {
+    report_design_area > $report_dir/area.txt
+    write_def $report_dir/$design.def
+    exit
+}
 
 # Extract a routed layout, and time it on the written parasitics
 if {$stage in {route eco final}} {
