@@ -242,3 +242,14 @@ included.
      -
      -
      - `mutants-5 <mutants-5.rst>`_
+   * - figures-1
+     - da33d92 (netlists of 61665d0)
+     - both
+     - final netlists, stop_restart and workload without delays
+     -
+     -
+     -
+     -
+     -
+     -
+     - `figures-1 <figures-1.rst>`_

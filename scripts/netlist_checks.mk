@@ -1,4 +1,4 @@
-# Scan shift and four-state checks on the netlists
+# Scan shift, four-state and figure checks on the netlists
 
 include tools/netlist_sim.mk
 
@@ -20,7 +20,7 @@ BROKEN_CHAIN ?= 2
 BROKEN_POSITION ?= 100
 UNKNOWN_OUTPUT ?= port_up
 
-.PHONY: netlist-checks scan-shift-broken four-state-broken \
+.PHONY: netlist-checks scan-shift-broken four-state-broken netlist-figures netlist-figures-rtl netlist-figures-broken \
 	$(foreach level,$(NETLIST_LEVELS),scan-shift-$(level) four-state-$(level) four-state-rtl-$(level))
 
 define netlist_check_rules
@@ -63,5 +63,26 @@ four-state-broken:
 	    --source netlist --netlist $(NETLIST_CHECKS)/unknown_output/ringlet_port.v \
 	    --work $(NETLIST_CHECKS)/unknown_output --simulator '$(NETLIST_SIM)',FOUR_STATE unknown $(UNKNOWN_OUTPUT) in )
 
+# Stop-restart and workload figures on the final netlists, and on the RTL for comparison
+FIGURES_TIMEOUT ?= 1200
+figures_command = $(PYTHON) scripts/netlist_figures.py --timeout $(FIGURES_TIMEOUT) --simulator '$(NETLIST_SIM)'
+
+netlist-figures:
+	$(figures_command) --source netlist --build $(BUILD) --stage final --work $(NETLIST_CHECKS)/figures
+
+netlist-figures-rtl:
+	$(figures_command) --source rtl --rtl $(tonopah_mrb_SOURCES) --partition-rtl $(ringlet_port_SOURCES) \
+	    --work $(NETLIST_CHECKS)/figures_rtl
+
+# The partition's final netlist with every flop of the port controller out of reset
+# The top bench's watchdog is cut to 200 us here, because unknowns slow the simulation about fivefold.
+netlist-figures-broken:
+	@mkdir -p $(NETLIST_CHECKS)/port_ctrl_reset
+	$(PYTHON) tests/cases/cut_port_ctrl_reset.py $(BUILD)/ringlet_port/final/ringlet_port.v \
+	    $(NETLIST_CHECKS)/port_ctrl_reset/ringlet_port.v
+	$(call expect_failure,$(NETLIST_CHECKS)/port_ctrl_reset,$(figures_command) --source netlist --build $(BUILD) \
+	    --stage final --partition-netlist $(NETLIST_CHECKS)/port_ctrl_reset/ringlet_port.v --watchdog-us 200 \
+	    --work $(NETLIST_CHECKS)/port_ctrl_reset,^FAIL: stop_restart: unknown port_up)
+
 netlist-checks: $(foreach level,$(NETLIST_LEVELS),scan-shift-$(level) four-state-$(level) four-state-rtl-$(level)) \
-	scan-shift-broken four-state-broken
+	scan-shift-broken four-state-broken netlist-figures netlist-figures-broken
