@@ -254,21 +254,73 @@ $(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef: $(BUILD)/tonopah_mrb/done/final f
 	mkdir -p $(BUILD)/tonopah_mrb/abstract
 	$(foreach corner,$(TOP_CORNERS),$(call abstract_corner,tonopah_mrb,$(corner),ABSTRACT_SDC_FILE=$(TOP_ABSTRACT_SDC)))
 	touch $@
+$(foreach corner,$(TOP_CORNERS),$(BUILD)/tonopah_mrb/abstract/tonopah_mrb_$(corner).lib): \
+	$(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef
 
-# Hand-off of the routed top: GDS with the partitions merged in, abstract, netlists, parasitics, DEF and
-# constraints, with a list of their checksums
+# Parasitics and resolved constraints of each final layout, for the hand-off
+# The platform's extraction rules have no corners, so the slow and fast corners share one SPEF. The committed mode
+# constraints take their port budgets from the sign-off installation's at_mean_arrival, so each mode is also
+# resolved at each corner into a file that sources nothing.
+HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
+define handoff_session
+	$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/common/handoff.tcl) RUN_LOG_NAME_STEM=$(2) \
+	    HANDOFF_SPEF=$(abspath $(BUILD)/$(1)/views/$(1).spef) $(3)
+endef
+
+define handoff_parasitics
+$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/done/final flow/common/handoff.tcl
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	$$(call handoff_session,$(1),handoff_parasitics)
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_parasitics,$(level))))
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_constraints
+$(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/views/$(1).spef $(BUILD)/ringlet_port/abstract/ringlet_port.lef \
+	flow/common/handoff.tcl $(CONSTRAINTS)
+	rm -f $$@
+	$$(call handoff_session,$(1),handoff_$(2)_$(3),CORNERS=$(3) \
+	    HANDOFF_MODE_SDC=$(abspath constraints/$(1)_$(2).sdc) HANDOFF_SDC=$$(abspath $$@))
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+# Hand-off of both levels, each in a folder of its own with a list of checksums
+# A mode's committed constraints travel with the project files that they source, which they find beside them.
 HANDOFF = $(BUILD)/handoff
-handoff: $(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef
+handoff_views = $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)/views/$(1).spef \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc))
+mode_constraints = $(1) $(addprefix constraints/,$(shell sed -n 's/^source \[file join \$$constraints \(.*\)\]$$/\1/p' $(1)))
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/constraints
+	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_views,$(1)) $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/
+	cp $(sort $(foreach mode,$(HANDOFF_MODES),$(call mode_constraints,constraints/$(1)_$(mode).sdc))) $(HANDOFF)/$(1)/constraints/
+	cd $(HANDOFF)/$(1) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+
+endef
+handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp $(call ORFS_RESULTS,tonopah_mrb)/6_final.gds $(HANDOFF)/tonopah_mrb.gds
-	cp $(BUILD)/tonopah_mrb/abstract/tonopah_mrb.lef $(HANDOFF)/
-	cp $(foreach corner,$(TOP_CORNERS),$(BUILD)/tonopah_mrb/abstract/tonopah_mrb_$(corner).lib) $(HANDOFF)/
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).def \
-	    $(BUILD)/$(level)/final/$(level).spef $(HANDOFF)/ &&) true
-	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 	@echo "hand-off files in $(HANDOFF)"
+
+# Build the hand-off twice, the second time after deleting every view, and compare the two
+# The top's layout keys hold the partition's abstract, so an abstract that comes back changed also redoes the top's
+# layout, and the comparison then fails on it.
+.PHONY: handoff-repeat
+HANDOFF_FIRST = $(BUILD)/handoff-first
+handoff-repeat:
+	$(MAKE) handoff
+	rm -rf $(HANDOFF_FIRST)
+	mv $(HANDOFF) $(HANDOFF_FIRST)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/abstract $(BUILD)/$(level)/views)
+	$(MAKE) handoff
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_FIRST) $(HANDOFF)
 
 # Pictures of the placed and routed levels
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)

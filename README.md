@@ -167,20 +167,28 @@ count (`NUM_CORES`, 8 by default).
 ## Hand-off files
 
 `make handoff` collects what a chip needs to place Tonopah-MRB into
-`build/handoff`, with a `SHA256SUMS` list:
+`build/handoff`, in one folder for each level (`tonopah_mrb/` and
+`ringlet_port/`), each with a `SHA256SUMS` list. `LEVEL` stands for the
+level's name.
 
 | file | contents |
 |---|---|
-| `tonopah_mrb.gds` | the routed top with the four partitions merged in |
-| `tonopah_mrb.lef` | the top's abstract: outline, pins and obstructions |
-| `tonopah_mrb_slow.lib`, `tonopah_mrb_fast.lib` | the top's timing views at the two sign-off corners, each written in a session of its own, from the functional constraints |
-| `tonopah_mrb.v`, `ringlet_port.v` | the final netlists (the top instantiates `ringlet_port`) |
-| `tonopah_mrb.def`, `ringlet_port.def`, `*.spef` | the final layouts and their extracted parasitics |
-| `constraints/` | the constraints of both levels, by mode |
+| `LEVEL.gds` | the final layout; the top's has the four partitions merged in |
+| `LEVEL.lef` | the abstract: outline, pins and obstructions |
+| `LEVEL_slow.lib`, `LEVEL_fast.lib` | timing views at the two sign-off corners, each written in a session of its own, from the functional constraints without input drivers |
+| `LEVEL.v` | the final netlist (the top instantiates `ringlet_port`) |
+| `LEVEL.def`, `LEVEL.spef` | the final layout and its parasitics, one extraction for both corners, since the kit's flow has no extraction rules by corner |
+| `LEVEL_MODE_CORNER.sdc` | the constraints of one mode (func, shift) at one corner (slow, fast), resolved on the final layout and needing no other file |
+| `constraints/` | the committed constraints of the func and shift modes, with the files that they source |
 
-The timing views leave out path exceptions with `-through` or `-to`, so they
-can be tighter than the block. The chip's TopMetal2 grid must feed the top's
-TopMetal1 supply straps; the static IR figures assume a feed at every strap.
+The committed constraints take their port budgets from the sign-off
+installation, so only the resolved ones run elsewhere. The timing views leave
+out path exceptions with `-through` or `-to`, so they can be tighter than the
+block. The chip's TopMetal2 grid must feed the top's TopMetal1 supply straps;
+the static IR figures assume a feed at every strap. `make handoff-repeat`
+builds the views a second time and compares the two folders, time stamps
+aside (`scripts/compare_handoff.py`). Integration notes, Hand-off views, gives
+the details.
 
 ## Layout of the repository
 
