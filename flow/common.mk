@@ -48,7 +48,9 @@ export TNS_END_PERCENT = 100
 # The tree builder picks its own cluster span and buffer distance: held to 50 um clusters and 150 um between
 # buffers, the partition's clk_core tree was 36 levels deep with 2.7 to 2.9 ns of latency, against 12 levels and
 # 1.8 to 2.1 ns without.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+# Sign-off holds the slew at register clock pins to 150 ps at the typical corner, so the tree aims at its sink
+# slew limit at the slow corner, where the flow times: about 1.4 times the typical slew, less a margin.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.2
 export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 
 # Repair after the tree against the budgets that the built tree gives

@@ -105,6 +105,56 @@ if {[info exists ::env(SCAN_CLOCK_BALANCE)] && [llength $::env(SCAN_CLOCK_BALANC
     puts [format "scan clock balance: %d delay cells on %s/A1, %.3f ns left" $count $short_mux $gap]
 }
 
+# Split clock nets whose driver passes the kit's fanout limit
+# The copies of a clock inverter that are made next to their registers can all hang from one buffer of the tree,
+# which then drives more than the 8 loads that the design rules allow. A buffer of the same size takes the excess.
+set fanout_limit 8
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq {} || [llength $loads] <= $fanout_limit || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+        continue
+    }
+
+    # Move the loads furthest east behind new buffers, up to 8 each, until the driver is within the limit
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+    set buffer_cell [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_8"}]
+    set added 0
+    while {[llength $sorted] + $added > $fanout_limit} {
+        set size [expr {min($fanout_limit, [llength $sorted] + $added - $fanout_limit + 1)}]
+        set moved [lrange $sorted end-[expr {$size - 1}] end]
+        set sorted [lrange $sorted 0 end-$size]
+        set pins [lmap entry $moved {
+            set iterm [lindex $entry 1]
+            format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] \
+            -buffer_name "clock_split_$split_count" -net_name "clock_split_net_$split_count"
+        puts [format "clock net %s: %d loads, %d moved behind clock_split_%d" [$net getName] [llength $loads] \
+            [llength $pins] $split_count]
+        incr added
+        incr split_count
+    }
+}
+if {$split_count > 0} {
+    estimate_parasitics -placement
+}
+
 # Repair setup and hold against the propagated clocks
 repair_timing_helper
 
