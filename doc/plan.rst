@@ -176,7 +176,8 @@ candidate ports and decides the egress port, TTL, ringlet and flood flag, or a
 drop with its cause, by the rules of Tonopah-MRB interface, Forwarding. The
 hash, both SRAM reads, the compare and the decision are pipelined over about
 seven cycles, and a port waits at most three cycles for its turn, so a lookup
-is decided within about twelve cycles of a frame's first word. The request
+is decided within 15 cycles of a frame's first word (scan, the word with the
+bridged mark, request, arbitration, seven engine stages and the slot write). The request
 leaves the switch input buffer with the frame's second 64-bit word, which holds
 header word 3 and its bridged mark (BR), one or two cycles after the first.
 
@@ -355,11 +356,13 @@ The top raises ``ing_stall`` while its buffer has room for 4 words or fewer,
 counting the word in its input register. Three words can still come after the
 stall is raised: the one on the wires, the one that the partition launches
 before it samples the stall, and the one launched in the cycle of sampling. The
-fourth place is spare. While a lookup runs, for up to twelve cycles, the
-ingress delivers at most one 64-bit word per two core cycles, so about 6 words
-wait for the decision. The 12 words hold them and the words in flight, and a
-source that catches up from a backlog at full core rate stalls for at most a
-few cycles.
+fourth place is spare. While a lookup runs, for up to 15 cycles, the
+ingress delivers at most one 64-bit word per two core cycles, so back-to-back
+24-byte frames count up to 8 words with the input register. The 12 words hold
+them and the words in flight, and a source that catches up from a backlog at
+full core rate stalls for at most a few cycles. Three lookups of one port can
+then overlap, about one decision every 5 cycles, where back-to-back 24-byte
+frames need one every 9.6.
 
 Queue sizes
 ~~~~~~~~~~~
@@ -852,9 +855,10 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is 4:1 and at most 7.0 mm2, so it is at most 5,292 x 1,323 um. The
-starting outline below fills that maximum. The outline is fixed at RTL freeze
-from the measured cell area.
+The die is 4:1. The outline script derives it from the synthesized cell area at
+the start utilization of 62% (Area and utilization), and it is fixed at RTL
+freeze. The outline in use is 5,730.72 x 1,432.62 um, 8.21 mm2, which is over
+the chip's 7.0 mm2 (5,292 x 1,323 um at most).
 
 .. list-table::
    :header-rows: 1
@@ -866,11 +870,11 @@ from the measured cell area.
      - top cells, port buffers and antenna cells, ring A MAC pins
      - 15
    * - north row
-     - ``u_port0`` (R0) and ``u_port1`` (MY), each 2,636 wide, 20 um apart
-     - 526
+     - ``u_port0`` (R0) and ``u_port1`` (MY), each 2,826 wide, 20 um apart
+     - 556
    * - spine
      - AHB slave, register decode and clock muxes at the west end, tables, forwarding engine, switch and counters at the centre
-     - 241
+     - 284
    * - south row
      - ``u_port2`` (MX) and ``u_port3`` (R180)
      - 526
@@ -885,21 +889,22 @@ Partition
 ~~~~~~~~~
 
 Drawn in R0, a partition has its MAC pins, rclk and ``rrst_n``, 99 pins in all,
-on the north edge in the order that the floorplan script writes. The receive and
-transmit FIFO macros lie in a row inside the north band of rclk logic (1,406 um
-of the 2,636 um edge), with their pins facing south into the logic. The three
+on the north edge in the order that the floorplan script writes, 2.88 um apart
+(282 um in all). The receive and transmit FIFO macros lie in a row inside the
+north band of rclk logic (1,406 um of the 2,826 um edge), with their pins facing
+south into the logic. They stand apart by the pin group's span plus their halos
+and 10 um at each end, so that no MAC pin lies over a FIFO or its halo. The three
 class queue macros lie in a row inside the south band, flipped so that their
 pins face north into the logic. The meter contexts fill the middle. Stacked
 with 20 um between each macro row and its edge and 10 um halos, the rows leave
-a middle band about 138 um high.
+a middle band about 140 um high.
 
-The switch, configuration, event, status, clock, reset and scan pins, 298 in
+The switch, configuration, event, status, clock, reset and scan pins, 299 in
 all, sit together at the east end of the south edge. The queue macros take
-2,353.5 um of that edge, so with a 10 um standoff at the west end, 10 um
-between macros and a 10 um halo, about 240 um remain for the pins. No pin lies
-within a macro's span or halo (finding R12). With pins on every second track of
-Metal2 and Metal4 (pitch 0.48 um), the 240 um offer about 500 places for the
-298 pins.
+2,353.5 um of that edge, so with a 30 um standoff at the west end and 20 um
+between macros and halos, about 380 um remain, and the pins take 286 um of it
+at a pitch of 0.96 um on Metal2. No pin lies within a macro's span or halo
+(finding R12).
 
 After the mirrored placements (MY, MX, R180), the four pin groups and the four
 clk_core pins meet around the switch at the die centre, and each partition's
@@ -909,13 +914,13 @@ Spine
 ~~~~~
 
 The spine takes clk_core, hclk, scan_clk, the resets, ``port_up`` and the AHB
-and scan ports at its west end, 164 pins within its 241 um. With pins on every
-second track of Metal3 and Metal5 (pitch 0.42 um) the west end offers about 570
-places. The switch, forwarding engine and counters sit at the centre between the
-four switch pin groups. The two remap tables and the two topology tables sit
-beside the forwarding engine, east and west of the centre, and leave an open
-channel through the centre for the north-to-south switch paths, about 180 wires
-for each partition. The macros block Metal1 to Metal4, so past them the spine's
+and scan ports at its west end, 164 pins within its 284 um, 0.84 um apart on
+Metal3. The switch, forwarding engine and counters sit at the centre between the
+four switch pin groups. Ring A's topology table and remap table 0 sit at the
+west end of the spine, and ring B's topology table and remap table 1 at the east
+end, against its north edge with their pins facing south, and leave the centre open for the north-to-south
+switch paths, about 180 wires for each partition. The west tables stand 100 um
+from the west edge, so that no AHB pin lies over a table or its halo. The macros block Metal1 to Metal4, so past them the spine's
 east-west wiring runs on Metal5 and in the strip beside them, which is why the
 configuration bus is shared.
 
@@ -948,28 +953,89 @@ cell sees.
 Area and utilization
 --------------------
 
-Utilization starts at 62% flat, counting cells and macros over the core of both
-levels together, within the 7.0 mm2 that the chip allots. Within 7.0 mm2 and
-with the macros at 2.743 mm2, 62% leaves at most 0.62 * 7.0 - 2.74 = 1.60 mm2
-for standard cells, less any margin between core and die. The logic is
-estimated at 2.0 to 2.8 mm2 at 32 contexts with scan, for which 62% would need
-7.65 to 8.94 mm2 (finding R10).
+Utilization is the standard-cell area, scan flops included, over the placeable
+core, that is the core less the macros and their keep-out halos. It starts at
+62% in each level, within the 7.0 mm2 that the chip allots (finding R29). The
+outline script (``flow/outline.py``, ``make outline``) sizes each level's core
+as its synthesized cell area with scan over 62% plus its macros grown by their
+halos, and the floorplan check holds the layout at the start of placement to
+62 +- 5%.
 
-The cell estimates (27,000 for each partition and 20,000 for the top at 32
-contexts, and a block about 45% smaller at 8) fit a linear model of 51,200 +
-2,400 * METER_CONTEXTS cells for the block, about 600 cells for each context in
-each partition. At the estimated 15.6 to 21.9 um2 per cell, 1.60 mm2 holds
-73,000 to 103,000 cells, which puts ``METER_CONTEXTS`` between about 9 and 21.
-It is set at the first synthesis to bring the placed total nearest 128,000
-cells as far as the 62% outline stays within 7.0 mm2, and the cell shortfall is
-reported with its cause.
+The macros take 2.743 mm2, and with their 10 um halos 3.176 mm2 (0.679 mm2 in
+each partition and 0.461 mm2 at the top). The partitions' core margins, the port
+bands and the channels take a little more. The outline script puts the most that
+a 7.0 mm2 die holds at about 3.6 mm2 of placeable core, so 62% holds about
+2.23 mm2 of standard cells with scan, and 2.12 mm2 with a 5% margin.
 
-The first synthesis measured about 900 cells and 14,600 um2 for each context,
-near the model, but 28,000 cells for a partition outside the meters, about
-three times the estimate. After the buffers were sized to their loops the
-figures below were measured (runs, records sizing, trim and place-62). No value
-from 8 to 36 keeps the 62% outline within 7.0 mm2, so ``METER_CONTEXTS`` takes
-the smallest accepted value, 8. The cell count is not short of 128,000.
+The cell estimates of the requirements (27,000 for each partition and 20,000
+for the top at 32 contexts, and a block about 45% smaller at 8) fit a linear
+model of 51,200 + 2,400 * METER_CONTEXTS cells for the block, about 600 cells
+for each context in each partition and about 7,800 for a partition outside the
+meters. ``METER_CONTEXTS`` is set at the first synthesis to the value from 8 to
+36 nearest 128,000 placed cells for which the 62% outline stays within 7.0 mm2,
+and the cell shortfall is reported with its cause.
+
+Area plan
+~~~~~~~~~
+
+The first full pass measured, unit by unit at 8 contexts (runs, record area-1),
+0.534 mm2 of cells with scan in each partition and 0.917 mm2 at the top, 3.05
+mm2 in all, against the 2.12 mm2 budget. A context costs 909 cells, near the
+model, but a partition holds 19,655 cells outside the meters and the top
+29,694, two and a half and one and a half times the estimates. Registers are 63%
+of the partition's area and 82% of the top's, at 63.5 um2 for each scan flop.
+The table gives the budget of each unit and the cuts that would reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first pass (mm2 with scan)
+     - budget (mm2)
+     - cut, its cause and its cost
+   * - top, event counters
+     - 0.422
+     - 0.150
+     - Counter widths from the wrap time at full rate (Tonopah-MRB interface, Counters): frame and drop counters 32 bits, byte counters 40 bits, each ring with its own adder and pending counts sized from its visit period. Made: 0.087 mm2 out. Holding the counter values in a memory with the pending counts in registers would take a further 0.2 mm2 out, but adds a 25th SRAM to the 24 that the requirements fix.
+   * - top, switch input buffers (four)
+     - 0.370
+     - 0.230
+     - The 12-word store is sized by the 15 cycles that a sof waits for its decision. An 8-word store held 10.0 Gb/s with back-to-back 24-byte frames on all four ports in simulation, with little margin, and 7 words fell to 6.0 Gb/s (finding R30), so 8 words would take about 0.12 mm2 out with no engine change. Not made: the margin, and the workload run did not yet measure the shortest frames (finding R31). Seven engine stages are the least that hold the two 2-cycle table reads.
+   * - top, rest
+     - 0.125
+     - 0.120
+     - none
+   * - partition, meters and their configuration (8 contexts)
+     - 0.117
+     - 0.070
+     - Each context refills both buckets every cycle with adders of its own (573 cells). A refill shared by the contexts in turn would take about 0.035 mm2 out of each partition, but it changes the meters' colouring at the bucket edges, which the interface fixes cycle by cycle. Not made.
+   * - partition, transmit lanes, queues and descriptors
+     - 0.169
+     - 0.120
+     - Register arrays (lane buffers of 670 bits, descriptors of 404) that are written once and read once. Latches in place of flops halve them (30.8 against 63.5 um2 a bit). Not made: latch arrays need a test mode of their own, and the scan, equivalence and timing checks would change with them.
+   * - partition, receive path, FIFO wrappers and the rest
+     - 0.248
+     - 0.200
+     - The same latch arrays for the header and ingress queues and the FIFOs' read-ahead registers. Not made, for the same reason.
+   * - block, flat
+     - 3.05
+     - 2.12
+     - made: 0.087 mm2; identified and not made: about 0.7 mm2
+
+The only cut made is the counters' width, because it follows from a rule that
+the interface can state, and it costs no function, timing or verification. The
+other cuts change the architecture, a requirement or the test strategy, and
+their sum, about 0.7 mm2, would still leave the block above the budget. So no
+value of ``METER_CONTEXTS`` from 8 to 36 keeps the 62% outline within 7.0 mm2,
+and it takes the smallest accepted value, 8. The cell count is not short of
+128,000.
+
+Outline in use
+~~~~~~~~~~~~~~
+
+The figures below are from synthesis and from the layouts of commit b54bca7
+(runs, record signoff-4). The start of placement is the layout after the
+floorplan, with scan flops and tie cells in place.
 
 .. list-table::
    :header-rows: 1
@@ -978,36 +1044,35 @@ the smallest accepted value, 8. The cell count is not short of 128,000.
      - cells, estimate at 32 contexts
      - cells, synthesis at 8 contexts
      - cell area with scan
-     - macro area
+     - macros, with halos
      - outline in use
-     - utilization after placement
+     - utilization at the start of placement, after placement
    * - partition, each
      - 27,000
-     - 26,213
-     - 0.522 mm2
-     - 0.586 mm2
-     - 3,044.64 x 597.24 um
-     - 65%
+     - 26,762
+     - 0.532 mm2
+     - 0.586 mm2, 0.679 mm2
+     - 2,825.76 x 555.66 um
+     - 65.0%, 66.1%
    * - top, own logic
      - 20,000
-     - 28,455
-     - 0.883 mm2
-     - 0.399 mm2
-     - spine of 302.4 um and two bands
-     - 67.3%
+     - 27,713
+     - 0.828 mm2
+     - 0.399 mm2, 0.461 mm2
+     - spine of 283.5 um and two bands
+     - 63.4%, 67.1%
    * - block, flat
      - 128,000
-     - 133,307
-     - 2.97 mm2
-     - 2.743 mm2
-     - 6,138.72 x 1,534.68 um, 9.42 mm2
-     - 64.7%
+     - 134,761
+     - 2.958 mm2
+     - 2.743 mm2, 3.176 mm2
+     - 5,730.72 x 1,432.62 um, 8.21 mm2
+     - 64.6%, 66.4%
 
-The outline in use is the 62% outline, which is 2.42 mm2 over the chip's
-allotment. Within 7.0 mm2 the same cells fill 82% flat and 96% of the spine, and
-that trial did not finish detailed placement (runs, record place-7mm2). Fitting
-7.0 mm2 at a routable 75% needs about 0.5 mm2 less logic or a larger allotment.
-This is open.
+The outline in use is the 62% outline, 1.21 mm2 over the chip's allotment. At
+7.0 mm2 the same netlists need 83% at the start of placement, and there the
+partition failed global routing, with 11% of it asking for more tracks than
+detailed routing can fill (runs, record place-7mm2-2). This is open.
 
 The size limits hold synthesis of each level to twice its estimate.
 
