@@ -336,13 +336,24 @@ doc/%_routed.png: $(BUILD)/%/done/final
 pictures: $(foreach level,$(LEVELS),doc/$(level)_placed.png doc/$(level)_routed.png)
 
 # Hold both placed levels to the floorplan and scan targets
-check-floorplan: place-ringlet_port place-tonopah_mrb
+check-floorplan: place-ringlet_port place-tonopah_mrb final-tonopah_mrb
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 	    --port-def $(BUILD)/ringlet_port/place/ringlet_port.def --port-config flow/ringlet_port/config.mk \
 	    --top-def $(BUILD)/tonopah_mrb/place/tonopah_mrb.def --top-config flow/tonopah_mrb/config.mk \
 	    --port-start-def $(BUILD)/ringlet_port/floorplan/ringlet_port.def \
-	    --top-start-def $(BUILD)/tonopah_mrb/floorplan/tonopah_mrb.def \
+	    --top-start-def $(BUILD)/tonopah_mrb/floorplan/tonopah_mrb.def --pin-order doc/integration.rst \
 	    --port-lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --pin-order-only --pin-order doc/integration.rst \
+	    --top-def $(BUILD)/tonopah_mrb/final/tonopah_mrb.def --top-config flow/tonopah_mrb/config.mk \
+	    --port-lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef
+
+# The pin order check on a final layout with two MAC pins swapped, which must fail
+check-pin-order-broken: final-tonopah_mrb
+	@mkdir -p $(BUILD)/floorplan_checks
+	$(PYTHON) tests/cases/swap_mac_pins.py $(BUILD)/tonopah_mrb/final/tonopah_mrb.def $(BUILD)/floorplan_checks/swapped.def
+	$(call expect_failure,$(BUILD)/floorplan_checks,$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	    --pin-order-only --pin-order doc/integration.rst --top-def $(BUILD)/floorplan_checks/swapped.def \
+	    --top-config flow/tonopah_mrb/config.mk --port-lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef,^FAIL .*MAC-edge pin order)
 
 # Sign-off steps of the landing checks
 signoff-lock:
@@ -364,9 +375,16 @@ signoff-%: final-%
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
 # Rebuild every level to GDS, then run sign-off on the partition and the top, and the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS = signoff-ringlet_port signoff-tonopah_mrb check-floorplan \
+	scan-shift-ringlet_port scan-shift-tonopah_mrb four-state-ringlet_port four-state-tonopah_mrb \
+	flat-timing clock-tree equiv-ringlet_port equiv-tonopah_mrb equiv-step-tonopah_mrb netlist-figures
 signoff: flow
-	$(MAKE) signoff-ringlet_port
-	$(MAKE) signoff-tonopah_mrb
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	echo "signoff steps passed: $(words $(SIGNOFF_STEPS))"
 
 ci:
 	bash scripts/ci.sh

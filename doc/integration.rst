@@ -1,117 +1,363 @@
 Tonopah-MRB integration notes
 =============================
 
-Tonopah-MRB is delivered as one hard block, ``tonopah_mrb``, which contains
-four placed copies of the hardened partition ``ringlet_port``. It sits between
-ring A's MAC on its north edge and ring B's MAC on its south edge, with the AHB,
-clock, reset and scan pins at its west end. These notes give what the chip
-must provide and what it must keep. The port list and register map are in the
-Tonopah-MRB interface, and the block's design is in the Tonopah-MRB
-specification.
+Tonopah-MRB is delivered as one hard block, ``tonopah_mrb``, of 6,184.32 x
+1,546.02 um. It contains four placed copies of the hardened partition
+``ringlet_port``, two in a north row and two in a south row, with the spine
+between them. Ring A's MAC faces the north edge and ring B's MAC the south edge.
+The AHB and scan pins, and every clock and reset pin but the ringlet ones,
+are at the west end of the spine. These
+notes tell you what the chip must provide for the block and what it must leave
+to it. The ports and registers are given in the Tonopah-MRB interface, and the
+design in the Tonopah-MRB specification.
+
+The die is 9.56 mm2, over the 7.0 mm2 that the chip allots. This is open, and
+the README states the block's sign-off status.
 
 Clocks
 ------
+
+Every clock pin is on the west edge except the ringlet clocks, whose pins lie on
+the MAC edges directly over their partitions' clock pins. The positions below
+are those of the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - pin
      - frequency
-     - edge
+     - entry point
      - source and conditions
    * - ``clk_core``
      - 125 MHz
-     - west
+     - west edge, y = 745.50 um
      - from the chip's reference
-   * - ``rclk0`` to ``rclk3``
+   * - ``rclk0``, ``rclk1``
      - 78.125 MHz +-100 ppm
-     - north (0, 1), south (2, 3)
-     - from each ringlet's MAC. Each may stop at any time, in the middle of a frame, and return at any phase.
+     - north edge, x = 1,581.60 and 4,602.24 um
+     - from each ringlet's MAC. Each may stop at any time, also in the middle of a frame, and return at any phase.
+   * - ``rclk2``, ``rclk3``
+     - 78.125 MHz +-100 ppm
+     - south edge, x = 1,581.60 and 4,602.24 um
+     - as for ``rclk0`` and ``rclk1``
    * - ``hclk``
      - 50 MHz
-     - west
+     - west edge, y = 747.18 um
      - fabric clock
    * - ``scan_clk``
      - 25 MHz
-     - west
+     - west edge, y = 743.82 um
      - test clock, used in shift mode only
 
-All clocks are asynchronous to each other. The block's insertion delay is at
-most 5.1 ns on clk_core, 4.6 ns on each rclk and 2.7 ns on hclk. The MAC and AHB
-port budgets count from the mean clock arrival at the block's registers, so
-when you time the chip side of a MAC or AHB path, take the launching or
-capturing clock at that arrival.
+All clocks are asynchronous to each other. ``clk_core`` and ``hclk`` pass a
+scan mux at the west end, and each ``rclkN`` passes its partition's scan mux, so
+in shift mode every register runs on ``scan_clk``.
+
+The table gives the insertion delay and skew that the block presents, from each
+clock pin to every register and SRAM clock pin of both levels. The measured
+figures are at the slow corner (1.08 V, 125 C) with the extracted wires of both
+levels, taken flat. The last column is the mean arrival at the block's port
+registers, from sign-off's clock check of the final layouts at the slow,
+typical and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, target
+     - insertion, measured
+     - skew, target
+     - skew, measured
+     - mean arrival at the port registers
+   * - ``clk_core``
+     - at most 5.1 ns
+     - 3.211 ns
+     - at most 0.7 ns
+     - 0.528 ns
+     - 3.438, 2.249 and 1.564 ns
+   * - ``rclk0`` to ``rclk3``
+     - at most 4.6 ns
+     - 1.723 ns
+     - at most 0.5 ns
+     - 0.390 ns
+     - 1.946, 1.254 and 0.856 ns from the partition's ``rclk`` pin
+   * - ``hclk``
+     - at most 2.7 ns
+     - 1.783 ns
+     - at most 0.5 ns
+     - 0.029 ns (fast corner)
+     - 2.002, 1.330 and 0.939 ns
+   * - ``scan_clk``, shift mode
+     -
+     -
+     -
+     -
+     - 3.467, 2.264 and 1.575 ns
+
+Within each clock the port registers lie close to their mean arrival. At the
+slow corner the largest distance is 0.178 ns on ``clk_core``, 0.159 ns on
+``rclk`` and 0.034 ns on ``hclk``, against 0.5 ns (0.6 ns on ``hclk``). In
+shift mode it is 0.292 ns against 1.2 ns.
+
+The MAC, AHB and ``port_up`` budgets count from the mean arrival at the port
+registers. When you time the chip side of such a path, take the block's
+launching or capturing clock at that arrival. A MAC that clocks its own
+registers from ``rclkN`` sees the block's registers about 1.9 ns after the pin at
+the slow corner, and must allow for it.
 
 Resets
 ------
 
-Each reset is active low and may be asserted asynchronously. The block
-synchronizes each one locally, so you need not release it on a clock edge.
-What each reset does alone is given in Tonopah-MRB interface, Resets, with its
-minimum length. ``rrstN_n`` acts as a stop and restart of port N, and a pulse
-shorter than its minimum can leave that port's framing broken. No interface of
-the block accepts a transfer while the logic behind it is in reset.
+Every reset is active low and may be asserted asynchronously. The block
+synchronizes each reset beside the registers that it serves, so you need not
+release it on a clock edge. From the pin to the synchronizers each reset is
+bounded to 8.0 ns inside the block. Assert every reset at power-up, because the
+block's state is unknown until a reset has acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - entry point
+     - minimum length
+     - effect when it is asserted alone
+   * - ``core_rst_n``
+     - west edge
+     - 200 ns
+     - every port goes down and the core side returns to its reset state, configuration included. AHB transfers end with ERROR meanwhile.
+   * - ``hresetn``
+     - west edge
+     - 100 ns
+     - the AHB side resets. An access already passed to the core side completes there.
+   * - ``rrstN_n``
+     - over its partition, beside ``rclkN``
+     - 200 ns
+     - port N goes through a stop and a restart. Other ports are untouched.
+
+Each minimum comes from the slowest observer of that reset in another clock
+domain (Tonopah-MRB interface, Resets). A shorter ``rrstN_n`` pulse can leave
+part of a frame in the receive FIFO and break that port's framing.
+
+Drive ``hresetn`` to the AHB master as well, or release the master no earlier
+than the block. The block's AHB state machine relies on the first transfer
+coming no sooner than the first ``hclk`` edge after ``hresetn`` rises.
+``rrstN_n`` is shared with port N's MAC. It clears the block's MAC outputs at
+once, and every other change of those outputs comes on a rising edge of
+``rclkN``. No interface of the block accepts a transfer while the logic behind
+it is in reset.
 
 Port timing
 -----------
+
+Each budget is the part of the period that the chip may use outside the block,
+counted from the mean arrival of the clock at the block's port registers. A
+maximum input delay of 5.1 ns on ``rclkN`` leaves the rest of the 12.8 ns
+period to the block. The minimum of 0.0 ns means that an input must not change
+before the clock reaches the block's registers, and that an output may change
+as soon as it has.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
-     - input and output delay
-     - driver and load assumed
+     - input delay, max and min
+     - output delay, max and min
    * - ``macN_*``
-     - rclkN
-     - 5.1 ns
-     - ``sg13g2_buf_2``, 20 fF
+     - func
+     - ``rclkN``
+     - 5.1 and 0.0 ns
+     - 5.1 and 0.0 ns
    * - ``ahb_*``
-     - hclk
-     - 10 ns
-     - ``sg13g2_buf_2``, 20 fF
+     - func
+     - ``hclk``
+     - 10.0 and 0.0 ns
+     - 10.0 and 0.0 ns
+   * - ``port_up[3:0]``
+     - func
+     - ``clk_core``
+     -
+     - 2.0 and 0.0 ns
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - func
+     - ``clk_core``
+     - 2.0 and 0.0 ns
+     - 2.0 and 0.0 ns
+   * - ``scan_in``, ``scan_out``, ``macN_*``, ``ahb_*``, ``port_up``
+     - shift
+     - ``scan_clk``
+     - 10.0 and 0.0 ns
+     - 10.0 and 0.0 ns
 
-``port_up`` is driven from a clk_core register in each partition and changes
-only at a stop or a restart. Its output delay is 2.0 ns on clk_core, because
-the register sits at the die centre and the path to the west end takes about
-2.0 ns of the period. Treat it as a status and synchronize it where another
-clock reads it.
+Every input is driven by ``sg13g2_buf_2`` in the block's timing, clocks and
+resets included, and every output is loaded with 20 fF. If the chip drives a
+pin more weakly or loads it more heavily, time that pin again with the chip's
+values.
+
+``port_up`` is driven from a ``clk_core`` register in each partition near the
+die centre and changes only at a stop or a restart. The wire to the west end
+takes about 2.0 ns of the period, which is why its output delay is small. Treat
+it as a status and synchronize it with two flops where another clock reads it,
+as the MAC must (Tonopah-MRB interface, Port stop and restart).
 
 MAC-edge pin order
 ------------------
 
-The order of each partition's MAC pins along its MAC edge, and of the top's
-``macN_*``, ``rclkN`` and ``rrstN_n`` pins over it, is written by the
-partition's pin placement script in the floorplan stage of the flow
-(``flow/ringlet_port/``), and is defined there only. The top's pins for port
-N lie directly over the partition's pins. For the partition drawn in R0 the
-order reads west to east. Ports 0 and 2 keep it, and ports 1 and 3, which are
-mirrored east to west, reverse it. The chip's MAC pins should follow the same
-order to keep the wires between the MACs and the block straight.
+Each port's 99 MAC pins, with its ``rclkN`` and ``rrstN_n``, stand in one row on
+the edge that faces its MAC: ports 0 and 1 on the north edge for ring A, ports 2
+and 3 on the south edge for ring B. Every pin is a Metal2 shape on the die edge,
+and neighbours are 2.88 um apart. The top's pins lie directly over the
+partitions' own MAC pins, so when you route the chip's MAC wires to them in this
+order, the wires stay straight. The floorplan check holds the final layout to
+the two tables below, pin by pin (``make check-floorplan``).
 
-Hand-off views
---------------
-
-The Makefile builds these views for the partition and for the top from the
-routed layout of each level.
+The first table gives, for each port, the offset of position 0 from the die's
+west edge and the step to the next position. Ports 1 and 3 are mirrored copies,
+so their order runs from east to west.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - use
-   * - GDS
-     - the layout, merged with the kit's cells and the SRAM macros
-   * - LEF
-     - the abstract for placement and routing in the chip, with pins, obstructions and supply pins
-   * - Liberty
-     - timing views at the slow, typical and fast corners, each written alone
-   * - netlist
-     - the routed Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - the constraints of the func and shift modes
+   * - port
+     - edge
+     - layer
+     - offset of position 0 (um)
+     - step (um)
+   * - 0
+     - north
+     - Metal2
+     - 1299.84
+     - 2.88
+   * - 1
+     - north
+     - Metal2
+     - 4429.92
+     - -2.88
+   * - 2
+     - south
+     - Metal2
+     - 1299.84
+     - 2.88
+   * - 3
+     - south
+     - Metal2
+     - 4429.92
+     - -2.88
+
+The second table gives the order. N is the port's number, and a bus takes one
+position for each bit, lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - positions
+     - pins
+   * - 0 to 31
+     - ``macN_rx_data[0]`` to ``macN_rx_data[31]``
+   * - 32 to 35
+     - ``macN_rx_bvalid[0]`` to ``macN_rx_bvalid[3]``
+   * - 36
+     - ``macN_rx_eof``
+   * - 37
+     - ``macN_rx_sof``
+   * - 38
+     - ``macN_rx_valid``
+   * - 39
+     - ``macN_rx_ready``
+   * - 40
+     - ``macN_wrap``
+   * - 41 to 56
+     - ``macN_fair_rate[0]`` to ``macN_fair_rate[15]``
+   * - 57
+     - ``rclkN``
+   * - 58
+     - ``rrstN_n``
+   * - 59
+     - ``macN_tx_ready``
+   * - 60
+     - ``macN_tx_valid``
+   * - 61
+     - ``macN_tx_sof``
+   * - 62
+     - ``macN_tx_eof``
+   * - 63 to 66
+     - ``macN_tx_bvalid[0]`` to ``macN_tx_bvalid[3]``
+   * - 67 to 98
+     - ``macN_tx_data[0]`` to ``macN_tx_data[31]``
+
+The receive pins take the west end of each R0 row, beside the receive FIFO, and
+the transmit pins the east end, beside the transmit FIFO. The offsets follow
+from the outline in use and move with it.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from their final layouts
+into ``build/handoff``, one folder for each level, and lists their checksums
+in a ``SHA256SUMS`` file in each folder. You place the block from the
+``tonopah_mrb`` folder. The ``ringlet_port`` folder is needed when you time or
+check the block flat, because the top's netlist instantiates ``ringlet_port``
+four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - what it is
+   * - ``tonopah_mrb.gds``
+     - top
+     - the final layout, with the four partitions merged in
+   * - ``ringlet_port.gds``
+     - partition
+     - the partition's own final layout, the same cell that the top holds
+   * - ``LEVEL.lef``
+     - both
+     - the abstract for placement and routing: outline, pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - both
+     - timing views at 1.08 V, 125 C and at 1.32 V, -40 C, each written in a session of its own from the func
+       constraints without input drivers
+   * - ``LEVEL.v``
+     - both
+     - the final netlist, with scan stitched
+   * - ``LEVEL.def``
+     - both
+     - the final layout as DEF
+   * - ``LEVEL.spef``
+     - both
+     - the parasitics of the final layout, one extraction for both corners
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - both
+     - the constraints of one mode (func, shift) at one corner (slow, fast), resolved on the final layout
+   * - ``constraints/``
+     - both
+     - the committed constraints of the func and shift modes, with the files that they source
+
+The kit's flow platform gives one set of extraction rules and none by corner,
+so the slow and fast corners share one SPEF. It is the extraction that the flow
+times the final layout on. Sign-off extracts again at each corner, with wires
+about 11% above and below these, so its figures are not reproduced from this
+SPEF alone.
+
+The committed constraints count each port budget from the mean clock arrival
+at the registers. They take the procedure that finds it (``at_mean_arrival``)
+from the sign-off installation, so they do not run outside it. Each resolved
+SDC names the reference register of every port delay, propagates the clocks
+and sources nothing, so use it with the final netlist and the SPEF. Its values
+are in the kit's Liberty units (ns, pF). The reference register is found on
+the hand-off SPEF, so it can differ from the one that sign-off finds on its own
+extraction. The timing views leave out path exceptions with ``-through`` or
+``-to``, so they can be tighter than the block.
+
+``make handoff-repeat`` builds the views twice, the second time after
+deleting them, and compares the two folders with
+``scripts/compare_handoff.py``. At ``NUM_CORES=8`` they must match byte for
+byte, except for the time stamps that the formats carry (Liberty ``date``,
+SPEF ``*DATE``, and the GDS ``BGNLIB`` and ``BGNSTR`` dates). The GDS, DEF and
+netlists are copied from the final stage, so this check does not build them
+again.
 
 Figures that rest on an SRAM model with only a typical view are estimates.
 The block is signed off when both levels pass the sign-off and the
@@ -141,18 +387,247 @@ Scan
      - every flop on ``scan_clk``
      - held off inside the block
 
-The block has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, timed on
-``scan_clk``. Chains 0 to 3 are the top's and chains 4+4N to 7+4N are port
-N's. Each chain passes between clock trees through lockup latches. Only shift is
-timed. Keep ``scan_mode`` and ``scan_en`` at 0 in functional operation.
+The block has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, all at the
+west end. Each chain passes from one clock tree to another only through a
+lockup latch, which adds no shift cycle.
 
-What the chip keeps
--------------------
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - flops in each chain
+   * - 0 to 3
+     - the top's own
+     - 2,948 or 2,949
+   * - 4+4N to 7+4N
+     - port N's
+     - 1,332
+
+A full load therefore takes 2,949 ``scan_clk`` cycles, 118 us at 25 MHz.
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1 and hold them there for the
+whole shift, because the block times them as static. Hold ``rclk0`` to
+``rclk3`` at 0, since each partition hands its ringlet side to the test clock
+and a running ``rclkN`` is not timed in shift mode. Hold the functional inputs
+still. Only shift is timed, and a capture cycle, with ``scan_en`` at 0 while
+``scan_mode`` is 1, is not timed at the block. Keep ``scan_mode`` and
+``scan_en`` at 0 in functional operation.
+
+Power and layers
+----------------
 
 TopMetal2 belongs to the chip, and the block uses no layer above TopMetal1.
-The block's supply pins are its TopMetal1 straps, which run north to south
-across the whole block, and you connect them from the chip's TopMetal2 grid
-along their length. The block's static IR drop target of 3% per rail is
-measured from those straps, so the chip's own drop down to them comes on top.
 Route no chip signal over the block below TopMetal2, and keep chip cells out of
-the die outline.
+the die outline. The abstract obstructs TopMetal1 over the whole block apart
+from the supply pins.
+
+The block has one supply pair, ``VDD`` and ``VSS``. On the workload it takes
+236.2 mW at the typical corner (1.2 V), about 197 mA. Of this, 169.3 mW is taken
+by the four partitions and the top's SRAMs.
+
+The supply pins are TopMetal1 straps, 2.2 um wide and running north to south.
+``VDD`` straps stand every 72.96 um with their centres at x = 64.08 + 72.96 k um
+(k = 0 to 83). ``VSS`` straps stand midway between them, at x = 100.56 + 72.96 k
+um (k = 0 to 83). The partitions carry their own straps on the same tracks, but
+these are not pins of the block, and the abstract covers them with its
+obstruction. Each track is therefore a pin in the spine and in each port band,
+as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - net
+     - x (um)
+     - y (um)
+     - shapes
+   * - spine straps
+     - ``VDD``
+     - every ``VDD`` track
+     - 623.42 to 922.60
+     - 84
+   * - spine straps
+     - ``VSS``
+     - every ``VSS`` track except k = 41 and 83
+     - 623.83 to 922.19
+     - 82
+   * - north port band
+     - ``VDD``, ``VSS``
+     - as in the spine
+     - 1,526.84 to 1,542.87 (``VDD``), 1,527.25 to 1,542.46 (``VSS``)
+     - 84, 82
+   * - south port band
+     - ``VDD``, ``VSS``
+     - as in the spine
+     - 3.56 to 19.18 (``VDD``), 3.15 to 18.77 (``VSS``)
+     - 84, 82
+   * - full-height straps
+     - ``VSS``
+     - 3,091.92 and 6,156.24 (k = 41 and 83)
+     - 3.15 to 1,542.46
+     - 2
+   * - edge and channel straps
+     - ``VDD``
+     - 17.42, 31.10, 3,086.30 (two) and 6,164.30 (two)
+     - 600 to 760 um each, beside a partition row
+     - 6
+   * - edge straps
+     - ``VSS``
+     - 17.42, 21.98 and 35.66
+     - 600 to 760 um each, beside a partition row
+     - 3
+
+That is 258 ``VDD`` and 251 ``VSS`` pin shapes.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block's share of the 3% static drop per rail is 1.0% at the top and 2.0% in
+each partition (Tonopah-MRB specification, Static IR drop). Sign-off's static
+IR analysis feeds each supply net at every one of its pin shapes on TopMetal1
+and holds each of them, over its whole area, at the ideal supply. No other feed
+points are given. The results at the workload's power are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sources
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - top
+     - all 258 and 251 pin shapes above
+     - 0.206% (2.47 mV)
+     - 0.211% (2.53 mV)
+     - 1.0%
+   * - partition
+     - its own 43 and 42 TopMetal1 straps
+     - 0.108% (1.30 mV)
+     - 0.082% (0.98 mV)
+     - 2.0%
+
+The worst point of the top lies inside ``u_port2`` at (1,524.7, 325.4) um,
+because each partition's straps join the top's straps only at the partition's
+spine-side edge. These figures
+hold only for a chip grid that reaches every pin shape and adds no drop of its
+own. The drop in the chip's grid down to the pins comes on top of them and
+must fit within the 3% per rail.
+
+Feeding the straps
+~~~~~~~~~~~~~~~~~~
+
+Your TopMetal2 grid must connect to every ``VDD`` and ``VSS`` pin shape through
+TopVia2. A grid that comes close to the analysed feed is as follows.
+
+* One ``VDD`` and one ``VSS`` strap along each port band, inside the span that
+  both nets' pins share (y = 1,527.25 to 1,542.46 um in the north and 3.56 to
+  18.77 um in the south). TopMetal2 needs 2.0 um of width and 2.0 um of space,
+  so two straps of about 5 um fit.
+* ``VDD`` and ``VSS`` straps across the spine on the block's own pitch of
+  72.96 um, ``VSS`` 36.48 um from ``VDD``. This places four pairs within the
+  spine's 299 um, so every spine strap is fed at four points for each net.
+* TopVia2 at every crossing of a strap with a pin of its own net, that is every
+  72.96 um along each strap. One column of cuts (0.9 um, 1.06 um apart, 0.5 um
+  enclosure) fits the 2.2 um width of a pin.
+* Vias onto the full-height, edge and channel straps from every TopMetal2 strap
+  of the same net that crosses them.
+
+Such a feed has not been analysed. Its drop will be above the figures in the
+table, because the analysis held each pin ideal over its whole length, and the
+chip's own TopMetal2 resistance and via resistance come on top.
+
+Fill and density
+----------------
+
+The block's GDS holds filler cells but no fill shapes on Activ, GatPoly or any
+metal. The kit's density rules were run once on the final GDS of each level
+(runs, density-1). Both levels fail the kit's minimum global density on
+Activ and on every metal from Metal1 to TopMetal2. No maximum is exceeded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global minimum
+     - partition
+     - top, partitions included
+   * - Activ
+     - 35%
+     - 32.25%
+     - 32.32%
+   * - GatPoly
+     - 15%
+     - 17.90%
+     - 17.59%
+   * - Metal1
+     - 35%
+     - 29.44%
+     - 29.74%
+   * - Metal2
+     - 35%
+     - 17.65%
+     - 16.70%
+   * - Metal3
+     - 35%
+     - 21.97%
+     - 21.90%
+   * - Metal4
+     - 35%
+     - 19.31%
+     - 18.20%
+   * - Metal5
+     - 35%
+     - 13.87%
+     - 15.39%
+   * - TopMetal1
+     - 25%
+     - 5.98%
+     - 6.79%
+   * - TopMetal2
+     - 25%
+     - 0%
+     - 0%
+
+The kit also asks for 25% of each metal in every 800 x 800 um window. At the
+top, 38 Metal2 windows were found below that before the run was stopped, from
+24.7% near the west end down to 9.1% over the centre of the die (x = 2,400 to
+3,600 um). Metal1 and Activ meet their window limits.
+
+You must therefore add fill over the whole block outline, on Activ and on
+Metal1 to TopMetal1, and bring TopMetal2 over the block to at least 25% with
+your grid and fill. The most is needed over the die centre and on Metal2 to
+Metal5. Keep the kit's fill spacing to the block's wires and pins. The block's
+timing was extracted without fill, so time the block again with your fill in
+place if you fill below TopMetal2.
+
+What is not checked at the block
+--------------------------------
+
+The following is not run at the block, or was run only outside sign-off. The
+chip's own checks must cover it.
+
+* The kit's extra DRC rules, at either level. Sign-off ran the main rules only,
+  as it allows for a design of over 10,000 cells. On the partition the extra
+  rules ran for over 50 minutes without ending.
+* Density, apart from the single run above. The top's run was stopped after 40
+  minutes, before the window rules of Metal2 to Metal5 and the TopMetal rules
+  had finished. The partition, 604.8 um high, holds no whole 800 um window, so
+  no window rule judged it.
+* The kit's own antenna deck. Antennas were checked with the technology LEF's
+  rules only.
+* Simulation with delays. The netlist simulations run without cell or wire
+  delays. Timing is covered by sign-off's slack and crossing checks on the
+  extracted layout of each level.
+* Timing with fill, and the drop in the chip's supply grid.
+* Dynamic IR drop and current density. Only the static drop was analysed, with
+  the ideal feed given under Power and layers.
+* Scan capture. Only shift is timed, and no test patterns or fault coverage
+  exist for the block.
+* A direct proof of the top's final netlist against the RTL. The final netlist
+  is proved equal to the placed netlist, and the placed netlist to the RTL.
+  Neither proof compares the scan path or looks for glitches on clocks and
+  resets.
+* The inside of the kit's SRAM macros. DRC and LVS treat them as black boxes,
+  and check only their pins and the spacing and shorts to their metal.

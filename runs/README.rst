@@ -253,3 +253,25 @@ included.
      -
      -
      - `figures-1 <figures-1.rst>`_
+   * - place-7mm2-2
+     - 1a5223d (flow of b54bca7)
+     - partition
+     - global routing, failed
+     - +0.653 after the clock tree
+     -
+     - not run
+     - GRT-0116, 12,813 gcell edges congested
+     - not run
+     - 0.563 partition at 83%
+     - `place-7mm2-2 <place-7mm2-2.rst>`_
+   * - density-1
+     - 4476696 (GDS of signoff-3)
+     - both
+     - kit density rules on the final GDS, without fill
+     -
+     -
+     -
+     -
+     - density fails on every metal layer (no fill); top run stopped at 40 minutes
+     -
+     - `density-1 <density-1.rst>`_

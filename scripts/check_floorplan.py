@@ -602,7 +602,88 @@ def check_scan(level):
            + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
-def check_level(level, partition=None, start=None, start_partition=None):
+def read_list_tables(path, title):
+    # Return the rows of each list-table in the section of an RST document with the given title
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    underline = re.compile(r"^([-=~^])\1{2,}$")
+    headings = [index for index in range(len(lines) - 1)
+                if lines[index].strip() and not lines[index].startswith(" ") and underline.match(lines[index + 1])]
+    starts = [index for index in headings if lines[index].strip() == title]
+    if not starts:
+        return None
+    later = [index for index in headings if index > starts[0]]
+    section = lines[starts[0] + 2:later[0] if later else len(lines)]
+    tables = []
+    for line in section:
+        stripped = line.strip()
+        if stripped.startswith(".. list-table::"):
+            tables.append([])
+        elif tables and stripped.startswith("* - "):
+            tables[-1].append([stripped[4:].strip()])
+        elif tables and tables[-1] and stripped.startswith("- "):
+            tables[-1][-1].append(stripped[2:].strip())
+    return tables
+
+
+def expected_mac_pins(path):
+    # Expand the integration notes' MAC-edge tables into name -> (edge, layer, offset from the west edge)
+    tables = read_list_tables(path, "MAC-edge pin order")
+    if not tables or len(tables) < 2:
+        return None
+    ports, order = tables[0][1:], tables[1][1:]
+    names = []
+    for positions, pins in order:
+        numbers = [int(word) for word in re.findall(r"\d+", positions)]
+        first, last = numbers[0], numbers[-1]
+        found = re.findall(r"``([^`]+)``", pins)
+        if len(found) == 1 and first == last:
+            names.append((first, found[0]))
+        elif len(found) == 2:
+            base, low = re.match(r"^(.*)\[(\d+)\]$", found[0]).groups()
+            for bit in range(last - first + 1):
+                names.append((first + bit, f"{base}[{int(low) + bit}]"))
+        else:
+            raise ValueError(f"unread row of the pin order: {positions} | {pins}")
+    expected = {}
+    for port, edge, layer, offset, step in ports:
+        for position, name in names:
+            pin = name.replace("macN_", f"mac{port}_").replace("rclkN", f"rclk{port}").replace("rrstN_n", f"rrst{port}_n")
+            expected[pin] = (edge, layer, float(offset) + float(step) * position)
+    return expected
+
+
+def check_pin_order(level, path):
+    # Hold every MAC-edge pin of the top to the order, side, layer and offset of the integration notes
+    try:
+        expected = expected_mac_pins(path)
+    except (OSError, ValueError, AttributeError) as error:
+        report(False, level.name, "MAC-edge pin order", f"cannot read the table in {path}: {error}")
+        return
+    if not expected:
+        report(False, level.name, "MAC-edge pin order", f"no MAC-edge pin order tables in {path}")
+        return
+    found = {}
+    for name, layer, box in pin_boxes(level):
+        if re.match(r"^(mac\d_|rclk\d$|rrst\d_n$)", name):
+            found[name] = (edge_of(level, box), layer, (box[0] + box[2]) / 2 - level.die[0])
+    problems = []
+    for name in sorted(set(expected) | set(found)):
+        if name not in found:
+            problems.append(f"{name} missing")
+        elif name not in expected:
+            problems.append(f"{name} not in the table")
+        else:
+            edge, layer, offset = expected[name]
+            got_edge, got_layer, got_offset = found[name]
+            if got_edge != edge or got_layer != layer or abs(got_offset - offset) > 0.005:
+                problems.append(f"{name} at {got_edge} {got_layer} {got_offset:.2f} um (table {edge} {layer} {offset:.2f} um)")
+    report(not problems, level.name, "MAC-edge pin order",
+           f"{len(found)} pins against {len(expected)} in the table"
+           + (f"; {len(problems)} differ: {'; '.join(problems[:4])}" if problems else ", every one in place"))
+
+
+def check_level(level, partition=None, start=None, start_partition=None, pin_order=None):
     print(f"checking {level.name}: {level.def_path}, {len(level.insts)} instances, {len(level.macros)} macros", flush=True)
     check_die(level)
     check_layers(level)
@@ -611,6 +692,8 @@ def check_level(level, partition=None, start=None, start_partition=None):
     check_orientation(level)
     check_utilization(level, partition, start, start_partition)
     check_scan(level)
+    if pin_order and level.name == "tonopah_mrb":
+        check_pin_order(level, pin_order)
 
 
 def main():
@@ -624,6 +707,8 @@ def main():
     parser.add_argument("--port-start-def", help="the partition at the start of placement, for utilization")
     parser.add_argument("--top-start-def", help="the top at the start of placement, for utilization")
     parser.add_argument("--port-lef", help="the partition's abstract, for the top")
+    parser.add_argument("--pin-order", help="the integration notes, whose MAC-edge tables the top's pins must follow")
+    parser.add_argument("--pin-order-only", action="store_true", help="check the MAC-edge pin order alone")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args(sys.argv[1:])
@@ -653,8 +738,12 @@ def main():
         print(f"reading {name}", flush=True)
         level = Level(name, def_path, config, lefs + extra)
         start = Level(name, start_path, config, lefs + extra) if start_path else None
+        if args.pin_order_only:
+            if name == "tonopah_mrb":
+                check_pin_order(level, args.pin_order)
+            continue
         check_level(level, partition if name == "tonopah_mrb" else None, start,
-                    start_partition if name == "tonopah_mrb" else None)
+                    start_partition if name == "tonopah_mrb" else None, args.pin_order)
         if name == "ringlet_port":
             partition = level
             start_partition = start
