@@ -15,6 +15,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $fillers filler cells taken out"
 
+# Hold slews to the change's own limit, where the level sets one
+if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
+
 # Repair setup on wires extracted with sign-off's slow capacitance
 # Every failing end counts, and a round stays for any gain, since the worst ends are memory reads that sizing
 # cannot speed up. Hold waits for the nominal wires, on which the fast corner is no slower than sign-off's.
