@@ -41,6 +41,11 @@ export GRT_ADJUSTMENTS = 0.3 0.25 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Clock tree without the partition's sink slew aim
+# At the top that aim added tree levels and put the top's own registers 0.49 ns after the partitions' on average,
+# which widened the flat clk_core window to 0.879 ns; the top's clock pins meet the slew limit without it.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+
 # Delay the test clock into the fabric tree, so that in shift mode it comes with the core tree (post_cts.tcl)
 export SCAN_CLOCK_BALANCE = u_fabric_clock_mux.u_cell hclk u_core_clock_mux.u_cell clk_core
 

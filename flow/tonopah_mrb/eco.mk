@@ -1,5 +1,9 @@
 # Engineering change after routing
 # Sign-off reads the slow corner with 12% more wire capacitance than the flow's nominal rules, and read the slowest
 # register path of the top (6.5 ns of data, mostly long rebuffered wires) 0.48 ns slower than the flow. The change
-# repairs setup on wires extracted as sign-off's slow corner does, to 0.05 ns of slack.
-export ECO_SETUP_MARGIN = 0.05
+# repairs setup on wires extracted as sign-off's slow corner does. Sign-off also derates cells and wires by 5%,
+# which took 0.07 ns more than a 0.05 ns margin on the switch's output paths, so the margin is 0.15 ns.
+export ECO_SETUP_MARGIN = 0.15
+# Slews of long rebuffered spine wires came to 1.11 ns at sign-off's slow corner against its 1.0 ns limit, within the
+# flow's 0.85 ns on nominal wires, so the change repairs them to a tighter limit on the slow wires.
+export ECO_MAX_TRANSITION = 0.75
