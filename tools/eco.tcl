@@ -27,7 +27,8 @@ repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gain
     -repair_args {-repair_tns 100} -extract_args [list -ext_model_file $::env(ECO_RULES)]
 
 # Repair hold on the nominal wires
-repair_routed_timing -setup_margin 0.0 -hold_margin 0.08 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 0.08}]
+repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Fill the rows again and save the layout for the final stage
 filler_placement $::env(FILL_CELLS)
