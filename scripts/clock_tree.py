@@ -1,19 +1,14 @@
-# Clock tree and utilization measurement
+# Clock tree measurement
+# Utilization is held by the floorplan check, at the start of placement.
 
 import argparse
 import os
-import re
 import sys
 
 # Insertion delay and skew of each clock, in ns, from the Tonopah-MRB specification's targets
 CLOCK_TARGETS = {"clk_core": (5.1, 0.7), "rclk": (4.6, 0.5), "hclk": (2.7, 0.5)}
 RINGLET_CLOCKS = ["rclk0", "rclk1", "rclk2", "rclk3"]
-UTILIZATION_PCT = 62.0
-UTILIZATION_BAND_PCT = 5.0
 CORNERS = ["slow", "fast"]
-PARTITIONS = 4
-NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
-KIT_MACRO = re.compile(r"^RM_IHPSG13_")
 
 rows = []
 
@@ -87,103 +82,11 @@ def measure_clocks(flat, stages, targets):
     return reasons
 
 
-def read_lef_sizes(paths):
-    # Return {master: (width, height)} and {site: (width, height)} in um
-    masters = {}
-    sites = {}
-    for path in paths:
-        with open(path) as handle:
-            name = None
-            kind = None
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
-                    kind, name = words[0], words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                    size = (float(words[1]), float(words[3]))
-                    (masters if kind == "MACRO" else sites)[name] = size
-                elif name and words[:2] == ["END", name]:
-                    name = None
-    return masters, sites
-
-
-def read_layout(path, masters, sites):
-    # Return cell and kit macro areas, the area of hardened blocks, and the core area, in um2
-    cells = 0.0
-    macros = 0.0
-    blocks = 0.0
-    rows_box = None
-    unit = 1000.0
-    in_components = False
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS" and "MICRONS" in words:
-                unit = float(words[words.index("MICRONS") + 1])
-            elif words[0] == "ROW":
-                x, y = float(words[3]) / unit, float(words[4]) / unit
-                width, height = sites[words[2]]
-                count_x, count_y = int(words[7]), int(words[9])
-                box = (x, y, x + width * count_x, y + height * count_y)
-                rows_box = box if rows_box is None else (min(rows_box[0], box[0]), min(rows_box[1], box[1]),
-                                                          max(rows_box[2], box[2]), max(rows_box[3], box[3]))
-            elif words[0] == "COMPONENTS":
-                in_components = True
-            elif words[:2] == ["END", "COMPONENTS"]:
-                break
-            elif in_components and words[0] == "-":
-                master = words[2]
-                if master not in masters:
-                    sys.exit(f"clock tree: {path}: no LEF gives the size of {master}")
-                area = masters[master][0] * masters[master][1]
-                if KIT_MACRO.match(master):
-                    macros += area
-                elif master in ("ringlet_port",):
-                    blocks += area
-                elif not NOT_COUNTED.match(master):
-                    cells += area
-    if rows_box is None:
-        sys.exit(f"clock tree: {path} has no rows")
-    core = (rows_box[2] - rows_box[0]) * (rows_box[3] - rows_box[1])
-    return cells, macros, blocks, core
-
-
-def measure_utilization(port_def, top_def, lefs):
-    low = UTILIZATION_PCT - UTILIZATION_BAND_PCT
-    high = UTILIZATION_PCT + UTILIZATION_BAND_PCT
-    target = f"{low:.0f} to {high:.0f}%"
-    missing = [path for path in (port_def, top_def) if not os.path.exists(path)]
-    if missing:
-        for path in missing:
-            print(f"clock tree: layout {path} is missing", flush=True)
-        row("ringlet_port utilization", target, None, False)
-        row("tonopah_mrb utilization", target, None, False)
-        row("flat utilization", target, None, False)
-        return
-    masters, sites = read_lef_sizes(lefs)
-    print(f"clock tree: reading {port_def}", flush=True)
-    port_cells, port_macros, _, port_core = read_layout(port_def, masters, sites)
-    print(f"clock tree: reading {top_def}", flush=True)
-    top_cells, top_macros, top_blocks, top_core = read_layout(top_def, masters, sites)
-
-    # Count each level's cells and SRAMs over the core left to it, and both levels over the top's core
-    port = 100 * (port_cells + port_macros) / port_core
-    top = 100 * (top_cells + top_macros) / (top_core - top_blocks)
-    flat = 100 * (top_cells + top_macros + PARTITIONS * (port_cells + port_macros)) / top_core
-    for name, value in (("ringlet_port", port), ("tonopah_mrb", top), ("flat", flat)):
-        row(f"{name} utilization", target, f"{value:.1f}%", low <= value <= high)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="folder of the flat timing runs")
     parser.add_argument("--port-stage", required=True)
     parser.add_argument("--top-stage", required=True)
-    parser.add_argument("--port-def", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--targets", help="file of 'clock insertion_ns skew_ns' lines in place of the targets")
     parser.add_argument("--output", help="file for the table")
     args = parser.parse_args()
@@ -192,12 +95,11 @@ def main():
     stages = {"ringlet_port": args.port_stage, "tonopah_mrb": args.top_stage}
     print(f"clock tree: ringlet_port at {args.port_stage}, tonopah_mrb at {args.top_stage}", flush=True)
     reasons = measure_clocks(args.flat, stages, targets)
-    measure_utilization(args.port_def, args.top_def, args.lef)
 
     # Print the table of targets and figures
     widths = [max(len(str(entry[column])) for entry in rows + [("item", "target", "measured", "verdict")])
               for column in range(4)]
-    lines = ["Clock trees and utilization, ringlet_port at %s, tonopah_mrb at %s" % (args.port_stage, args.top_stage), ""]
+    lines = ["Clock trees, ringlet_port at %s, tonopah_mrb at %s" % (args.port_stage, args.top_stage), ""]
     for entry in [("item", "target", "measured", "verdict")] + rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(entry, widths)).rstrip())
     for reason in sorted(set(reasons)):

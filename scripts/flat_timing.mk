@@ -65,10 +65,7 @@ flat-timing: flat-runs
 	@echo "flat timing: $$(grep -c '^FAIL' $(FLAT_DIR)/summary.txt) failed checks in $(FLAT_DIR)/summary.txt"
 	@! grep -q '^FAIL' $(FLAT_DIR)/summary.txt
 
-# Measure the clock trees and utilization against their targets
+# Measure the clock trees against their targets
 clock-tree: flat-runs
 	$(PYTHON) scripts/clock_tree.py --flat $(FLAT_DIR) --port-stage $(FLAT_PORT_STAGE) --top-stage $(FLAT_TOP_STAGE) \
-	    --port-def $(BUILD)/ringlet_port/$(FLAT_PORT_STAGE)/ringlet_port.def \
-	    --top-def $(BUILD)/tonopah_mrb/$(FLAT_TOP_STAGE)/tonopah_mrb.def \
-	    $(foreach lef,$(CELL_LEF) $(MACRO_LEFS) $(PORT_ABSTRACT)/ringlet_port.lef,--lef $(lef)) \
 	    $(if $(CLOCK_TARGETS),--targets $(CLOCK_TARGETS)) --output $(FLAT_DIR)/clock_tree.txt
