@@ -173,19 +173,19 @@ flow step that covers the finding.
      - The Area plan prices an 8-word switch input buffer on a 10-cycle lookup from four engine stages instead of seven. Three fewer stages take a sof's wait from 15 cycles to 12, not 10, and seven is the least that holds two table reads of two cycles each with their addresses from registers (SRAM read path). The lookup time does not set the store either. Back-to-back 24-byte frames reach the switch every 9.6 core cycles, and at the ringlet rate the next frame's words arrive after the stall has been sampled, so a second lookup of one source starts only when the stall threshold lies above one frame of 3 words. With such frames on all four ports, the RTL with an 8-word store (stall at 4) held 10.0 Gb/s and with 7 words fell to 6.0 Gb/s. The Switch section also gives 16 words, and two sections a lookup of about twelve cycles, against 12 words and 15 cycles in the RTL.
      - minor
      - The store is sized by the lookups of one source that overlap. At 12 words (stall at 8) three overlap, about one decision every 5 cycles against 9.6, which leaves room for a table command that holds the grants for a few cycles. An 8-word store needs no engine change and saves about 0.12 mm2, but two lookups give one decision every 7.5 cycles, and it falls below the ringlet rate once a sof waits more than about 19 cycles. The store stays at 12 words, and the Area plan row, the Switch section and the lookup figure are corrected to 12 words and 15 cycles.
-     - not covered (the minimum-frame window of R31 covers it)
+     - workload, whose window of back-to-back 24-byte frames fails under 10 Gb/s with a 6-word store (R31)
    * - R31
      - The workload run is the only run that measures throughput, and its frames are of mixed length, with 40% from 24 to 128 bytes. No run sends back-to-back 24-byte frames on all four ports, which load the switch input buffers and the forwarding engine the most (four lookups in 9.6 cycles). With a 6-word store every one of the twelve runs passes and the workload reports 10.0 Gb/s, while such frames then give 5.6 Gb/s. The RTL as it stands holds 10.0 Gb/s with them.
      - moderate
      - The workload run adds a window of back-to-back 24-byte frames on all four ports after its mixed window and fails under 10 Gb/s in either. The bench already has its twelve runs, so the window goes into the workload run rather than a new one.
-     - not covered
+     - workload, with a window of back-to-back 24-byte frames on all four ports after its mixed window
    * - R32
      - Each counter is kept in two halves with a registered carry, bits 19:0 and the bits above them. No run counts past 2^20 (a byte counter reaches tens of kilobytes at most), so the carries, the upper halves and CNT_HI are always 0 in the bench. With the frame ring's carry held at 0 every one of the twelve runs passes, while each frame counter would then wrap at 1,048,576, after 13.4 ms of header CRC drops at 78.13 million a second and well inside the 30 s polling rule.
      - moderate
      - A short simulation of the counter unit alone, as a script of the project, drives random events at full rate with runs of one class at one event a cycle (64 frames, or 32 x 2,047 bytes, between two visits), takes snapshots with and without clear in every phase of the rings, and checks them against a model for 5 million cycles, so that byte counters pass bit 32. It must fail with the carry held at 0. The RTL passes such a simulation (192,851 snapshots, 63,247 with clear, 45,473 with an event in the cycle of the flush and 2,397 above bit 31, no mismatch), and it fails with the carry held at 0.
-     - not covered
+     - the counter unit simulation (``make counter-unit``), and ``make counter-unit-broken``, which must fail with the frame ring's carry held at 0
    * - R33
      - A rate write takes effect in the refill of the next cycle, but the refill that carries a frame's deduction uses rate - 256*L as registered at the compare, with the old rate. Tc at 6,144 with CIR 0 and CBS 1,600, and a 24-byte green frame compared in the cycle in which CIR is written to 0xFFFF. The interface gives Tc 65,535 after the charge and 327,675 when the next frame is compared 6 cycles later, the RTL 0 and 262,140, so a 1,100-byte frame (281,600) is then yellow instead of green. The bucket stays one refill behind until it is cut to its burst.
      - minor
      - Tonopah-MRB interface, Metering, states that the refill that takes a frame's deduction uses the rate as it stood at the frame's compare, as the RTL does, because a rate write meets that one cycle only by chance. Forming the deduction in the charge cycle instead would put a rate select and a subtraction in front of the bucket adders. The meters run adds a rate write swept through a coloring, as the burst cut of R14 is.
-     - not covered
+     - meters, with a CIR write swept through a coloring

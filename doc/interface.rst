@@ -472,6 +472,21 @@ A configuration write to a rate or burst takes effect in the refill of the
 next cycle. A bucket above a reduced burst is cut to it at that refill. A
 reduction by a frame that would take a bucket below zero leaves it at zero.
 
+A frame is compared in one cycle and charged in the refill of the next, where
+a charged bucket becomes T = min(T + rate - 256*L, burst * 256), and 0 if that
+is negative. The burst is the one in force in the cycle of the charge, but the
+rate is the one that stood in the cycle of the compare. A rate written in the
+compare cycle therefore reaches a charged bucket one refill later than it
+reaches the other buckets, and that bucket keeps the difference until it is
+cut to its burst. A rate written earlier is used by the charge, and one written
+in the charge cycle takes effect in the refill after it, as for any bucket. A
+bucket that the frame does not charge (Tc of a yellow frame, both of a red one)
+takes the new rate in the cycle after the write. For example, take Tc at 6,144
+with CIR 0 and CBS 1,600, and write CIR to 0xFFFF in the compare cycle of a
+24-byte green frame. Tc is 0 after the charge, not 65,535, and 262,140 when a
+frame is compared six cycles after the first, so a 1,100-byte frame (281,600)
+is yellow.
+
 Shaping
 -------
 
@@ -601,7 +616,7 @@ Requests that meet
    * - counter snapshot-and-clear and an increment in one cycle
      - the snapshot holds the old value and the counter holds the increment
    * - meter configuration write and a refill or coloring in one cycle
-     - that cycle uses the old setting
+     - that cycle uses the old setting, and so does the charge of a frame compared in that cycle for its rate (see Metering)
    * - fair-rate or wrap change and a frame in flight
      - a frame already started or already forwarded is not affected
    * - two lanes into one class queue

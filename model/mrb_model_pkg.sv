@@ -485,6 +485,28 @@ package mrb_model_pkg;
       end
     endfunction
 
+    // One bucket, cycle by cycle from a frame's compare in cycle 0 to cycle last, with a rate
+    // write made in cycle write_cycle that takes effect in the refill of the next cycle. The
+    // refill of cycle 1 takes the charge, and it adds the rate that stood at the compare.
+    function longint charged_level(longint level, longint need, bit charge, longint old_rate,
+                                   longint new_rate, longint burst, int write_cycle, int last);
+      longint compare_rate;
+      compare_rate = write_cycle < 0 ? new_rate : old_rate;
+      for (int cycle = 0; cycle <= last; cycle++) begin
+        longint rate;
+        rate = cycle > write_cycle ? new_rate : old_rate;
+        if (cycle == 1 && charge)
+          level = level + compare_rate - need;
+        else
+          level = level + rate;
+        if (level < 0)
+          level = 0;
+        if (level > burst * 256)
+          level = burst * 256;
+      end
+      return level;
+    endfunction
+
     // Color a frame and return its class, or -1 for a context that the model cannot know
     function int color(mrb_config config_state, int port, int context_number, int length);
       longint need;

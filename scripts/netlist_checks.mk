@@ -21,6 +21,7 @@ BROKEN_POSITION ?= 100
 UNKNOWN_OUTPUT ?= port_up
 
 .PHONY: netlist-checks scan-shift-broken four-state-broken netlist-figures netlist-figures-rtl netlist-figures-broken \
+	counter-unit counter-unit-broken \
 	$(foreach level,$(NETLIST_LEVELS),scan-shift-$(level) four-state-$(level) four-state-rtl-$(level))
 
 define netlist_check_rules
@@ -86,3 +87,36 @@ netlist-figures-broken:
 
 netlist-checks: $(foreach level,$(NETLIST_LEVELS),scan-shift-$(level) four-state-$(level) four-state-rtl-$(level)) \
 	scan-shift-broken four-state-broken netlist-figures netlist-figures-broken
+
+# The top's counter unit alone against a model of the interface's counters, preset near 2^20,
+# near bit 32 of the byte counters and near every counter's wrap
+COUNTER_UNIT_RTL ?= rtl/top/event_counters.v
+COUNTER_UNIT_WORK ?= $(NETLIST_CHECKS)/counter_unit
+COUNTER_UNIT_CYCLES ?= 1600000
+COUNTER_UNIT_SEED ?= 1
+COUNTER_UNIT_TIMEOUT ?= 600
+counter_unit_sim = $(subst {top},event_counters_tb,$(subst {files},$(COUNTER_UNIT_WORK)/files.f,$(NETLIST_SIM)))
+
+counter-unit:
+	@mkdir -p $(COUNTER_UNIT_WORK)
+	@rm -f $(COUNTER_UNIT_WORK)/status
+	@printf '%s\n' $(abspath $(COUNTER_UNIT_RTL)) $(abspath tb/event_counters_tb.sv) > $(COUNTER_UNIT_WORK)/files.f
+	@echo "counter unit: $(COUNTER_UNIT_RTL), $(COUNTER_UNIT_CYCLES) cycles a phase, seed $(COUNTER_UNIT_SEED)"
+	@{ timeout $(COUNTER_UNIT_TIMEOUT) $(counter_unit_sim) +seed=$(COUNTER_UNIT_SEED) +cycles=$(COUNTER_UNIT_CYCLES) 2>&1; \
+	    echo $$? > $(COUNTER_UNIT_WORK)/status; } | tee $(COUNTER_UNIT_WORK)/sim.log
+	@status=$$(cat $(COUNTER_UNIT_WORK)/status 2>/dev/null); \
+	if [ "$$status" = 124 ]; then echo "FAIL: counter unit: time-out after $(COUNTER_UNIT_TIMEOUT) s"; exit 1; fi; \
+	if [ "$$status" != 0 ]; then echo "FAIL: counter unit: the simulator exited with $${status:-no status}"; exit 1; fi; \
+	grep -q '^COUNTER_UNIT PASS' $(COUNTER_UNIT_WORK)/sim.log || { echo "FAIL: counter unit: no pass line"; exit 1; }; \
+	echo "counter unit passed"
+
+# The counter unit with the frame ring's carry between the halves held at 0
+counter-unit-broken:
+	@mkdir -p $(NETLIST_CHECKS)/counter_unit_carry
+	sed 's/frame_carry  <= frame_low_sum\[LOW\];/frame_carry  <= 1'"'"'b0;/' rtl/top/event_counters.v \
+	    > $(NETLIST_CHECKS)/counter_unit_carry/event_counters.v
+	@! cmp -s rtl/top/event_counters.v $(NETLIST_CHECKS)/counter_unit_carry/event_counters.v \
+	    || { echo "the carry was not found in rtl/top/event_counters.v"; exit 1; }
+	$(call expect_failure,$(NETLIST_CHECKS)/counter_unit_carry,$(MAKE) --no-print-directory counter-unit \
+	    COUNTER_UNIT_RTL=$(NETLIST_CHECKS)/counter_unit_carry/event_counters.v \
+	    COUNTER_UNIT_WORK=$(NETLIST_CHECKS)/counter_unit_carry/run,^MISMATCH cycle [0-9]+: counter )

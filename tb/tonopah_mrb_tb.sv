@@ -1338,10 +1338,48 @@ module tonopah_mrb_tb;
 
   // Run: workload
 
+  // Lowest words per rclk cycle over both directions of every port since a start
+  function automatic real lowest_rate(longint words_start [8], longint edges_start [8], string window);
+    real lowest;
+    lowest = 1.0e9;
+    for (int k = 0; k < 8; k++) begin
+      real ratio;
+      int p;
+      string direction;
+      p = k % 4;
+      if (k < 4) begin
+        ratio = real'(rx_words[p] - words_start[k]) / real'(rx_edges[p] - edges_start[k]);
+        direction = "receive";
+      end else begin
+        ratio = real'(tx_words[p] - words_start[k]) / real'(tx_edges[p] - edges_start[k]);
+        direction = "transmit";
+      end
+      progress($sformatf("%sport %0d %s: %s words per rclk cycle", window, p, direction, four_decimals(ratio)));
+      if (ratio < lowest)
+        lowest = ratio;
+    end
+    return lowest;
+  endfunction
+
+  function automatic void mark_rates(ref longint words_start [8], ref longint edges_start [8]);
+    for (int p = 0; p < 4; p++) begin
+      words_start[p] = rx_words[p];
+      edges_start[p] = rx_edges[p];
+      words_start[4 + p] = tx_words[p];
+      edges_start[4 + p] = tx_edges[p];
+    end
+  endfunction
+
+  // Back-to-back frames of the shortest length load the switch input buffers
+  // and the forwarding engine the most, with a lookup every 9.6 core cycles.
+  localparam int SHORT_SETTLE_STEPS = 3;
+  localparam int SHORT_WINDOW_STEPS = 4;
+
   task automatic test_workload();
     longint words_start [8];
     longint edges_start [8];
     real lowest;
+    real shortest;
     int numbers[$];
     for (int p = 0; p < 4; p++)
       rclk_period[p] = RCLK_NS;
@@ -1377,35 +1415,42 @@ module tonopah_mrb_tb;
       #(5000.0);
       progress($sformatf("%0d frames delivered", board.delivered_count));
     end
-    for (int p = 0; p < 4; p++) begin
-      words_start[p] = rx_words[p];
-      edges_start[p] = rx_edges[p];
-      words_start[4 + p] = tx_words[p];
-      edges_start[4 + p] = tx_edges[p];
-    end
+    mark_rates(words_start, edges_start);
     for (int step = 0; step < 6; step++) begin
       #(5000.0);
       progress($sformatf("%0d frames delivered", board.delivered_count));
     end
-    lowest = 1.0e9;
-    for (int k = 0; k < 8; k++) begin
-      real ratio;
-      int p;
-      p = k % 4;
-      if (k < 4)
-        ratio = real'(rx_words[p] - words_start[k]) / real'(rx_edges[p] - edges_start[k]);
-      else
-        ratio = real'(tx_words[p] - words_start[k]) / real'(tx_edges[p] - edges_start[k]);
-      if (k < 4)
-        progress($sformatf("port %0d receive: %s words per rclk cycle", p, four_decimals(ratio)));
-      else
-        progress($sformatf("port %0d transmit: %s words per rclk cycle", p, four_decimals(ratio)));
-      if (ratio < lowest)
-        lowest = ratio;
-    end
+    lowest = lowest_rate(words_start, edges_start, "");
     $display("FIGURE throughput_gbps %s", four_decimals(10.0 * lowest));
     if (10.0 * lowest < 10.0)
       fail($sformatf("throughput %s Gb/s is under 10.0", four_decimals(10.0 * lowest)));
+
+    // switch every MAC to back-to-back unicast frames of the shortest length
+    for (int p = 0; p < 4; p++) begin
+      profile[p].short_percent = 100;
+      profile[p].medium_percent = 0;
+      profile[p].length_low = LEN_MIN;
+      profile[p].length_high = LEN_MIN;
+      profile[p].long_run_percent = 0;
+      profile[p].long_run_left = 0;
+      profile[p].group_percent = 0;
+      profile[p].miss_percent = 0;
+    end
+    progress($sformatf("%0d-byte frames from now on", LEN_MIN));
+    for (int step = 0; step < SHORT_SETTLE_STEPS; step++) begin
+      #(5000.0);
+      progress($sformatf("%0d frames delivered", board.delivered_count));
+    end
+    mark_rates(words_start, edges_start);
+    for (int step = 0; step < SHORT_WINDOW_STEPS; step++) begin
+      #(5000.0);
+      progress($sformatf("%0d frames delivered", board.delivered_count));
+    end
+    shortest = lowest_rate(words_start, edges_start, $sformatf("%0d-byte frames, ", LEN_MIN));
+    progress($sformatf("throughput with %0d-byte frames %s Gb/s", LEN_MIN, four_decimals(10.0 * shortest)));
+    if (10.0 * shortest < 10.0)
+      fail($sformatf("throughput with back-to-back %0d-byte frames %s Gb/s is under 10.0", LEN_MIN,
+                     four_decimals(10.0 * shortest)));
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
     all_drop_counters(numbers);
@@ -1914,6 +1959,7 @@ module tonopah_mrb_tb;
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
     burst_cut_sweep(state);
+    rate_write_sweep(state);
     for (int p = 0; p < 4; p++)
       for (int c = CLASS_A; c <= CLASS_C; c++) begin
         numbers.push_back(counter_rx_frames(p, c));
@@ -2036,6 +2082,116 @@ module tonopah_mrb_tb;
     class_override[0][4] = 4'b0000;
     drain(2000.0);
     progress($sformatf("burst cuts done, %0d frames delivered", board.delivered_count));
+  endtask
+
+  // Write CIR from class A at 8 bytes a cycle to class B at rate 0 while a 100-byte
+  // frame is colored against a full committed bucket of 400 bytes. The frame's class
+  // tells whether the write came before its compare, and with the rate at 0 the bucket
+  // then keeps what the refills at 8 bytes left it, which descending probes of 324, 316,
+  // 308 and 300 bytes read, the first that fits being green. The write moves through
+  // the coloring in 1.6 ns steps, as the burst cut does.
+  localparam int RATE_TRIALS = 20;
+  localparam real RATE_FIRST_NS = 100.0;
+  localparam int RATE_CONTEXT = 5;
+  localparam int RATE_FRAME = 100;
+  localparam int RATE_BURST = 400;
+  localparam int RATE_STEP = 8;
+  localparam int RATE_PROBES = 4;
+
+  task automatic read_class_bytes(output longint value [4]);
+    for (int c = CLASS_A; c <= CLASS_BX; c++)
+      counter_read(counter_rx_bytes(0, c), 0, value[c]);
+  endtask
+
+  task automatic rate_write_sweep(mrb_config state);
+    longint earlier [4];
+    longint later [4];
+    bit [2:0] seen;
+    class_override[0][RATE_CONTEXT] = 4'b0111;
+    read_class_bytes(later);
+    seen = 0;
+    for (int trial = 0; trial < RATE_TRIALS; trial++) begin
+      frame_record first;
+      frame_record probe;
+      bus_request write;
+      realtime hclk_edge;
+      realtime lead;
+      realtime offset;
+      bit late;
+      int green;
+      int steps;
+      string cycles;
+
+      // fill the committed bucket at the old rate
+      write_bursts(state, 0, RATE_CONTEXT, RATE_BURST, 16'hFFFF);
+      write_meter(state, 0, RATE_CONTEXT, {1'b0, 16'(256 * RATE_STEP)}, 16'hFFFF);
+      ahb_sync();
+      #(600.0);
+      earlier = later;
+
+      // write the new rate and class with an address phase on the chosen hclk edge
+      first = make_frame(0, profile[0].unicast[0], RATE_CONTEXT, RATE_FRAME, 0);
+      start_before_hclk(first, RATE_FIRST_NS + SWEEP_STEP_NS * trial, hclk_edge);
+      wait (first.started);
+      lead = hclk_edge - $realtime - 0.5;
+      if (lead > 0.0)
+        #(lead);
+      write = ahb_start(1, meter_register(0, RATE_CONTEXT, 0), 32'h0001_0000);
+      ahb_finish(write);
+      offset = ahb_address_time - first.sof_time;
+      #(200.0);
+
+      // read the bucket with probes that the new rate no longer refills
+      for (int j = RATE_PROBES - 1; j >= 0; j--) begin
+        probe = make_frame(0, profile[0].unicast[0], RATE_CONTEXT, RATE_BURST - RATE_FRAME + RATE_STEP * j, 0);
+        rx_pending[0].push_back(probe);
+      end
+      wait (probe.started);
+      #(400.0);
+      read_class_bytes(later);
+      late = later[CLASS_A] - earlier[CLASS_A] == RATE_FRAME;
+      green = later[CLASS_B] - earlier[CLASS_B] - (late ? 0 : RATE_FRAME);
+      steps = (green - (RATE_BURST - RATE_FRAME)) / RATE_STEP;
+      if (later[CLASS_A] - earlier[CLASS_A] != (late ? RATE_FRAME : 0) || steps < 0 || steps >= RATE_PROBES
+          || green != RATE_BURST - RATE_FRAME + RATE_STEP * steps) begin
+        fail($sformatf("rate write %.1f ns after the sof: %0d bytes class A and %0d class B, not one frame and one probe",
+                       offset, later[CLASS_A] - earlier[CLASS_A], later[CLASS_B] - earlier[CLASS_B]));
+        continue;
+      end
+
+      // find the cycles of the write, counted from the compare, that the model agrees with
+      cycles = "";
+      for (int write_cycle = -4; write_cycle <= 8; write_cycle++) begin
+        longint level;
+        int expected;
+        level = meter.charged_level(256 * RATE_BURST, 256 * RATE_FRAME, 1, 256 * RATE_STEP, 0, RATE_BURST,
+                                    write_cycle, 16);
+        expected = (level / 256 - (RATE_BURST - RATE_FRAME)) / RATE_STEP;
+        if (expected >= RATE_PROBES)
+          expected = RATE_PROBES - 1;
+        if (late == (write_cycle >= 0) && expected == steps) begin
+          cycles = {cycles, $sformatf(" %0d", write_cycle)};
+          if (write_cycle < 0)
+            seen[0] = 1'b1;
+          else if (write_cycle == 0)
+            seen[1] = 1'b1;
+          else if (write_cycle >= 2)
+            seen[2] = 1'b1;
+        end
+      end
+      progress($sformatf("rate write %.1f ns after the sof: frame class %s, bucket %0d bytes after the charge, write in cycle%s of the compare",
+                         offset, late ? "A" : "B", green, cycles == "" ? " none" : cycles));
+      if (cycles == "")
+        fail($sformatf("a rate write %.1f ns after the sof left class %s and %0d bytes, which no write cycle gives",
+                       offset, late ? "A" : "B", green));
+    end
+    if (seen != 3'b111)
+      fail($sformatf("the rate writes did not land before, in and two cycles after the compare: cases seen %b", seen));
+    class_override[0][RATE_CONTEXT] = 4'b0000;
+    write_meter(state, 0, RATE_CONTEXT, 17'h00280, 16'h0280);
+    write_bursts(state, 0, RATE_CONTEXT, 16'h0640, 16'h0640);
+    drain(2000.0);
+    progress($sformatf("rate writes done, %0d frames delivered", board.delivered_count));
   endtask
 
   // Run: shaper
