@@ -275,3 +275,14 @@ included.
      - density fails on every metal layer (no fill); top run stopped at 40 minutes
      -
      - `density-1 <density-1.rst>`_
+   * - signoff-4
+     - 0d94f05
+     - both
+     - GDS, whole sign-off
+     - +0.722 partition, -0.017 top
+     - -0.024 top
+     - met
+     - none
+     - 0 at both levels
+     - 0.614 partition
+     - `signoff-4 <signoff-4.rst>`_
