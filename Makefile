@@ -378,7 +378,7 @@ signoff-%: final-%
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS = signoff-ringlet_port signoff-tonopah_mrb check-floorplan \
 	scan-shift-ringlet_port scan-shift-tonopah_mrb four-state-ringlet_port four-state-tonopah_mrb \
-	flat-timing clock-tree equiv-ringlet_port equiv-tonopah_mrb equiv-step-tonopah_mrb netlist-figures
+	flat-timing clock-tree equiv-ringlet_port equiv-tonopah_mrb equiv-step-tonopah_mrb netlist-figures counter-unit
 signoff: flow
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

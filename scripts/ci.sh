@@ -41,7 +41,8 @@ for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist 
                    run_step scan-shift-tonopah_mrb make scan-shift-tonopah_mrb
                    run_step four-state-ringlet_port make four-state-ringlet_port
                    run_step four-state-tonopah_mrb make four-state-tonopah_mrb
-                   run_step netlist-figures make netlist-figures ;;
+                   run_step netlist-figures make netlist-figures
+                   run_step counter-unit make counter-unit ;;
         handoff)   run_step handoff make handoff ;;
         *)         run_step "${step}" false ;;
     esac
