@@ -107,7 +107,8 @@ if {[info exists ::env(SCAN_CLOCK_BALANCE)] && [llength $::env(SCAN_CLOCK_BALANC
 
 # Split clock nets whose driver passes the kit's fanout limit
 # The copies of a clock inverter that are made next to their registers can all hang from one buffer of the tree,
-# which then drives more than the 8 loads that the design rules allow. A buffer of the same size takes the excess.
+# which then drives more than the 8 loads that the design rules allow. A copy of that buffer, fed from the same net,
+# takes the excess, so that the moved loads keep the depth and the skew of the others.
 set fanout_limit 8
 set split_count 0
 foreach net [$block getNets] {
@@ -126,28 +127,34 @@ foreach net [$block getNets] {
     if {$driver eq {} || [llength $loads] <= $fanout_limit || [llength [$net getBTerms]] > 0} {
         continue
     }
-    set master [[$driver getInst] getMaster]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
     if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
         continue
     }
+    set input_net [[$driver_inst findITerm A] getNet]
+    set location [$driver_inst getLocation]
 
-    # Move the loads furthest east behind new buffers, up to 8 each, until the driver is within the limit
+    # Move the loads furthest east to copies of the driver, up to 8 each
     set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-    set buffer_cell [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_8"}]
-    set added 0
-    while {[llength $sorted] + $added > $fanout_limit} {
-        set size [expr {min($fanout_limit, [llength $sorted] + $added - $fanout_limit + 1)}]
+    while {[llength $sorted] > $fanout_limit} {
+        set size [expr {min($fanout_limit, [llength $sorted] - $fanout_limit)}]
         set moved [lrange $sorted end-[expr {$size - 1}] end]
         set sorted [lrange $sorted 0 end-$size]
-        set pins [lmap entry $moved {
+        set copy [odb::dbInst_create $block $master "clock_split_$split_count"]
+        set copy_net [odb::dbNet_create $block "clock_split_net_$split_count"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy getFirstOutput] connect $copy_net
+        foreach entry $moved {
             set iterm [lindex $entry 1]
-            format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]
-        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] \
-            -buffer_name "clock_split_$split_count" -net_name "clock_split_net_$split_count"
-        puts [format "clock net %s: %d loads, %d moved behind clock_split_%d" [$net getName] [llength $loads] \
-            [llength $pins] $split_count]
-        incr added
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [lindex $location 0] [lindex $location 1]
+        $copy setPlacementStatus PLACED
+        puts [format "clock net %s: %d loads, %d moved to copy clock_split_%d of %s" [$net getName] [llength $loads] \
+            [llength $moved] $split_count [$driver_inst getName]]
         incr split_count
     }
 }

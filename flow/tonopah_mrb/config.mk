@@ -41,6 +41,12 @@ export GRT_ADJUSTMENTS = 0.3 0.25 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Repair slews and loads with a fifth in hand
+# Sign-off's slow corner reads 12% more wire capacitance and derates by 5%, and the spine's long rebuffered wires and
+# the east tables' data pins came out over their limits with the repair's own margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree without the partition's sink slew aim
 # At the top that aim added tree levels and put the top's own registers 0.49 ns after the partitions' on average,
 # which widened the flat clk_core window to 0.879 ns; the top's clock pins meet the slew limit without it.

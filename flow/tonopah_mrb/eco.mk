@@ -7,3 +7,6 @@ export ECO_SETUP_MARGIN = 0.15
 # Slews of long rebuffered spine wires came to 1.11 ns at sign-off's slow corner against its 1.0 ns limit, within the
 # flow's 0.85 ns on nominal wires, so the change repairs them to a tighter limit on the slow wires.
 export ECO_MAX_TRANSITION = 0.75
+# The flat timing of the AHB inputs missed hold by 0.053 ns after a 0.08 ns hold margin on nominal wires, so the
+# change aims at 0.2 ns.
+export ECO_HOLD_MARGIN = 0.2
