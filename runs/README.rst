@@ -286,3 +286,14 @@ included.
      - 0 at both levels
      - 0.614 partition
      - `signoff-4 <signoff-4.rst>`_
+   * - closure-1
+     - 69b0afb to ea2866b
+     - both
+     - GDS, electrical, slack and clock checks, flat timing
+     - met at both levels (ea2866b)
+     - 0.00
+     - met
+     - none
+     - 0 at both levels
+     -
+     - `closure-1 <closure-1.rst>`_
