@@ -1958,8 +1958,6 @@ module tonopah_mrb_tb;
     end
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
-    burst_cut_sweep(state);
-    rate_write_sweep(state);
     for (int p = 0; p < 4; p++)
       for (int c = CLASS_A; c <= CLASS_C; c++) begin
         numbers.push_back(counter_rx_frames(p, c));
@@ -1968,6 +1966,13 @@ module tonopah_mrb_tb;
         numbers.push_back(counter_tx_bytes(p, c));
       end
     all_drop_counters(numbers);
+
+    // Check the class counters of the bursts before the sweeps, whose frames
+    // take either class as the write lands and so leave the counters a range
+    check_counters(numbers);
+    progress("class counters of the bursts checked");
+    burst_cut_sweep(state);
+    rate_write_sweep(state);
     check_counters(numbers);
   endtask
 
