@@ -297,3 +297,25 @@ included.
      - 0 at both levels
      -
      - `closure-1 <closure-1.rst>`_
+   * - mutants-6
+     - c5430b0
+     - both
+     - RTL, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-6 <mutants-6.rst>`_
+   * - release-1
+     - ea2866b
+     - both
+     - GDS, make signoff from a clean checkout
+     - +0.468 partition, +0.355 top
+     - 0.00
+     - +0.080 at both levels
+     - none
+     - 0 at both levels
+     - 0.612 partition, 0.965 top (placed cell area)
+     - `release-1 <release-1.rst>`_
