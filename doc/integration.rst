@@ -1,8 +1,8 @@
 Tonopah-MRB integration notes
 =============================
 
-Tonopah-MRB is delivered as one hard block, ``tonopah_mrb``, of 6,184.32 x
-1,546.02 um. It contains four placed copies of the hardened partition
+Tonopah-MRB is delivered as one hard block, ``tonopah_mrb``, of 5,730.72 x
+1,432.62 um. It contains four placed copies of the hardened partition
 ``ringlet_port``, two in a north row and two in a south row, with the spine
 between them. Ring A's MAC faces the north edge and ring B's MAC the south edge.
 The AHB and scan pins, and every clock and reset pin but the ringlet ones,
@@ -11,8 +11,10 @@ notes tell you what the chip must provide for the block and what it must leave
 to it. The ports and registers are given in the Tonopah-MRB interface, and the
 design in the Tonopah-MRB specification.
 
-The die is 9.56 mm2, over the 7.0 mm2 that the chip allots. This is open, and
-the README states the block's sign-off status.
+The die is 8.21 mm2, over the 7.0 mm2 that the chip allots. This is open, and
+the README states the block's sign-off status. The layout figures in these
+notes (positions, straps, chains, clock tree, power and IR drop) are those of
+the release build, run release-1, commit ea2866b.
 
 Clocks
 ------
@@ -30,23 +32,23 @@ are those of the final layout.
      - source and conditions
    * - ``clk_core``
      - 125 MHz
-     - west edge, y = 745.50 um
+     - west edge, y = 688.80 um
      - from the chip's reference
    * - ``rclk0``, ``rclk1``
      - 78.125 MHz +-100 ppm
-     - north edge, x = 1,581.60 and 4,602.24 um
+     - north edge, x = 1,464.00 and 4,265.76 um
      - from each ringlet's MAC. Each may stop at any time, also in the middle of a frame, and return at any phase.
    * - ``rclk2``, ``rclk3``
      - 78.125 MHz +-100 ppm
-     - south edge, x = 1,581.60 and 4,602.24 um
+     - south edge, x = 1,464.00 and 4,265.76 um
      - as for ``rclk0`` and ``rclk1``
    * - ``hclk``
      - 50 MHz
-     - west edge, y = 747.18 um
+     - west edge, y = 690.48 um
      - fabric clock
    * - ``scan_clk``
      - 25 MHz
-     - west edge, y = 743.82 um
+     - west edge, y = 687.12 um
      - test clock, used in shift mode only
 
 All clocks are asynchronous to each other. ``clk_core`` and ``hclk`` pass a
@@ -71,33 +73,33 @@ typical and fast corners.
      - mean arrival at the port registers
    * - ``clk_core``
      - at most 5.1 ns
-     - 3.211 ns
+     - 3.129 ns
      - at most 0.7 ns
-     - 0.528 ns
-     - 3.438, 2.249 and 1.564 ns
+     - 0.508 ns
+     - 3.212, 2.117 and 1.484 ns
    * - ``rclk0`` to ``rclk3``
      - at most 4.6 ns
-     - 1.723 ns
+     - 1.797 ns
      - at most 0.5 ns
-     - 0.390 ns
-     - 1.946, 1.254 and 0.856 ns from the partition's ``rclk`` pin
+     - 0.381 ns
+     - 1.889, 1.185 and 0.789 ns from the partition's ``rclk`` pin
    * - ``hclk``
      - at most 2.7 ns
-     - 1.783 ns
+     - 0.845 ns
      - at most 0.5 ns
-     - 0.029 ns (fast corner)
-     - 2.002, 1.330 and 0.939 ns
+     - 0.028 ns
+     - 0.879, 0.569 and 0.391 ns
    * - ``scan_clk``, shift mode
      -
      -
      -
      -
-     - 3.467, 2.264 and 1.575 ns
+     - 3.240, 2.131 and 1.494 ns
 
 Within each clock the port registers lie close to their mean arrival. At the
-slow corner the largest distance is 0.178 ns on ``clk_core``, 0.159 ns on
-``rclk`` and 0.034 ns on ``hclk``, against 0.5 ns (0.6 ns on ``hclk``). In
-shift mode it is 0.292 ns against 1.2 ns.
+slow corner the largest distance is 0.114 ns on ``clk_core``, 0.225 ns on
+``rclk`` and 0.012 ns on ``hclk``, against 0.5 ns (0.6 ns on ``hclk``). In
+shift mode it is 0.114 ns against 1.2 ns.
 
 The MAC, AHB and ``port_up`` budgets count from the mean arrival at the port
 registers. When you time the chip side of such a path, take the block's
@@ -337,9 +339,9 @@ four times.
 
 The kit's flow platform gives one set of extraction rules and none by corner,
 so the slow and fast corners share one SPEF. It is the extraction that the flow
-times the final layout on. Sign-off extracts again at each corner, with wires
-about 11% above and below these, so its figures are not reproduced from this
-SPEF alone.
+times the final layout on. Sign-off extracts again at each corner, with wire
+RC 12% above and below these, so its figures are not reproduced from this SPEF
+alone.
 
 The committed constraints count each port budget from the mean clock arrival
 at the registers. They take the procedure that finds it (``at_mean_arrival``)
@@ -399,12 +401,12 @@ lockup latch, which adds no shift cycle.
      - flops in each chain
    * - 0 to 3
      - the top's own
-     - 2,948 or 2,949
+     - 2,609 or 2,610
    * - 4+4N to 7+4N
      - port N's
      - 1,332
 
-A full load therefore takes 2,949 ``scan_clk`` cycles, 118 us at 25 MHz.
+A full load therefore takes 2,610 ``scan_clk`` cycles, 104.4 us at 25 MHz.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and hold them there for the
 whole shift, because the block times them as static. Hold ``rclk0`` to
@@ -423,13 +425,13 @@ the die outline. The abstract obstructs TopMetal1 over the whole block apart
 from the supply pins.
 
 The block has one supply pair, ``VDD`` and ``VSS``. On the workload it takes
-236.2 mW at the typical corner (1.2 V), about 197 mA. Of this, 169.3 mW is taken
+249.3 mW at the typical corner (1.2 V), about 208 mA. Of this, 190.1 mW is taken
 by the four partitions and the top's SRAMs.
 
 The supply pins are TopMetal1 straps, 2.2 um wide and running north to south.
-``VDD`` straps stand every 72.96 um with their centres at x = 64.08 + 72.96 k um
-(k = 0 to 83). ``VSS`` straps stand midway between them, at x = 100.56 + 72.96 k
-um (k = 0 to 83). The partitions carry their own straps on the same tracks, but
+``VDD`` straps stand every 72.96 um with their centres at x = 55.92 + 72.96 k um
+(k = 0 to 77). ``VSS`` straps stand midway between them, at x = 92.40 + 72.96 k
+um (k = 0 to 77). The partitions carry their own straps on the same tracks, but
 these are not pins of the block, and the abstract covers them with its
 obstruction. Each track is therefore a pin in the spine and in each port band,
 as the table shows.
@@ -445,40 +447,40 @@ as the table shows.
    * - spine straps
      - ``VDD``
      - every ``VDD`` track
-     - 623.42 to 922.60
-     - 84
+     - 574.28 to 858.34
+     - 78
    * - spine straps
      - ``VSS``
-     - every ``VSS`` track except k = 41 and 83
-     - 623.83 to 922.19
-     - 82
+     - every ``VSS`` track except k = 38 and 77
+     - 574.69 to 857.93
+     - 76
    * - north port band
      - ``VDD``, ``VSS``
      - as in the spine
-     - 1,526.84 to 1,542.87 (``VDD``), 1,527.25 to 1,542.46 (``VSS``)
-     - 84, 82
+     - 1,413.85 to 1,429.47 (``VDD``), 1,413.44 to 1,429.06 (``VSS``)
+     - 78, 76
    * - south port band
      - ``VDD``, ``VSS``
      - as in the spine
-     - 3.56 to 19.18 (``VDD``), 3.15 to 18.77 (``VSS``)
-     - 84, 82
+     - 3.56 to 18.77 (``VDD``), 3.15 to 19.18 (``VSS``)
+     - 78, 76
    * - full-height straps
      - ``VSS``
-     - 3,091.92 and 6,156.24 (k = 41 and 83)
-     - 3.15 to 1,542.46
+     - 2,864.88 and 5,710.32 (k = 38 and 77)
+     - 3.15 to 1,429.06
      - 2
    * - edge and channel straps
      - ``VDD``
-     - 17.42, 31.10, 3,086.30 (two) and 6,164.30 (two)
-     - 600 to 760 um each, beside a partition row
+     - 12.86, 2,858.30 and 5,703.74, two each
+     - one beside each partition row, within 11.12 to 582.75 (south) and 850.28 to 1,421.91 (north)
      - 6
    * - edge straps
      - ``VSS``
-     - 17.42, 21.98 and 35.66
-     - 600 to 760 um each, beside a partition row
-     - 3
+     - 17.42, two
+     - one beside each partition row, 10.71 to 582.34 and 849.87 to 1,421.50
+     - 2
 
-That is 258 ``VDD`` and 251 ``VSS`` pin shapes.
+That is 240 ``VDD`` and 232 ``VSS`` pin shapes.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -498,22 +500,21 @@ points are given. The results at the workload's power are listed below.
      - ``VSS``
      - limit
    * - top
-     - all 258 and 251 pin shapes above
-     - 0.206% (2.47 mV)
-     - 0.211% (2.53 mV)
+     - all 240 and 232 pin shapes above
+     - 0.224% (2.69 mV)
+     - 0.230% (2.75 mV)
      - 1.0%
    * - partition
-     - its own 43 and 42 TopMetal1 straps
-     - 0.108% (1.30 mV)
-     - 0.082% (0.98 mV)
+     - its own 40 and 39 TopMetal1 straps
+     - 0.138% (1.65 mV)
+     - 0.090% (1.08 mV)
      - 2.0%
 
-The worst point of the top lies inside ``u_port2`` at (1,524.7, 325.4) um,
+The worst point of the top lies inside ``u_port2`` at (1,406.4, 300.8) um,
 because each partition's straps join the top's straps only at the partition's
-spine-side edge. These figures
-hold only for a chip grid that reaches every pin shape and adds no drop of its
-own. The drop in the chip's grid down to the pins comes on top of them and
-must fit within the 3% per rail.
+spine-side edge. These figures hold only for a chip grid that reaches every pin
+shape and adds no drop of its own. The drop in the chip's grid down to the pins
+comes on top of them and must fit within the 3% per rail.
 
 Feeding the straps
 ~~~~~~~~~~~~~~~~~~
@@ -522,12 +523,12 @@ Your TopMetal2 grid must connect to every ``VDD`` and ``VSS`` pin shape through
 TopVia2. A grid that comes close to the analysed feed is as follows.
 
 * One ``VDD`` and one ``VSS`` strap along each port band, inside the span that
-  both nets' pins share (y = 1,527.25 to 1,542.46 um in the north and 3.56 to
+  both nets' pins share (y = 1,413.85 to 1,429.06 um in the north and 3.56 to
   18.77 um in the south). TopMetal2 needs 2.0 um of width and 2.0 um of space,
   so two straps of about 5 um fit.
 * ``VDD`` and ``VSS`` straps across the spine on the block's own pitch of
   72.96 um, ``VSS`` 36.48 um from ``VDD``. This places four pairs within the
-  spine's 299 um, so every spine strap is fed at four points for each net.
+  spine's 284 um, so every spine strap is fed at four points for each net.
 * TopVia2 at every crossing of a strap with a pin of its own net, that is every
   72.96 um along each strap. One column of cuts (0.9 um, 1.06 um apart, 0.5 um
   enclosure) fits the 2.2 um width of a pin.
@@ -542,65 +543,37 @@ Fill and density
 ----------------
 
 The block's GDS holds filler cells but no fill shapes on Activ, GatPoly or any
-metal. The kit's density rules were run once on the final GDS of each level
-(runs, density-1). Both levels fail the kit's minimum global density on
-Activ and on every metal from Metal1 to TopMetal2. No maximum is exceeded.
+metal. The kit's density rules have not been run on the layout of run
+release-1. They were run once on an earlier and larger layout of the block
+(runs, density-1), and there both levels failed the kit's minimum global
+density on Activ and on every metal from Metal1 to TopMetal2, while no maximum
+was exceeded. The release layout holds no fill either, so expect it to fail the
+same minimums.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - global minimum
-     - partition
-     - top, partitions included
    * - Activ
      - 35%
-     - 32.25%
-     - 32.32%
    * - GatPoly
      - 15%
-     - 17.90%
-     - 17.59%
-   * - Metal1
+   * - Metal1 to Metal5
      - 35%
-     - 29.44%
-     - 29.74%
-   * - Metal2
-     - 35%
-     - 17.65%
-     - 16.70%
-   * - Metal3
-     - 35%
-     - 21.97%
-     - 21.90%
-   * - Metal4
-     - 35%
-     - 19.31%
-     - 18.20%
-   * - Metal5
-     - 35%
-     - 13.87%
-     - 15.39%
-   * - TopMetal1
+   * - TopMetal1, TopMetal2
      - 25%
-     - 5.98%
-     - 6.79%
-   * - TopMetal2
-     - 25%
-     - 0%
-     - 0%
 
-The kit also asks for 25% of each metal in every 800 x 800 um window. At the
-top, 38 Metal2 windows were found below that before the run was stopped, from
-24.7% near the west end down to 9.1% over the centre of the die (x = 2,400 to
-3,600 um). Metal1 and Activ meet their window limits.
+The kit also asks for 25% of each metal in every 800 x 800 um window. On the
+earlier layout the lowest Metal2 windows lay over the centre of the die, and
+Metal1 and Activ met their window limits.
 
 You must therefore add fill over the whole block outline, on Activ and on
 Metal1 to TopMetal1, and bring TopMetal2 over the block to at least 25% with
-your grid and fill. The most is needed over the die centre and on Metal2 to
-Metal5. Keep the kit's fill spacing to the block's wires and pins. The block's
-timing was extracted without fill, so time the block again with your fill in
-place if you fill below TopMetal2.
+your grid and fill. Expect the most to be needed over the die centre and on
+Metal2 to Metal5. Keep the kit's fill spacing to the block's wires and pins.
+The block's timing was extracted without fill, so time the block again with
+your fill in place if you fill below TopMetal2.
 
 What is not checked at the block
 --------------------------------
@@ -611,10 +584,10 @@ chip's own checks must cover it.
 * The kit's extra DRC rules, at either level. Sign-off ran the main rules only,
   as it allows for a design of over 10,000 cells. On the partition the extra
   rules ran for over 50 minutes without ending.
-* Density, apart from the single run above. The top's run was stopped after 40
-  minutes, before the window rules of Metal2 to Metal5 and the TopMetal rules
-  had finished. The partition, 604.8 um high, holds no whole 800 um window, so
-  no window rule judged it.
+* Density. The release layout was not checked, and on the earlier layout the
+  top's run was stopped after 40 minutes, before the window rules of Metal2 to
+  Metal5 and the TopMetal rules had finished. The partition, 555.66 um high,
+  holds no whole 800 um window, so no window rule can judge it.
 * The kit's own antenna deck. Antennas were checked with the technology LEF's
   rules only.
 * Simulation with delays. The netlist simulations run without cell or wire

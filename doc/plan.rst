@@ -827,13 +827,13 @@ Latency window
 ~~~~~~~~~~~~~~
 
 Every clk_core register and SRAM clock pin of both levels, taken flat, must lie
-in one latency window from 4.4 to 5.1 ns. The window ends at the insertion
-target and is as wide as the skew target. Each level could otherwise meet its
-own skew target while the two levels differ by more than 2 ns (finding R11).
-The partition's pin-to-register latency P comes from its timing views. The top
-delivers clk_core to the four partition pins at 4.75 ns - P, the middle of the
-window, and pads its own sinks at the west end, along the spine and at the
-centre into the same window.
+in one latency window that is at most 0.7 ns wide and ends by 5.1 ns. The
+window ends at the insertion target and is as wide as the skew target. Each
+level could otherwise meet its own skew target while the two levels differ by
+more than 2 ns (finding R11). The partition's pin-to-register latency P comes
+from its timing views. The top delivers clk_core to the four partition pins at
+the time that puts the partitions' registers in the window, and pads its own
+sinks at the west end, along the spine and at the centre into the same window.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -1049,7 +1049,7 @@ floorplan, with scan flops and tie cells in place.
      - utilization at the start of placement, after placement
    * - partition, each
      - 27,000
-     - 26,762
+     - 26,757
      - 0.532 mm2
      - 0.586 mm2, 0.679 mm2
      - 2,825.76 x 555.66 um
@@ -1063,7 +1063,7 @@ floorplan, with scan flops and tie cells in place.
      - 63.4%, 67.1%
    * - block, flat
      - 128,000
-     - 134,761
+     - 134,741
      - 2.958 mm2
      - 2.743 mm2, 3.176 mm2
      - 5,730.72 x 1,432.62 um, 8.21 mm2
