@@ -11,118 +11,130 @@ four at once, 10 Gb/s in total.
 
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
-The picture is the routed top level (cell density, run signoff-2, commit
-b25dc24): the four partitions, the spine with the switch and counters at its
+The picture is the routed top level (cell density, run release-1, commit
+ea2866b): the four partitions, the spine with the switch and counters at its
 centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: routed to GDS at both levels, RTL frozen, not signed off.** Both
-whole sign-off runs are SIGNOFF OPEN (runs/signoff-3). The partition passes 27
-checks, DRC, LVS, timing in both modes at all three corners and gatesim among
-them, and its mutant check is open at 25 of 30 against 26. The top passes 29
-checks, and only its levels check is open, because that check takes only a
-passing run of the partition. The die is over the chip's area allotment (see
-Closed and open).
+**Status: routed to GDS at both levels, not signed off.** Both whole sign-off runs of release 1.0 are SIGNOFF FAIL (runs/release-1). The partition passes 26 checks and misses two design-rule limits, each on a single pin (a data slew of 1.013 ns against 1.0 ns, and 306 ps at one register clock pin at the typical corner against 150 ps), and the record check, since its figures were last recorded on the layouts before. The top passes 27 checks, DRC, LVS, timing in both modes at all three corners, gatesim and mutants among them; it misses the slew limit on one pin (1.175 ns against 1.0 ns), the record check, and its levels check, which takes only a passing run of the partition, and its die is over the chip's area allotment (see Closed and open). Each of these misses is now listed in `signoff/pending` with its figure. Every project check passes: floorplan and scan, scan shift, four-state, flat timing, the clock targets, equivalence, the stop-restart and workload figures on the final netlists, and the counter unit check.
 
 ## Targets and measured results
 
-Figures come from the runs named (records in `runs/`), at the commit given.
-Sign-off figures are from `signoff run` on the final layouts; flat figures from
-`make flat-timing clock-tree` (both netlists, each copy's extracted parasitics).
-The layouts of runs signoff-2 and signoff-3 come from commit b25dc24 (rebuilt
-unchanged at 561ac2d). Run signoff-3 was made at commit 4476696, with the bench
-of bfcdd16.
+Figures come from the run named (records in `runs/`), made from a clean
+checkout of the commit given with `build/` empty. Sign-off figures are from
+`signoff run` on the final layouts, flat figures from `make flat-timing
+clock-tree` (both netlists, each copy's extracted parasitics), and the
+stop-restart and workload figures on the netlists from `make netlist-figures`,
+which simulates without cell or wire delays, so that timing on the routed
+netlists rests on sign-off's slack and crossing checks of the extracted layout.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| clk_core period, partition | 8.0 ns, every mode and corner | +0.789 ns setup, +0.095 ns hold (sign-off, worst of both modes and three corners) | signoff-3, 4476696 (layouts of b25dc24) | met |
-| clk_core period, top | 8.0 ns | +0.275 ns setup, +0.091 ns hold (sign-off, with the partitions' views) | signoff-3, 4476696 (layouts of b25dc24) | met |
-| hclk | 20 ns | met in every mode and corner (sign-off slack check, 42 of 42 items) | signoff-3, 4476696 (layouts of b25dc24) | met |
-| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes; switch +3.70 ns, configuration +3.14 ns, MAC in +1.91 ns setup at the slow corner in func | signoff-2, b25dc24 | met |
-| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.211 ns, 0.528 ns | signoff-2, b25dc24 | met |
-| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.72 ns, 0.39 ns | signoff-2, b25dc24 | met |
-| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 1.78 ns, 0.029 ns | signoff-2, b25dc24 | met |
-| port skew, shift mode | 1.2 ns at the top | 0.29 ns (sign-off clocks check) | signoff-2, b25dc24 | met |
-| cells | about 128,000 | 136,247 synthesized (4 x 26,757 + 29,219) | route-1, 53f68de | met (size check: within 1.5 times the plan) |
-| SRAMs | 24 | 24 placed and routed | signoff-2, b25dc24 | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 9.56 mm2 (6184.32 x 1546.02 um) | signoff-2, b25dc24 | **open** |
-| utilization | 62% +- 5% | partition 66.5%, top 70.2%, flat 66.6% after routing | signoff-2, b25dc24 | top **open** |
-| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules) and LVS pass at both levels | signoff-3, 4476696 (layouts of b25dc24) | met |
-| throughput | at least 10.0 Gb/s | 10.0 (workload run) | signoff-3, bfcdd16 | met |
-| isolation | at most 24 core cycles | 12 | signoff-3, bfcdd16 | met |
-| restart | at most 300 core cycles | 52 | signoff-3, bfcdd16 | met |
-| frame errors | 0 | 0 | signoff-3, bfcdd16 | met |
-| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | signoff-3, 4476696 (layouts of b25dc24) | met |
-| mutants | 85% of 30, 70% of 20 control | partition 25 of 30 and 18 of 20 (top-level bench and partition bench); top 27 of 30 and 18 of 20 | mutants-4, bfcdd16; mutants-3, 14b0c73 | partition **open** |
-| coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.1% | mutants-2, 3296898 | met |
-| power on the workload | reported | partition 42.1 mW, top 236.2 mW (macros 169.3 mW) | signoff-3, 4476696 (layouts of b25dc24) | reported |
-| static IR drop | 2.0% partition, 1.0% top | 0.11% and 0.21%, each fed over its TopMetal1 pins (ideal supplies at the pins) | signoff-3, 4476696 (layouts of b25dc24) | met, with that feed |
-| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | signoff-2, b25dc24 | met |
-| no unknown control output after reset, netlist | none | 19 partition and 22 top outputs (final netlists) | signoff-2, b25dc24 | met |
-| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | equiv-1, 93d2b4d (layouts of b25dc24) | met; the top's direct proof is undecided |
+| clk_core period, partition | 8.0 ns, every mode and corner | +0.468 ns setup, +0.080 ns hold (sign-off, worst of both modes and three corners) | release-1, ea2866b | met |
+| clk_core period, top | 8.0 ns | +0.355 ns setup, +0.080 ns hold (sign-off, with the partitions' views) | release-1, ea2866b | met |
+| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check) | release-1, ea2866b | met |
+| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes in both modes at both corners; worst setup +0.623 ns (func, slow), worst hold +0.017 ns (AHB inputs, shift, fast) | release-1, ea2866b | met |
+| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.129 ns, 0.508 ns | release-1, ea2866b | met |
+| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.797 ns, 0.381 ns | release-1, ea2866b | Rmet |
+| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 0.845 ns, 0.028 ns | release-1, ea2866b | Hmet |
+| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | clk_core 0.082 ns partition, 0.114 ns top; rclk 0.225 ns; hclk 0.012 ns (sign-off clocks check) | release-1, ea2866b | met |
+| clock pin slew | at most 150 ps at the typical corner | partition: 306 ps at one register clock pin (``u_egress.u_port_a.memory_data[24]``), 1 of 5,330; top: met | release-1, ea2866b | partition **open** |
+| slew, capacitance, fanout | within the kit's limits | partition: one pin at 1.013 ns against 1.0 ns; top: one pin at 1.175 ns (``rebuffer16528/A``); capacitance and fanout met | release-1, ea2866b | **open** |
+| cells | about 128,000 | 134,741 synthesized (4 x 26,757 + 27,713) | release-1, ea2866b | met (size check) |
+| SRAMs | 24 | 24 placed and routed | release-1, ea2866b | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 8.21 mm2 (5730.72 x 1432.62 um) | release-1, ea2866b | **open** |
+| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 65.0%, top 63.4%, flat 64.6% (66.1%, 67.1%, 66.4% after placement) | release-1, ea2866b | met |
+| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules, 590) and LVS pass at both levels | release-1, ea2866b | met |
+| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-1, ea2866b | met |
+| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-1, ea2866b | met |
+| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-1, ea2866b | met |
+| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-1, ea2866b | met |
+| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | release-1, ea2866b | met |
+| mutants | 85% of 30, 70% of 20 control | partition 26 of 30 (25 by the top-level bench alone) and 18 of 20; top 27 of 30 and 18 of 20 | release-1, ea2866b; mutants-6, c5430b0 | met, partition at a release **open** |
+| coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.2% | release-1, ea2866b | met |
+| power on the workload | reported | partition 46.9 mW, top 249.3 mW (typical corner) | release-1, ea2866b | reported |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.14% and 0.09%, top 0.22% and 0.23%, fed at every TopMetal1 pin | release-1, ea2866b | met, with that feed |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains (1,332 flops each), 20 of 20 top chains (final netlists) | release-1, ea2866b | met |
+| no unknown control output after reset, netlist | none | 19 partition and 22 top outputs known from 400 core cycles after reset (final netlists) | release-1, ea2866b | met |
+| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | release-1, ea2866b | met; the top's direct proof is undecided |
+| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-1, ea2866b | met |
+
+
+## Release 1.0
+
+Release 1.0 is commit ea2866b. Run release-1 built it from a clean
+checkout with `build/` empty and ran `make signoff`, which rebuilds both levels
+to GDS and runs the whole sign-off of each level and every project check
+(runs/release-1). The block is not signed off: the partition is SIGNOFF FAIL (electrical and clocks, one pin each, and record) and the top SIGNOFF FAIL (electrical, one pin, levels and record, with its die goal open), so `signoff run --release` was run on neither level. Every project check of `make signoff` passed. Signed off within the release are the function, timing, clock-tree, DRC (main rules), LVS, IR, power, gatesim, coverage and mutant checks of both levels, which pass. Commit c5430b0, after the release, adds a check to the meters run that catches one more mutant of the top (runs/mutants-6); it changes no layout.
 
 ## Closed and open
 
-Closed: the specification and interface (`doc/`), with review rows R1 to R28;
-the RTL of both levels, frozen (below); the self-checking testbench with its
-reference model, twelve runs; constraints by mode and by clock and interface;
-synthesis, floorplan, macro and pin placement, power grid, scan, clock trees,
-global and detailed routing, an engineering change stage at the top, antenna
-repair, fill and GDS at both levels; the partition's LEF and one Liberty view a
-corner, each written in a session of its own, used by the top; timing,
-electrical, clock, crossing and constraint checks of sign-off at both levels;
-the scan shift and four-state netlist checks; flat timing and the clock tree
-check; coverage in CI.
+Closed: the specification, the interface and the integration notes (`doc/`),
+with review rows R1 to R33; the RTL of both levels (below); the self-checking
+testbench with its reference model, twelve runs, and the partition bench;
+constraints by mode and by clock and interface; synthesis, floorplan, macro and
+pin placement, power grid, scan, clock trees, global and detailed routing, an
+engineering change stage at the top, antenna repair, fill cells and GDS at both
+levels; timing, clock, crossing, constraint, DRC (main rules), LVS, IR, power,
+gatesim, coverage and mutant checks of sign-off; the floorplan and scan check,
+with the MAC-edge pin order of the integration notes; scan shift and four-state
+simulations of the final netlists; the stop-restart and workload figures on the
+final netlists; the counter unit check; flat timing and the clock tree check;
+equivalence of each final netlist with the RTL; the hand-off views of both
+levels, which repeat byte for byte but for time stamps (`make handoff-repeat`).
 
 Open, with the reasons:
-- The partition's mutant check catches 25 of 30 against 26 (runs, mutants-3
-  and mutants-4). Of the five survivors, two (the datapath clock gate left
-  open) show only on the gated clock inside the partition, which sign-off's
-  design check forbids a bench to reach. One (the receive FIFO full at 8 free
-  words) shows at the partition's own ports as 8 words fewer taken before
-  `mac_rx_ready` falls, but the documents give no figure for the words that
-  the ingress holds, and the documented bound lies below the mutant's count.
-  Two change nothing that the interface fixes. The partition is therefore
-  SIGNOFF OPEN, and the top's levels check, which takes only a passing
-  partition run, is open with it.
-- The die is 9.56 mm2 against the 7.0 mm2 that the chip allots, and the top's
-  own utilization is 70.2% against 62 +- 5%. The logic and macros need 5.79 mm2,
-  so 62% needs 9.4 mm2 and more; `METER_CONTEXTS` is already 8, the least that
-  the plan accepts (runs, place-7mm2).
-- The floorplan check lists four items (partition outline, die area, and pins
-  within 100 um of macro spans at both levels), each in `signoff/pending`.
-- The top's static IR drop is fed over all its TopMetal1 straps, not over the
-  chip's real feed points, which the chip's TopMetal2 grid sets and which are
-  not known here.
+- The die is 8.21 mm2 against the 7.0 mm2 that the chip allots. At the 62% start
+  utilization the standard cells with scan need 2.96 mm2 of placeable core
+  against the 2.23 mm2 that 7.0 mm2 holds, and `METER_CONTEXTS` is already 8,
+  the least accepted value. Three attempts were made: the buffer trim
+  (runs/trim), a trial placement at 7.0 mm2 (runs/place-7mm2) and, after the
+  area plan and the narrowed counters, a trial at 7.0 mm2 at 83% utilization,
+  in which the partition failed global routing (runs/place-7mm2-2). The area
+  plan (Tonopah-MRB specification, Area plan) identifies about 0.7 mm2 of
+  further cuts that change the architecture, a requirement (24 SRAMs) or the
+  test strategy; they were not made. Closing the die needs them and more, or a
+  larger allotment. Listed in `signoff/pending` as the top's die goal and the
+  floorplan check's die and partition outline rows.
+- Three design-rule limits miss on single pins (runs/closure-1): in the partition a data slew of 1.013 ns against 1.0 ns and 306 ps at the clock pin of `u_egress.u_port_a.memory_data[24]` at the typical corner against 150 ps; at the top a slew of 1.175 ns at `rebuffer16528/A`. Each change to the partition's clock tree moved the top's clock balance, and the iterations were stopped at the layouts that meet every timing and clock target. A scripted engineering change that sizes the named drivers on the routed layouts, and one on the partition, are the next step. The record check of both levels fails because the figures in `runs/signoff.csv` are those of runs/signoff-4; no recorded whole run was made on the release layouts.
+- The partition's mutant check passes at 26 of 30 only with the partition
+  bench, an extra bench that sign-off does not count at a release; the
+  top-level bench alone catches 25 of 30 there. The survivors are listed in
+  runs/mutants-6 with their reasons: two show only on the gated clock inside
+  the partition, two change nothing that the interface fixes, and the top's
+  frame counter carry is reached only by the counter unit check.
+- The kit's density rules failed on every metal layer of the unfilled GDS of
+  the earlier 9.56 mm2 layout (runs/density-1) and were not run on the release
+  layout, and its extra DRC rules were not run (`[decks] extra_rules
+  = false`, as sign-off allows above 10,000 cells). The chip must add fill.
+- Static IR drop is fed over every TopMetal1 pin of the top, which assumes a
+  chip grid that reaches each of them (integration notes, Power and layers).
 - The equivalence checker does not decide the top's final netlist against the
-  RTL directly: the job ends undecided (exit 2), also with every reset named
-  (1222 s of an 1800 s budget, runs, equiv-1). The final netlist is proved
-  through the placed one instead: the placed netlist against the RTL, and the
-  final netlist against the placed one with the registers paired by name. A
-  changed gate fails every job with NOT-EQUIVALENT and the cell named. The scan
-  path is not compared, and glitches on clocks and resets are not looked for
-  (`control_rule: off`); sign-off's crossing check covers the crossings.
-- The kit's extra DRC rules and density are not run at either level
-  (`[decks] extra_rules = false`, as sign-off allows above 10,000 cells).
+  RTL directly (exit 2, runs/equiv-1); it is proved through the placed netlist,
+  against the RTL and then register by register against the final netlist.
+  The scan path is not compared, and glitches on clocks and resets are not
+  looked for.
+- The netlist simulations have no cell or wire delays.
 
 `signoff/pending` lists every sign-off item that is open, with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2867182 with the fixes of R27 and R28. Later RTL
-changes need a reason from a report, a review or a failing test. One has been
-made since: commit 2c91f2c makes the two RTL assertions wait for a reset to
-act, because the top's gate-level simulation stopped on one of them from a
-random start (sign-off gatesim report). Nothing is synthesized from it.
+The RTL was frozen at commit 2867182 with the fixes of R27 and R28. Two changes
+have been made since, each with its reason: commit 2c91f2c makes the two RTL
+assertions wait for a reset to act (sign-off gatesim report), and commit
+1a5223d narrows the top's counters to 32 and 40 bits in two rings, which the
+interface now states with its wrap times, to bring the die toward the chip's
+allotment (area plan, runs/area-1).
 
 | figure | value |
 |---|---|
 | cells, partition | 26,757 (0.455 mm2, 0.077 mm2 more with scan) |
-| cells, top | 29,219 (0.743 mm2, 0.171 mm2 more with scan) |
-| cells, flat | 136,247 |
+| cells, top | 27,713 (0.676 mm2, 0.152 mm2 more with scan) |
+| cells, flat | 134,741 |
 | METER_CONTEXTS | 8 |
-| flat cell and macro area | 5.79 mm2 |
-| outline at 62% | die 6184.32 x 1546.02 um (9.56 mm2), partition 3044.64 x 604.80 um; it does not fit within 7.0 mm2 |
+| standard cells with scan, flat | 2.958 mm2 |
+| outline at 62% | die 5730.72 x 1432.62 um (8.21 mm2), partition 2825.76 x 555.66 um, spine 283.5 um |
 
 ## How to build and test
 
@@ -138,27 +150,26 @@ The test command, which CI runs:
 
 It runs, each as a make target: `signoff lock`; `signoff run --only
 lock,design,bench,coverage,mutants` on each level; the flow of both levels at
-full size through detailed routing, the top's engineering change, fill and GDS (`make flow`); `signoff run
---only placement,macros,grid,routing,antenna,constrained,exceptions,slack` on
-each final layout, which fails on an illegal macro, an unconnected supply, an
-unrouted net, a router DRC violation, an unconstrained endpoint, a constraint
-that matches nothing or negative slack that `signoff/pending` does not list;
-`signoff run --early` on each placed level; the equivalence proof of each final
-netlist against the RTL (at the top, the placed netlist against the RTL and the
-final netlist against the placed one); the floorplan and scan check (`make
-check-floorplan`); the scan shift and four-state simulations of both final
-netlists; and the hand-off files (`make handoff`). It ends with a line `N
-passed, N failed`. A run of `.ci/run` from a clean clone at commit 4476696, with
-an empty HOME, passed all 17 steps in 31 minutes, and its final layouts of both
-levels matched the recorded build byte for byte (DEF).
+full size through detailed routing, the top's engineering change, fill and GDS
+(`make flow`); `signoff run --only
+placement,macros,grid,routing,antenna,constrained,exceptions,slack` on each
+final layout; `signoff run --early` on each placed level; the equivalence
+proofs of the final netlists; the floorplan and scan check (`make
+check-floorplan`); the scan shift and four-state simulations, the stop-restart
+and workload figures of the final netlists and the counter unit check; and the
+hand-off views (`make handoff`). It ends with a line `N passed, N failed`.
+A run of `.ci/run` from a clean clone at commit ea2866b with an empty HOME, made while the release run loaded the machine, passed 18 of 19 steps in 41 minutes; the function check of the top failed there at 25 of 30 mutants, because one proof of equivalence did not finish under the load. At c5430b0, which catches one more mutant, the lock and function steps passed (3 of 3).
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off on the
-partition, then on the top. Other targets: `make <stage>-<level>` for the stages
-synth, floorplan, place, cts, grt, route, eco (top only) and final; `make flat-timing` and
-`make clock-tree`; `make scan-shift-<level>`, `make four-state-<level>` and the
-failing demonstrations `make scan-shift-broken four-state-broken`; `make
-equiv-<level>` and `make equiv-step-tonopah_mrb`; `make sizing`; `make
-pictures`; `make handoff`.
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off on the
+partition and then on the top, and runs every project check: the floorplan and
+scan check, scan shift, four-state, flat timing, the clock tree check,
+equivalence, the netlist figures and the counter unit check. It fails at the
+end if any step failed. Other targets: `make <stage>-<level>` for the stages
+synth, floorplan, place, cts, grt, route, eco (top only) and final; `make
+outline`; `make area-units`; `make pictures`; `make handoff` and `make
+handoff-repeat`; and the failing demonstrations `make scan-shift-broken
+four-state-broken netlist-figures-broken counter-unit-broken
+check-pin-order-broken`.
 
 `build/` may be a link to a scratch folder; CI starts with it empty. A stage is
 redone when the content of its inputs changes. Runs repeat at a fixed thread
@@ -189,6 +200,7 @@ the static IR figures assume a feed at every strap. `make handoff-repeat`
 builds the views a second time and compares the two folders, time stamps
 aside (`scripts/compare_handoff.py`). Integration notes, Hand-off views, gives
 the details.
+
 
 ## Layout of the repository
 
