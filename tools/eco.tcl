@@ -1,9 +1,11 @@
 # Engineering change on the routed layout
 
+set ::env(CORNERS) $::env(ECO_CORNERS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(REREAD_CONSTRAINTS_TCL)
 reread_constraints $::env(FLOW_SDC_FILE)
+source $::env(ECO_LIMITS_TCL)
 
 # Take the filler cells out, so that repair cells find room
 set fillers 0
@@ -15,20 +17,43 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $fillers filler cells taken out"
 
-# Hold slews to the change's own limit, where the level sets one
-if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
-    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+if {$::env(ECO_REPAIR_TIMING)} {
+    # Hold slews to the change's own limit, where the level sets one
+    if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
+        set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+    }
+
+    # Repair setup on wires extracted with sign-off's slow capacitance
+    # Every failing end counts, and a round stays for any gain, since the worst ends are memory reads that sizing
+    # cannot speed up. Hold waits for the nominal wires, on which the fast corner is no slower than sign-off's.
+    repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains \
+        -repair_args {-repair_tns 100} -extract_args [list -ext_model_file $::env(ECO_RULES)]
+
+    # Repair hold on the nominal wires
+    set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 0.08}]
+    repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    reread_constraints $::env(FLOW_SDC_FILE)
 }
 
-# Repair setup on wires extracted with sign-off's slow capacitance
-# Every failing end counts, and a round stays for any gain, since the worst ends are memory reads that sizing
-# cannot speed up. Hold waits for the nominal wires, on which the fast corner is no slower than sign-off's.
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains \
-    -repair_args {-repair_tns 100} -extract_args [list -ext_model_file $::env(ECO_RULES)]
-
-# Repair hold on the nominal wires
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 0.08}]
-repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Mend every pin over a design-rule limit at its driver, whether or not timing gains
+# Each round resizes or buffers the drivers, then places the changed cells and routes the changed nets.
+eco_read_parasitics
+set targets [eco_limit_targets round_0]
+eco_print_targets "pins over the aims" $targets
+eco_report_slack before
+for {set round 1} {$round <= $::env(ECO_LIMIT_ROUNDS) && [llength $targets] > 0} {incr round} {
+    follow_edits
+    eco_mend_targets $targets $round
+    set outcome [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    puts "eco: round $round routed: $outcome"
+    global_route -end_incremental
+    eco_read_parasitics
+    set targets [eco_limit_targets round_$round]
+    eco_print_targets "pins over the aims after round $round" $targets
+}
+eco_print_targets "pins left over the aims" $targets
+eco_report_slack after
+reread_constraints $::env(FLOW_SDC_FILE)
 
 # Fill the rows again and save the layout for the final stage
 filler_placement $::env(FILL_CELLS)
