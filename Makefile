@@ -141,7 +141,7 @@ $(ECO_RULES): flow/common/scale_rules.py
 	$(PYTHON) flow/common/scale_rules.py --factor $(ECO_CAPACITANCE_FACTOR) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $@
 
 # Stage whose layout the final stage takes: the router's, or the engineering change's where a level has one
-ringlet_port_ROUTED_STAGE = route
+ringlet_port_ROUTED_STAGE = eco
 tonopah_mrb_ROUTED_STAGE = eco
 
 define flow_rules

@@ -69,3 +69,18 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports: the project's own stage reports replace the flow's metrics
 export SKIP_REPORT_METRICS = 1
+
+# Engineering change after routing, where a level has one (its eco.mk)
+# Every pin over a slew, capacitance or fanout limit at the slow corner, and every register clock pin over the
+# clock slew limit at the typical corner, is mended at its driver, whether or not timing gains. The aims lie a tenth
+# inside sign-off's limits of 1.0 ns and 150 ps, since the change's extraction read the partition's worst data and
+# clock pins 0.8% and 0.7% away from sign-off's. Three rounds leave room for a mend that moves a neighbour.
+export ECO_LIMITS_TCL = $(FLOW_DIR)/common/eco_limits.tcl
+# The change also loads the typical corner, at which sign-off holds the clock pins' slew
+export ECO_CORNERS = slow typ fast
+export ECO_REPAIR_TIMING ?= 1
+export ECO_SLEW_AIM = 0.9
+export ECO_CLOCK_SLEW_AIM = 0.135
+export ECO_LIMIT_ROUNDS = 3
+export ECO_BUFFER = sg13g2_buf_4
+export ECO_CLOCK_BUFFER = sg13g2_buf_8

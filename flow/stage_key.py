@@ -30,8 +30,11 @@ OWN_STAGES = {
     "ABSTRACT_SDC_FILE": [],
     "REREAD_CONSTRAINTS_TCL": ["cts", "route"],
     "SCAN_CLOCK_BALANCE": ["cts"],
-    "ECO_SETUP_MARGIN": ["eco"],
+    "CTS_SINK_REACH": ["cts"],
 }
+
+# The engineering change's own settings (ECO_*) apply to its stage alone
+OWN_PREFIXES = {"ECO_": ["eco"]}
 
 
 def read_stages(path):
@@ -99,7 +102,13 @@ def main():
     for name in sorted(values):
         if IGNORED.match(name):
             continue
-        applies = stages[name] if name in OWN_STAGES else stages.get(name) or STAGES
+        prefix_stages = next((value for prefix, value in OWN_PREFIXES.items() if name.startswith(prefix)), None)
+        if name in OWN_STAGES:
+            applies = stages[name]
+        elif prefix_stages is not None:
+            applies = prefix_stages
+        else:
+            applies = stages.get(name) or STAGES
         if args.stage in applies:
             digest.update(name.encode())
             digest_value(values[name], digest)

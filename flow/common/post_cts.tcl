@@ -105,6 +105,116 @@ if {[info exists ::env(SCAN_CLOCK_BALANCE)] && [llength $::env(SCAN_CLOCK_BALANC
     puts [format "scan clock balance: %d delay cells on %s/A1, %.3f ns left" $count $short_mux $gap]
 }
 
+# Move stray register clock pins to the nearest leaf of their own tree
+# The tree builder clusters sinks without regard to macros. A register in the strip under the south queues was
+# put on a leaf above the macro row, 258 um away round the macro, where its routed clock pin came to 306 ps at the
+# typical corner against the 150 ps limit. A register pin further than CTS_SINK_REACH (um) from its leaf driver
+# joins the nearest leaf that has the same root, depth and polarity and room under the fanout limit, so that its
+# latency stays that of its own level.
+proc clock_branch {inst} {
+    set depth 0
+    set inversions 0
+    set net NULL
+    while {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+        incr depth
+        if {$kind eq "inv"} {
+            incr inversions
+        }
+        set net [[$inst findITerm A] getNet]
+        set upper {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upper [$iterm getInst]
+            }
+        }
+        if {$upper eq {}} {
+            break
+        }
+        set inst $upper
+    }
+    return [list [$net getName] $depth [expr {$inversions % 2}]]
+}
+
+proc tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+set fanout_limit 8
+if {[info exists ::env(CTS_SINK_REACH)] && $::env(CTS_SINK_REACH) ne ""} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(CTS_SINK_REACH) * $unit}]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver {}
+        set registers {}
+        set load_count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr load_count
+                if {![tree_cell [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
+                    lappend registers $iterm
+                }
+            }
+        }
+        if {$driver eq {} || ![tree_cell $driver] || $registers eq {}} {
+            continue
+        }
+        dict set leaves [$net getName] [dict create net $net branch [clock_branch $driver] \
+            location [$driver getLocation] loads $load_count registers $registers]
+    }
+
+    set moved 0
+    dict for {name leaf} $leaves {
+        lassign [dict get $leaf location] driver_x driver_y
+        foreach iterm [dict get $leaf registers] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $reach} {
+                continue
+            }
+
+            # Nearest leaf of the same branch with room
+            set best {}
+            set best_distance $distance
+            dict for {other candidate} $leaves {
+                if {$other eq $name || [dict get $candidate branch] ne [dict get $leaf branch] \
+                        || [dict get $candidate loads] >= $fanout_limit} {
+                    continue
+                }
+                lassign [dict get $candidate location] other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq {} || $best_distance > $reach} {
+                puts [format "clock sink %s/%s: %.1f um from its driver, no leaf of its branch within reach" \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$distance / double($unit)}]]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [dict get $leaves $best net]
+            dict set leaves $best loads [expr {[dict get $leaves $best loads] + 1}]
+            dict set leaves $name loads [expr {[dict get $leaves $name loads] - 1}]
+            puts [format "clock sink %s/%s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] \
+                [[$iterm getMTerm] getName] [expr {$distance / double($unit)}] $name $best \
+                [expr {$best_distance / double($unit)}]]
+            incr moved
+        }
+    }
+    puts "clock sinks moved to a nearer leaf: $moved"
+    if {$moved > 0} {
+        estimate_parasitics -placement
+    }
+}
+
 # Split clock nets whose driver passes the kit's fanout limit
 # The copies of a clock inverter that are made next to their registers can all hang from one buffer of the tree,
 # which then drives more than the 8 loads that the design rules allow. A copy of that buffer, fed from the same net,

@@ -20,6 +20,14 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ringlet_port/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/ringlet_port/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/ringlet_port/pdn.tcl
 
+# Clock tree: registers further than this from their leaf driver join a nearer leaf of their branch (post_cts.tcl)
+# Of 5,330 register clock pins, 11 lay over 100 um from their leaf driver and one over 150 um, at 258 um round a
+# queue macro, and that one was the only clock pin over the slew limit after routing.
+export CTS_SINK_REACH = 150
+
 # Routing: Metal1 to Metal5, with the grid on Metal5 and TopMetal1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Engineering change after routing
+include $(FLOW_DIR)/ringlet_port/eco.mk

@@ -12,6 +12,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS += $(PORT_ABSTRACT_DIR)/ringlet_port.lef
 export ADDITIONAL_SLOW_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PORT_ABSTRACT_DIR)/ringlet_port_typ.lib
 export ADDITIONAL_GDS += $(PORT_GDS)
 
 # Outline from synthesized area (FLOORPLAN_OUTLINE, written by flow/outline.py)

@@ -1,0 +1,265 @@
+# Design-rule limits of the routed layout
+
+# Resistance of each cut layer as the technology LEF states it
+# The platform's wire settings put the vias at a tenth of that, and sign-off extracts with the LEF's values.
+proc eco_cut_resistances {} {
+    set stream [open $::env(TECH_LEF)]
+    set text [read $stream]
+    close $stream
+    set resistances {}
+    foreach {whole name body} [regexp -all -inline -lineanchor {^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\M} $text] {
+        if {[regexp -lineanchor {^\s*TYPE\s+CUT\s*;} $body] \
+                && [regexp -lineanchor {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            dict set resistances $name $ohms
+        }
+    }
+    return $resistances
+}
+
+# Read each corner from a parasitics file of its own
+# Sign-off extracts once with the kit's nominal rules and the LEF's via resistances, and reads the slow corner
+# with 12% more wire capacitance and the typical corner as extracted.
+proc eco_read_parasitics {} {
+    set folder $::env(RESULTS_DIR)
+    set tech [ord::get_db_tech]
+    set held {}
+    dict for {name ohms} [eco_cut_resistances] {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            dict set held $name [$layer getResistance]
+            $layer setResistance $ohms
+        }
+    }
+    catch {define_process_corner -ext_model_index 0 X}
+    extract_parasitics -ext_model_file $::env(ECO_RULES)
+    write_spef $folder/eco_slow.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $folder/eco_nominal.spef
+    dict for {name ohms} $held {
+        [$tech findLayer $name] setResistance $ohms
+    }
+    read_spef -corner slow $folder/eco_slow.spef
+    foreach corner $::env(CORNERS) {
+        if {$corner ne "slow"} {
+            read_spef -corner $corner $folder/eco_nominal.spef
+        }
+    }
+}
+
+# Read the rows of a violator report as {check pin limit value}
+# A row that the pattern does not take stops the stage, since a pin left out would pass unseen.
+proc eco_read_violators {file} {
+    set rows {}
+    set check {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value]} {
+            if {$check eq {}} {
+                close $stream
+                error "eco: violator row before its heading in $file: $line"
+            }
+            lappend rows [list $check $pin $limit $value]
+        } elseif {[string match *VIOLATED* $line]} {
+            close $stream
+            error "eco: unread violator row in $file: $line"
+        }
+    }
+    close $stream
+    return $rows
+}
+
+# Find every pin over a limit: slew, capacitance and fanout at the slow corner, and register clock pins over the
+# clock slew limit at the typical corner
+# Data slews are held ECO_SLEW_AIM below the limit and clock pins ECO_CLOCK_SLEW_AIM, because the change's
+# extraction and sign-off's differ by a few percent. Rows are {check corner pin limit value}.
+proc eco_limit_targets {tag} {
+    set folder $::env(RESULTS_DIR)
+    set targets {}
+
+    set_max_transition $::env(ECO_SLEW_AIM) [current_design]
+    set_max_transition -clock_path $::env(ECO_SLEW_AIM) [all_clocks]
+    set_max_transition -data_path $::env(ECO_SLEW_AIM) [all_clocks]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 -scenes slow > $folder/eco_${tag}_slow.rpt
+    foreach row [eco_read_violators $folder/eco_${tag}_slow.rpt] {
+        lassign $row check pin limit value
+        lappend targets [list $check slow $pin $limit $value]
+    }
+
+    set_max_transition -clock_path $::env(ECO_CLOCK_SLEW_AIM) [all_clocks]
+    report_check_types -max_slew -violators -digits 4 -scenes typ > $folder/eco_${tag}_typ.rpt
+    foreach row [eco_read_violators $folder/eco_${tag}_typ.rpt] {
+        lassign $row check pin limit value
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin ne {} && [get_property $sta_pin is_register_clock]} {
+            lappend targets [list clock typ $pin $limit $value]
+        }
+    }
+    return $targets
+}
+
+# Print the targets with their figures
+proc eco_print_targets {title targets} {
+    puts "eco: $title: [llength $targets] pins"
+    foreach target $targets {
+        lassign $target check corner pin limit value
+        puts [format "eco:   %-11s %-4s %-60s %8.3f (aim %.3f)" $check $corner $pin $value $limit]
+    }
+}
+
+# Driver of the net on a pin: an instance pin, a port, or {} for a pin that drives nothing
+proc eco_driver {pin} {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq {}} {
+        return [list port $pin]
+    }
+    if {[get_property $sta_pin direction] eq "output"} {
+        return [list pin $sta_pin]
+    }
+    set net [get_nets -quiet -of_objects $sta_pin]
+    if {$net eq {}} {
+        return {}
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$drivers ne {}} {
+        return [list pin [lindex $drivers 0]]
+    }
+    set ports [get_ports -quiet -of_objects $net]
+    if {$ports ne {}} {
+        return [list port [get_full_name [lindex $ports 0]]]
+    }
+    return {}
+}
+
+# Larger cells of the same function, smallest first, as {cell drive}
+proc eco_larger_cells {cell_name} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base drive]} {
+        return {}
+    }
+    set cells {}
+    foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other_drive] || $other_drive <= $drive} {
+            continue
+        }
+        if {[lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} {
+            continue
+        }
+        lappend cells [list $name $other_drive]
+    }
+    return [lsort -integer -index 1 $cells]
+}
+
+# Location of an instance pin's cell in microns
+proc eco_location {sta_pin} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $sta_pin]]]
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+}
+
+# Mend each target at its driver: a larger cell where one gives the needed drive, else a buffer
+# A slew or load over its aim asks for the drive to grow by the ratio of the figure to the aim, with a fifth more
+# for the wire. A driver that cannot grow (a port, a macro, a held cell or the largest of its kind) gets a buffer
+# in front of each load pin over its aim, or behind it for a load over its limit, and a net over the fanout limit
+# hands half of its loads to a buffer at their centre.
+proc eco_mend_targets {targets round} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach target $targets {
+        lassign $target check corner pin limit value
+        set driver [eco_driver $pin]
+        if {$driver eq {}} {
+            puts "eco: $pin has no driver"
+            continue
+        }
+        lassign $driver kind object
+        set key [expr {$kind eq "pin" ? [get_full_name [get_cells -of_objects $object]] : "port $object"}]
+        set factor [expr {$check eq "fanout" ? 1.0 : 1.2 * $value / $limit}]
+        if {![dict exists $groups $key]} {
+            dict set groups $key [dict create kind $kind driver $object factor 1.0 pins {}]
+        }
+        dict set groups $key factor [expr {max([dict get $groups $key factor], $factor)}]
+        dict set groups $key pins [linsert [dict get $groups $key pins] end [list $check $pin]]
+    }
+
+    set resized 0
+    set inserted 0
+    dict for {key group} $groups {
+        set checks [lsort -unique [lmap entry [dict get $group pins] {lindex $entry 0}]]
+
+        # Larger driver
+        if {[dict get $group kind] eq "pin" && $checks ne "fanout"} {
+            set db_inst [$block findInst $key]
+            set cell_name [[$db_inst getMaster] getName]
+            set choice {}
+            if {![$db_inst isDoNotTouch] && ![[$db_inst getMaster] isBlock] && [regexp {_([0-9]+)$} $cell_name -> drive]} {
+                foreach candidate [eco_larger_cells $cell_name] {
+                    lassign $candidate choice candidate_drive
+                    if {$candidate_drive >= $drive * [dict get $group factor]} {
+                        break
+                    }
+                }
+            }
+            if {$choice ne {} && [regexp {_([0-9]+)$} $choice -> chosen_drive] \
+                    && $chosen_drive >= $drive * min(2.0, [dict get $group factor])} {
+                replace_cell $key $choice
+                puts [format "eco: %s %s -> %s (%.2f times the drive asked)" $key $cell_name $choice \
+                    [dict get $group factor]]
+                incr resized
+                continue
+            }
+        }
+
+        # Buffers where the driver cannot grow
+        foreach entry [dict get $group pins] {
+            lassign $entry check pin
+            set sta_pin [get_pins -quiet $pin]
+            set name eco_limit_${round}_$inserted
+            set net_name eco_limit_net_${round}_$inserted
+            if {$check eq "fanout"} {
+                set net [get_nets -of_objects $sta_pin]
+                set loads [lsort -real -index 1 [lmap load [get_pins -of_objects $net -filter "direction==input"] \
+                    {list $load [lindex [eco_location $load] 0]}]]
+                set moved [lmap entry [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $entry 0}]
+                set x 0.0
+                set y 0.0
+                foreach load $moved {
+                    lassign [eco_location $load] load_x load_y
+                    set x [expr {$x + $load_x / [llength $moved]}]
+                    set y [expr {$y + $load_y / [llength $moved]}]
+                }
+                insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $moved -location [list $x $y] \
+                    -buffer_name $name -net_name $net_name
+                puts "eco: $::env(ECO_BUFFER) takes [llength $moved] loads of $pin (fanout)"
+            } elseif {$sta_pin ne {} && [get_property $sta_pin direction] eq "input"} {
+                set buffer_cell [expr {$check eq "clock" ? $::env(ECO_CLOCK_BUFFER) : $::env(ECO_BUFFER)}]
+                insert_buffer -buffer_cell $buffer_cell -load_pins [list $sta_pin] -location [eco_location $sta_pin] \
+                    -buffer_name $name -net_name $net_name
+                puts "eco: $buffer_cell in front of $pin ($check)"
+            } elseif {$sta_pin ne {}} {
+                set net [get_nets -of_objects $sta_pin]
+                insert_buffer -buffer_cell $::env(ECO_BUFFER) -net $net -location [eco_location $sta_pin] \
+                    -buffer_name $name -net_name $net_name
+                puts "eco: $::env(ECO_BUFFER) behind $pin ($check)"
+            } else {
+                puts "eco: port $pin ($check) left to the report"
+                continue
+            }
+            incr inserted
+        }
+    }
+    puts "eco: round $round: $resized drivers resized, $inserted buffers inserted"
+    return [expr {$resized + $inserted}]
+}
+
+# Report setup and hold at each corner
+proc eco_report_slack {tag} {
+    foreach corner $::env(CORNERS) {
+        puts [format "eco: %s %s setup %.3f ns hold %.3f ns" $tag $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
