@@ -82,5 +82,6 @@ export ECO_REPAIR_TIMING ?= 1
 export ECO_SLEW_AIM = 0.9
 export ECO_CLOCK_SLEW_AIM = 0.135
 export ECO_LIMIT_ROUNDS = 3
-export ECO_BUFFER = sg13g2_buf_4
+# Buffers halfway along long wires: the top's repair had left inverters of size 16 driving single loads 1 mm away
+export ECO_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_BUFFER = sg13g2_buf_8

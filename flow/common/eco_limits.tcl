@@ -164,7 +164,7 @@ proc eco_location {sta_pin} {
 # Mend each target at its driver: a larger cell where one gives the needed drive, else a buffer
 # A slew or load over its aim asks for the drive to grow by the ratio of the figure to the aim, with a fifth more
 # for the wire. A driver that cannot grow (a port, a macro, a held cell or the largest of its kind) gets a buffer
-# in front of each load pin over its aim, or behind it for a load over its limit, and a net over the fanout limit
+# halfway to each load pin over its aim, or behind it for a load over its limit, and a net over the fanout limit
 # hands half of its loads to a buffer at their centre.
 proc eco_mend_targets {targets round} {
     set block [ord::get_db_block]
@@ -236,10 +236,17 @@ proc eco_mend_targets {targets round} {
                     -buffer_name $name -net_name $net_name
                 puts "eco: $::env(ECO_BUFFER) takes [llength $moved] loads of $pin (fanout)"
             } elseif {$sta_pin ne {} && [get_property $sta_pin direction] eq "input"} {
+                # Halfway along the wire, since a long wire's far half is what slows the edge
+                lassign [eco_location $sta_pin] x y
+                if {[dict get $group kind] eq "pin"} {
+                    lassign [eco_location [dict get $group driver]] driver_x driver_y
+                    set x [expr {($x + $driver_x) / 2.0}]
+                    set y [expr {($y + $driver_y) / 2.0}]
+                }
                 set buffer_cell [expr {$check eq "clock" ? $::env(ECO_CLOCK_BUFFER) : $::env(ECO_BUFFER)}]
-                insert_buffer -buffer_cell $buffer_cell -load_pins [list $sta_pin] -location [eco_location $sta_pin] \
+                insert_buffer -buffer_cell $buffer_cell -load_pins [list $sta_pin] -location [list $x $y] \
                     -buffer_name $name -net_name $net_name
-                puts "eco: $buffer_cell in front of $pin ($check)"
+                puts [format "eco: %s in front of %s (%s) at %.1f %.1f" $buffer_cell $pin $check $x $y]
             } elseif {$sta_pin ne {}} {
                 set net [get_nets -of_objects $sta_pin]
                 insert_buffer -buffer_cell $::env(ECO_BUFFER) -net $net -location [eco_location $sta_pin] \
