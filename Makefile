@@ -355,6 +355,18 @@ check-pin-order-broken: final-tonopah_mrb
 	    --pin-order-only --pin-order doc/integration.rst --top-def $(BUILD)/floorplan_checks/swapped.def \
 	    --top-config flow/tonopah_mrb/config.mk --port-lef $(BUILD)/ringlet_port/abstract/ringlet_port.lef,^FAIL .*MAC-edge pin order)
 
+# The kit's density rules on a level's final GDS, which sign-off leaves out
+# The deck fails on a layout without fill; the result is recorded, and the target is in no landing check.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_THREADS ?= 4
+density-%: final-%
+	rm -rf $(BUILD)/density/$*
+	mkdir -p $(BUILD)/density/$*
+	$(PYTHON) $(DENSITY_DECK) --path=$(call ORFS_RESULTS,$*)/6_final.gds --topcell=$* --density_only \
+	    --density_thr=$(DENSITY_THREADS) --mp=1 --run_dir=$(abspath $(BUILD)/density/$*) > $(BUILD)/density/$*.log 2>&1; \
+	    status=$$?; sha256sum $(call ORFS_RESULTS,$*)/6_final.gds >> $(BUILD)/density/$*.log; \
+	    grep -E "Violated rules|Total DRC Run time|ERROR" $(BUILD)/density/$*.log; exit $$status
+
 # Sign-off steps of the landing checks
 signoff-lock:
 	signoff lock
