@@ -125,6 +125,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # The kit's DRC deck at the top, main rules only, as a release of over 10,000 cells runs it
-# The extra rules take over an hour on this 9.4 mm2 die; the partition's own run takes them on its layout.
+# The extra rules take over an hour on this 8.21 mm2 die. Neither level's sign-off runs them (the partition's run
+# also leaves them out), so the extra rules stay unchecked at both levels.
 [decks]
 extra_rules = false
