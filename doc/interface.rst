@@ -812,6 +812,52 @@ the FIFO is almost empty when the ingress stops. Note that the figure is for one
 long frame. A frame that ends in the ingress queue after an odd number of words
 leaves half of an entry empty, and a full status FIFO stops the path earlier.
 
+Switch fill. A frame that cannot enter its class queue at egress port E waits
+at the switch, and you see the receive path of its source port S fill behind
+it. Hold ``macE_tx_ready`` low until E's queue for the frame's class has no
+free place for another frame, and let no word reach E on its other lane
+meanwhile. Then take one frame from S that arrives at one word per ``rclkS``
+cycle, with nothing of S's earlier frames left in the partition or the switch.
+The switch takes 13 of its 64-bit words before it raises ``ing_stall`` toward
+S:
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - 64-bit words
+     - reason
+   * - lane store of E
+     - 5
+     - ``egr_full`` rises with 2 words held, and 3 more are already on their
+       way, because the top sends a word in every cycle until it samples the
+       flag
+   * - switch buffer of S
+     - 8
+     - ``ing_stall`` rises when the buffer holds 8 words, counting its input
+       register
+   * - total
+     - 13
+     -
+
+The top sends in every cycle because the switch buffer already holds several
+words of the frame when its lookup ends. A frame of exactly 13 words (97 to
+104 bytes) therefore leaves ``ing_stall`` high with no word of it in S. Send a
+frame of more than 1,112 bytes after it, at once or later. The MAC words of
+that second frame taken before the first ``rclkS`` edge at which the MAC sees
+``macS_rx_ready`` low are exactly 278, the Receive fill count for a stall
+raised before the frame. The two frames take ceil(LEN/4) + 278 MAC words in
+all, with LEN that of the first, so 304 for a 104-byte first frame. A second
+frame that follows at once still finds the stall, because its first words stay
+in the partition until its header has been checked and its class is known.
+
+A frame of more than 13 words may put a 14th word into the switch, when the
+ingress sends that word within 3 core cycles of the 13th, and which of the two
+happens depends on the phase between ``rclkS`` and ``clk_core``. Sent alone
+into the waiting path, a 1,600-byte frame is therefore counted as Receive fill
+gives with 13 or 14 ``ing`` words sent, that is 304 or 306 MAC words, and
+either count is correct.
+
 Configuration bus. The top issues a request with a one-cycle ``cfg_valid`` and
 issues no other request to that partition before its ``cfg_ack``. The
 partition answers every request with one ``cfg_ack`` pulse within 8 cycles,

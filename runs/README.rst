@@ -319,3 +319,14 @@ included.
      - 0 at both levels
      - 0.612 partition, 0.965 top (placed cell area)
      - `release-1 <release-1.rst>`_
+   * - mutants-7
+     - ae807d9 with the switch-fill check
+     - both
+     - RTL, sign-off bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-7 <mutants-7.rst>`_

@@ -50,6 +50,14 @@ module tonopah_mrb_tb;
   localparam real RCLK_NS = 12.8;
   localparam real HCLK_NS = 20.0;
 
+  // receive path of a port, in MAC words: receive FIFO, its read side,
+  // ingress queue, hold queue and skid buffer
+  localparam int RECEIVE_FILL_WORDS = 256 + 4 + 8 + 8 + 2;
+
+  // 64-bit words that the switch takes of a frame that waits for its queue
+  localparam int LANE_STORE_WORDS = 5;
+  localparam int SWITCH_STALL_WORDS = 8;
+
   // Design ports
 
   logic        clk_core;
@@ -265,6 +273,11 @@ module tonopah_mrb_tb;
   longint   reserved_words [4][4];
   int       unjustified_stall [4];
   bit       stall_reported [4];
+
+  // receive fill through the switch
+  bit          fill_watch [4];
+  frame_record fill_frame [4];
+  int          fill_taken [4];
 
   bit       starve_check;
   int       bytes_since [4][4];
@@ -618,6 +631,11 @@ module tonopah_mrb_tb;
         rx_stalls[i]++;
         if (stall_check[i] && port_up_seen[i])
           check_stall(i);
+        if (fill_watch[i]) begin
+          fill_watch[i] = 0;
+          fill_frame[i] = rx_current[i];
+          fill_taken[i] = rx_index[i];
+        end
       end
       receive_select(i);
 
@@ -3191,7 +3209,7 @@ module tonopah_mrb_tb;
   // Port 2's MAC takes nothing while port 1 fills queue A there, so that
   // port 1's next frame waits for a region. Port 0's class B frame for port 2
   // must still take its region in queue B, and port 0 goes on sending to
-  // port 3.
+  // port 3. Port 0's receive path then fills through the switch.
   task automatic wait_beside_full_queue(mrb_config state);
     bit [47:0] to_port2;
     bit [47:0] to_port3;
@@ -3240,9 +3258,58 @@ module tonopah_mrb_tb;
     progress($sformatf("port 0 stalled in %.4f of its cycles while port 1 waited for queue A", stalled));
     if (stalled > 0.02)
       fail($sformatf("port 0 stalled in %.4f of its cycles behind port 1's wait for another queue", stalled));
+    fill_through_switch(to_port2);
     tx_ready_percent[2] = 100;
     drain(2000.0);
     progress($sformatf("drained, %0d frames delivered", board.delivered_count));
+  endtask
+
+  // Port 0's class A frames for port 2 now wait at the switch. The first
+  // frame fills the lane store and the switch buffer up to ing_stall, so the
+  // second meets a held ingress and is taken to exactly its receive fill.
+  task automatic fill_through_switch(bit [47:0] to_port2);
+    frame_record first;
+    frame_record second;
+    int first_bytes;
+    int waited;
+
+    // let port 0's frames for port 3 leave
+    profile[0].enabled = 0;
+    while (rx_current[0] != null || rx_pending[0].size() > 0)
+      wait_core(16);
+    #(2000.0);
+
+    // send both frames to port 2, back to back
+    first_bytes = 8 * (LANE_STORE_WORDS + SWITCH_STALL_WORDS);
+    first = make_frame(0, to_port2, 0, first_bytes, 0);
+    second = make_frame(0, to_port2, 0, LEN_MAX, 0);
+    fill_watch[0] = 1;
+    rx_pending[0].push_back(first);
+    rx_pending[0].push_back(second);
+    progress($sformatf("port 0 sends %0d and %0d bytes of class A to port 2, whose queue A is full", first_bytes,
+                       LEN_MAX));
+    waited = 0;
+    while (fill_watch[0] && waited < 4000) begin
+      @(posedge rclk[0]);
+      waited++;
+    end
+
+    // judge the count at the fall
+    if (fill_watch[0]) begin
+      fill_watch[0] = 0;
+      fail($sformatf("mac0_rx_ready did not fall within %0d rclk cycles", waited));
+    end else if (fill_frame[0] != second) begin
+      fail($sformatf("mac0_rx_ready fell before the %0d-byte frame", LEN_MAX));
+    end else if (first.frame_class() != CLASS_A || second.frame_class() != CLASS_A) begin
+      fail($sformatf("the fill frames took classes %0d and %0d, not class A", first.frame_class(),
+                     second.frame_class()));
+    end else if (fill_taken[0] != RECEIVE_FILL_WORDS) begin
+      fail($sformatf("mac0_rx_ready fell after %0d words of the %0d-byte frame, %0d expected", fill_taken[0],
+                     LEN_MAX, RECEIVE_FILL_WORDS));
+    end else begin
+      progress($sformatf("mac0_rx_ready fell after %0d words of the %0d-byte frame, %0d expected", fill_taken[0],
+                         LEN_MAX, RECEIVE_FILL_WORDS));
+    end
   endtask
 
   // Run: frames that come back to the bridge
@@ -3790,6 +3857,9 @@ module tonopah_mrb_tb;
       port_fell[p] = 0;
       stall_check[p] = 0;
       stall_reported[p] = 0;
+      fill_watch[p] = 0;
+      fill_frame[p] = null;
+      fill_taken[p] = 0;
       unjustified_stall[p] = 0;
       for (int e = 0; e < 4; e++) begin
         reserved_words[p][e] = 0;
