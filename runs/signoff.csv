@@ -3,33 +3,33 @@ ringlet_port,bench_frame_errors,0
 ringlet_port,bench_isolation_cycles,12
 ringlet_port,bench_restart_cycles,52
 ringlet_port,bench_throughput_gbps,10
-ringlet_port,cell_area_um2,614133
+ringlet_port,cell_area_um2,612690
 ringlet_port,core_area_um2,1.54459e+06
 ringlet_port,die_area_um2,1.57016e+06
 ringlet_port,excepted_endpoints,166
 ringlet_port,exceptions,20
-ringlet_port,hold_slack_ns,0.082637
+ringlet_port,hold_slack_ns,0.09166
 ringlet_port,max_delays_ns,12
 ringlet_port,period_ns,8
-ringlet_port,power_mw,44.9689
-ringlet_port,setup_slack_ns,0.721909
+ringlet_port,power_mw,46.8628
+ringlet_port,setup_slack_ns,0.612866
 ringlet_port,synth_cells,26757
 ringlet_port,timed_endpoints,24578
-ringlet_port,wire_length_um,2.30607e+06
+ringlet_port,wire_length_um,2.31359e+06
 tonopah_mrb,bench_frame_errors,0
 tonopah_mrb,bench_isolation_cycles,12
 tonopah_mrb,bench_restart_cycles,52
 tonopah_mrb,bench_throughput_gbps,10
-tonopah_mrb,cell_area_um2,981257
+tonopah_mrb,cell_area_um2,962327
 tonopah_mrb,core_area_um2,8.15568e+06
 tonopah_mrb,die_area_um2,8.20994e+06
 tonopah_mrb,excepted_endpoints,210
 tonopah_mrb,exceptions,17
-tonopah_mrb,hold_slack_ns,0.01503
+tonopah_mrb,hold_slack_ns,0.099733
 tonopah_mrb,max_delays_ns,8
 tonopah_mrb,period_ns,8
-tonopah_mrb,power_mw,238.888
-tonopah_mrb,setup_slack_ns,-0.016684
+tonopah_mrb,power_mw,247.596
+tonopah_mrb,setup_slack_ns,0.088637
 tonopah_mrb,synth_cells,27713
 tonopah_mrb,timed_endpoints,50180
-tonopah_mrb,wire_length_um,4.41797e+06
+tonopah_mrb,wire_length_um,4.20176e+06
