@@ -14,7 +14,7 @@ design in the Tonopah-MRB specification.
 The die is 8.21 mm2, over the 7.0 mm2 that the chip allots. This is open, and
 the README states the block's sign-off status. The layout figures in these
 notes (positions, straps, chains, clock tree, power and IR drop) are those of
-the release build, run release-1, commit ea2866b.
+the release build, run release-2, commit b9a8971.
 
 Clocks
 ------
@@ -73,33 +73,33 @@ typical and fast corners.
      - mean arrival at the port registers
    * - ``clk_core``
      - at most 5.1 ns
-     - 3.129 ns
+     - 3.282 ns
      - at most 0.7 ns
-     - 0.508 ns
-     - 3.212, 2.117 and 1.484 ns
+     - 0.586 ns
+     - 3.438, 2.217 and 1.520 ns
    * - ``rclk0`` to ``rclk3``
      - at most 4.6 ns
-     - 1.797 ns
+     - 1.815 ns
      - at most 0.5 ns
-     - 0.381 ns
-     - 1.889, 1.185 and 0.789 ns from the partition's ``rclk`` pin
+     - 0.392 ns
+     - 1.925, 1.206 and 0.803 ns from the partition's ``rclk`` pin
    * - ``hclk``
      - at most 2.7 ns
-     - 0.845 ns
+     - 0.780 ns
      - at most 0.5 ns
-     - 0.028 ns
-     - 0.879, 0.569 and 0.391 ns
+     - 0.012 ns
+     - 0.824, 0.536 and 0.372 ns
    * - ``scan_clk``, shift mode
      -
      -
      -
      -
-     - 3.240, 2.131 and 1.494 ns
+     - 3.482, 2.240 and 1.535 ns
 
 Within each clock the port registers lie close to their mean arrival. At the
-slow corner the largest distance is 0.114 ns on ``clk_core``, 0.225 ns on
-``rclk`` and 0.012 ns on ``hclk``, against 0.5 ns (0.6 ns on ``hclk``). In
-shift mode it is 0.114 ns against 1.2 ns.
+slow corner the largest distance is 0.088 ns on ``clk_core``, 0.235 ns on
+``rclk`` and 0.007 ns on ``hclk``, against 0.5 ns (0.6 ns on ``hclk``). In
+shift mode it is 0.469 ns against 1.2 ns.
 
 The MAC, AHB and ``port_up`` budgets count from the mean arrival at the port
 registers. When you time the chip side of such a path, take the block's
@@ -425,7 +425,7 @@ the die outline. The abstract obstructs TopMetal1 over the whole block apart
 from the supply pins.
 
 The block has one supply pair, ``VDD`` and ``VSS``. On the workload it takes
-249.3 mW at the typical corner (1.2 V), about 208 mA. Of this, 190.1 mW is taken
+247.6 mW at the typical corner (1.2 V), about 206 mA. Of this, 190.0 mW is taken
 by the four partitions and the top's SRAMs.
 
 The supply pins are TopMetal1 straps, 2.2 um wide and running north to south.
@@ -501,13 +501,13 @@ points are given. The results at the workload's power are listed below.
      - limit
    * - top
      - all 240 and 232 pin shapes above
-     - 0.224% (2.69 mV)
-     - 0.230% (2.75 mV)
+     - 0.224% (2.68 mV)
+     - 0.229% (2.75 mV)
      - 1.0%
    * - partition
      - its own 40 and 39 TopMetal1 straps
-     - 0.138% (1.65 mV)
-     - 0.090% (1.08 mV)
+     - 0.142% (1.71 mV)
+     - 0.080% (0.96 mV)
      - 2.0%
 
 The worst point of the top lies inside ``u_port2`` at (1,406.4, 300.8) um,
@@ -543,12 +543,11 @@ Fill and density
 ----------------
 
 The block's GDS holds filler cells but no fill shapes on Activ, GatPoly or any
-metal. The kit's density rules have not been run on the layout of run
-release-1. They were run once on an earlier and larger layout of the block
-(runs, density-1), and there both levels failed the kit's minimum global
-density on Activ and on every metal from Metal1 to TopMetal2, while no maximum
-was exceeded. The release layout holds no fill either, so expect it to fail the
-same minimums.
+metal. The kit's density rules were run once on the release layouts of both
+levels (runs, density-2). Both levels fail the kit's minimum global density on
+Activ and on every metal from Metal1 to TopMetal2, and the top fails the
+minimum of 25% in 800 x 800 um windows on Metal2 to Metal5. No maximum is
+exceeded, and GatPoly passes.
 
 .. list-table::
    :header-rows: 1
@@ -565,13 +564,14 @@ same minimums.
      - 25%
 
 The kit also asks for 25% of each metal in every 800 x 800 um window. On the
-earlier layout the lowest Metal2 windows lay over the centre of the die, and
-Metal1 and Activ met their window limits.
+release layout 35, 11, 28 and 42 windows fall short on Metal2 to Metal5, while
+Metal1 and Activ meet their window limits. The top's global densities are
+33.7% on Activ, 32.3% on Metal1, 18.0% to 25.5% on Metal2 to Metal5 and 7.0% on
+TopMetal1.
 
 You must therefore add fill over the whole block outline, on Activ and on
 Metal1 to TopMetal1, and bring TopMetal2 over the block to at least 25% with
-your grid and fill. Expect the most to be needed over the die centre and on
-Metal2 to Metal5. Keep the kit's fill spacing to the block's wires and pins.
+your grid and fill. Expect the most to be needed on Metal2 to Metal5. Keep the kit's fill spacing to the block's wires and pins.
 The block's timing was extracted without fill, so time the block again with
 your fill in place if you fill below TopMetal2.
 
@@ -584,10 +584,10 @@ chip's own checks must cover it.
 * The kit's extra DRC rules, at either level. Sign-off ran the main rules only,
   as it allows for a design of over 10,000 cells. On the partition the extra
   rules ran for over 50 minutes without ending.
-* Density. The release layout was not checked, and on the earlier layout the
-  top's run was stopped after 40 minutes, before the window rules of Metal2 to
-  Metal5 and the TopMetal rules had finished. The partition, 555.66 um high,
-  holds no whole 800 um window, so no window rule can judge it.
+* Density, inside sign-off. The kit's density deck was run once outside it on
+  the release layouts, and fails as described under Fill and density. The
+  partition, 555.66 um high, holds no whole 800 um window, so no window rule
+  can judge it.
 * The kit's own antenna deck. Antennas were checked with the technology LEF's
   rules only.
 * Simulation with delays. The netlist simulations run without cell or wire

@@ -330,3 +330,47 @@ included.
      -
      -
      - `mutants-7 <mutants-7.rst>`_
+   * - closure-2
+     - ea2866b to bd9948c
+     - both
+     - GDS, electrical, slack and clock checks, flat timing
+     - +0.613 partition, +0.089 top
+     - 0.00
+     - +0.092 partition, +0.100 top
+     - none
+     - 0 at both levels
+     -
+     - `closure-2 <closure-2.rst>`_
+   * - signoff-5
+     - d49d440 (layouts of bd9948c)
+     - both
+     - whole sign-off with the figures recorded
+     - +0.613 partition, +0.089 top
+     - 0.00
+     - +0.092 partition, +0.100 top
+     - none
+     - 0 at both levels
+     - 0.613 partition, 0.962 top (placed cell area)
+     - `signoff-5 <signoff-5.rst>`_
+   * - density-2
+     - b9a8971
+     - both
+     - the kit's density deck on the final GDS
+     -
+     -
+     -
+     -
+     - fails the density minimums at both levels
+     -
+     - `density-2 <density-2.rst>`_
+   * - release-2
+     - b9a8971
+     - both
+     - GDS, make signoff from a clean checkout, --release on the partition
+     - +0.613 partition, +0.089 top
+     - 0.00
+     - +0.092 partition, +0.100 top
+     - none
+     - 0 at both levels
+     - 0.613 partition, 0.962 top (placed cell area)
+     - `release-2 <release-2.rst>`_

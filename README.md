@@ -11,12 +11,12 @@ four at once, 10 Gb/s in total.
 
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
-The picture is the routed top level (cell density, run release-1, commit
-ea2866b): the four partitions, the spine with the switch and counters at its
+The picture is the routed top level (cell density, the layout of run release-2,
+commit b9a8971): the four partitions, the spine with the switch and counters at its
 centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: routed to GDS at both levels, not signed off.** Both whole sign-off runs of release 1.0 are SIGNOFF FAIL (runs/release-1). The partition passes 26 checks and misses two design-rule limits, each on a single pin (a data slew of 1.013 ns against 1.0 ns, and 306 ps at one register clock pin at the typical corner against 150 ps), and the record check, since its figures were last recorded on the layouts before. The top passes 27 checks, DRC, LVS, timing in both modes at all three corners, gatesim and mutants among them; it misses the slew limit on one pin (1.175 ns against 1.0 ns), the record check, and its levels check, which takes only a passing run of the partition, and its die is over the chip's area allotment (see Closed and open). Each of these misses is now listed in `signoff/pending` with its figure. Every project check passes: floorplan and scan, scan shift, four-state, flat timing, the clock targets, equivalence, the stop-restart and workload figures on the final netlists, and the counter unit check.
+**Status: release 1.1, the partition signed off, the top open only on its die area.** In run release-2 (commit b9a8971, from a clean checkout) the partition's whole sign-off is SIGNOFF PASS, and `signoff run --release` passed on it too, also with the locked limits beside the checkout. The top's whole run passes every check, timing, clocks, electrical, DRC, LVS, IR, gatesim, mutants and its levels check among them, and is SIGNOFF OPEN on one goal: its die is 8.21 mm2 against the 7.0 mm2 that the chip allots (see Closed and open). Since an open item fails the release bars, `--release` was not run on the top, and the block as a whole is not signed off. Every project check passes: floorplan and scan, scan shift, four-state, flat timing, the clock targets, equivalence, the stop-restart and workload figures on the final netlists, and the counter unit check.
 
 ## Targets and measured results
 
@@ -30,42 +30,68 @@ netlists rests on sign-off's slack and crossing checks of the extracted layout.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| clk_core period, partition | 8.0 ns, every mode and corner | +0.468 ns setup, +0.080 ns hold (sign-off, worst of both modes and three corners) | release-1, ea2866b | met |
-| clk_core period, top | 8.0 ns | +0.355 ns setup, +0.080 ns hold (sign-off, with the partitions' views) | release-1, ea2866b | met |
-| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check) | release-1, ea2866b | met |
-| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes in both modes at both corners; worst setup +0.623 ns (func, slow), worst hold +0.017 ns (AHB inputs, shift, fast) | release-1, ea2866b | met |
-| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.129 ns, 0.508 ns | release-1, ea2866b | met |
-| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.797 ns, 0.381 ns | release-1, ea2866b | Rmet |
-| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 0.845 ns, 0.028 ns | release-1, ea2866b | Hmet |
-| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | clk_core 0.082 ns partition, 0.114 ns top; rclk 0.225 ns; hclk 0.012 ns (sign-off clocks check) | release-1, ea2866b | met |
-| clock pin slew | at most 150 ps at the typical corner | partition: 306 ps at one register clock pin (``u_egress.u_port_a.memory_data[24]``), 1 of 5,330; top: met | release-1, ea2866b | partition **open** |
-| slew, capacitance, fanout | within the kit's limits | partition: one pin at 1.013 ns against 1.0 ns; top: one pin at 1.175 ns (``rebuffer16528/A``); capacitance and fanout met | release-1, ea2866b | **open** |
-| cells | about 128,000 | 134,741 synthesized (4 x 26,757 + 27,713) | release-1, ea2866b | met (size check) |
-| SRAMs | 24 | 24 placed and routed | release-1, ea2866b | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 8.21 mm2 (5730.72 x 1432.62 um) | release-1, ea2866b | **open** |
-| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 65.0%, top 63.4%, flat 64.6% (66.1%, 67.1%, 66.4% after placement) | release-1, ea2866b | met |
-| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules, 590) and LVS pass at both levels | release-1, ea2866b | met |
-| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-1, ea2866b | met |
-| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-1, ea2866b | met |
-| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-1, ea2866b | met |
-| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-1, ea2866b | met |
-| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | release-1, ea2866b | met |
-| mutants | 85% of 30, 70% of 20 control | partition 26 of 30 (25 by the top-level bench alone) and 18 of 20; top 27 of 30 and 18 of 20 | release-1, ea2866b; mutants-6, c5430b0 | met, partition at a release **open** |
-| coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.2% | release-1, ea2866b | met |
-| power on the workload | reported | partition 46.9 mW, top 249.3 mW (typical corner) | release-1, ea2866b | reported |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.14% and 0.09%, top 0.22% and 0.23%, fed at every TopMetal1 pin | release-1, ea2866b | met, with that feed |
-| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains (1,332 flops each), 20 of 20 top chains (final netlists) | release-1, ea2866b | met |
-| no unknown control output after reset, netlist | none | 19 partition and 22 top outputs known from 400 core cycles after reset (final netlists) | release-1, ea2866b | met |
-| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | release-1, ea2866b | met; the top's direct proof is undecided |
-| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-1, ea2866b | met |
+| clk_core period, partition | 8.0 ns, every mode and corner | +0.613 ns setup, +0.092 ns hold (sign-off, worst of both modes and three corners) | release-2, b9a8971 | met |
+| clk_core period, top | 8.0 ns | +0.089 ns setup, +0.100 ns hold (sign-off, with the partitions' views) | release-2, b9a8971 | met |
+| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check) | release-2, b9a8971 | met |
+| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes in both modes at both corners; worst setup +0.456 ns (func, slow) | release-2, b9a8971 | met |
+| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.282 ns, 0.586 ns | release-2, b9a8971 | met |
+| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.815 ns, 0.392 ns (worst port) | release-2, b9a8971 | met |
+| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 0.780 ns, 0.012 ns | release-2, b9a8971 | met |
+| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-2, b9a8971 | met |
+| clock pin slew | at most 150 ps at the typical corner | partition 53.9 ps, top 77.3 ps (worst register clock pin) | release-2, b9a8971 | met |
+| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-2, b9a8971 | met |
+| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 134,741 synthesized at 8 contexts (4 x 26,757 + 27,713) | release-2, b9a8971 | within the size limits of both levels |
+| SRAMs | 24 | 24 placed and routed | release-2, b9a8971 | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 8.21 mm2 (5730.72 x 1432.62 um) | release-2, b9a8971 | **open** |
+| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 65.0%, top 63.4%, flat 64.6% | release-2, b9a8971 | met |
+| router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules, 590) and LVS pass at both levels | release-2, b9a8971 | met |
+| kit density rules | the kit's minimums | fail on Activ and every metal at both levels, since the layouts hold no fill | density-2, b9a8971 | the chip must add fill |
+| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-2, b9a8971 | met |
+| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-2, b9a8971 | met |
+| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-2, b9a8971 | met |
+| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-2, b9a8971 | met |
+| bench on the netlists | all runs pass | gatesim 24 of 24 items at both levels | release-2, b9a8971 | met |
+| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | release-2, b9a8971 | met |
+| coverage | 90% of lines and branches | partition 98.2% and 97.6%, top 98.2% and 97.2% | release-2, b9a8971 | met |
+| power on the workload | reported | partition 46.9 mW, top 247.6 mW (typical corner) | release-2, b9a8971 | reported |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.14% and 0.08%, top 0.22% and 0.23%, fed at every TopMetal1 pin | release-2, b9a8971 | met, with that feed |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-2, b9a8971 | met |
+| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-2, b9a8971 | met |
+| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | release-2, b9a8971 | met; the top's direct proof is not run |
+| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-2, b9a8971 | met |
 
+## Release 1.1
 
-## Release 1.0
+Release 1.1 is commit b9a8971. Run release-2 cloned it into an empty folder,
+with `build/` empty and an empty HOME, and ran `make NUM_CORES=8 signoff`,
+which rebuilds both levels to GDS, runs the whole sign-off of the partition and
+then of the top, and runs every project check (runs/release-2). The partition
+is SIGNOFF PASS, and `signoff run --release` on it is SIGNOFF PASS as well, so
+the partition is released. The top is SIGNOFF OPEN on its die goal alone, so
+`--release` was not run on it. Every project check passed.
 
-Release 1.0 is commit ea2866b. Run release-1 built it from a clean
-checkout with `build/` empty and ran `make signoff`, which rebuilds both levels
-to GDS and runs the whole sign-off of each level and every project check
-(runs/release-1). The block is not signed off: the partition is SIGNOFF FAIL (electrical and clocks, one pin each, and record) and the top SIGNOFF FAIL (electrical, one pin, levels and record, with its die goal open), so `signoff run --release` was run on neither level. Every project check of `make signoff` passed. Signed off within the release are the function, timing, clock-tree, DRC (main rules), LVS, IR, power, gatesim, coverage and mutant checks of both levels, which pass. Commit c5430b0, after the release, adds a check to the meters run that catches one more mutant of the top (runs/mutants-6); it changes no layout.
+Against release 1.0 (commit ea2866b, runs/release-1), this release closes the
+three single-pin limits and the record checks, and the top-level bench now
+catches 26 of the partition's 30 mutants by itself:
+
+- A register of the partition sat on a leaf of the clock tree 258 um away
+  round a queue macro (306 ps at the typical corner). The tree stage now moves
+  a register further than 150 um from its leaf to the nearest leaf of its own
+  branch with room (runs/closure-2).
+- Both levels have an engineering change stage between routing and the final
+  layout. It reads each corner as sign-off does, with the technology LEF's via
+  resistances, finds every pin over a slew, capacitance or fanout limit and
+  every register clock pin over the clock slew limit, and mends each at its
+  driver, whatever the timing (runs/closure-2).
+- Both levels' figures were recorded from whole runs on the closed layouts
+  (runs/signoff-5).
+- The contention run checks the words that a port takes while its frames wait
+  at the switch (Tonopah-MRB interface, Switch fill), which catches partition
+  mutant 13 (runs/mutants-7).
+- The kit's density deck was run on both final GDS files (runs/density-2).
+
+Still open at this release: the top's die area (8.21 mm2 against 7.0 mm2), and
+the items below that sign-off does not judge.
 
 ## Closed and open
 
@@ -74,14 +100,14 @@ with review rows R1 to R33; the RTL of both levels (below); the self-checking
 testbench with its reference model, twelve runs, and the partition bench;
 constraints by mode and by clock and interface; synthesis, floorplan, macro and
 pin placement, power grid, scan, clock trees, global and detailed routing, an
-engineering change stage at the top, antenna repair, fill cells and GDS at both
-levels; timing, clock, crossing, constraint, DRC (main rules), LVS, IR, power,
-gatesim, coverage and mutant checks of sign-off; the floorplan and scan check,
-with the MAC-edge pin order of the integration notes; scan shift and four-state
-simulations of the final netlists; the stop-restart and workload figures on the
-final netlists; the counter unit check; flat timing and the clock tree check;
-equivalence of each final netlist with the RTL; the hand-off views of both
-levels, which repeat byte for byte but for time stamps (`make handoff-repeat`).
+engineering change stage at both levels, antenna repair, fill cells and GDS at
+both levels; every check of sign-off at the partition, and every check but the
+die goal at the top; the floorplan and scan check, with the MAC-edge pin order
+of the integration notes; scan shift and four-state simulations of the final
+netlists; the stop-restart and workload figures on the final netlists; the
+counter unit check; flat timing and the clock tree check; equivalence of each
+final netlist with the RTL; the hand-off views of both levels, which repeat
+byte for byte but for time stamps (`make handoff-repeat`).
 
 Open, with the reasons:
 - The die is 8.21 mm2 against the 7.0 mm2 that the chip allots. At the 62% start
@@ -96,17 +122,17 @@ Open, with the reasons:
   test strategy; they were not made. Closing the die needs them and more, or a
   larger allotment. Listed in `signoff/pending` as the top's die goal and the
   floorplan check's die and partition outline rows.
-- Three design-rule limits miss on single pins (runs/closure-1): in the partition a data slew of 1.013 ns against 1.0 ns and 306 ps at the clock pin of `u_egress.u_port_a.memory_data[24]` at the typical corner against 150 ps; at the top a slew of 1.175 ns at `rebuffer16528/A`. Each change to the partition's clock tree moved the top's clock balance, and the iterations were stopped at the layouts that meet every timing and clock target. A scripted engineering change that sizes the named drivers on the routed layouts, and one on the partition, are the next step. The record check of both levels fails because the figures in `runs/signoff.csv` are those of runs/signoff-4; no recorded whole run was made on the release layouts.
-- The partition's mutant check passes at 26 of 30 only with the partition
-  bench, an extra bench that sign-off does not count at a release; the
-  top-level bench alone catches 25 of 30 there. The survivors are listed in
-  runs/mutants-6 with their reasons: two show only on the gated clock inside
-  the partition, two change nothing that the interface fixes, and the top's
-  frame counter carry is reached only by the counter unit check.
-- The kit's density rules failed on every metal layer of the unfilled GDS of
-  the earlier 9.56 mm2 layout (runs/density-1) and were not run on the release
-  layout, and its extra DRC rules were not run (`[decks] extra_rules
-  = false`, as sign-off allows above 10,000 cells). The chip must add fill.
+- The top's setup slack is +0.089 ns at sign-off, on the recovery check of an
+  event counter's reset behind a chain of repair cells (runs/closure-2). It
+  passes with little in hand, and a change that moves the top's timing may
+  take it below zero.
+- The kit's density rules fail on both final GDS files, on Activ and on every
+  metal, since the layouts hold no fill (runs/density-2). The chip must add
+  fill. The kit's extra DRC rules were not run at either level (`[decks]
+  extra_rules = false`, as sign-off allows above 10,000 cells).
+- Four mutants of the partition's draw and three of the top's survive the
+  bench, each with its reason in runs/mutants-7; the top's frame counter carry
+  is reached only by the counter unit check.
 - Static IR drop is fed over every TopMetal1 pin of the top, which assumes a
   chip grid that reaches each of them (integration notes, Power and layers).
 - The equivalence checker does not decide the top's final netlist against the
@@ -150,23 +176,24 @@ The test command, which CI runs:
 
 It runs, each as a make target: `signoff lock`; `signoff run --only
 lock,design,bench,coverage,mutants` on each level; the flow of both levels at
-full size through detailed routing, the top's engineering change, fill and GDS
-(`make flow`); `signoff run --only
+full size through detailed routing, the engineering change of each level, fill
+and GDS (`make flow`); `signoff run --only
 placement,macros,grid,routing,antenna,constrained,exceptions,slack` on each
 final layout; `signoff run --early` on each placed level; the equivalence
 proofs of the final netlists; the floorplan and scan check (`make
 check-floorplan`); the scan shift and four-state simulations, the stop-restart
 and workload figures of the final netlists and the counter unit check; and the
 hand-off views (`make handoff`). It ends with a line `N passed, N failed`.
-A run of `.ci/run` from a clean clone at commit ea2866b with an empty HOME, made while the release run loaded the machine, passed 18 of 19 steps in 41 minutes; the function check of the top failed there at 25 of 30 mutants, because one proof of equivalence did not finish under the load. At c5430b0, which catches one more mutant, the lock and function steps passed (3 of 3).
+A run of `.ci/run` from a clean clone with an empty HOME last passed all 19 steps at commit 1325b00, in 32 minutes; it has not yet been run on release 1.1.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on the
 partition and then on the top, and runs every project check: the floorplan and
 scan check, scan shift, four-state, flat timing, the clock tree check,
 equivalence, the netlist figures and the counter unit check. It fails at the
 end if any step failed. Other targets: `make <stage>-<level>` for the stages
-synth, floorplan, place, cts, grt, route, eco (top only) and final; `make
-outline`; `make area-units`; `make pictures`; `make handoff` and `make
+synth, floorplan, place, cts, grt, route, eco and final; `make
+outline`; `make area-units`; `make pictures`; `make density-<level>`, the kit's
+density deck on a final GDS (it fails while the layout holds no fill); `make handoff` and `make
 handoff-repeat`; and the failing demonstrations `make scan-shift-broken
 four-state-broken netlist-figures-broken counter-unit-broken
 check-pin-order-broken`.
