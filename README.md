@@ -16,7 +16,7 @@ commit b9a8971): the four partitions, the spine with the switch and counters at 
 centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: release 1.1, the partition signed off, the top open only on its die area.** In run release-2 (commit b9a8971, from a clean checkout) the partition's whole sign-off is SIGNOFF PASS, and `signoff run --release` passed on it too, also with the locked limits beside the checkout. The top's whole run passes every check, timing, clocks, electrical, DRC, LVS, IR, gatesim, mutants and its levels check among them, and is SIGNOFF OPEN on one goal: its die is 8.21 mm2 against the 7.0 mm2 that the chip allots (see Closed and open). Since an open item fails the release bars, `--release` was not run on the top, and the block as a whole is not signed off. Every project check passes: floorplan and scan, scan shift, four-state, flat timing, the clock targets, equivalence, the stop-restart and workload figures on the final netlists, and the counter unit check.
+**Status: release 1.1, the partition signed off, the top open only on its die area.** In run release-2 (commit b9a8971, from a clean checkout) the partition's whole sign-off is SIGNOFF PASS, and `signoff run --release` passed on it too, also with the locked limits beside the checkout. The top's whole run passes every other check (timing, clocks, electrical, DRC, LVS, IR, gatesim, mutants and its levels check among them) and is SIGNOFF OPEN on one goal: its die is 8.21 mm2 against the 7.0 mm2 that the chip allots (see Closed and open). Since an open item fails the release bars, `--release` was not run on the top, and the block as a whole is not signed off. Every project check passes: floorplan and scan, scan shift, four-state, flat timing, the clock targets, equivalence, the stop-restart and workload figures on the final netlists, and the counter unit check.
 
 ## Targets and measured results
 
@@ -184,7 +184,7 @@ proofs of the final netlists; the floorplan and scan check (`make
 check-floorplan`); the scan shift and four-state simulations, the stop-restart
 and workload figures of the final netlists and the counter unit check; and the
 hand-off views (`make handoff`). It ends with a line `N passed, N failed`.
-A run of `.ci/run` from a clean clone with an empty HOME last passed all 19 steps at commit 1325b00, in 32 minutes; it has not yet been run on release 1.1.
+A run of `.ci/run` from a clean clone of commit 56eb27a (release 1.1 with its records), with an empty HOME and the machine otherwise idle, ended with `19 passed, 0 failed` in 32 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on the
 partition and then on the top, and runs every project check: the floorplan and
