@@ -229,22 +229,22 @@ so their order runs from east to west.
    * - 0
      - north
      - Metal2
-     - 1299.84
+     - 1284.96
      - 2.88
    * - 1
      - north
      - Metal2
-     - 4429.92
+     - 4415.04
      - -2.88
    * - 2
      - south
      - Metal2
-     - 1299.84
+     - 1284.96
      - 2.88
    * - 3
      - south
      - Metal2
-     - 4429.92
+     - 4415.04
      - -2.88
 
 The second table gives the order. N is the port's number, and a bus takes one

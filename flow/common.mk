@@ -29,7 +29,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export GRT_ADJUSTMENTS ?= 0.65 0.5 0.15
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export SCAN_SWAP_TCL = $(FLOW_DIR)/common/scan_swap.tcl
-export MACRO_PLACE_HALO = 10 10
+# Memory keep-outs, fitted to the pins: the pin edge keeps room for the read registers and the pin access, the
+# other edges only a margin, and neighbours in a row share one margin
+export MACRO_PLACE_HALO = 4 4
+export MACRO_PIN_HALO = 10
 # Ties at no separation, so that repair merges them up to the fanout limit
 # Registers without reset take a tied-high reset pin, since the kit has no flop without one, and at 5 um each of
 # the 3,111 in a partition had a tie cell of its own (0.031 mm2 of ties, 5% of the partition's cells).
@@ -37,7 +40,9 @@ export TIE_SEPARATION = 0
 
 # Placement, with the scan chains stitched by location after global placement
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export BANK_GATES_TCL = $(FLOW_DIR)/common/bank_gates.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 export SCAN_CHAINS = 4
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.15

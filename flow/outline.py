@@ -53,7 +53,11 @@ def read_netlist(path, sizes, top):
     return counts
 
 
-def area_of(counts, sizes, halo, blocks=()):
+# The partition's FIFOs stand in R0 with their pins south, its queues mirrored with their pins north
+PORT_PINS_SOUTH = ("RM_IHPSG13_2P_",)
+
+
+def area_of(counts, sizes, halo, pin_halo, blocks=(), pins_south=()):
     # Return standard-cell area, macro area, the scan flops' extra area, flops, and the macros' keep-outs
     cells = 0.0
     macros = 0.0
@@ -68,7 +72,9 @@ def area_of(counts, sizes, halo, blocks=()):
         width, height = sizes[master]
         if master.startswith("RM_IHPSG13_"):
             macros += count * width * height
-            keep_out += count * (width + 2 * halo) * (height + 2 * halo)
+            # The pin edge is one of the long edges, and a macro with its pins south keeps the wide margin north too
+            far_side = pin_halo if any(master.startswith(prefix) for prefix in pins_south) else halo
+            keep_out += count * (width + 2 * halo) * (height + far_side + pin_halo)
         else:
             cells += count * width * height
         if master in SCAN_TWIN:
@@ -148,7 +154,7 @@ def sweep(args, sizes, top):
     points = []
     for sample in args.sample:
         contexts, path = sample.split("=", 1)
-        cells, macros, scan, flops, keep_out = area_of(read_netlist(path, sizes, "ringlet_port"), sizes, args.port_halo)
+        cells, macros, scan, flops, keep_out = area_of(read_netlist(path, sizes, "ringlet_port"), sizes, args.port_halo, args.pin_halo, pins_south=PORT_PINS_SOUTH)
         count = sum(read_netlist(path, sizes, "ringlet_port").values())
         points.append((int(contexts), cells + scan, keep_out, count))
         print(f"METER_CONTEXTS {contexts}: {count} instances, cells with scan {(cells + scan) / 1e6:.3f} mm2")
@@ -184,8 +190,9 @@ def main():
     parser.add_argument("--die-limit", type=float, default=7.0, help="mm2")
     parser.add_argument("--channel", type=float, default=19.68)
     parser.add_argument("--band", type=float, default=15.12)
-    parser.add_argument("--port-halo", type=float, default=10.0, help="the partition's macro halo, um")
-    parser.add_argument("--memory-halo", type=float, default=10.0, help="the top's memory halo, um")
+    parser.add_argument("--port-halo", type=float, default=4.0, help="the partition's macro keep-out off the pin edge, um")
+    parser.add_argument("--memory-halo", type=float, default=4.0, help="the top's memory keep-out off the pin edge, um")
+    parser.add_argument("--pin-halo", type=float, default=10.0, help="every memory's keep-out on its pin edge, um")
     parser.add_argument("--partition-halo", type=float, default=2.0, help="the partitions' halo at the top, um")
     parser.add_argument("--min-spine", type=float, default=230.0, help="room for the spine's macros, um")
     parser.add_argument("--strap-pitch", type=float, default=72.96)
@@ -202,8 +209,8 @@ def main():
     port_counts = read_netlist(args.port_netlist, sizes, "ringlet_port")
     top_counts = read_netlist(args.top_netlist, sizes, "tonopah_mrb")
     names = ("cells", "macros", "scan", "flops", "keep_out")
-    port = dict(zip(names, area_of(port_counts, sizes, args.port_halo)))
-    top = dict(zip(names, area_of(top_counts, sizes, args.memory_halo, blocks=("ringlet_port",))))
+    port = dict(zip(names, area_of(port_counts, sizes, args.port_halo, args.pin_halo, pins_south=PORT_PINS_SOUTH)))
+    top = dict(zip(names, area_of(top_counts, sizes, args.memory_halo, args.pin_halo, blocks=("ringlet_port",), pins_south=("RM_IHPSG13_",))))
     port["count"] = sum(port_counts.values())
     top["count"] = sum(count for master, count in top_counts.items() if master != "ringlet_port")
 

@@ -21,6 +21,10 @@ FORBIDDEN_LAYER = "TopMetal2"
 
 # A macro whose keep-out comes nearer an edge than this blocks Metal1 to Metal4 for every pin over its span
 PIN_REACH_UM = 100.0
+# A bank's clock gate stands within this distance of the centre of its registers
+CLOCK_GATE_CELL = "sg13g2_slgcp_1"
+CLOCK_GATE_REACH_UM = 60.0
+CLOCK_GATE_BANK_LIMIT = 200
 
 # Partitions at the top: orientation, row and end
 PARTITIONS = {
@@ -178,11 +182,23 @@ def pin_boxes(level):
 
 
 def halo_of(level, inst):
+    # Return the keep-out on each side (west, south, east, north)
     halo = inst.getHalo()
     if halo is not None:
-        return max(level.box(halo))
+        return level.box(halo)
     setting = number(level.config.get("MACRO_PLACE_HALO", ""))
-    return setting if setting is not None else 0.0
+    setting = setting if setting is not None else 0.0
+    return (setting, setting, setting, setting)
+
+
+def grown(box, halo):
+    return (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+
+
+def pin_edge_of(level, inst):
+    # Return the side (0 west, 1 south, 2 east, 3 north) that holds most of a macro's signal pins as placed
+    side = TURN[inst.getOrient()][pin_side(inst.getMaster())]
+    return {"west": 0, "south": 1, "east": 2, "north": 3}[side]
 
 
 def check_die(level):
@@ -288,9 +304,7 @@ def check_pins(level):
             blocked.append((name, "off every edge"))
             continue
         for inst in level.kit_macros():
-            halo = halo_of(level, inst)
-            x0, y0, x1, y1 = level.box(inst.getBBox())
-            x0, y0, x1, y1 = x0 - halo, y0 - halo, x1 + halo, y1 + halo
+            x0, y0, x1, y1 = grown(level.box(inst.getBBox()), halo_of(level, inst))
             dx0, dy0, dx1, dy1 = level.die
             depth = {"west": x0 - dx0, "east": dx1 - x1, "south": y0 - dy0, "north": dy1 - y1}[edge]
             if edge in ("north", "south"):
@@ -318,15 +332,29 @@ def check_keepouts(level):
     intruders = []
     for cell in level.cells:
         cx0, cy0, cx1, cy1 = level.box(cell.getBBox())
-        for name, (x0, y0, x1, y1), halo in boxes:
+        for name, box, halo in boxes:
+            x0, y0, x1, y1 = box
             gap = max(x0 - cx1, cx0 - x1, y0 - cy1, cy0 - y1, 0.0)
             if closest[name] is None or gap < closest[name]:
                 closest[name] = gap
-            if gap < halo - 0.01:
+            gx0, gy0, gx1, gy1 = grown(box, halo)
+            if cx0 < gx1 - 0.01 and cx1 > gx0 + 0.01 and cy0 < gy1 - 0.01 and cy1 > gy0 + 0.01:
                 intruders.append((cell.getName(), name, gap))
-    least = min(halo for _, _, halo in boxes)
+    least = min(min(halo) for _, _, halo in boxes)
     report(least > 0, level.name, "macro keep-out set",
-           f"{least:.1f} um" + (f" (MACRO_PLACE_HALO {setting:g})" if setting is not None else ""))
+           f"at least {least:.1f} um" + (f" (MACRO_PLACE_HALO {setting:g})" if setting is not None else ""))
+
+    # Hold the wide keep-out on the edge of each macro that holds its pins
+    pin_setting = number(level.config.get("MACRO_PIN_HALO", ""))
+    short = []
+    for inst in macros:
+        edge = pin_edge_of(level, inst)
+        if edge is None or pin_setting is None or halo_of(level, inst)[edge] < pin_setting - 0.01:
+            short.append(inst.getName())
+    report(pin_setting is not None and not short, level.name, "keep-out on each macro's pin edge",
+           f"{len(macros) - len(short)} of {len(macros)} macros keep at least "
+           + (f"{pin_setting:g} um (MACRO_PIN_HALO)" if pin_setting is not None else "an unset MACRO_PIN_HALO")
+           + (": short at " + ", ".join(short[:6]) if short else ""))
     nearest = min((gap for gap in closest.values() if gap is not None), default=None)
     report(not intruders, level.name, "cells outside macro keep-outs",
            f"{len(intruders)} inside; nearest cell {nearest:.1f} um from a macro" if nearest is not None
@@ -357,6 +385,37 @@ TURN = {
     "MXR90": {"south": "west", "north": "east", "west": "south", "east": "north"},
     "MYR90": {"south": "east", "north": "west", "west": "north", "east": "south"},
 }
+
+
+def check_clock_gates(level):
+    # Hold each bank's clock gate by the registers that it clocks, at the placed layout before the trees
+    # The partition's root gate feeds the whole datapath through the clock mux and is left out.
+    far = []
+    worst = 0.0
+    gates = 0
+    for inst in level.block.getInsts():
+        if inst.getMaster().getName() != CLOCK_GATE_CELL:
+            continue
+        output = inst.findITerm("GCLK")
+        net = output.getNet() if output is not None else None
+        sinks = [iterm.getInst() for iterm in net.getITerms()] if net is not None else []
+        sinks = [sink for sink in sinks if sink != inst]
+        if not sinks or len(sinks) > CLOCK_GATE_BANK_LIMIT or any(s.getMaster().getName() == CLOCK_GATE_CELL for s in sinks):
+            continue
+        gates += 1
+        gx, gy = inst.getLocation()
+        centre_x = sum(sink.getLocation()[0] for sink in sinks) / len(sinks)
+        centre_y = sum(sink.getLocation()[1] for sink in sinks) / len(sinks)
+        distance = (abs(gx - centre_x) + abs(gy - centre_y)) / level.unit
+        worst = max(worst, distance)
+        if distance > CLOCK_GATE_REACH_UM:
+            far.append(f"{inst.getName()} {distance:.0f} um")
+    if gates == 0:
+        note(level.name, "clock gates by their banks", "no bank clock gates")
+        return
+    report(not far, level.name, "clock gates by their banks",
+           f"{gates} gates, farthest {worst:.1f} um from the centre of its registers (limit {CLOCK_GATE_REACH_UM:.0f} um)"
+           + (": " + ", ".join(far[:6]) if far else ""))
 
 
 def check_orientation(level):
@@ -430,8 +489,8 @@ def keep_outs(level):
     boxes = []
     for inst in level.macros:
         x0, y0, x1, y1 = level.box(inst.getBBox())
-        halo = halo_of(level, inst)
-        box = (max(cx0, x0 - halo), max(cy0, y0 - halo), min(cx1, x1 + halo), min(cy1, y1 + halo))
+        gx0, gy0, gx1, gy1 = grown((x0, y0, x1, y1), halo_of(level, inst))
+        box = (max(cx0, gx0), max(cy0, gy0), min(cx1, gx1), min(cy1, gy1))
         if box[2] > box[0] and box[3] > box[1]:
             boxes.append(box)
     return boxes
@@ -690,6 +749,7 @@ def check_level(level, partition=None, start=None, start_partition=None, pin_ord
     check_pins(level)
     check_keepouts(level)
     check_orientation(level)
+    check_clock_gates(level)
     check_utilization(level, partition, start, start_partition)
     check_scan(level)
     if pin_order and level.name == "tonopah_mrb":

@@ -13,7 +13,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    if {[$halo xMin] > round($halo_x * $unit) || [$halo yMin] > round($halo_y * $unit)} {
+    set wider [expr {[$halo xMin] > round($halo_x * $unit) || [$halo xMax] > round($halo_x * $unit)
+        || [$halo yMin] > round($halo_y * $unit) || [$halo yMax] > round($halo_y * $unit)}]
+    if {$wider} {
         odb::dbBlockage_create $block [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
             [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
     }

@@ -34,7 +34,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memory grid: Metal5 straps across each memory's Metal4 supply pins
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo {10 10} -grid_over_boundary
+# The rails stop at the narrowest keep-out, so that every row that takes cells beside a memory has its rails.
+set rail_halo [lindex $::env(MACRO_PLACE_HALO) 0]
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo [list $rail_halo $rail_halo] \
+    -grid_over_boundary
 add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 -spacing 8.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

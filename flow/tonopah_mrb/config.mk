@@ -23,7 +23,7 @@ export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(TOP_CORE_RIGHT) $(TOP_CORE_
 # Floorplan: partitions, memories, pins and grid
 # Partitions keep a narrow halo, so that the port bands and channels keep their rows; memories get their own.
 export MACRO_PLACE_HALO = 2 2
-export MEMORY_HALO = 10
+export MEMORY_HALO = 4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tonopah_mrb/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/tonopah_mrb/pins.tcl

@@ -12,6 +12,7 @@ set band $::env(PORT_BAND)
 set channel $::env(PORT_CHANNEL)
 lassign $::env(MACRO_PLACE_HALO) partition_halo
 set memory_halo $::env(MEMORY_HALO)
+set pin_halo $::env(MACRO_PIN_HALO)
 
 
 proc find_instance {name} {
@@ -37,15 +38,19 @@ proc size_of {inst} {
     return [list [expr {[$master getWidth] / double($unit)}] [expr {[$master getHeight] / double($unit)}]]
 }
 
-# Place one macro exactly, fix it and give it its halo
+# Place one macro exactly, fix it and give it its keep-out (west, south, east, north)
 proc put_macro {inst x y orientation halo} {
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $halo] == 1} {
+        set halo [list $halo $halo $halo $halo]
+    }
     set x [expr {round($x / 0.005) * 0.005}]
     set y [expr {round($y / 0.005) * 0.005}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set width [expr {round($halo * $unit)}]
-    odb::dbBox_create $inst $width $width $width $width
+    lassign $halo west south east north
+    odb::dbBox_create $inst [expr {round($west * $unit)}] [expr {round($south * $unit)}] \
+        [expr {round($east * $unit)}] [expr {round($north * $unit)}]
     puts [format "macro %-40s %-4s at %9.2f %8.2f" [$inst getName] $orientation $x $y]
 }
 
@@ -84,16 +89,19 @@ puts [format "partition core-side pins reach %.1f um from the centre" $pin_span]
 # A table leaves only about 90 um of the 300 um spine beside it, so any table between the spine's logic and the
 # centre would squeeze every wire of that logic into that gap. At the ends nothing lies beyond them. Their pins
 # face down into the spine, and the tables stay clear of the partitions' core-side pins at the centre.
-set spine_top [expr {$north - $partition_halo - $memory_halo}]
 # At the west end the AHB pins enter the spine, so the tables leave them a corridor
 # A keep-out within 100 um of the edge would leave the pins over its span only the upper layers.
 set ahb_corridor 100.0
+# Each table keeps its wide keep-out under its pins, and neighbours share one margin. A keep-out box is stored
+# with its sides in order, so the wide south side is given to the north side too.
+set table_halo [list $memory_halo $pin_halo $memory_halo $pin_halo]
+set spine_top [expr {$north - $partition_halo - $pin_halo}]
 set x [expr {$core_left + $ahb_corridor + $memory_halo}]
 foreach pattern {*u_topology_a* *u_remap0*} {
     set memory [find_macro $pattern]
     lassign [size_of $memory] width height
-    put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
-    set x [expr {$x + $width + 2 * $memory_halo}]
+    put_macro $memory $x [expr {$spine_top - $height}] R0 $table_halo
+    set x [expr {$x + $width + $memory_halo}]
 }
 if {$x > $centre - $pin_span} {
     utl::error FLW 715 "the west tables reach the partitions' pins"
@@ -103,8 +111,8 @@ foreach pattern {*u_topology_b* *u_remap1*} {
     set memory [find_macro $pattern]
     lassign [size_of $memory] width height
     set x [expr {$x - $width}]
-    put_macro $memory $x [expr {$spine_top - $height}] R0 $memory_halo
-    set x [expr {$x - 2 * $memory_halo}]
+    put_macro $memory $x [expr {$spine_top - $height}] R0 $table_halo
+    set x [expr {$x - $memory_halo}]
 }
 if {$x < $centre + $pin_span} {
     utl::error FLW 716 "the east tables reach the partitions' pins"
