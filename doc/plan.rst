@@ -961,8 +961,16 @@ as its synthesized cell area with scan over 62% plus its macros grown by their
 halos, and the floorplan check holds the layout at the start of placement to
 62 +- 5%.
 
-The macros take 2.743 mm2, and with their 10 um halos 3.176 mm2 (0.679 mm2 in
-each partition and 0.461 mm2 at the top). The partitions' core margins, the port
+The macros take 2.743 mm2. Their keep-outs are fitted to the pins: 10 um on the
+edge that holds a macro's pins, where the read registers and the pin access
+need room, and 4 um on the other edges, with neighbours in a row sharing one
+margin. A macro whose pins face south keeps 10 um on its north edge as well,
+because the layout database stores a keep-out with its sides in order. With
+these keep-outs the macros take 3.019 mm2 (10 um on every side took 3.176 mm2).
+The class queues stand on the partition's south core edge, so that no cell lies
+between them and the edge. A strip of rows there had every net leave through the
+gaps between the queues, and global routing failed on it (runs, record
+keepout-1). The partitions' core margins, the port
 bands and the channels take a little more. The outline script puts the most that
 a 7.0 mm2 die holds at about 3.6 mm2 of placeable core, so 62% holds about
 2.23 mm2 of standard cells with scan, and 2.12 mm2 with a 5% margin.

@@ -374,3 +374,25 @@ included.
      - 0 at both levels
      - 0.613 partition, 0.962 top (placed cell area)
      - `release-2 <release-2.rst>`_
+   * - keepout-1
+     - ca2f1a7 with the fitted keep-outs
+     - both
+     - GDS on a scratch checkout; floorplan check passes but the die rows
+     -
+     -
+     - not run
+     - 0 after the queues moved to the south edge; the first run failed global routing
+     - not run
+     - not measured
+     - `keepout-1 <keepout-1.rst>`_
+   * - latch-1
+     - ca2f1a7 with a latch array in the lane rings
+     - partition
+     - GDS at the outline in use; layout sign-off subset
+     - +0.438 (slow, latch inputs excluded)
+     - 0.00
+     - +0.102 fast
+     - failed at the smaller outline; none at the outline in use
+     - not run
+     - 1.022 synthesized with macros
+     - `latch-1 <latch-1.rst>`_

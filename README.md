@@ -110,7 +110,11 @@ final netlist with the RTL; the hand-off views of both levels, which repeat
 byte for byte but for time stamps (`make handoff-repeat`).
 
 Open, with the reasons:
-- The die is 8.21 mm2 against the 7.0 mm2 that the chip allots. At the 62% start
+- The die is 8.21 mm2 against the 7.0 mm2 that the chip allots (release-2).
+  Since then the memories' keep-outs were fitted to their pins, and a scratch
+  run of the flow on the release's netlists gave 8.124 mm2 with the floorplan
+  check passing but for the die rows (runs/keepout-1); sign-off was not run on
+  that layout. A latch array trial (runs/latch-1) is recorded and not adopted. At the 62% start
   utilization the standard cells with scan need 2.96 mm2 of placeable core
   against the 2.23 mm2 that 7.0 mm2 holds, and `METER_CONTEXTS` is already 8,
   the least accepted value. Three attempts were made: the buffer trim
