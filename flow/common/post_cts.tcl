@@ -135,6 +135,16 @@ proc clock_branch {inst} {
     return [list [$net getName] $depth [expr {$inversions % 2}]]
 }
 
+# Move a clock pin to another net, lifting a kept clock gate's dont_touch for the move
+proc move_clock_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
 proc tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
@@ -199,8 +209,7 @@ if {[info exists ::env(CTS_SINK_REACH)] && $::env(CTS_SINK_REACH) ne ""} {
                     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$distance / double($unit)}]]
                 continue
             }
-            $iterm disconnect
-            $iterm connect [dict get $leaves $best net]
+            move_clock_pin $iterm [dict get $leaves $best net]
             dict set leaves $best loads [expr {[dict get $leaves $best loads] + 1}]
             dict set leaves $name loads [expr {[dict get $leaves $name loads] - 1}]
             puts [format "clock sink %s/%s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] \
@@ -257,9 +266,7 @@ foreach net [$block getNets] {
         [$copy findITerm A] connect $input_net
         [$copy getFirstOutput] connect $copy_net
         foreach entry $moved {
-            set iterm [lindex $entry 1]
-            $iterm disconnect
-            $iterm connect $copy_net
+            move_clock_pin [lindex $entry 1] $copy_net
         }
         $copy setLocation [lindex $location 0] [lindex $location 1]
         $copy setPlacementStatus PLACED
