@@ -20,6 +20,15 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] [get_pins 
 # Bound scan_mode and scan_en, which are static during a shift
 set_input_delay -clock scan_clk 10.0 [get_ports {scan_mode scan_en}]
 
+# MAC ports in scan shift, as the shift mode times them (10.3 ns each way, hold from the mean scan_clk arrival)
+# In shift the ringlet registers run on scan_clk through the ringlet clock multiplexer. Without these budgets the
+# flow never repairs hold from those registers to the MAC outputs, and a clock gate placed beside its bank makes
+# their clock arrive earlier than the mean.
+set_input_delay {*}$shift -max 10.3 -add_delay $mac_inputs
+set_input_delay {*}$shift -min 0.0 -add_delay $mac_inputs
+set_output_delay {*}$shift -max 10.3 -add_delay $mac_outputs
+set_output_delay {*}$shift -min 0.0 -add_delay $mac_outputs
+
 # Aim the flow's repairs below the slew limit
 # Sign-off extracts the routed wires afresh with its slow corner's rules, about 11% above the nominal ones that the
 # flow extracts with, and read slews up to 16% above the flow's on the first routed build. The flow therefore holds
