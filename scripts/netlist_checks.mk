@@ -95,12 +95,16 @@ COUNTER_UNIT_WORK ?= $(NETLIST_CHECKS)/counter_unit
 COUNTER_UNIT_CYCLES ?= 1600000
 COUNTER_UNIT_SEED ?= 1
 COUNTER_UNIT_TIMEOUT ?= 600
+# The unit's clock gates are kit cells, simulated from the kit's models
+COUNTER_UNIT_KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 counter_unit_sim = $(subst {top},event_counters_tb,$(subst {files},$(COUNTER_UNIT_WORK)/files.f,$(NETLIST_SIM)))
 
 counter-unit:
 	@mkdir -p $(COUNTER_UNIT_WORK)
 	@rm -f $(COUNTER_UNIT_WORK)/status
-	@printf '%s\n' $(abspath $(COUNTER_UNIT_RTL)) $(abspath tb/event_counters_tb.sv) > $(COUNTER_UNIT_WORK)/files.f
+	@printf '%s\n' $(COUNTER_UNIT_KIT_MODELS) $(abspath rtl/common/clock_gate.v) $(abspath $(COUNTER_UNIT_RTL)) \
+	    $(abspath tb/event_counters_tb.sv) > $(COUNTER_UNIT_WORK)/files.f
 	@echo "counter unit: $(COUNTER_UNIT_RTL), $(COUNTER_UNIT_CYCLES) cycles a phase, seed $(COUNTER_UNIT_SEED)"
 	@{ timeout $(COUNTER_UNIT_TIMEOUT) $(counter_unit_sim) +seed=$(COUNTER_UNIT_SEED) +cycles=$(COUNTER_UNIT_CYCLES) 2>&1; \
 	    echo $$? > $(COUNTER_UNIT_WORK)/status; } | tee $(COUNTER_UNIT_WORK)/sim.log

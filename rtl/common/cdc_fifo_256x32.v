@@ -12,7 +12,8 @@ module cdc_fifo_256x32 (
     output wire        read_valid,
     input  wire        read_ready,
     output wire [31:0] read_data,
-    output wire [8:0]  read_count
+    output wire [8:0]  read_count,
+    input  wire        scan_en
 );
 
     // Gray pointers for the other side
@@ -83,7 +84,7 @@ module cdc_fifo_256x32 (
     reg  [8:0]  available_words;
     reg         read_stage1;
     reg         read_stage2;
-    reg  [31:0] prefetch_data [0:3];
+    wire [31:0] prefetch_data [0:3];
     reg  [1:0]  prefetch_head;
     reg  [1:0]  prefetch_tail;
     reg  [2:0]  prefetch_count;
@@ -133,12 +134,28 @@ module cdc_fifo_256x32 (
         end
     end
 
-    // Catch the word two cycles after its read
-    always @(posedge read_clk) begin
-        if (read_stage2) begin
-            prefetch_data[prefetch_tail] <= memory_data;
+    // Catch the word two cycles after its read, clocking each slot only when it is written
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_prefetch
+            wire       slot_clock;
+            reg [31:0] entry;
+
+            clock_gate u_slot_gate (
+                .clk         (read_clk),
+                .enable      (read_stage2 && prefetch_tail == slot),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                entry <= memory_data;
+            end
+
+            assign prefetch_data[slot] = entry;
         end
-    end
+    endgenerate
 
     assign read_valid = (prefetch_count != 3'd0);
     assign read_data  = prefetch_data[prefetch_head];

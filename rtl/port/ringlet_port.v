@@ -199,6 +199,7 @@ module ringlet_port #(
     rp_config #(.CONTEXTS(METER_CONTEXTS)) u_config (
         .clk             (clk_core),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .cfg_valid       (cfg_valid),
         .cfg_write       (cfg_write),
         .cfg_addr        (cfg_addr),
@@ -245,6 +246,7 @@ module ringlet_port #(
         .clk              (rclk_muxed),
         .rst_n            (ringlet_reset_n),
         .mac_rst_n        (toggle_reset_n),
+        .scan_en          (scan_en),
         .mac_rx_valid     (mac_rx_valid),
         .mac_rx_ready     (mac_rx_ready),
         .mac_rx_data      (mac_rx_data),
@@ -282,7 +284,8 @@ module ringlet_port #(
         .read_valid  (rxf_read_valid),
         .read_ready  (rxf_read_ready),
         .read_data   (rxf_read_data),
-        .read_count  (unused_rx_count)
+        .read_count  (unused_rx_count),
+        .scan_en     (scan_en)
     );
 
     rp_rx_status_fifo u_rx_status_fifo (
@@ -309,6 +312,7 @@ module ringlet_port #(
     rp_ingress u_ingress (
         .clk             (clk_datapath),
         .rst_n           (datapath_reset_n),
+        .scan_en         (scan_en),
         .fifo_read_valid (rxf_read_valid),
         .fifo_read_ready (rxf_read_ready),
         .fifo_read_data  (rxf_read_data),
@@ -337,6 +341,7 @@ module ringlet_port #(
     rp_meter #(.CONTEXTS(METER_CONTEXTS)) u_meter (
         .clk             (clk_datapath),
         .rst_n           (datapath_reset_n),
+        .scan_en         (scan_en),
         .request_valid   (meter_valid),
         .request_context (meter_context),
         .request_length  (meter_length),
@@ -378,6 +383,7 @@ module ringlet_port #(
     rp_egress u_egress (
         .clk             (clk_datapath),
         .rst_n           (datapath_reset_n),
+        .scan_en         (scan_en),
         .egr_valid       (egr_valid),
         .egr_lane        (egr_lane),
         .egr_data        (egr_data),
@@ -414,13 +420,15 @@ module ringlet_port #(
         .read_valid  (txf_read_valid),
         .read_ready  (txf_read_ready),
         .read_data   (txf_read_data),
-        .read_count  (txf_read_count)
+        .read_count  (txf_read_count),
+        .scan_en     (scan_en)
     );
 
     rp_mac_tx u_mac_tx (
         .rclk           (rclk_muxed),
         .rst_n          (ringlet_reset_n),
         .mac_rst_n      (toggle_reset_n),
+        .scan_en        (scan_en),
         .txf_read_valid (txf_read_valid),
         .txf_read_ready (txf_read_ready),
         .txf_read_data  (txf_read_data),

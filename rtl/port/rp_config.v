@@ -5,6 +5,7 @@ module rp_config #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
 
     // configuration bus
     input  wire                   cfg_valid,
@@ -41,17 +42,32 @@ module rp_config #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_valid   <= 1'b0;
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= cfg_valid;
+        end
+    end
+
+    wire request_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (!rst_n || cfg_valid),
+        .test_enable (scan_en),
+        .gated_clk   (request_clock)
+    );
+
+    always @(posedge request_clock or negedge rst_n) begin
+        if (!rst_n) begin
             request_write   <= 1'b0;
             request_address <= 10'd0;
             request_data    <= 17'd0;
         end else begin
-            request_valid <= cfg_valid;
-            if (cfg_valid) begin
-                request_write   <= cfg_write;
-                request_address <= cfg_addr;
-                request_data    <= cfg_wdata;
-            end
+            request_write   <= cfg_write;
+            request_address <= cfg_addr;
+            request_data    <= cfg_wdata;
         end
     end
 
@@ -67,15 +83,24 @@ module rp_config #(
     assign write_strobe = request_valid & request_write;
 
     // Port registers
-    always @(posedge clk or negedge rst_n) begin
+    wire burst_clock;
+
+    clock_gate u_burst_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (write_strobe && request_address == ADDRESS_SHAPER_BURST)),
+        .test_enable (scan_en),
+        .gated_clk   (burst_clock)
+    );
+
+    always @(posedge burst_clock or negedge rst_n) begin
         if (!rst_n) begin
             shaper_burst <= 16'h0640;
-        end else if (write_strobe && request_address == ADDRESS_SHAPER_BURST) begin
+        end else begin
             shaper_burst <= request_data[15:0];
         end
     end
 
-    // Meter registers, one set per context
+    // Meter registers, one set per context, each with its own clock gate
     genvar context_index;
     generate
         for (context_index = 0; context_index < CONTEXTS; context_index = context_index + 1) begin : g_context
@@ -84,22 +109,70 @@ module rp_config #(
             reg  [15:0] committed_burst_register;
             reg  [15:0] peak_burst_register;
             wire        selected;
+            wire        committed_rate_clock;
+            wire        peak_rate_clock;
+            wire        committed_burst_clock;
+            wire        peak_burst_clock;
 
             assign selected = write_strobe && meter_space && (request_context == context_index);
 
-            always @(posedge clk or negedge rst_n) begin
+            clock_gate u_committed_rate_gate (
+                .clk         (clk),
+                .enable      (!rst_n || (selected && request_field == 2'd0)),
+                .test_enable (scan_en),
+                .gated_clk   (committed_rate_clock)
+            );
+
+            clock_gate u_peak_rate_gate (
+                .clk         (clk),
+                .enable      (!rst_n || (selected && request_field == 2'd1)),
+                .test_enable (scan_en),
+                .gated_clk   (peak_rate_clock)
+            );
+
+            clock_gate u_committed_burst_gate (
+                .clk         (clk),
+                .enable      (!rst_n || (selected && request_field == 2'd2)),
+                .test_enable (scan_en),
+                .gated_clk   (committed_burst_clock)
+            );
+
+            clock_gate u_peak_burst_gate (
+                .clk         (clk),
+                .enable      (!rst_n || (selected && request_field == 2'd3)),
+                .test_enable (scan_en),
+                .gated_clk   (peak_burst_clock)
+            );
+
+            always @(posedge committed_rate_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    committed_rate_register  <= 17'h00280;
-                    peak_rate_register       <= 16'h0280;
+                    committed_rate_register <= 17'h00280;
+                end else begin
+                    committed_rate_register <= request_data[16:0];
+                end
+            end
+
+            always @(posedge peak_rate_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    peak_rate_register <= 16'h0280;
+                end else begin
+                    peak_rate_register <= request_data[15:0];
+                end
+            end
+
+            always @(posedge committed_burst_clock or negedge rst_n) begin
+                if (!rst_n) begin
                     committed_burst_register <= 16'h0640;
-                    peak_burst_register      <= 16'h0640;
-                end else if (selected) begin
-                    case (request_field)
-                        2'd0: committed_rate_register  <= request_data[16:0];
-                        2'd1: peak_rate_register       <= request_data[15:0];
-                        2'd2: committed_burst_register <= request_data[15:0];
-                        default: peak_burst_register   <= request_data[15:0];
-                    endcase
+                end else begin
+                    committed_burst_register <= request_data[15:0];
+                end
+            end
+
+            always @(posedge peak_burst_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    peak_burst_register <= 16'h0640;
+                end else begin
+                    peak_burst_register <= request_data[15:0];
                 end
             end
 
@@ -140,13 +213,26 @@ module rp_config #(
     // Answer every request two cycles after it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_ack   <= 1'b0;
-            cfg_rdata <= 32'd0;
+            cfg_ack <= 1'b0;
         end else begin
             cfg_ack <= request_valid;
-            if (request_valid) begin
-                cfg_rdata <= request_write ? 32'd0 : read_value;
-            end
+        end
+    end
+
+    wire answer_clock;
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (!rst_n || request_valid),
+        .test_enable (scan_en),
+        .gated_clk   (answer_clock)
+    );
+
+    always @(posedge answer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_rdata <= 32'd0;
+        end else begin
+            cfg_rdata <= request_write ? 32'd0 : read_value;
         end
     end
 

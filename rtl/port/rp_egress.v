@@ -3,6 +3,7 @@
 module rp_egress (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // switch stream
     input  wire        egr_valid,
@@ -141,6 +142,7 @@ module rp_egress (
             ) u_lane (
                 .clk              (clk),
                 .rst_n            (rst_n),
+                .scan_en          (scan_en),
                 .push             (sample_valid && (sample_lane == lane)),
                 .push_data        (sample_data),
                 .push_sof         (sample_sof),
@@ -263,6 +265,7 @@ module rp_egress (
             ) u_desc (
                 .clk             (clk),
                 .rst_n           (rst_n),
+                .scan_en         (scan_en),
                 .reserve_valid   (from_lane0 || from_lane1),
                 .reserve_len     (from_lane0 ? reserve_len[0] : reserve_len[1]),
                 .tail_position   (tail_position[q*11 +: 11]),
@@ -291,6 +294,7 @@ module rp_egress (
     rp_sched u_sched (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .head_ready    (head_ready),
         .head_len      (head_len),
         .head_position (head_position),
@@ -430,6 +434,7 @@ module rp_egress (
     rp_tx_rewrite u_rewrite (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .issue_valid     (read_valid),
         .issue_memory    (read_memory),
         .issue_last      (read_last),

@@ -5,6 +5,7 @@ module rp_egress_lane #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // sampled stream word
     input  wire        push,
@@ -61,7 +62,7 @@ module rp_egress_lane #(
     reg                  head_valid;
 
     // Ring of words
-    reg [WORD_BITS-1:0]  buffer [0:4];
+    wire [WORD_BITS-1:0] buffer [0:4];
     reg [2:0]            write_pointer;
     reg [2:0]            read_pointer;
     reg [2:0]            stored;
@@ -226,17 +227,50 @@ module rp_egress_lane #(
         endcase
     end
 
-    always @(posedge clk) begin
-        if (ring_push) begin
-            buffer[write_pointer] <= push_word;
+    // Clock each ring word only when it is written
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : g_buffer
+            wire                word_clock;
+            reg [WORD_BITS-1:0] entry;
+
+            clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (ring_push && write_pointer == slot),
+                .test_enable (scan_en),
+                .gated_clk   (word_clock)
+            );
+
+            always @(posedge word_clock) begin
+                entry <= push_word;
+            end
+
+            assign buffer[slot] = entry;
         end
+    endgenerate
+
+    always @(posedge clk) begin
         if (ring_push && push_labelled) begin
             labels[label_write] <= push_label;
         end
+    end
+
+    // Clock the oldest word on each refill, which a bypass always is
+    wire head_clock;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (refill),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+    );
+
+    always @(posedge head_clock) begin
         if (bypass) begin
             head       <= push_word;
             head_label <= push_label;
-        end else if (refill) begin
+        end else begin
             head       <= ring_word;
             head_label <= labels[label_read];
         end
@@ -280,6 +314,10 @@ module rp_egress_lane #(
     end
 
     // Track the frame being written
+    wire start;
+
+    assign start = reserve_request && reserve_grant;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy       <= 1'b0;
@@ -287,27 +325,15 @@ module rp_egress_lane #(
             dropping   <= 1'b0;
             unqueued   <= 1'b0;
             queue      <= 2'd0;
-            position   <= 11'd0;
-            words_left <= 8'd0;
-            index      <= {INDEX_BITS{1'b0}};
             second     <= 1'b0;
-            ttl        <= 8'd0;
-            ringlet    <= 1'b0;
-            flood      <= 1'b0;
             space      <= 1'b0;
-        end else if (reserve_request && reserve_grant) begin
+        end else if (start) begin
             busy       <= 1'b1;
             first      <= 1'b1;
             dropping   <= head_bad;
             unqueued   <= 1'b0;
             queue      <= head_class;
-            position   <= reserve_position;
-            words_left <= head_words;
-            index      <= reserve_index;
             second     <= 1'b0;
-            ttl        <= head_ttl;
-            ringlet    <= head_ringlet;
-            flood      <= head_flood;
             space      <= fits_start;
         end else if (refused) begin
             // Discard the rest of a refused frame at one word per cycle, its sof word now
@@ -316,7 +342,6 @@ module rp_egress_lane #(
             dropping   <= 1'b1;
             unqueued   <= 1'b1;
             queue      <= head_class;
-            words_left <= 8'd0;
             space      <= 1'b0;
         end else begin
             space <= written ? fits_next : fits;
@@ -324,13 +349,80 @@ module rp_egress_lane #(
                 first <= 1'b0;
             end
             if (written) begin
-                second     <= first;
-                position   <= position + 11'd1;
-                words_left <= words_left - 8'd1;
+                second <= first;
             end
             if (frame_end) begin
                 busy <= 1'b0;
             end
+        end
+    end
+
+    // Load the frame's header fields at its start
+    wire start_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (!rst_n || start),
+        .test_enable (scan_en),
+        .gated_clk   (start_clock)
+    );
+
+    always @(posedge start_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            index   <= {INDEX_BITS{1'b0}};
+            ttl     <= 8'd0;
+            ringlet <= 1'b0;
+            flood   <= 1'b0;
+        end else begin
+            index   <= reserve_index;
+            ttl     <= head_ttl;
+            ringlet <= head_ringlet;
+            flood   <= head_flood;
+        end
+    end
+
+    // Step the ring position on each written word. A start and a written word never meet,
+    // since one needs the lane idle and the other busy.
+    wire position_clock;
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (!rst_n || start || written),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
+    always @(posedge position_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            position <= 11'd0;
+        end else if (start) begin
+            position <= reserve_position;
+        end else begin
+            position <= position + 11'd1;
+        end
+    end
+
+    // Count the words left, none once a frame is refused
+    wire count_clock;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || start || refused || written),
+        .test_enable (scan_en),
+        .gated_clk   (count_clock)
+    );
+
+    always @(posedge count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            words_left <= 8'd0;
+        end else if (start) begin
+            words_left <= head_words;
+        end else if (refused) begin
+            words_left <= 8'd0;
+        end else begin
+            words_left <= words_left - 8'd1;
         end
     end
 

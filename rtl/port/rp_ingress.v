@@ -3,6 +3,7 @@
 module rp_ingress (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // rx FIFO read side
     input  wire        fifo_read_valid,
@@ -39,7 +40,7 @@ module rp_ingress (
 );
 
     // Word queue toward the switch
-    reg  [65:0] queue_entry [0:3];
+    wire [65:0] queue_entry [0:3];
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
     reg  [2:0]  queue_count;
@@ -61,41 +62,73 @@ module rp_ingress (
     assign frame_length = fifo_read_data[26:16];
     assign queue_push = word_take & (word_index[0] | word_last);
 
+    // Count the words of each frame
+    wire word_clock;
+    wire length_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (!rst_n || word_take),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+    );
+
+    always @(posedge word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            word_index <= 9'd0;
+        end else if (word_last) begin
+            word_index <= 9'd0;
+        end else begin
+            word_index <= word_index + 9'd1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_index      <= 9'd0;
-            last_index      <= 9'd0;
             service_context <= 6'd0;
             meter_valid     <= 1'b0;
-            meter_context   <= 6'd0;
-            meter_length    <= 11'd0;
         end else begin
-            meter_valid <= 1'b0;
-            if (word_take) begin
-                if (word_last) begin
-                    word_index <= 9'd0;
-                end else begin
-                    word_index <= word_index + 9'd1;
-                end
-                if (word_index == 9'd3) begin
-                    service_context <= fifo_read_data[5:0];
-                end
-                // Send LEN and context to the meter with the fifth word
-                if (word_index == 9'd4) begin
-                    last_index    <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
-                    meter_valid   <= 1'b1;
-                    meter_context <= service_context;
-                    meter_length  <= frame_length;
-                end
+            meter_valid <= word_take && (word_index == 9'd4);
+            if (word_take && word_index == 9'd3) begin
+                service_context <= fifo_read_data[5:0];
             end
         end
     end
 
-    // Pack two words, the earlier in the upper half
-    always @(posedge clk) begin
-        if (word_take && !word_index[0]) begin
-            upper_word <= fifo_read_data;
+    // Send LEN and context to the meter with the fifth word
+    clock_gate u_length_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (word_take && word_index == 9'd4)),
+        .test_enable (scan_en),
+        .gated_clk   (length_clock)
+    );
+
+    always @(posedge length_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            last_index    <= 9'd0;
+            meter_context <= 6'd0;
+            meter_length  <= 11'd0;
+        end else begin
+            last_index    <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
+            meter_context <= service_context;
+            meter_length  <= frame_length;
         end
+    end
+
+    // Pack two words, the earlier in the upper half
+    wire upper_clock;
+
+    clock_gate u_upper_gate (
+        .clk         (clk),
+        .enable      (word_take && !word_index[0]),
+        .test_enable (scan_en),
+        .gated_clk   (upper_clock)
+    );
+
+    always @(posedge upper_clock) begin
+        upper_word <= fifo_read_data;
     end
 
     wire [63:0] packed_word;
@@ -104,11 +137,28 @@ module rp_ingress (
     assign packed_word = word_index[0] ? {upper_word, fifo_read_data} : {fifo_read_data, 32'd0};
     assign packed_sof = (word_index == 9'd1);
 
-    always @(posedge clk) begin
-        if (queue_push) begin
-            queue_entry[queue_tail] <= {word_last, packed_sof, packed_word};
+    // Clock each queue entry only when it is written
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+            wire       entry_clock;
+            reg [65:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (queue_push && queue_tail == slot),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry <= {word_last, packed_sof, packed_word};
+            end
+
+            assign queue_entry[slot] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -175,15 +225,10 @@ module rp_ingress (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ing_valid    <= 1'b0;
-            ing_data     <= 64'd0;
             ing_sof      <= 1'b0;
             ing_eof      <= 1'b0;
             ing_abort    <= 1'b0;
-            ing_class    <= 2'd0;
-            ing_len      <= 11'd0;
             evt_rx_valid <= 1'b0;
-            evt_rx_class <= 2'd0;
-            evt_rx_len   <= 11'd0;
             bad_frame    <= 1'b0;
         end else begin
             ing_valid    <= queue_pop;
@@ -192,15 +237,46 @@ module rp_ingress (
             ing_abort    <= queue_pop & head_eof & status_bad;
             evt_rx_valid <= queue_pop & head_sof;
             bad_frame    <= queue_pop & head_eof & status_bad;
-            if (queue_pop) begin
-                ing_data <= head_entry[63:0];
-            end
-            if (queue_pop && head_sof) begin
-                ing_class    <= frame_class;
-                ing_len      <= meter_length;
-                evt_rx_class <= frame_class;
-                evt_rx_len   <= meter_length;
-            end
+        end
+    end
+
+    wire data_clock;
+    wire frame_clock;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (!rst_n || queue_pop),
+        .test_enable (scan_en),
+        .gated_clk   (data_clock)
+    );
+
+    always @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            ing_data <= 64'd0;
+        end else begin
+            ing_data <= head_entry[63:0];
+        end
+    end
+
+    // Give the frame's class and LEN with its first word
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (queue_pop && head_sof)),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clock)
+    );
+
+    always @(posedge frame_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            ing_class    <= 2'd0;
+            ing_len      <= 11'd0;
+            evt_rx_class <= 2'd0;
+            evt_rx_len   <= 11'd0;
+        end else begin
+            ing_class    <= frame_class;
+            ing_len      <= meter_length;
+            evt_rx_class <= frame_class;
+            evt_rx_len   <= meter_length;
         end
     end
 

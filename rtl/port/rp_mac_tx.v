@@ -4,6 +4,7 @@ module rp_mac_tx (
     input  wire        rclk,
     input  wire        rst_n,
     input  wire        mac_rst_n,
+    input  wire        scan_en,
 
     // tx FIFO read side, first word falls through
     input  wire        txf_read_valid,
@@ -31,7 +32,7 @@ module rp_mac_tx (
     // the one leaving. When that is a frame's last word, the next frame's word 4 arrives in the
     // same cycle, and the next frame can start at once.
     localparam DEPTH = 4'd6;
-    reg [35:0] buffer [0:5];
+    wire [35:0] buffer [0:5];
     reg [2:0]  write_pointer;
     reg [2:0]  read_pointer;
     reg [3:0]  count;
@@ -50,6 +51,7 @@ module rp_mac_tx (
 
     wire        push;
     wire        push_first;
+    wire        length_word;
     wire        push_last;
     wire [10:0] push_len;
     wire [8:0]  push_words;
@@ -68,36 +70,90 @@ module rp_mac_tx (
     assign push           = txf_read_valid && txf_read_ready;
 
     // Tag each word with its place in the frame, reading LEN from word 4
-    assign push_first = (word_index == 9'd0);
-    assign push_last  = length_known && (word_index == last_index);
-    assign push_len   = txf_read_data[26:16];
-    assign push_words = push_len[10:2] + {8'd0, |push_len[1:0]};
+    assign push_first  = (word_index == 9'd0);
+    assign push_last   = length_known && (word_index == last_index);
+    assign push_len    = txf_read_data[26:16];
+    assign push_words  = push_len[10:2] + {8'd0, |push_len[1:0]};
+    assign length_word = push && (word_index == 9'd4);
 
-    // Keep LEN mod 4 with each last word, and 0 (four bytes) with the others
-    always @(posedge rclk) begin
-        if (push) begin
-            buffer[write_pointer] <= {txf_read_data, push_first, push_last, push_last ? last_remainder : 2'd0};
+    // Keep LEN mod 4 with each last word, and 0 (four bytes) with the others.
+    // Each slot is clocked only when it is written.
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 6; slot = slot + 1) begin : g_buffer
+            wire       slot_clock;
+            reg [35:0] entry;
+
+            clock_gate u_slot_gate (
+                .clk         (rclk),
+                .enable      (push && write_pointer == slot),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                entry <= {txf_read_data, push_first, push_last, push_last ? last_remainder : 2'd0};
+            end
+
+            assign buffer[slot] = entry;
+        end
+    endgenerate
+
+    // Count the words of each frame
+    wire word_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_word_gate (
+        .clk         (rclk),
+        .enable      (!rst_n || push),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+    );
+
+    always @(posedge word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            word_index <= 9'd0;
+        end else if (push_last) begin
+            word_index <= 9'd0;
+        end else begin
+            word_index <= word_index + 9'd1;
         end
     end
 
     always @(posedge rclk or negedge rst_n) begin
         if (!rst_n) begin
-            word_index   <= 9'd0;
-            last_index   <= 9'd0;
-            length_known   <= 1'b0;
-            last_remainder <= 2'd0;
+            length_known <= 1'b0;
         end else if (push) begin
             if (push_last) begin
-                word_index   <= 9'd0;
                 length_known <= 1'b0;
-            end else begin
-                word_index <= word_index + 9'd1;
             end
             if (word_index == 9'd4) begin
-                last_index     <= push_words - 9'd1;
-                length_known   <= 1'b1;
-                last_remainder <= push_len[1:0];
+                length_known <= 1'b1;
             end
+        end
+    end
+
+    // Take the frame's length from word 4
+    wire length_clock;
+
+    clock_gate u_length_gate (
+        .clk         (rclk),
+        .enable      (!rst_n || length_word),
+        .test_enable (scan_en),
+        .gated_clk   (length_clock)
+    );
+
+    always @(posedge length_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            last_index     <= 9'd0;
+            last_remainder <= 2'd0;
+            next_words     <= 9'd0;
+        end else begin
+            last_index     <= push_words - 9'd1;
+            last_remainder <= push_len[1:0];
+            next_words     <= push_words;
         end
     end
 
@@ -131,14 +187,12 @@ module rp_mac_tx (
     always @(posedge rclk or negedge rst_n) begin
         if (!rst_n) begin
             next_known <= 1'b0;
-            next_words <= 9'd0;
         end else begin
             if (pop && head_first) begin
                 next_known <= 1'b0;
             end
-            if (push && (word_index == 9'd4)) begin
+            if (length_word) begin
                 next_known <= 1'b1;
-                next_words <= push_words;
             end
         end
     end
@@ -167,25 +221,41 @@ module rp_mac_tx (
     // once only for rrst_n, which the MAC shares.
     always @(posedge rclk or negedge mac_rst_n) begin
         if (!mac_rst_n) begin
-            mac_tx_valid  <= 1'b0;
+            mac_tx_valid <= 1'b0;
+        end else if (!rst_n) begin
+            mac_tx_valid <= 1'b0;
+        end else if (advance) begin
+            mac_tx_valid <= send;
+        end
+    end
+
+    // Clock the word only when it is sent or cleared. The gate passes the rclk edge that
+    // clears the word, so the MAC still sees it change on rclk edges alone.
+    wire send_clock;
+
+    clock_gate u_send_gate (
+        .clk         (rclk),
+        .enable      (!mac_rst_n || !rst_n || pop),
+        .test_enable (scan_en),
+        .gated_clk   (send_clock)
+    );
+
+    always @(posedge send_clock or negedge mac_rst_n) begin
+        if (!mac_rst_n) begin
             mac_tx_data   <= 32'd0;
             mac_tx_sof    <= 1'b0;
             mac_tx_eof    <= 1'b0;
             mac_tx_bvalid <= 4'd0;
         end else if (!rst_n) begin
-            mac_tx_valid  <= 1'b0;
             mac_tx_data   <= 32'd0;
             mac_tx_sof    <= 1'b0;
             mac_tx_eof    <= 1'b0;
             mac_tx_bvalid <= 4'd0;
-        end else if (advance) begin
-            mac_tx_valid <= send;
-            if (send) begin
-                mac_tx_data   <= head[35:4];
-                mac_tx_sof    <= head_first;
-                mac_tx_eof    <= head_last;
-                mac_tx_bvalid <= head_bvalid;
-            end
+        end else begin
+            mac_tx_data   <= head[35:4];
+            mac_tx_sof    <= head_first;
+            mac_tx_eof    <= head_last;
+            mac_tx_bvalid <= head_bvalid;
         end
     end
 

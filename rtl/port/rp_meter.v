@@ -5,6 +5,7 @@ module rp_meter #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
 
     // frame to color
     input  wire                   request_valid,
@@ -72,27 +73,42 @@ module rp_meter #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             class_valid      <= 1'b0;
-            class_value      <= 2'd0;
             deduct_committed <= 1'b0;
             deduct_peak      <= 1'b0;
-            deduct_context   <= 6'd0;
-            committed_delta  <= 20'd0;
-            peak_delta       <= 20'd0;
         end else begin
             class_valid      <= request_valid;
             deduct_committed <= request_valid & context_in_range & ~red & ~yellow;
             deduct_peak      <= request_valid & context_in_range & ~red;
-            if (request_valid) begin
-                deduct_context  <= request_context;
-                committed_delta <= {4'd0, committed_rate_selected} - {1'b0, amount[18:0]};
-                peak_delta      <= {4'd0, peak_rate_selected} - {1'b0, amount[18:0]};
-                if (!context_in_range || red) begin
-                    class_value <= 2'd3;
-                end else if (yellow) begin
-                    class_value <= 2'd2;
-                end else begin
-                    class_value <= {1'b0, class_b_selected};
-                end
+        end
+    end
+
+    wire request_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (!rst_n || request_valid),
+        .test_enable (scan_en),
+        .gated_clk   (request_clock)
+    );
+
+    always @(posedge request_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            class_value     <= 2'd0;
+            deduct_context  <= 6'd0;
+            committed_delta <= 20'd0;
+            peak_delta      <= 20'd0;
+        end else begin
+            deduct_context  <= request_context;
+            committed_delta <= {4'd0, committed_rate_selected} - {1'b0, amount[18:0]};
+            peak_delta      <= {4'd0, peak_rate_selected} - {1'b0, amount[18:0]};
+            if (!context_in_range || red) begin
+                class_value <= 2'd3;
+            end else if (yellow) begin
+                class_value <= 2'd2;
+            end else begin
+                class_value <= {1'b0, class_b_selected};
             end
         end
     end

@@ -5,6 +5,7 @@ module rp_queue_desc #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // region reservation
     input  wire        reserve_valid,
@@ -43,7 +44,7 @@ module rp_queue_desc #(
     localparam DEPTH = 1 << INDEX_BITS;
 
     // Descriptor storage
-    reg [10:0]           len_store [0:DEPTH-1];
+    wire [10:0]          len_store [0:DEPTH-1];
     reg [DEPTH-1:0]      complete;
     reg [DEPTH-1:0]      aborted;
     reg [INDEX_BITS-1:0] write_index;
@@ -81,12 +82,28 @@ module rp_queue_desc #(
 
     assign len_words = head_len[10:3] + {7'd0, |head_len[2:0]};
 
-    // Store a new descriptor
-    always @(posedge clk) begin
-        if (reserve_valid) begin
-            len_store[write_index] <= reserve_len;
+    // Store a new descriptor, clocking each slot only when it is written
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_len
+            wire       len_clock;
+            reg [10:0] entry;
+
+            clock_gate u_len_gate (
+                .clk         (clk),
+                .enable      (reserve_valid && write_index == slot),
+                .test_enable (scan_en),
+                .gated_clk   (len_clock)
+            );
+
+            always @(posedge len_clock) begin
+                entry <= reserve_len;
+            end
+
+            assign len_store[slot] = entry;
         end
-    end
+    endgenerate
 
     // Recompute the region size after the oldest descriptor changes.
     // A pop, or a reservation into the oldest slot, makes it stale for one cycle, so the head waits.
@@ -121,32 +138,74 @@ module rp_queue_desc #(
         end
     end
 
-    // Move the indexes and ring positions
-    always @(posedge clk or negedge rst_n) begin
+    // Move the tail on each reservation
+    wire tail_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (!rst_n || reserve_valid),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clock)
+    );
+
+    always @(posedge tail_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= {INDEX_BITS{1'b0}};
-            read_index  <= {INDEX_BITS{1'b0}};
-            count       <= {(INDEX_BITS+1){1'b0}};
             tail        <= 11'd0;
-            head        <= 11'd0;
-            unread      <= 11'd0;
         end else begin
-            if (reserve_valid) begin
-                write_index <= write_index + 1'b1;
-                tail        <= tail + {3'd0, reserve_len[10:3]} + {10'd0, |reserve_len[2:0]};
-            end
-            if (retire) begin
-                read_index <= read_index + 1'b1;
-                head       <= head + {3'd0, words};
-            end
-            count <= count + {{INDEX_BITS{1'b0}}, reserve_valid} - {{INDEX_BITS{1'b0}}, retire};
+            write_index <= write_index + 1'b1;
+            tail        <= tail + {3'd0, reserve_len[10:3]} + {10'd0, |reserve_len[2:0]};
+        end
+    end
 
-            // Free a skipped region at once, and a sent one word by word
-            if (skip) begin
-                unread <= head + {3'd0, words};
-            end else if (read_advance) begin
-                unread <= unread + 11'd1;
-            end
+    // Move the head on each pop or skip
+    wire head_clock;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (!rst_n || retire),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+    );
+
+    always @(posedge head_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= {INDEX_BITS{1'b0}};
+            head       <= 11'd0;
+        end else begin
+            read_index <= read_index + 1'b1;
+            head       <= head + {3'd0, words};
+        end
+    end
+
+    // Count the descriptors held
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= {(INDEX_BITS+1){1'b0}};
+        end else begin
+            count <= count + {{INDEX_BITS{1'b0}}, reserve_valid} - {{INDEX_BITS{1'b0}}, retire};
+        end
+    end
+
+    // Free a skipped region at once, and a sent one word by word
+    wire unread_clock;
+
+    clock_gate u_unread_gate (
+        .clk         (clk),
+        .enable      (!rst_n || skip || read_advance),
+        .test_enable (scan_en),
+        .gated_clk   (unread_clock)
+    );
+
+    always @(posedge unread_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            unread <= 11'd0;
+        end else if (skip) begin
+            unread <= head + {3'd0, words};
+        end else begin
+            unread <= unread + 11'd1;
         end
     end
 

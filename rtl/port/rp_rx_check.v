@@ -4,6 +4,7 @@ module rp_rx_check (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        mac_rst_n,
+    input  wire        scan_en,
 
     // MAC receive
     input  wire        mac_rx_valid,
@@ -61,24 +62,37 @@ module rp_rx_check (
     end
 
     // Shift the skid entries, whose data needs no reset
-    always @(posedge clk) begin
-        if (skid_take) begin
-            if (skid_count == 2'd2) begin
-                skid_entry0 <= skid_entry1;
-            end else begin
-                skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
-            end
-        end else if (skid_load && skid_count == 2'd0) begin
-            skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
-        end
+    wire entry0_clock;
+    wire entry1_clock;
 
-        if (skid_load && skid_count_next == 2'd2) begin
-            skid_entry1 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+    clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (skid_take || (skid_load && skid_count == 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clock)
+    );
+
+    always @(posedge entry0_clock) begin
+        if (skid_take && skid_count == 2'd2) begin
+            skid_entry0 <= skid_entry1;
+        end else begin
+            skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
         end
     end
 
+    clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (skid_load && skid_count_next == 2'd2),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clock)
+    );
+
+    always @(posedge entry1_clock) begin
+        skid_entry1 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+    end
+
     // Hold the header words here until the frame is accepted
-    reg  [33:0] queue_entry [0:7];
+    wire [33:0] queue_entry [0:7];
     reg  [3:0]  queue_head;
     reg  [3:0]  queue_commit;
     reg  [3:0]  queue_tail;
@@ -233,8 +247,6 @@ module rp_rx_check (
         if (!rst_n) begin
             state           <= STATE_IDLE;
             word_index      <= 9'd0;
-            last_index      <= 9'd0;
-            header_crc      <= 16'hFFFF;
             header_crc_drop <= 1'b0;
             length_drop     <= 1'b0;
         end else begin
@@ -242,12 +254,44 @@ module rp_rx_check (
             word_index      <= word_index_next;
             header_crc_drop <= crc_drop_next;
             length_drop     <= length_drop_next;
-            if (take && (word_sof || (state == STATE_HEADER && word_index != 9'd4))) begin
-                header_crc <= crc_after_word;
-            end
-            if (state == STATE_HEADER && word_index == 9'd4) begin
-                last_index <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
-            end
+        end
+    end
+
+    // Run the header CRC over words 0 to 3
+    wire crc_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_crc_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (take && (word_sof || (state == STATE_HEADER && word_index != 9'd4)))),
+        .test_enable (scan_en),
+        .gated_clk   (crc_clock)
+    );
+
+    always @(posedge crc_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            header_crc <= 16'hFFFF;
+        end else begin
+            header_crc <= crc_after_word;
+        end
+    end
+
+    // Take the last word's index from LEN in word 4
+    wire length_clock;
+
+    clock_gate u_length_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (state == STATE_HEADER && word_index == 9'd4)),
+        .test_enable (scan_en),
+        .gated_clk   (length_clock)
+    );
+
+    always @(posedge length_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            last_index <= 9'd0;
+        end else begin
+            last_index <= frame_length[10:2] - {8'd0, (frame_length[1:0] == 2'd0)};
         end
     end
 
@@ -285,11 +329,28 @@ module rp_rx_check (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            queue_entry[queue_tail[2:0]] <= {push_bad, push_last, push_data};
+    // Clock each queue entry only when it is written
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_entry
+            wire       entry_clock;
+            reg [33:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (push && queue_tail[2:0] == slot),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry <= {push_bad, push_last, push_data};
+            end
+
+            assign queue_entry[slot] = entry;
         end
-    end
+    endgenerate
 
     // Write committed words to the rx FIFO, and the status with each last word
     wire [33:0] head_entry;

@@ -3,6 +3,7 @@
 module rp_sched (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // oldest frame of queues A, B committed, B excess, C
     input  wire [3:0]  head_ready,
@@ -118,30 +119,42 @@ module rp_sched (
     // Load the picked frame or step through the current one
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active     <= 1'b0;
-            queue      <= 2'd0;
-            position   <= 11'd0;
-            words_left <= 8'd0;
-            odd        <= 1'b0;
-            turn       <= 1'b0;
+            active <= 1'b0;
+            turn   <= 1'b0;
         end else begin
             if (pick) begin
-                active     <= 1'b1;
-                queue      <= choice;
-                position   <= choice_position;
-                words_left <= choice_words;
-                // Drop the low half of the last word when ceil(LEN/4) is odd
-                odd        <= choice_len[2] ^ (|choice_len[1:0]);
+                active <= 1'b1;
                 if (choice[1]) begin
                     turn <= !choice[0];
                 end
-            end else if (issue) begin
-                position   <= position + 11'd1;
-                words_left <= words_left - 8'd1;
-                if (finishing) begin
-                    active <= 1'b0;
-                end
+            end else if (finishing) begin
+                active <= 1'b0;
             end
+        end
+    end
+
+    // Step the read position and the words left
+    wire step_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (!rst_n || pick || issue),
+        .test_enable (scan_en),
+        .gated_clk   (step_clock)
+    );
+
+    always @(posedge step_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            position   <= 11'd0;
+            words_left <= 8'd0;
+        end else if (pick) begin
+            position   <= choice_position;
+            words_left <= choice_words;
+        end else begin
+            position   <= position + 11'd1;
+            words_left <= words_left - 8'd1;
         end
     end
 
@@ -154,18 +167,36 @@ module rp_sched (
         end
     end
 
-    // Report each frame at its start
-    always @(posedge clk or negedge rst_n) begin
+    // Report each frame at its start, and keep its queue and last-word half
+    wire pick_clock;
+
+    clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (!rst_n || pick),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clock)
+    );
+
+    always @(posedge pick_clock or negedge rst_n) begin
         if (!rst_n) begin
-            evt_tx_valid <= 1'b0;
+            queue        <= 2'd0;
+            odd          <= 1'b0;
             evt_tx_class <= 2'd0;
             evt_tx_len   <= 11'd0;
         end else begin
+            queue        <= choice;
+            // Drop the low half of the last word when ceil(LEN/4) is odd
+            odd          <= choice_len[2] ^ (|choice_len[1:0]);
+            evt_tx_class <= choice;
+            evt_tx_len   <= choice_len;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evt_tx_valid <= 1'b0;
+        end else begin
             evt_tx_valid <= pick;
-            if (pick) begin
-                evt_tx_class <= choice;
-                evt_tx_len   <= choice_len;
-            end
         end
     end
 

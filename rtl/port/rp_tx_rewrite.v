@@ -3,6 +3,7 @@
 module rp_tx_rewrite (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // queue read, in the cycle it is decided
     input  wire        issue_valid,
@@ -35,13 +36,13 @@ module rp_tx_rewrite (
 
     // Word buffer, one entry per read credit. A read returns its credit 6 cycles after it was
     // issued, as the low half of its word leaves, so three credits give one word per cycle.
-    reg [65:0] buffer [0:2];
+    wire [65:0] buffer [0:2];
     reg [1:0]  buffer_write;
     reg [1:0]  buffer_read;
     reg [1:0]  buffer_count;
 
     // Frame lengths
-    reg [10:0] info [0:3];
+    wire [10:0] info [0:3];
     reg [1:0]  info_write;
     reg [1:0]  info_read;
     reg [2:0]  info_count;
@@ -91,14 +92,46 @@ module rp_tx_rewrite (
         endcase
     end
 
-    always @(posedge clk) begin
-        if (tag_valid[2]) begin
-            buffer[buffer_write] <= {read_data, tag_last[2], tag_half[2]};
+    // Clock each buffer entry and frame length only when it is written
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : g_buffer
+            wire       word_clock;
+            reg [65:0] entry;
+
+            clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (tag_valid[2] && buffer_write == slot),
+                .test_enable (scan_en),
+                .gated_clk   (word_clock)
+            );
+
+            always @(posedge word_clock) begin
+                entry <= {read_data, tag_last[2], tag_half[2]};
+            end
+
+            assign buffer[slot] = entry;
         end
-        if (info_push) begin
-            info[info_write] <= info_len;
+
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_info
+            wire       info_clock;
+            reg [10:0] entry;
+
+            clock_gate u_info_gate (
+                .clk         (clk),
+                .enable      (info_push && info_write == slot),
+                .test_enable (scan_en),
+                .gated_clk   (info_clock)
+            );
+
+            always @(posedge info_clock) begin
+                entry <= info_len;
+            end
+
+            assign info[slot] = entry;
         end
-    end
+    endgenerate
 
     // Split each 64-bit word, earlier half first
     always @(*) begin
@@ -148,12 +181,27 @@ module rp_tx_rewrite (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             txf_write_valid <= 1'b0;
-            txf_write_data  <= 32'd0;
         end else if (advance) begin
             txf_write_valid <= head_valid;
-            if (head_valid) begin
-                txf_write_data <= rewritten;
-            end
+        end
+    end
+
+    wire data_clock;
+
+    // A gate in front of reset registers also opens in reset. The reset is then seen on a clock
+    // edge as well, as a simulator needs where the reset is low from the start.
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (advance && head_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (data_clock)
+    );
+
+    always @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            txf_write_data <= 32'd0;
+        end else begin
+            txf_write_data <= rewritten;
         end
     end
 
@@ -162,7 +210,6 @@ module rp_tx_rewrite (
         if (!rst_n) begin
             low        <= 1'b0;
             word_index <= 3'd0;
-            crc        <= 16'hFFFF;
         end else if (emit) begin
             low <= !release_entry;
             if (frame_end) begin
@@ -170,9 +217,24 @@ module rp_tx_rewrite (
             end else if (word_index != 3'd5) begin
                 word_index <= word_index + 3'd1;
             end
-            if (word_index[2] == 1'b0) begin
-                crc <= crc_word;
-            end
+        end
+    end
+
+    // Run the header CRC over words 0 to 3
+    wire crc_clock;
+
+    clock_gate u_crc_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (emit && !word_index[2])),
+        .test_enable (scan_en),
+        .gated_clk   (crc_clock)
+    );
+
+    always @(posedge crc_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            crc <= 16'hFFFF;
+        end else begin
+            crc <= crc_word;
         end
     end
 

@@ -3,6 +3,8 @@
 module event_counters (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_mode,
+    input  wire        scan_en,
 
     // events from the partitions
     input  wire [3:0]  evt_rx_valid,
@@ -40,6 +42,9 @@ module event_counters (
     localparam FRAME_PENDING  = 7;
     localparam BYTE_PENDING   = 16;
 
+    reg         reset_stage;
+    wire        local_rst_n;
+
     reg  [3:0]  rx_valid;
     reg  [7:0]  rx_class;
     reg  [43:0] rx_len;
@@ -55,6 +60,8 @@ module event_counters (
     reg         byte_carry;
 
     reg         command_pending;
+    wire        command_load;
+    wire        command_clock;
     reg         command_clear;
     reg         command_bytes;
     reg  [5:0]  command_slot;
@@ -62,6 +69,10 @@ module event_counters (
     reg         snapshot_high;
     reg         frame_clear_high;
     reg         byte_clear_high;
+    wire        count_low_load;
+    wire        count_high_load;
+    wire        count_low_clock;
+    wire        count_high_clock;
     reg  [LOW-1:0]       count_low;
     reg  [BYTE_HIGH-1:0] count_high;
 
@@ -89,9 +100,23 @@ module event_counters (
     genvar number;
     genvar position;
 
-    // Sample the events at the switch centre
+    // Release the counters from a local reset register
+    // The synchronized core reset clears only this flop, so its long wire is timed as one
+    // register path and the counters' own reset tree starts here. The counters leave reset
+    // one cycle after the rest of the core, when no event or command can reach them yet.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            reset_stage <= 1'b0;
+        end else begin
+            reset_stage <= 1'b1;
+        end
+    end
+
+    assign local_rst_n = reset_stage | scan_mode;
+
+    // Sample the events at the switch centre
+    always @(posedge clk or negedge local_rst_n) begin
+        if (!local_rst_n) begin
             rx_valid     <= 4'd0;
             rx_class     <= 8'd0;
             rx_len       <= 44'd0;
@@ -198,8 +223,8 @@ module event_counters (
 
             // Restart the pending count with this cycle's event when it is passed to the ring
             if (KIND == 4) begin : g_own_adder
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
+                always @(posedge clk or negedge local_rst_n) begin
+                    if (!local_rst_n) begin
                         pending <= {WIDTH{1'b0}};
                     end else if (flush_hit) begin
                         pending <= increment;
@@ -208,12 +233,21 @@ module event_counters (
                     end
                 end
             end else begin : g_shared_adder
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
+                wire pending_clock;
+
+                clock_gate u_pending_gate (
+                    .clk         (clk),
+                    .enable      (flush_hit || event_hit),
+                    .test_enable (scan_en),
+                    .gated_clk   (pending_clock)
+                );
+
+                always @(posedge pending_clock or negedge local_rst_n) begin
+                    if (!local_rst_n) begin
                         pending <= {WIDTH{1'b0}};
                     end else if (flush_hit) begin
                         pending <= increment;
-                    end else if (event_hit) begin
+                    end else begin
                         pending <= group_sum[number / 4][WIDTH-1:0];
                     end
                 end
@@ -238,8 +272,8 @@ module event_counters (
             reg [LOW-1:0]        low_value;
             reg [FRAME_HIGH-1:0] high_value;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk or negedge local_rst_n) begin
+                if (!local_rst_n) begin
                     low_value  <= {LOW{1'b0}};
                     high_value <= {FRAME_HIGH{1'b0}};
                 end else begin
@@ -264,8 +298,8 @@ module event_counters (
             reg [LOW-1:0]       low_value;
             reg [BYTE_HIGH-1:0] high_value;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk or negedge local_rst_n) begin
+                if (!local_rst_n) begin
                     low_value  <= {LOW{1'b0}};
                     high_value <= {BYTE_HIGH{1'b0}};
                 end else begin
@@ -286,24 +320,19 @@ module event_counters (
                                && flush_select[4:0] == command_slot[4:0]
                                && (command_bytes || flush_select[5] == command_slot[5]);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge local_rst_n) begin
+        if (!local_rst_n) begin
             flush_select     <= 6'd0;
             frame_flush      <= {FRAME_PENDING{1'b0}};
             byte_flush       <= {BYTE_PENDING{1'b0}};
             frame_carry      <= 1'b0;
             byte_carry       <= 1'b0;
             command_pending  <= 1'b0;
-            command_clear    <= 1'b0;
-            command_bytes    <= 1'b0;
-            command_slot     <= 6'd0;
             snapshot_low     <= 1'b0;
             snapshot_high    <= 1'b0;
             frame_clear_high <= 1'b0;
             byte_clear_high  <= 1'b0;
             count_ack        <= 1'b0;
-            count_low        <= {LOW{1'b0}};
-            count_high       <= {BYTE_HIGH{1'b0}};
         end else begin
             // Pass the pending count of the slot at the head to each ring
             flush_select <= flush_select + 6'd1;
@@ -316,15 +345,9 @@ module event_counters (
             snapshot_low  <= 1'b0;
             count_ack     <= 1'b0;
             if (count_request && !command_valid_number) begin
-                count_ack  <= 1'b1;
-                count_low  <= {LOW{1'b0}};
-                count_high <= {BYTE_HIGH{1'b0}};
+                count_ack <= 1'b1;
             end else if (count_request) begin
                 command_pending <= 1'b1;
-                command_clear   <= count_clear;
-                command_bytes   <= request_bytes;
-                command_slot    <= request_bytes ? {1'b0, count_index[5], count_index[3:0]}
-                                                 : {count_index[6], count_index[5] | count_index[4], count_index[3:0]};
             end else if (command_due) begin
                 command_pending <= 1'b0;
                 snapshot_low    <= 1'b1;
@@ -332,13 +355,70 @@ module event_counters (
             snapshot_high    <= snapshot_low;
             frame_clear_high <= frame_clear_low;
             byte_clear_high  <= byte_clear_low;
-            if (snapshot_low) begin
-                count_low <= command_bytes ? byte_low_sum[LOW-1:0] : frame_low_sum[LOW-1:0];
-            end
             if (snapshot_high) begin
-                count_ack  <= 1'b1;
-                count_high <= command_bytes ? byte_high_sum : {{(BYTE_HIGH-FRAME_HIGH){1'b0}}, frame_high_sum};
+                count_ack <= 1'b1;
             end
+        end
+    end
+
+    // Hold the accepted command
+    assign command_load = count_request && command_valid_number;
+
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (command_load),
+        .test_enable (scan_en),
+        .gated_clk   (command_clock)
+    );
+
+    always @(posedge command_clock or negedge local_rst_n) begin
+        if (!local_rst_n) begin
+            command_clear <= 1'b0;
+            command_bytes <= 1'b0;
+            command_slot  <= 6'd0;
+        end else begin
+            command_clear <= count_clear;
+            command_bytes <= request_bytes;
+            command_slot  <= request_bytes ? {1'b0, count_index[5], count_index[3:0]}
+                                           : {count_index[6], count_index[5] | count_index[4], count_index[3:0]};
+        end
+    end
+
+    // Load each half of the snapshot, or zero for a number outside the counters
+    assign count_low_load  = snapshot_low || (count_request && !command_valid_number);
+    assign count_high_load = snapshot_high || (count_request && !command_valid_number);
+
+    clock_gate u_count_low_gate (
+        .clk         (clk),
+        .enable      (count_low_load),
+        .test_enable (scan_en),
+        .gated_clk   (count_low_clock)
+    );
+
+    clock_gate u_count_high_gate (
+        .clk         (clk),
+        .enable      (count_high_load),
+        .test_enable (scan_en),
+        .gated_clk   (count_high_clock)
+    );
+
+    always @(posedge count_low_clock or negedge local_rst_n) begin
+        if (!local_rst_n) begin
+            count_low <= {LOW{1'b0}};
+        end else if (snapshot_low) begin
+            count_low <= command_bytes ? byte_low_sum[LOW-1:0] : frame_low_sum[LOW-1:0];
+        end else begin
+            count_low <= {LOW{1'b0}};
+        end
+    end
+
+    always @(posedge count_high_clock or negedge local_rst_n) begin
+        if (!local_rst_n) begin
+            count_high <= {BYTE_HIGH{1'b0}};
+        end else if (snapshot_high) begin
+            count_high <= command_bytes ? byte_high_sum : {{(BYTE_HIGH-FRAME_HIGH){1'b0}}, frame_high_sum};
+        end else begin
+            count_high <= {BYTE_HIGH{1'b0}};
         end
     end
 

@@ -250,6 +250,7 @@ module tonopah_mrb (
         .clk             (fabric_clock),
         .arst_n          (hresetn),
         .scan_mode       (scan_mode),
+        .scan_en         (scan_en),
         .rst_n           (fabric_rst_n),
         .core_rst_n      (fabric_core_rst_n),
         .hsel            (ahb_hsel),
@@ -273,6 +274,7 @@ module tonopah_mrb (
     register_block u_register_block (
         .clk             (core_clock),
         .rst_n           (west_rst_n),
+        .scan_en         (scan_en),
         .bus_request     (bus_request),
         .bus_address     (bus_address),
         .bus_write       (bus_write),
@@ -324,6 +326,7 @@ module tonopah_mrb (
     forwarding_engine u_forwarding_engine (
         .clk              (core_clock),
         .rst_n            (centre_rst_n),
+        .scan_en          (scan_en),
         .lookup_request   (lookup_request),
         .lookup_address   (lookup_address),
         .lookup_bridged   (lookup_bridged),
@@ -394,6 +397,8 @@ module tonopah_mrb (
     event_counters u_event_counters (
         .clk               (core_clock),
         .rst_n             (counter_rst_n),
+        .scan_mode         (scan_mode),
+        .scan_en           (scan_en),
         .evt_rx_valid      (evt_rx_valid),
         .evt_rx_class      (evt_rx_class),
         .evt_rx_len        (evt_rx_len),
