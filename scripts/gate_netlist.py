@@ -11,7 +11,8 @@ PARTITION = "ringlet_port"
 TOP = "tonopah_mrb"
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
-LOCKUP_LATCH = re.compile(r"^sg13g2_dl[hl]r?q?_")
+# The stitch places active-low lockup latches; the latch files use active-high ones, which are no chain element
+LOCKUP_LATCH = re.compile(r"^sg13g2_dllrq_")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
