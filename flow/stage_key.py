@@ -34,6 +34,7 @@ OWN_STAGES = {
     "REREAD_CONSTRAINTS_TCL": ["cts", "route"],
     "SCAN_CLOCK_BALANCE": ["cts"],
     "CTS_SINK_REACH": ["cts"],
+    "CTS_MUX_GATE_TREES": ["cts"],
 }
 
 # The engineering change's own settings (ECO_*) apply to its stage alone

@@ -25,6 +25,10 @@ export PDN_TCL = $(FLOW_DIR)/ringlet_port/pdn.tcl
 # queue macro, and that one was the only clock pin over the slew limit after routing.
 export CTS_SINK_REACH = 150
 
+# Clock tree: the ringlet clock mux stops clk_core, so no later build reaches the clock gates behind it, and they get
+# their trees with the mux's own (pre_cts.tcl)
+export CTS_MUX_GATE_TREES = 1
+
 # Routing: Metal1 to Metal5, with the grid on Metal5 and TopMetal1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
