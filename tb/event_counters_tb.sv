@@ -31,7 +31,6 @@ module event_counters_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_mode         (1'b0),
-    .scan_en           (1'b0),
     .evt_rx_valid      (evt_rx_valid),
     .evt_rx_class      (evt_rx_class),
     .evt_rx_len        (evt_rx_len),

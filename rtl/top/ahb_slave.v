@@ -4,7 +4,6 @@ module ahb_slave (
     input  wire        clk,
     input  wire        arst_n,
     input  wire        scan_mode,
-    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        core_rst_n,
 
@@ -48,8 +47,6 @@ module ahb_slave (
     wire        handshake_idle;
     wire        accept;
     wire        launch;
-    wire        phase_load;
-    wire        phase_clock;
 
     // Synchronize the acknowledge toggle
     bit_sync u_acknowledge_sync (
@@ -147,24 +144,13 @@ module ahb_slave (
         end
     end
 
-    // Capture the address phase
-    assign phase_load = accept && (!rst_n || state == STATE_IDLE);
-
-    clock_gate u_phase_gate (
-        .clk         (clk),
-        .enable      (phase_load),
-        .test_enable (scan_en),
-        .gated_clk   (phase_clock)
-    );
-
-    always @(posedge phase_clock) begin
-        phase_address    <= haddr;
-        phase_write      <= hwrite;
-        phase_size_error <= (hsize != 3'd2);
-    end
-
-    // Capture the read data
+    // Capture the address phase and the read data
     always @(posedge clk) begin
+        if (accept && (!rst_n || state == STATE_IDLE)) begin
+            phase_address    <= haddr;
+            phase_write      <= hwrite;
+            phase_size_error <= (hsize != 3'd2);
+        end
         if (!rst_n) begin
             hrdata <= 32'd0;
         end else if (state == STATE_WAIT && core_ready && handshake_idle) begin

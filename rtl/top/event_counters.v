@@ -4,7 +4,6 @@ module event_counters (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_mode,
-    input  wire        scan_en,
 
     // events from the partitions
     input  wire [3:0]  evt_rx_valid,
@@ -60,8 +59,6 @@ module event_counters (
     reg         byte_carry;
 
     reg         command_pending;
-    wire        command_load;
-    wire        command_clock;
     reg         command_clear;
     reg         command_bytes;
     reg  [5:0]  command_slot;
@@ -69,10 +66,6 @@ module event_counters (
     reg         snapshot_high;
     reg         frame_clear_high;
     reg         byte_clear_high;
-    wire        count_low_load;
-    wire        count_high_load;
-    wire        count_low_clock;
-    wire        count_high_clock;
     reg  [LOW-1:0]       count_low;
     reg  [BYTE_HIGH-1:0] count_high;
 
@@ -233,21 +226,12 @@ module event_counters (
                     end
                 end
             end else begin : g_shared_adder
-                wire pending_clock;
-
-                clock_gate u_pending_gate (
-                    .clk         (clk),
-                    .enable      (flush_hit || event_hit),
-                    .test_enable (scan_en),
-                    .gated_clk   (pending_clock)
-                );
-
-                always @(posedge pending_clock or negedge local_rst_n) begin
+                always @(posedge clk or negedge local_rst_n) begin
                     if (!local_rst_n) begin
                         pending <= {WIDTH{1'b0}};
                     end else if (flush_hit) begin
                         pending <= increment;
-                    end else begin
+                    end else if (event_hit) begin
                         pending <= group_sum[number / 4][WIDTH-1:0];
                     end
                 end
@@ -328,11 +312,16 @@ module event_counters (
             frame_carry      <= 1'b0;
             byte_carry       <= 1'b0;
             command_pending  <= 1'b0;
+            command_clear    <= 1'b0;
+            command_bytes    <= 1'b0;
+            command_slot     <= 6'd0;
             snapshot_low     <= 1'b0;
             snapshot_high    <= 1'b0;
             frame_clear_high <= 1'b0;
             byte_clear_high  <= 1'b0;
             count_ack        <= 1'b0;
+            count_low        <= {LOW{1'b0}};
+            count_high       <= {BYTE_HIGH{1'b0}};
         end else begin
             // Pass the pending count of the slot at the head to each ring
             flush_select <= flush_select + 6'd1;
@@ -345,9 +334,15 @@ module event_counters (
             snapshot_low  <= 1'b0;
             count_ack     <= 1'b0;
             if (count_request && !command_valid_number) begin
-                count_ack <= 1'b1;
+                count_ack  <= 1'b1;
+                count_low  <= {LOW{1'b0}};
+                count_high <= {BYTE_HIGH{1'b0}};
             end else if (count_request) begin
                 command_pending <= 1'b1;
+                command_clear   <= count_clear;
+                command_bytes   <= request_bytes;
+                command_slot    <= request_bytes ? {1'b0, count_index[5], count_index[3:0]}
+                                                 : {count_index[6], count_index[5] | count_index[4], count_index[3:0]};
             end else if (command_due) begin
                 command_pending <= 1'b0;
                 snapshot_low    <= 1'b1;
@@ -355,70 +350,13 @@ module event_counters (
             snapshot_high    <= snapshot_low;
             frame_clear_high <= frame_clear_low;
             byte_clear_high  <= byte_clear_low;
-            if (snapshot_high) begin
-                count_ack <= 1'b1;
+            if (snapshot_low) begin
+                count_low <= command_bytes ? byte_low_sum[LOW-1:0] : frame_low_sum[LOW-1:0];
             end
-        end
-    end
-
-    // Hold the accepted command
-    assign command_load = count_request && command_valid_number;
-
-    clock_gate u_command_gate (
-        .clk         (clk),
-        .enable      (command_load),
-        .test_enable (scan_en),
-        .gated_clk   (command_clock)
-    );
-
-    always @(posedge command_clock or negedge local_rst_n) begin
-        if (!local_rst_n) begin
-            command_clear <= 1'b0;
-            command_bytes <= 1'b0;
-            command_slot  <= 6'd0;
-        end else begin
-            command_clear <= count_clear;
-            command_bytes <= request_bytes;
-            command_slot  <= request_bytes ? {1'b0, count_index[5], count_index[3:0]}
-                                           : {count_index[6], count_index[5] | count_index[4], count_index[3:0]};
-        end
-    end
-
-    // Load each half of the snapshot, or zero for a number outside the counters
-    assign count_low_load  = snapshot_low || (count_request && !command_valid_number);
-    assign count_high_load = snapshot_high || (count_request && !command_valid_number);
-
-    clock_gate u_count_low_gate (
-        .clk         (clk),
-        .enable      (count_low_load),
-        .test_enable (scan_en),
-        .gated_clk   (count_low_clock)
-    );
-
-    clock_gate u_count_high_gate (
-        .clk         (clk),
-        .enable      (count_high_load),
-        .test_enable (scan_en),
-        .gated_clk   (count_high_clock)
-    );
-
-    always @(posedge count_low_clock or negedge local_rst_n) begin
-        if (!local_rst_n) begin
-            count_low <= {LOW{1'b0}};
-        end else if (snapshot_low) begin
-            count_low <= command_bytes ? byte_low_sum[LOW-1:0] : frame_low_sum[LOW-1:0];
-        end else begin
-            count_low <= {LOW{1'b0}};
-        end
-    end
-
-    always @(posedge count_high_clock or negedge local_rst_n) begin
-        if (!local_rst_n) begin
-            count_high <= {BYTE_HIGH{1'b0}};
-        end else if (snapshot_high) begin
-            count_high <= command_bytes ? byte_high_sum : {{(BYTE_HIGH-FRAME_HIGH){1'b0}}, frame_high_sum};
-        end else begin
-            count_high <= {BYTE_HIGH{1'b0}};
+            if (snapshot_high) begin
+                count_ack  <= 1'b1;
+                count_high <= command_bytes ? byte_high_sum : {{(BYTE_HIGH-FRAME_HIGH){1'b0}}, frame_high_sum};
+            end
         end
     end
 

@@ -3,7 +3,6 @@
 module forwarding_engine (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         scan_en,
 
     // lookup requests, destination address of each port
     input  wire [3:0]   lookup_request,
@@ -67,14 +66,11 @@ module forwarding_engine (
     wire [47:0] granted_address;
 
     reg         clearing;
-    wire        clear_clock;
     reg  [8:0]  clear_index;
     wire [63:0] macro_wdata;
     wire        topology_clear;
 
     reg         access_pending;
-    wire        access_clock;
-    wire        rdata_clock;
     reg         access_write;
     reg  [1:0]  access_select;
     reg  [8:0]  access_index;
@@ -85,7 +81,6 @@ module forwarding_engine (
     wire        access_topology_now;
     wire        access_now;
 
-    wire        grant_clock;
     reg         stage1_valid;
     reg  [1:0]  stage1_port;
     reg         stage1_bridged;
@@ -150,24 +145,13 @@ module forwarding_engine (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clearing <= 1'b1;
-        end else if (clearing && clear_index == 9'd511) begin
-            clearing <= 1'b0;
-        end
-    end
-
-    clock_gate u_clear_gate (
-        .clk         (clk),
-        .enable      (clearing),
-        .test_enable (scan_en),
-        .gated_clk   (clear_clock)
-    );
-
-    always @(posedge clear_clock or negedge rst_n) begin
-        if (!rst_n) begin
+            clearing    <= 1'b1;
             clear_index <= 9'd0;
-        end else begin
+        end else if (clearing) begin
             clear_index <= clear_index + 9'd1;
+            if (clear_index == 9'd511) begin
+                clearing <= 1'b0;
+            end
         end
     end
 
@@ -198,12 +182,21 @@ module forwarding_engine (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_pending     <= 1'b0;
+            access_write       <= 1'b0;
+            access_select      <= 2'd0;
+            access_index       <= 9'd0;
+            access_wdata       <= 64'd0;
             access_read_stage1 <= 1'b0;
             access_read_stage2 <= 1'b0;
             table_ack          <= 1'b0;
+            table_rdata        <= 64'd0;
         end else begin
             if (table_request) begin
                 access_pending <= 1'b1;
+                access_write   <= table_write;
+                access_select  <= table_select;
+                access_index   <= table_index;
+                access_wdata   <= table_wdata;
             end else if (access_now) begin
                 access_pending <= 1'b0;
             end
@@ -211,49 +204,16 @@ module forwarding_engine (
             access_read_stage1 <= access_now & ~access_write;
             access_read_stage2 <= access_read_stage1;
             table_ack          <= (access_now & access_write) | access_read_stage2;
-        end
-    end
 
-    // Hold the command's fields
-    clock_gate u_access_gate (
-        .clk         (clk),
-        .enable      (table_request),
-        .test_enable (scan_en),
-        .gated_clk   (access_clock)
-    );
-
-    always @(posedge access_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            access_write  <= 1'b0;
-            access_select <= 2'd0;
-            access_index  <= 9'd0;
-            access_wdata  <= 64'd0;
-        end else begin
-            access_write  <= table_write;
-            access_select <= table_select;
-            access_index  <= table_index;
-            access_wdata  <= table_wdata;
-        end
-    end
-
-    // Take the entry from the macro read register two cycles after the access
-    clock_gate u_rdata_gate (
-        .clk         (clk),
-        .enable      (access_read_stage2),
-        .test_enable (scan_en),
-        .gated_clk   (rdata_clock)
-    );
-
-    always @(posedge rdata_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            table_rdata <= 64'd0;
-        end else begin
-            case (access_select)
-                2'd0:    table_rdata <= remap0_data;
-                2'd1:    table_rdata <= remap1_data;
-                2'd2:    table_rdata <= {32'd0, topology_a_data};
-                default: table_rdata <= {32'd0, topology_b_data};
-            endcase
+            // Take the entry from the macro read register two cycles after the access
+            if (access_read_stage2) begin
+                case (access_select)
+                    2'd0:    table_rdata <= remap0_data;
+                    2'd1:    table_rdata <= remap1_data;
+                    2'd2:    table_rdata <= {32'd0, topology_a_data};
+                    default: table_rdata <= {32'd0, topology_b_data};
+                endcase
+            end
         end
     end
 
@@ -326,33 +286,15 @@ module forwarding_engine (
                         && (stage6_port[0] != flood_select_local[source_ring])
                         && port_up[{source_ring, flood_select_local[source_ring]}];
 
-    // Take the granted request
-    clock_gate u_grant_gate (
-        .clk         (clk),
-        .enable      (grant_any),
-        .test_enable (scan_en),
-        .gated_clk   (grant_clock)
-    );
-
-    always @(posedge grant_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            last_port      <= 2'd0;
-            stage1_port    <= 2'd0;
-            stage1_address <= 48'd0;
-            stage1_bridged <= 1'b0;
-        end else begin
-            last_port      <= grant_port;
-            stage1_port    <= grant_port;
-            stage1_address <= granted_address;
-            stage1_bridged <= lookup_bridged[grant_port];
-        end
-    end
-
     // Advance the lookup pipeline
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            last_port          <= 2'd0;
             flood_select_local <= 2'd0;
             stage1_valid       <= 1'b0;
+            stage1_port        <= 2'd0;
+            stage1_bridged     <= 1'b0;
+            stage1_address     <= 48'd0;
             stage2_valid       <= 1'b0;
             stage2_port        <= 2'd0;
             stage2_bridged     <= 1'b0;
@@ -389,6 +331,12 @@ module forwarding_engine (
 
             // Stage 1: granted address
             stage1_valid <= grant_any;
+            if (grant_any) begin
+                last_port      <= grant_port;
+                stage1_port    <= grant_port;
+                stage1_address <= granted_address;
+                stage1_bridged <= lookup_bridged[grant_port];
+            end
 
             // Stages 2 and 3: remap read
             stage2_valid   <= stage1_valid;

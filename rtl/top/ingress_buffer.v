@@ -90,8 +90,8 @@ module ingress_buffer (
     wire        store_sof;
 
     // frame slots
-    wire [12:0] frame_store [0:SLOTS-1];
-    wire [12:0] decision_store [0:SLOTS-1];
+    reg  [12:0] frame_store [0:SLOTS-1];
+    reg  [12:0] decision_store [0:SLOTS-1];
     reg  [3:0]  frame_write_pointer;
     reg  [3:0]  decision_write_pointer;
     reg  [3:0]  frame_read_pointer;
@@ -121,8 +121,6 @@ module ingress_buffer (
     wire        mark_absent;
     reg         candidate_valid;
     reg         candidate_waiting;
-    wire        candidate_load;
-    wire        candidate_clock;
     reg  [47:0] candidate_address;
     reg         candidate_bridged;
     wire        source_ended;
@@ -134,7 +132,6 @@ module ingress_buffer (
     reg  [1:0]  count_cause;
 
     genvar      word;
-    genvar      slot;
 
     // Count pointers to the size, with a wrap bit above the index
     localparam [3:0] LAST_WORD = DEPTH - 1;
@@ -265,36 +262,21 @@ module ingress_buffer (
     assign lookup_address = candidate_address;
     assign lookup_bridged = candidate_bridged;
 
-    assign candidate_load = lookup_scan && lookup_sof;
-
-    clock_gate u_candidate_gate (
-        .clk         (clk),
-        .enable      (candidate_load),
-        .test_enable (scan_en),
-        .gated_clk   (candidate_clock)
-    );
-
-    always @(posedge candidate_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            candidate_address <= 48'd0;
-        end else begin
-            candidate_address <= lookup_entry[66:19];
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lookup_pointer    <= 5'd0;
             candidate_valid   <= 1'b0;
             candidate_waiting <= 1'b0;
+            candidate_address <= 48'd0;
             candidate_bridged <= 1'b0;
         end else begin
             if (lookup_scan) begin
                 lookup_pointer <= step(lookup_pointer);
             end
-            if (candidate_load) begin
+            if (lookup_scan && lookup_sof) begin
                 candidate_valid   <= lookup_eof;
                 candidate_waiting <= !lookup_eof;
+                candidate_address <= lookup_entry[66:19];
                 candidate_bridged <= 1'b0;
             end else if (mark_word) begin
                 candidate_valid   <= 1'b1;
@@ -317,40 +299,15 @@ module ingress_buffer (
     assign head_cause     = decision_head[11:10];
     assign head_ringlet   = decision_head[9];
 
-    generate
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
-            wire frame_clock;
-            wire decision_clock;
-
-            clock_gate u_frame_gate (
-                .clk         (clk),
-                .enable      (store_sof && frame_write_pointer[2:0] == slot),
-                .test_enable (scan_en),
-                .gated_clk   (frame_clock)
-            );
-
-            clock_gate u_decision_gate (
-                .clk         (clk),
-                .enable      (decision_push && decision_write_pointer[2:0] == slot),
-                .test_enable (scan_en),
-                .gated_clk   (decision_clock)
-            );
-
-            reg [12:0] frame_entry;
-            reg [12:0] decision_entry;
-
-            always @(posedge frame_clock) begin
-                frame_entry <= {input_class, input_len};
-            end
-
-            always @(posedge decision_clock) begin
-                decision_entry <= {decision_drop, decision_cause, decision_ringlet, decision_ttl, decision_flood};
-            end
-
-            assign frame_store[slot]    = frame_entry;
-            assign decision_store[slot] = decision_entry;
+    always @(posedge clk) begin
+        if (store_sof) begin
+            frame_store[frame_write_pointer[2:0]] <= {input_class, input_len};
         end
-    endgenerate
+        if (decision_push) begin
+            decision_store[decision_write_pointer[2:0]] <= {decision_drop, decision_cause, decision_ringlet,
+                                                            decision_ttl, decision_flood};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

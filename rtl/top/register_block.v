@@ -3,7 +3,6 @@
 module register_block (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
 
     // request and acknowledge from the fabric clock side
     input  wire        bus_request,
@@ -93,28 +92,6 @@ module register_block (
     wire        count_command;
     reg  [31:0] read_value;
 
-    wire        decode_port;
-    wire        decode_remap_command;
-    wire        decode_topology_command;
-    wire        decode_count_command;
-    wire        register_write;
-    wire        table_read_done;
-    wire        remap_index_load;
-    wire        remap_low_load;
-    wire        remap_high_load;
-    wire        topology_index_load;
-    wire        topology_data_load;
-    wire        counter_index_load;
-    wire        snapshot_load;
-    wire        remap_index_clock;
-    wire        remap_low_clock;
-    wire        remap_high_clock;
-    wire        topology_index_clock;
-    wire        topology_data_clock;
-    wire        counter_index_clock;
-    wire        snapshot_clock;
-    wire        port_request_clock;
-
     // Synchronize the request toggle
     bit_sync u_request_sync (
         .clk   (clk),
@@ -157,15 +134,6 @@ module register_block (
         endcase
     end
 
-    // Decode the command in the decode state
-    assign decode_port             = (state == STATE_DECODE) && port_page;
-    assign decode_remap_command    = top_page && write && word == WORD_REMAP_CMD && table_command;
-    assign decode_topology_command = top_page && write && word == WORD_TOPO_CMD && table_command;
-    assign decode_count_command    = top_page && write && word == WORD_CNT_CMD && count_command;
-    assign register_write          = (state == STATE_DECODE) && !port_page && !decode_remap_command
-                                  && !decode_topology_command && !decode_count_command && top_page && write;
-    assign table_read_done         = (state == STATE_WAIT_TABLE) && table_ack && !table_write;
-
     // Run the access state machine
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -176,7 +144,17 @@ module register_block (
             bus_acknowledge <= 1'b0;
             bus_rdata       <= 32'd0;
             flood_select    <= 2'd0;
+            remap_index     <= 10'd0;
+            remap_low       <= 32'd0;
+            remap_high      <= 32'd0;
+            topology_index  <= 9'd0;
+            topology_data   <= 32'd0;
+            counter_index   <= 7'd0;
+            snapshot        <= 40'd0;
             cfg_valid       <= 4'd0;
+            cfg_write       <= 1'b0;
+            cfg_addr        <= 10'd0;
+            cfg_wdata       <= 32'd0;
             table_request   <= 1'b0;
             table_write     <= 1'b0;
             table_select    <= 2'd0;
@@ -200,24 +178,36 @@ module register_block (
                 STATE_DECODE: begin
                     if (port_page) begin
                         cfg_valid[port_number] <= 1'b1;
+                        cfg_write              <= write;
+                        cfg_addr               <= word;
+                        cfg_wdata              <= wdata;
                         state                  <= STATE_WAIT_PORT;
-                    end else if (decode_remap_command) begin
+                    end else if (top_page && write && word == WORD_REMAP_CMD && table_command) begin
                         table_request <= 1'b1;
                         table_write   <= wdata[0];
                         table_select  <= {1'b0, remap_index[9]};
                         state         <= STATE_WAIT_TABLE;
-                    end else if (decode_topology_command) begin
+                    end else if (top_page && write && word == WORD_TOPO_CMD && table_command) begin
                         table_request <= 1'b1;
                         table_write   <= wdata[0];
                         table_select  <= {1'b1, topology_index[8]};
                         state         <= STATE_WAIT_TABLE;
-                    end else if (decode_count_command) begin
+                    end else if (top_page && write && word == WORD_CNT_CMD && count_command) begin
                         count_request <= 1'b1;
                         count_clear   <= wdata[1];
                         state         <= STATE_WAIT_COUNT;
                     end else begin
-                        if (register_write && word == WORD_FLOOD_SEL) begin
-                            flood_select <= wdata[1:0];
+                        if (top_page && write) begin
+                            case (word)
+                                WORD_FLOOD_SEL:   flood_select   <= wdata[1:0];
+                                WORD_REMAP_INDEX: remap_index    <= wdata[9:0];
+                                WORD_REMAP_LO:    remap_low      <= wdata;
+                                WORD_REMAP_HI:    remap_high     <= wdata;
+                                WORD_TOPO_INDEX:  topology_index <= wdata[8:0];
+                                WORD_TOPO_DATA:   topology_data  <= wdata;
+                                WORD_CNT_INDEX:   counter_index  <= wdata[6:0];
+                                default:          ;
+                            endcase
                         end
                         bus_rdata       <= (top_page && !write) ? read_value : 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
@@ -235,6 +225,13 @@ module register_block (
 
                 STATE_WAIT_TABLE: begin
                     if (table_ack) begin
+                        if (!table_write && table_select[1]) begin
+                            topology_data <= table_rdata[31:0];
+                        end
+                        if (!table_write && !table_select[1]) begin
+                            remap_low  <= table_rdata[31:0];
+                            remap_high <= table_rdata[63:32];
+                        end
                         bus_rdata       <= 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
@@ -243,6 +240,7 @@ module register_block (
 
                 STATE_WAIT_COUNT: begin
                     if (count_ack) begin
+                        snapshot        <= count_value[39:0];
                         bus_rdata       <= 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
@@ -253,146 +251,6 @@ module register_block (
                     state <= STATE_IDLE;
                 end
             endcase
-        end
-    end
-
-    // Hold the fields of a partition request
-    clock_gate u_port_request_gate (
-        .clk         (clk),
-        .enable      (decode_port),
-        .test_enable (scan_en),
-        .gated_clk   (port_request_clock)
-    );
-
-    always @(posedge port_request_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            cfg_write <= 1'b0;
-            cfg_addr  <= 10'd0;
-            cfg_wdata <= 32'd0;
-        end else begin
-            cfg_write <= write;
-            cfg_addr  <= word;
-            cfg_wdata <= wdata;
-        end
-    end
-
-    // Load the table and counter registers from a write or a table read
-    assign remap_index_load    = register_write && word == WORD_REMAP_INDEX;
-    assign remap_low_load      = (register_write && word == WORD_REMAP_LO) || (table_read_done && !table_select[1]);
-    assign remap_high_load     = (register_write && word == WORD_REMAP_HI) || (table_read_done && !table_select[1]);
-    assign topology_index_load = register_write && word == WORD_TOPO_INDEX;
-    assign topology_data_load  = (register_write && word == WORD_TOPO_DATA) || (table_read_done && table_select[1]);
-    assign counter_index_load  = register_write && word == WORD_CNT_INDEX;
-    assign snapshot_load       = (state == STATE_WAIT_COUNT) && count_ack;
-
-    clock_gate u_remap_index_gate (
-        .clk         (clk),
-        .enable      (remap_index_load),
-        .test_enable (scan_en),
-        .gated_clk   (remap_index_clock)
-    );
-
-    clock_gate u_remap_low_gate (
-        .clk         (clk),
-        .enable      (remap_low_load),
-        .test_enable (scan_en),
-        .gated_clk   (remap_low_clock)
-    );
-
-    clock_gate u_remap_high_gate (
-        .clk         (clk),
-        .enable      (remap_high_load),
-        .test_enable (scan_en),
-        .gated_clk   (remap_high_clock)
-    );
-
-    clock_gate u_topology_index_gate (
-        .clk         (clk),
-        .enable      (topology_index_load),
-        .test_enable (scan_en),
-        .gated_clk   (topology_index_clock)
-    );
-
-    clock_gate u_topology_data_gate (
-        .clk         (clk),
-        .enable      (topology_data_load),
-        .test_enable (scan_en),
-        .gated_clk   (topology_data_clock)
-    );
-
-    clock_gate u_counter_index_gate (
-        .clk         (clk),
-        .enable      (counter_index_load),
-        .test_enable (scan_en),
-        .gated_clk   (counter_index_clock)
-    );
-
-    clock_gate u_snapshot_gate (
-        .clk         (clk),
-        .enable      (snapshot_load),
-        .test_enable (scan_en),
-        .gated_clk   (snapshot_clock)
-    );
-
-    always @(posedge remap_index_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            remap_index <= 10'd0;
-        end else begin
-            remap_index <= wdata[9:0];
-        end
-    end
-
-    always @(posedge remap_low_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            remap_low <= 32'd0;
-        end else if (table_read_done) begin
-            remap_low <= table_rdata[31:0];
-        end else begin
-            remap_low <= wdata;
-        end
-    end
-
-    always @(posedge remap_high_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            remap_high <= 32'd0;
-        end else if (table_read_done) begin
-            remap_high <= table_rdata[63:32];
-        end else begin
-            remap_high <= wdata;
-        end
-    end
-
-    always @(posedge topology_index_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            topology_index <= 9'd0;
-        end else begin
-            topology_index <= wdata[8:0];
-        end
-    end
-
-    always @(posedge topology_data_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            topology_data <= 32'd0;
-        end else if (table_read_done) begin
-            topology_data <= table_rdata[31:0];
-        end else begin
-            topology_data <= wdata;
-        end
-    end
-
-    always @(posedge counter_index_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            counter_index <= 7'd0;
-        end else begin
-            counter_index <= wdata[6:0];
-        end
-    end
-
-    always @(posedge snapshot_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot <= 40'd0;
-        end else begin
-            snapshot <= count_value[39:0];
         end
     end
 

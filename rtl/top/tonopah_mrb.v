@@ -250,7 +250,6 @@ module tonopah_mrb (
         .clk             (fabric_clock),
         .arst_n          (hresetn),
         .scan_mode       (scan_mode),
-        .scan_en         (scan_en),
         .rst_n           (fabric_rst_n),
         .core_rst_n      (fabric_core_rst_n),
         .hsel            (ahb_hsel),
@@ -274,7 +273,6 @@ module tonopah_mrb (
     register_block u_register_block (
         .clk             (core_clock),
         .rst_n           (west_rst_n),
-        .scan_en         (scan_en),
         .bus_request     (bus_request),
         .bus_address     (bus_address),
         .bus_write       (bus_write),
@@ -326,7 +324,6 @@ module tonopah_mrb (
     forwarding_engine u_forwarding_engine (
         .clk              (core_clock),
         .rst_n            (centre_rst_n),
-        .scan_en          (scan_en),
         .lookup_request   (lookup_request),
         .lookup_address   (lookup_address),
         .lookup_bridged   (lookup_bridged),
@@ -398,7 +395,6 @@ module tonopah_mrb (
         .clk               (core_clock),
         .rst_n             (counter_rst_n),
         .scan_mode         (scan_mode),
-        .scan_en           (scan_en),
         .evt_rx_valid      (evt_rx_valid),
         .evt_rx_class      (evt_rx_class),
         .evt_rx_len        (evt_rx_len),
