@@ -24,6 +24,7 @@ OWN_STAGES = {
     "SCAN_SWAP_TCL": ["floorplan"],
     "MEMORY_HALO": ["floorplan"],
     "MACRO_PIN_HALO": ["floorplan"],
+    "ROW_MIN_WIDTH": ["floorplan"],
     "BANK_GATES_TCL": ["place"],
     "SCAN_STITCH_TCL": ["place"],
     "PORT_ABSTRACT_DIR": ["floorplan"],

@@ -24,6 +24,11 @@ export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(TOP_CORE_RIGHT) $(TOP_CORE_
 # Partitions keep a narrow halo, so that the port bands and channels keep their rows; memories get their own.
 export MACRO_PLACE_HALO = 2 2
 export MEMORY_HALO = 4
+
+# Rows: no row piece narrower than 12 um. The strip between a partition and the core's west or east edge is only a
+# few microns wide, and where no TopMetal1 strap lands in it, its rails and cells have no supply.
+export ROW_MIN_WIDTH = 12
+
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tonopah_mrb/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/tonopah_mrb/pins.tcl
