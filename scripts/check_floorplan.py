@@ -770,7 +770,7 @@ def main():
     parser.add_argument("--pin-order", help="the integration notes, whose MAC-edge tables the top's pins must follow")
     parser.add_argument("--pin-order-only", action="store_true", help="check the MAC-edge pin order alone")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
-    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
+    parser.add_argument("--pending", default="tb/pending", help="the project's list of open items")
     args = parser.parse_args(sys.argv[1:])
     read_pending(args.pending)
     if not args.port_def and not args.top_def:

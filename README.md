@@ -124,7 +124,7 @@ Open, with the reasons:
   plan (Tonopah-MRB specification, Area plan) identifies about 0.7 mm2 of
   further cuts that change the architecture, a requirement (24 SRAMs) or the
   test strategy; they were not made. Closing the die needs them and more, or a
-  larger allotment. Listed in `signoff/pending` as the top's die goal and the
+  larger allotment. Listed in `tb/pending` as the top's die goal and the
   floorplan check's die and partition outline rows.
 - The top's setup slack is +0.089 ns at sign-off, on the recovery check of an
   event counter's reset behind a chain of repair cells (runs/closure-2). It
@@ -146,7 +146,7 @@ Open, with the reasons:
   looked for.
 - The netlist simulations have no cell or wire delays.
 
-`signoff/pending` lists every sign-off item that is open, with its figure.
+`tb/pending` lists every sign-off item that is open, with its figure.
 
 ## RTL freeze
 
