@@ -5,6 +5,7 @@
     "rtl/common/bus_sync.v",
     "rtl/common/reset_sync.v",
     "rtl/common/clock_gate.v",
+    "rtl/common/latch_file.v",
     "rtl/common/clock_mux.v",
     "rtl/common/crc16_half.v",
     "rtl/common/crc16_word.v",
