@@ -127,6 +127,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain changes clock tree only through a lockup latch, which holds the last bit of one tree for the half cycle of the next"
 
+# Latch files, written one word at a time behind a flop write stage and opened by a word clock gate
+[[allow]]
+what = "latch"
+names = ["u_egress.g_lane*.u_lane.u_buffer.g_word*.g_bit*.u_latch"]
+reason = "each egress lane holds its ring of five words in a latch file, which the lane writes one word per cycle and reads from the cycle after"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -227,26 +227,27 @@ module rp_egress_lane #(
         endcase
     end
 
-    // Clock each ring word only when it is written
+    // Hold the ring in latches, written one word per cycle behind a write stage
+    wire [5*WORD_BITS-1:0] ring_words;
+
+    latch_file #(
+        .WIDTH (WORD_BITS),
+        .DEPTH (5)
+    ) u_buffer (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_enable   (scan_en),
+        .write_enable  (ring_push),
+        .write_address (write_pointer),
+        .write_data    (push_word),
+        .words         (ring_words)
+    );
+
     genvar slot;
 
     generate
         for (slot = 0; slot < 5; slot = slot + 1) begin : g_buffer
-            wire                word_clock;
-            reg [WORD_BITS-1:0] entry;
-
-            clock_gate u_word_gate (
-                .clk         (clk),
-                .enable      (ring_push && write_pointer == slot),
-                .test_enable (scan_en),
-                .gated_clk   (word_clock)
-            );
-
-            always @(posedge word_clock) begin
-                entry <= push_word;
-            end
-
-            assign buffer[slot] = entry;
+            assign buffer[slot] = ring_words[slot*WORD_BITS +: WORD_BITS];
         end
     endgenerate
 
