@@ -133,6 +133,11 @@ what = "latch"
 names = ["u_egress.g_lane*.u_lane.u_buffer.g_word*.g_bit*.u_latch"]
 reason = "each egress lane holds its ring of five words in a latch file, which the lane writes one word per cycle and reads from the cycle after"
 
+[[allow]]
+what = "latch"
+names = ["u_config.g_context*.g_field*.g_bit*.g_stored.u_latch"]
+reason = "the meter settings are latches written by one configuration write at a time and read by the meters from the cycle after"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -100,87 +100,58 @@ module rp_config #(
         end
     end
 
-    // Meter registers, one set per context, each with its own clock gate
+    // Meter settings in latches, one word per context and field behind a shared write stage.
+    // The latches clear to zero in reset, so each word holds its setting XOR the setting's
+    // reset value, and the write stage and the outputs apply the same constant.
+    localparam [16:0] RATE_RESET  = 17'h00280;
+    localparam [16:0] BURST_RESET = 17'h00640;
+
+    reg [16:0] meter_write_stage;
+
+    // Load the write stage every cycle
+    always @(posedge clk) begin
+        meter_write_stage <= request_data ^ (request_field[1] ? BURST_RESET : RATE_RESET);
+    end
+
     genvar context_index;
+    genvar field;
+    genvar position;
     generate
         for (context_index = 0; context_index < CONTEXTS; context_index = context_index + 1) begin : g_context
-            reg  [16:0] committed_rate_register;
-            reg  [15:0] peak_rate_register;
-            reg  [15:0] committed_burst_register;
-            reg  [15:0] peak_burst_register;
+            // committed rate and class in bits 16:0, then peak rate, committed burst and peak burst
+            wire [64:0] stored;
             wire        selected;
-            wire        committed_rate_clock;
-            wire        peak_rate_clock;
-            wire        committed_burst_clock;
-            wire        peak_burst_clock;
 
             assign selected = write_strobe && meter_space && (request_context == context_index);
 
-            clock_gate u_committed_rate_gate (
-                .clk         (clk),
-                .enable      (!rst_n || (selected && request_field == 2'd0)),
-                .test_enable (scan_en),
-                .gated_clk   (committed_rate_clock)
-            );
+            for (field = 0; field < 4; field = field + 1) begin : g_field
+                wire field_clock;
 
-            clock_gate u_peak_rate_gate (
-                .clk         (clk),
-                .enable      (!rst_n || (selected && request_field == 2'd1)),
-                .test_enable (scan_en),
-                .gated_clk   (peak_rate_clock)
-            );
+                // Open the field's latches for the high phase after its write
+                clock_gate u_field_gate (
+                    .clk         (clk),
+                    .enable      (selected && request_field == field),
+                    .test_enable (scan_en),
+                    .gated_clk   (field_clock)
+                );
 
-            clock_gate u_committed_burst_gate (
-                .clk         (clk),
-                .enable      (!rst_n || (selected && request_field == 2'd2)),
-                .test_enable (scan_en),
-                .gated_clk   (committed_burst_clock)
-            );
-
-            clock_gate u_peak_burst_gate (
-                .clk         (clk),
-                .enable      (!rst_n || (selected && request_field == 2'd3)),
-                .test_enable (scan_en),
-                .gated_clk   (peak_burst_clock)
-            );
-
-            always @(posedge committed_rate_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    committed_rate_register <= 17'h00280;
-                end else begin
-                    committed_rate_register <= request_data[16:0];
+                for (position = 0; position < 17; position = position + 1) begin : g_bit
+                    if (field == 0 || position < 16) begin : g_stored
+                        sg13g2_dlhrq_1 u_latch (
+                            .D       (meter_write_stage[position]),
+                            .GATE    (field_clock),
+                            .RESET_B (rst_n),
+                            .Q       (stored[field*16 + (field != 0) + position])
+                        );
+                    end
                 end
             end
 
-            always @(posedge peak_rate_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    peak_rate_register <= 16'h0280;
-                end else begin
-                    peak_rate_register <= request_data[15:0];
-                end
-            end
-
-            always @(posedge committed_burst_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    committed_burst_register <= 16'h0640;
-                end else begin
-                    committed_burst_register <= request_data[15:0];
-                end
-            end
-
-            always @(posedge peak_burst_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    peak_burst_register <= 16'h0640;
-                end else begin
-                    peak_burst_register <= request_data[15:0];
-                end
-            end
-
-            assign committed_rate[context_index*16 +: 16]  = committed_rate_register[15:0];
-            assign committed_class[context_index]          = committed_rate_register[16];
-            assign peak_rate[context_index*16 +: 16]       = peak_rate_register;
-            assign committed_burst[context_index*16 +: 16] = committed_burst_register;
-            assign peak_burst[context_index*16 +: 16]      = peak_burst_register;
+            assign committed_rate[context_index*16 +: 16]  = stored[15:0] ^ RATE_RESET[15:0];
+            assign committed_class[context_index]          = stored[16];
+            assign peak_rate[context_index*16 +: 16]       = stored[32:17] ^ RATE_RESET[15:0];
+            assign committed_burst[context_index*16 +: 16] = stored[48:33] ^ BURST_RESET[15:0];
+            assign peak_burst[context_index*16 +: 16]      = stored[64:49] ^ BURST_RESET[15:0];
         end
     endgenerate
 
