@@ -138,6 +138,11 @@ what = "latch"
 names = ["u_config.g_context*.g_field*.g_bit*.g_stored.u_latch"]
 reason = "the meter settings are latches written by one configuration write at a time and read by the meters from the cycle after"
 
+[[allow]]
+what = "latch"
+names = ["u_rx_check.u_queue.g_word*.g_bit*.u_latch"]
+reason = "the receive check queues its header words in a latch file, written one word per cycle and read from the cycle after"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

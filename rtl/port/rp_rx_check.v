@@ -329,26 +329,27 @@ module rp_rx_check (
         end
     end
 
-    // Clock each queue entry only when it is written
+    // Hold the queue entries in latches, written one per cycle behind a write stage
+    wire [8*34-1:0] queue_words;
+
+    latch_file #(
+        .WIDTH (34),
+        .DEPTH (8)
+    ) u_queue (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_enable   (scan_en),
+        .write_enable  (push),
+        .write_address (queue_tail[2:0]),
+        .write_data    ({push_bad, push_last, push_data}),
+        .words         (queue_words)
+    );
+
     genvar slot;
 
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_entry
-            wire       entry_clock;
-            reg [33:0] entry;
-
-            clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      (push && queue_tail[2:0] == slot),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clock)
-            );
-
-            always @(posedge entry_clock) begin
-                entry <= {push_bad, push_last, push_data};
-            end
-
-            assign queue_entry[slot] = entry;
+            assign queue_entry[slot] = queue_words[slot*34 +: 34];
         end
     endgenerate
 
