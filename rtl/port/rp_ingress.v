@@ -137,26 +137,27 @@ module rp_ingress (
     assign packed_word = word_index[0] ? {upper_word, fifo_read_data} : {fifo_read_data, 32'd0};
     assign packed_sof = (word_index == 9'd1);
 
-    // Clock each queue entry only when it is written
+    // Hold the queue entries in latches, written one per cycle behind a write stage
+    wire [4*66-1:0] queue_words;
+
+    latch_file #(
+        .WIDTH (66),
+        .DEPTH (4)
+    ) u_queue (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_enable   (scan_en),
+        .write_enable  (queue_push),
+        .write_address (queue_tail),
+        .write_data    ({word_last, packed_sof, packed_word}),
+        .words         (queue_words)
+    );
+
     genvar slot;
 
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
-            wire       entry_clock;
-            reg [65:0] entry;
-
-            clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      (queue_push && queue_tail == slot),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clock)
-            );
-
-            always @(posedge entry_clock) begin
-                entry <= {word_last, packed_sof, packed_word};
-            end
-
-            assign queue_entry[slot] = entry;
+            assign queue_entry[slot] = queue_words[slot*66 +: 66];
         end
     endgenerate
 
