@@ -148,6 +148,11 @@ what = "latch"
 names = ["u_ingress.u_queue.g_word*.g_bit*.u_latch"]
 reason = "the ingress word queue is a latch file, written one word per cycle and read from the cycle after"
 
+[[allow]]
+what = "latch"
+names = ["u_mac_tx.u_buffer.g_word*.g_bit*.u_latch"]
+reason = "the MAC transmit prefetch slots are a latch file, written one word per cycle and read from the cycle after"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

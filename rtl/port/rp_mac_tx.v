@@ -77,26 +77,27 @@ module rp_mac_tx (
     assign length_word = push && (word_index == 9'd4);
 
     // Keep LEN mod 4 with each last word, and 0 (four bytes) with the others.
-    // Each slot is clocked only when it is written.
+    // The slots are latches, written one per cycle behind a write stage.
+    wire [6*36-1:0] buffer_words;
+
+    latch_file #(
+        .WIDTH (36),
+        .DEPTH (6)
+    ) u_buffer (
+        .clk           (rclk),
+        .rst_n         (rst_n),
+        .test_enable   (scan_en),
+        .write_enable  (push),
+        .write_address (write_pointer),
+        .write_data    ({txf_read_data, push_first, push_last, push_last ? last_remainder : 2'd0}),
+        .words         (buffer_words)
+    );
+
     genvar slot;
 
     generate
         for (slot = 0; slot < 6; slot = slot + 1) begin : g_buffer
-            wire       slot_clock;
-            reg [35:0] entry;
-
-            clock_gate u_slot_gate (
-                .clk         (rclk),
-                .enable      (push && write_pointer == slot),
-                .test_enable (scan_en),
-                .gated_clk   (slot_clock)
-            );
-
-            always @(posedge slot_clock) begin
-                entry <= {txf_read_data, push_first, push_last, push_last ? last_remainder : 2'd0};
-            end
-
-            assign buffer[slot] = entry;
+            assign buffer[slot] = buffer_words[slot*36 +: 36];
         end
     endgenerate
 
