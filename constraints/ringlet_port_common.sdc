@@ -24,3 +24,9 @@ set_load 0.020 [all_outputs]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n rrst_n}]
 # Leave the release to the reset synchronizers
 set_false_path -hold -from [get_ports {core_rst_n rrst_n}]
+
+# Latch files
+# A latch file's write stage launches at the edge that opens its word, so static timing borrows at every latch input.
+# Bound the borrow at a quarter of the core period, so that a write path that needs more fails setup and each read
+# path keeps at least the rest of the cycle.
+set_max_time_borrow 2.0 [all_registers -level_sensitive]
