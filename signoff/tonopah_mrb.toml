@@ -117,6 +117,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain changes clock tree only through a lockup latch, which holds the last bit of one tree for the half cycle of the next"
 
+# Switch input stores, held in latch files
+[[allow]]
+what = "latch"
+names = ["u_frame_switch.g_source*.u_buffer.u_word_file.g_word*.g_bit*.u_latch", "u_frame_switch.g_source*.u_buffer.u_frame_file.g_word*.g_bit*.u_latch", "u_frame_switch.g_source*.u_buffer.u_decision_file.g_word*.g_bit*.u_latch"]
+reason = "each ingress buffer keeps its words, frame fields and decisions in latch files, written one word a cycle from a flop write stage and opened by the word's clock gate in the high phase after the write"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -80,6 +80,7 @@ module ingress_buffer (
     // word store
     // each entry is {data, sof, eof, abort}
     wire [66:0] word_entry [0:DEPTH-1];
+    wire [67*DEPTH-1:0] word_bits;
     wire [66:0] read_entry;
     wire [66:0] lookup_entry;
     reg  [4:0]  write_pointer;
@@ -90,8 +91,10 @@ module ingress_buffer (
     wire        store_sof;
 
     // frame slots
-    reg  [12:0] frame_store [0:SLOTS-1];
-    reg  [12:0] decision_store [0:SLOTS-1];
+    wire [12:0] frame_store [0:SLOTS-1];
+    wire [12:0] decision_store [0:SLOTS-1];
+    wire [13*SLOTS-1:0] frame_bits;
+    wire [13*SLOTS-1:0] decision_bits;
     reg  [3:0]  frame_write_pointer;
     reg  [3:0]  decision_write_pointer;
     reg  [3:0]  frame_read_pointer;
@@ -132,6 +135,7 @@ module ingress_buffer (
     reg  [1:0]  count_cause;
 
     genvar      word;
+    genvar      slot;
 
     // Count pointers to the size, with a wrap bit above the index
     localparam [3:0] LAST_WORD = DEPTH - 1;
@@ -220,29 +224,29 @@ module ingress_buffer (
         end
     end
 
-    // Clock each word of the store only when it is written
+    // Hold the words in latches, one word written a cycle
     assign slots_full = (frame_write_pointer[2:0] == frame_read_pointer[2:0]) && (frame_write_pointer[3] != frame_read_pointer[3]);
     assign store_word = input_valid && occupancy != WORDS && !(input_sof && slots_full);
     assign store_sof  = store_word && input_sof;
 
+    // Leave the store's latches out of reset, as its flops were, to keep the reset release off
+    // 3,840 latches. No word, frame slot or decision is used before it is written.
+    latch_file #(
+        .WIDTH (67),
+        .DEPTH (DEPTH)
+    ) u_word_file (
+        .clk           (clk),
+        .rst_n         (1'b1),
+        .test_enable   (scan_en),
+        .write_enable  (store_word),
+        .write_address (write_pointer[3:0]),
+        .write_data    ({input_data, input_sof, input_eof, input_abort}),
+        .words         (word_bits)
+    );
+
     generate
         for (word = 0; word < DEPTH; word = word + 1) begin : g_word
-            wire word_clock;
-
-            clock_gate u_word_gate (
-                .clk         (clk),
-                .enable      (store_word && write_pointer[3:0] == word),
-                .test_enable (scan_en),
-                .gated_clk   (word_clock)
-            );
-
-            reg [66:0] entry;
-
-            always @(posedge word_clock) begin
-                entry <= {input_data, input_sof, input_eof, input_abort};
-            end
-
-            assign word_entry[word] = entry;
+            assign word_entry[word] = word_bits[word*67 +: 67];
         end
     endgenerate
 
@@ -299,15 +303,38 @@ module ingress_buffer (
     assign head_cause     = decision_head[11:10];
     assign head_ringlet   = decision_head[9];
 
-    always @(posedge clk) begin
-        if (store_sof) begin
-            frame_store[frame_write_pointer[2:0]] <= {input_class, input_len};
+    latch_file #(
+        .WIDTH (13),
+        .DEPTH (SLOTS)
+    ) u_frame_file (
+        .clk           (clk),
+        .rst_n         (1'b1),
+        .test_enable   (scan_en),
+        .write_enable  (store_sof),
+        .write_address (frame_write_pointer[2:0]),
+        .write_data    ({input_class, input_len}),
+        .words         (frame_bits)
+    );
+
+    latch_file #(
+        .WIDTH (13),
+        .DEPTH (SLOTS)
+    ) u_decision_file (
+        .clk           (clk),
+        .rst_n         (1'b1),
+        .test_enable   (scan_en),
+        .write_enable  (decision_push),
+        .write_address (decision_write_pointer[2:0]),
+        .write_data    ({decision_drop, decision_cause, decision_ringlet, decision_ttl, decision_flood}),
+        .words         (decision_bits)
+    );
+
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
+            assign frame_store[slot]    = frame_bits[slot*13 +: 13];
+            assign decision_store[slot] = decision_bits[slot*13 +: 13];
         end
-        if (decision_push) begin
-            decision_store[decision_write_pointer[2:0]] <= {decision_drop, decision_cause, decision_ringlet,
-                                                            decision_ttl, decision_flood};
-        end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
