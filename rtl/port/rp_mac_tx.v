@@ -230,18 +230,9 @@ module rp_mac_tx (
         end
     end
 
-    // Clock the word only when it is sent or cleared. The gate passes the rclk edge that
-    // clears the word, so the MAC still sees it change on rclk edges alone.
-    wire send_clock;
-
-    clock_gate u_send_gate (
-        .clk         (rclk),
-        .enable      (!mac_rst_n || !rst_n || pop),
-        .test_enable (scan_en),
-        .gated_clk   (send_clock)
-    );
-
-    always @(posedge send_clock or negedge mac_rst_n) begin
+    // Drive the word from registers on the ungated clock, as the valid flag is, so that every
+    // register that faces the MAC stays inside the port's skew budget
+    always @(posedge rclk or negedge mac_rst_n) begin
         if (!mac_rst_n) begin
             mac_tx_data   <= 32'd0;
             mac_tx_sof    <= 1'b0;
@@ -252,7 +243,7 @@ module rp_mac_tx (
             mac_tx_sof    <= 1'b0;
             mac_tx_eof    <= 1'b0;
             mac_tx_bvalid <= 4'd0;
-        end else begin
+        end else if (pop) begin
             mac_tx_data   <= head[35:4];
             mac_tx_sof    <= head_first;
             mac_tx_eof    <= head_last;

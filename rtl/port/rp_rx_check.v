@@ -62,33 +62,21 @@ module rp_rx_check (
     end
 
     // Shift the skid entries, whose data needs no reset
-    wire entry0_clock;
-    wire entry1_clock;
-
-    clock_gate u_entry0_gate (
-        .clk         (clk),
-        .enable      (skid_take || (skid_load && skid_count == 2'd0)),
-        .test_enable (scan_en),
-        .gated_clk   (entry0_clock)
-    );
-
-    always @(posedge entry0_clock) begin
-        if (skid_take && skid_count == 2'd2) begin
-            skid_entry0 <= skid_entry1;
-        end else begin
+    // They sample the MAC pins, so they keep the ungated clock and the port's skew budget.
+    always @(posedge clk) begin
+        if (skid_take) begin
+            if (skid_count == 2'd2) begin
+                skid_entry0 <= skid_entry1;
+            end else begin
+                skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+            end
+        end else if (skid_load && skid_count == 2'd0) begin
             skid_entry0 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
         end
-    end
 
-    clock_gate u_entry1_gate (
-        .clk         (clk),
-        .enable      (skid_load && skid_count_next == 2'd2),
-        .test_enable (scan_en),
-        .gated_clk   (entry1_clock)
-    );
-
-    always @(posedge entry1_clock) begin
-        skid_entry1 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+        if (skid_load && skid_count_next == 2'd2) begin
+            skid_entry1 <= {mac_rx_eof, mac_rx_sof, mac_rx_data};
+        end
     end
 
     // Hold the header words here until the frame is accepted
