@@ -92,8 +92,9 @@ def snap(value, grid, up=True):
 def solve(args, port, top):
     # Utilization is the standard-cell area, scan flops included, over the core less the macros and their halos
     utilization = args.utilization / 100.0
+    top_utilization = (args.top_utilization or args.utilization) / 100.0
     port_need = (port["cells"] + port["scan"]) / utilization + port["keep_out"]
-    top_need = (top["cells"] + top["scan"]) / utilization + top["keep_out"]
+    top_need = (top["cells"] + top["scan"]) / top_utilization + top["keep_out"]
 
     # Grow the die a row at a time until the top's own cells fit beside the partitions
     die_height = snap(math.sqrt((top_need + args.copies * port_need) / 4.0), ROW_HEIGHT)
@@ -187,6 +188,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--copies", type=int, default=4)
     parser.add_argument("--utilization", type=float, default=62.0)
+    parser.add_argument("--top-utilization", type=float, help="the top's own, where it differs from the partition's")
     parser.add_argument("--die-limit", type=float, default=7.0, help="mm2")
     parser.add_argument("--channel", type=float, default=19.68)
     parser.add_argument("--band", type=float, default=15.12)
