@@ -130,7 +130,7 @@ reason = "a chain changes clock tree only through a lockup latch, which holds th
 # Latch files, written one word at a time behind a flop write stage and opened by a word clock gate
 [[allow]]
 what = "latch"
-names = ["u_egress.g_lane*.u_lane.u_buffer.g_word*.g_bit*.u_latch"]
+names = ["u_egress.g_lane*.u_lane.u_buffer.g_word*.g_bit*.g_latch.u_latch"]
 reason = "each egress lane holds its ring of five words in a latch file, which the lane writes one word per cycle and reads from the cycle after"
 
 [[allow]]
@@ -140,17 +140,17 @@ reason = "the meter settings are latches written by one configuration write at a
 
 [[allow]]
 what = "latch"
-names = ["u_rx_check.u_queue.g_word*.g_bit*.u_latch"]
+names = ["u_rx_check.u_queue.g_word*.g_bit*.g_latch.u_latch"]
 reason = "the receive check queues its header words in a latch file, written one word per cycle and read from the cycle after"
 
 [[allow]]
 what = "latch"
-names = ["u_ingress.u_queue.g_word*.g_bit*.u_latch"]
+names = ["u_ingress.u_queue.g_word*.g_bit*.g_latch.u_latch"]
 reason = "the ingress word queue is a latch file, written one word per cycle and read from the cycle after"
 
 [[allow]]
 what = "latch"
-names = ["u_mac_tx.u_buffer.g_word*.g_bit*.u_latch"]
+names = ["u_mac_tx.u_buffer.g_word*.g_bit*.g_latch.u_latch"]
 reason = "the MAC transmit prefetch slots are a latch file, written one word per cycle and read from the cycle after"
 
 # Scan, added after synthesis

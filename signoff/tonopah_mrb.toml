@@ -120,7 +120,7 @@ reason = "a chain changes clock tree only through a lockup latch, which holds th
 # Switch input stores, held in latch files
 [[allow]]
 what = "latch"
-names = ["u_frame_switch.g_source*.u_buffer.u_word_file.g_word*.g_bit*.u_latch", "u_frame_switch.g_source*.u_buffer.u_frame_file.g_word*.g_bit*.u_latch", "u_frame_switch.g_source*.u_buffer.u_decision_file.g_word*.g_bit*.u_latch"]
+names = ["u_frame_switch.g_source*.u_buffer.u_word_file.g_word*.g_bit*.g_latch.u_latch", "u_frame_switch.g_source*.u_buffer.u_frame_file.g_word*.g_bit*.g_latch.u_latch", "u_frame_switch.g_source*.u_buffer.u_decision_file.g_word*.g_bit*.g_latch.u_latch"]
 reason = "each ingress buffer keeps its words, frame fields and decisions in latch files, written one word a cycle from a flop write stage and opened by the word's clock gate in the high phase after the write"
 
 # Scan, added after synthesis

@@ -2,7 +2,8 @@
 
 module latch_file #(
     parameter WIDTH = 8,
-    parameter DEPTH = 4
+    parameter DEPTH = 4,
+    parameter RESET = 1
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
@@ -37,12 +38,21 @@ module latch_file #(
             );
 
             for (position = 0; position < WIDTH; position = position + 1) begin : g_bit
-                sg13g2_dlhrq_1 u_latch (
-                    .D       (write_stage[position]),
-                    .GATE    (word_clock),
-                    .RESET_B (rst_n),
-                    .Q       (words[word*WIDTH + position])
-                );
+                if (RESET) begin : g_latch
+                    sg13g2_dlhrq_1 u_latch (
+                        .D       (write_stage[position]),
+                        .GATE    (word_clock),
+                        .RESET_B (rst_n),
+                        .Q       (words[word*WIDTH + position])
+                    );
+                end else begin : g_latch
+                    // Use the latch without a reset pin, so that no tie net runs through the file
+                    sg13g2_dlhq_1 u_latch (
+                        .D    (write_stage[position]),
+                        .GATE (word_clock),
+                        .Q    (words[word*WIDTH + position])
+                    );
+                end
             end
         end
     endgenerate

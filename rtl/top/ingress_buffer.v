@@ -233,7 +233,8 @@ module ingress_buffer (
     // 3,840 latches. No word, frame slot or decision is used before it is written.
     latch_file #(
         .WIDTH (67),
-        .DEPTH (DEPTH)
+        .DEPTH (DEPTH),
+        .RESET (0)
     ) u_word_file (
         .clk           (clk),
         .rst_n         (1'b1),
@@ -305,7 +306,8 @@ module ingress_buffer (
 
     latch_file #(
         .WIDTH (13),
-        .DEPTH (SLOTS)
+        .DEPTH (SLOTS),
+        .RESET (0)
     ) u_frame_file (
         .clk           (clk),
         .rst_n         (1'b1),
@@ -318,7 +320,8 @@ module ingress_buffer (
 
     latch_file #(
         .WIDTH (13),
-        .DEPTH (SLOTS)
+        .DEPTH (SLOTS),
+        .RESET (0)
     ) u_decision_file (
         .clk           (clk),
         .rst_n         (1'b1),
