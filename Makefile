@@ -80,7 +80,11 @@ OUTLINE_OPTIONS ?= --utilization 66.5 --top-utilization 62
 OUTLINE_COMMAND = $(PYTHON) flow/outline.py --port-netlist $(BUILD)/ringlet_port/synth/ringlet_port.v \
 	--top-netlist $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	$(OUTLINE_OPTIONS)
-$(OUTLINE): $(BUILD)/ringlet_port/synth/ringlet_port.v $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v flow/outline.py
+$(BUILD)/flow/outline.key: FORCE
+	$(call write_key,$@,echo '$(OUTLINE_OPTIONS)')
+
+$(OUTLINE): $(BUILD)/ringlet_port/synth/ringlet_port.v $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v flow/outline.py \
+	    $(BUILD)/flow/outline.key
 	@mkdir -p $(dir $@)
 	$(OUTLINE_COMMAND) --output $@.new | tee $(BUILD)/flow/outline.txt
 	@if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv $@.new $@; fi
