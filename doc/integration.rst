@@ -229,22 +229,22 @@ so their order runs from east to west.
    * - 0
      - north
      - Metal2
-     - 1284.96
+     - 1182.72
      - 2.88
    * - 1
      - north
      - Metal2
-     - 4415.04
+     - 4093.92
      - -2.88
    * - 2
      - south
      - Metal2
-     - 1284.96
+     - 1182.72
      - 2.88
    * - 3
      - south
      - Metal2
-     - 4415.04
+     - 4093.92
      - -2.88
 
 The second table gives the order. N is the port's number, and a bus takes one

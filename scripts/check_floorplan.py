@@ -48,7 +48,8 @@ PIN_GROUPS = {
 }
 
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_|^sg13g2_sdfbbp_")
-LATCH = re.compile(r"^sg13g2_dl[hl]r?q?_")
+# The stitch places active-low lockup latches; the latch files use active-high ones, which are no chain element
+LATCH = re.compile(r"^sg13g2_dllrq_")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate|antennanp)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
@@ -399,7 +400,8 @@ def check_clock_gates(level):
         output = inst.findITerm("GCLK")
         net = output.getNet() if output is not None else None
         sinks = [iterm.getInst() for iterm in net.getITerms()] if net is not None else []
-        sinks = [sink for sink in sinks if sink != inst]
+        # A scan lockup latch on the gated clock sits by the next chain element, not in the bank
+        sinks = [sink for sink in sinks if sink != inst and not LATCH.match(sink.getMaster().getName())]
         if not sinks or len(sinks) > CLOCK_GATE_BANK_LIMIT or any(s.getMaster().getName() == CLOCK_GATE_CELL for s in sinks):
             continue
         gates += 1
