@@ -8,9 +8,11 @@ the clock and power plans, and the design's own hazards. Findings R1 to R13
 came from that review, findings R14 to R20 from writing the specification, and
 findings R21 to R26 from a second review of the plan, made the same way,
 findings R27 and R28 from the netlist simulations, finding R29 from the
-first full pass of the layout, and findings from R30 on from a review of the
+first full pass of the layout, findings R30 to R33 from a review of the
 area plan (Tonopah-MRB specification, Area and utilization) and of the
-narrowed counters that it made.
+narrowed counters that it made, and findings from R34 on from an independent
+review of the changed area plan of release 2.0 (clock-gated banks and latch
+files), made with only the requirements and the changed plan.
 Each fix is part of the Tonopah-MRB specification or the Tonopah-MRB interface,
 and no target was eased. The last column names the testbench run, script or
 flow step that covers the finding.
@@ -189,3 +191,78 @@ flow step that covers the finding.
      - minor
      - Tonopah-MRB interface, Metering, states that the refill that takes a frame's deduction uses the rate as it stood at the frame's compare, as the RTL does, because a rate write meets that one cycle only by chance. Forming the deduction in the charge cycle instead would put a rate select and a subtraction in front of the bucket adders. The meters run adds a rate write swept through a coloring, as the burst cut of R14 is.
      - meters, with a CIR write swept through a coloring
+   * - R34
+     - A bank's load condition changes in the cycle in which a stall starts or ends. The gate samples its enable while the clock is low and passes or blocks the edge that ends the cycle, the edge at which the hold multiplexer chose before, so the stall and the three words in flight behave as before. The plan called the enable a full-cycle path, but it ends at the gate's clock pin, which is earlier than the bank's registers by the gate and its subtree.
+     - minor
+     - The Area plan states the enable's budget: the period less the uncertainty, the gate's setup and the difference between the gate's and its registers' clock arrival. Static timing checks it at the gate's own setup and hold arcs at every corner.
+     - slack (the gates' setup and hold arcs at three corners); contention, whose stall toggles under load
+   * - R35
+     - The port's root gate closes, or rclk stops, in the cycle after a bank enable. The datapath reset asserts first, so a load at the suppressed edge was for registers being cleared, and the first edge after the clock returns is a reset edge. Worked through and found sound.
+     - none
+     - None needed.
+     - stop_restart, on the RTL and on both netlists (gatesim)
+   * - R36
+     - A bank that is cleared synchronously (``mac_rx_ready`` and the MAC transmit outputs after the port controller's reset) would keep its value through the stop if its gate's enable held only the functional loads, and the port would accept a transfer in reset.
+     - minor
+     - The Area plan states that a synchronous clear is a load condition of its bank. ``mac_rx_ready`` and ``mac_tx_valid`` stay on the ungated clock with their clears, and the gate of the MAC transmit word opens for the ringlet reset as well as for a send.
+     - mac_edges and stop_restart, on the RTL and on both netlists
+   * - R37
+     - A latch word written in cycle t and read in cycles t and t+1, at the slow and fast corners. A reader in t captures the old word, one in t+1 the new word, as with flops. The write stage launches at the opening edge, so timing borrows at every latch input, and the plan gave no bound for it or for the read path that follows.
+     - minor
+     - The constraints bound the borrow at 2.0 ns (a quarter of the core period) with ``set_max_time_borrow``, so a write path that needs more fails setup, and each read path keeps the rest of the cycle. Hold after the closing edge has half a period.
+     - slack (setup and hold at three corners with the bound); bench and gatesim
+   * - R38
+     - A latch word's gate that also opened in reset (``enable || !rst_n``, as the flop banks' gates do) would be open at the first edge after the release, while RESET_B rises, and load the write stage's stale contents into every word. Unwritten words would then hold data of the old epoch instead of zero after a restart.
+     - serious
+     - A latch file's word gate takes the write enable alone, which is low in reset, and the latches are cleared by RESET_B. The Area plan states this. The partition's latch files are built that way.
+     - four-state simulation of both levels from an unknown state through reset; stop_restart; gatesim
+   * - R39
+     - A port stopped mid-frame with words in a latch file. RESET_B clears every word at once, the pointers reset, and no unwritten word is read after the restart. Settings held in latches must survive a stop, so they must sit on the always-on clock and reset.
+     - minor
+     - The meter settings' latch file is in rp_config, on the partition's always-on clock and reset, as their flops were. The Area plan states the rule.
+     - stop_restart; meters; ahb_regs (meter words read back after port stops)
+   * - R40
+     - Scan around the gated banks and the latch files. In shift every gate is open and every latch follows its write stage, which is in a chain, so the latches hold known values at the end of a shift and no unknown value reaches a flop in capture. The coverage that the latch cells themselves lose, and the shift power with every latch and its read logic toggling, were not stated.
+     - minor
+     - The Area plan states that the latch cells are tested by the chip's functional patterns, not by scan. No fault coverage figure is made by this project (no test pattern generator is part of the flow), and shift power is not estimated; both are listed as open.
+     - scan shift simulation of both levels (``make scan-shift-ringlet_port``, ``make scan-shift-tonopah_mrb``)
+   * - R41
+     - A configuration write whose word gate enable were decoded from the ``cfg_*`` pins in the same cycle would end at a gate, not at a register, against the boundary rule.
+     - minor
+     - The meter settings' gates decode the partition's own request registers, so the boundary is sampled into registers as before. A rate write takes effect in the cycle after the write, as with flops.
+     - meters, with a rate write swept through a coloring (R33); ahb_regs
+   * - R42
+     - A latch word read on another clock could sample the open latch while the write stage changes.
+     - minor
+     - No latch file is read on a clock other than its write stage's. Each of the five partition files is written, gated and read on one clock (clk_core or rclk). The Area plan states the rule.
+     - crossings (every crossing's structure); the RTL review of each file listed in the Area plan
+   * - R43
+     - The fair-rate and wrap crossing keeps its 16-cycle rule: 12.8 + 38.4 + 32 + 16 = 99.2 ns, 13 core cycles against 16. Gating adds no register, but a gated register of the crossing must stay within the rclk skew.
+     - minor
+     - Crossing registers stay flops, and the clock targets (rclk skew 0.5 ns, clk_core window 0.7 ns) count every register, gated or not.
+     - clocks (skew and insertion of every register), crossings, the crossing's RTL assertion
+   * - R44
+     - Counters at full load if their values were held in a latch file: one write stage serves one write a cycle, so the two rings would need two files, and a snapshot would have to be taken as each counter passes its adder.
+     - none
+     - The counters stay in flops, so nothing changes.
+     - counter unit simulation (``make counter-unit``)
+   * - R45
+     - The switch store at 8 words with back-to-back 24-byte frames on four ports. The recorded failure (9.9935 Gb/s, ready falling after 272 words against 278) follows from the stall at 4 free words. The Switch section still gave 16 words.
+     - minor
+     - The store stays at 12 words, and the Switch section now gives 12.
+     - workload and contention
+   * - R46
+     - The Area plan's estimates could not reach the budget: removing every hold multiplexer saves at most about 0.5 mm2 and leaves the block over 2.12 mm2 of cells, so latch files had to save at least 0.4 mm2 more.
+     - serious
+     - The Area plan gives each change with its measured figure, and the outline is derived from the measured netlists. Where 62% still exceeds 7.0 mm2, the outline takes the utilization that the changes need within the floorplan check's tolerance.
+     - the outline script (``make outline``), the floorplan check (``make check-floorplan``), goals
+   * - R47
+     - The keep-out area appeared as 3.019, 3.068 and 3.176 mm2 in three places.
+     - minor
+     - The Area and utilization section gives the fitted figure, 3.068 mm2, once.
+     - the outline script
+   * - R48
+     - The plan did not state the gating checks, the trees' targets with the gates included, a pulse width check at the latch enables, equivalence through the gates and latches, or gate-level simulation with delays.
+     - minor
+     - The Area plan states each. Sign-off's slack and clocks checks cover the gates' arcs, insertion and skew at three corners. Equivalence compares the latches as latches. Gate-level simulation runs without delays, and a simulation with delays is not made (open).
+     - slack, clocks, equiv, gatesim

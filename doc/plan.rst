@@ -201,7 +201,7 @@ one, not a mix.
 Switch
 ~~~~~~
 
-Each ingress port has a buffer of 16 64-bit words at the switch, which holds a
+Each ingress port has a buffer of 12 64-bit words at the switch, which holds a
 frame while its lookup runs. The switch then streams the frame to its egress
 port on the lane whose number is the source port's ringlet. An egress port takes
 one frame from each of its two lanes at once and alternates between them word
@@ -966,14 +966,14 @@ edge that holds a macro's pins, where the read registers and the pin access
 need room, and 4 um on the other edges, with neighbours in a row sharing one
 margin. A macro whose pins face south keeps 10 um on its north edge as well,
 because the layout database stores a keep-out with its sides in order. With
-these keep-outs the macros take 3.019 mm2 (10 um on every side took 3.176 mm2).
+these keep-outs the macros take 3.068 mm2 (10 um on every side took 3.176 mm2).
 The class queues stand on the partition's south core edge, so that no cell lies
 between them and the edge. A strip of rows there had every net leave through the
 gaps between the queues, and global routing failed on it (runs, record
 keepout-1). The partitions' core margins, the port
-bands and the channels take a little more. The outline script puts the most that
-a 7.0 mm2 die holds at about 3.6 mm2 of placeable core, so 62% holds about
-2.23 mm2 of standard cells with scan, and 2.12 mm2 with a 5% margin.
+bands and the channels take about 0.19 mm2 more. A 7.0 mm2 die then holds
+about 3.74 mm2 of placeable core, so 62% holds about 2.32 mm2 of standard cells
+with scan, and 2.20 mm2 with a 5% margin.
 
 The cell estimates of the requirements (27,000 for each partition and 20,000
 for the top at 32 contexts, and a block about 45% smaller at 8) fit a linear
@@ -988,99 +988,164 @@ Area plan
 
 The first full pass measured, unit by unit at 8 contexts (runs, record area-1),
 0.534 mm2 of cells with scan in each partition and 0.917 mm2 at the top, 3.05
-mm2 in all, against the 2.12 mm2 budget. A context costs 909 cells, near the
-model, but a partition holds 19,655 cells outside the meters and the top
-29,694, two and a half and one and a half times the estimates. Registers are 63%
-of the partition's area and 82% of the top's, at 63.5 um2 for each scan flop.
-The table gives the budget of each unit and the cuts that would reach it.
+mm2 in all, against the 2.20 mm2 budget. Registers were 63% of the partition's
+area and 82% of the top's, and most register banks held their value through a
+multiplexer in front of every bit, about 16 um2 a bit beside the 63.5 um2 of a
+scan flop. Release 2.0 changes how storage is built, not what it stores. Every
+frame, class, context, counter, register, mode and cycle rule of the interface
+stays, and the block keeps its 24 SRAMs. The table gives each change with the
+figure from its own synthesis, and the figure after the clock tree where the
+two differ.
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - first pass (mm2 with scan)
-     - budget (mm2)
-     - cut, its cause and its cost
-   * - top, event counters
-     - 0.422
-     - 0.150
-     - Counter widths from the wrap time at full rate (Tonopah-MRB interface, Counters): frame and drop counters 32 bits, byte counters 40 bits, each ring with its own adder and pending counts sized from its visit period. Made: 0.087 mm2 out. Holding the counter values in a memory with the pending counts in registers would take a further 0.2 mm2 out, but adds a 25th SRAM to the 24 that the requirements fix.
-   * - top, switch input buffers (four)
-     - 0.370
-     - 0.230
-     - The 12-word store is sized by the 15 cycles that a sof waits for its decision. An 8-word store held 10.0 Gb/s with back-to-back 24-byte frames on all four ports in simulation, with little margin, and 7 words fell to 6.0 Gb/s (finding R30), so 8 words would take about 0.12 mm2 out with no engine change. Not made: the margin, and the workload run did not yet measure the shortest frames (finding R31). Seven engine stages are the least that hold the two 2-cycle table reads.
-   * - top, rest
-     - 0.125
-     - 0.120
-     - none
-   * - partition, meters and their configuration (8 contexts)
-     - 0.117
-     - 0.070
-     - Each context refills both buckets every cycle with adders of its own (573 cells). A refill shared by the contexts in turn would take about 0.035 mm2 out of each partition, but it changes the meters' colouring at the bucket edges, which the interface fixes cycle by cycle. Not made.
-   * - partition, transmit lanes, queues and descriptors
-     - 0.169
-     - 0.120
-     - Register arrays (lane buffers of 670 bits, descriptors of 404) that are written once and read once. Latches in place of flops halve them (30.8 against 63.5 um2 a bit). Not made: latch arrays need a test mode of their own, and the scan, equivalence and timing checks would change with them.
-   * - partition, receive path, FIFO wrappers and the rest
-     - 0.248
-     - 0.200
-     - The same latch arrays for the header and ingress queues and the FIFOs' read-ahead registers. Not made, for the same reason.
-   * - block, flat
-     - 3.05
-     - 2.12
-     - made: 0.087 mm2; identified and not made: about 0.7 mm2
+   * - change
+     - level
+     - measured
+     - outcome
+   * - Clock-gated register banks in place of hold multiplexers (131 gates)
+     - partition
+     - cells with scan 0.533 to 0.470 mm2 in synthesis, 0.584 to 0.533 mm2 after the clock tree
+     - made
+   * - Clock-gated register banks (148 gates beside the switch store's 48)
+     - top
+     - 0.827 to 0.802 mm2 in synthesis, but 0.938 to 0.986 mm2 after the clock tree, since each small bank needs a subtree; banks with a reset behind a gate that stays shut in reset also read back stale values from a random power-up state
+     - not made; the top keeps its multiplexers
+   * - Latch files (egress lane rings, meter settings, receive check queue, ingress queue, MAC transmit buffer; 1,942 latches in place of as many flops, with 287 flops of write stages)
+     - partition
+     - 0.470 to 0.421 mm2 in synthesis, with the MAC-facing registers back on the ungated clock
+     - made
+   * - Latch files for the switch store, frame slots and decision slots (3,840 latches in place of as many flops, with 372 flops of write stages, in the four buffers)
+     - top
+     - 0.116 mm2 less in synthesis; with the top's multiplexers and latches without a reset pin where the store has no reset, the top takes 0.715 mm2
+     - made
+   * - Macro keep-outs fitted to the pins (10 um on the pin edge, 4 um elsewhere, shared between neighbours)
+     - both
+     - 3.068 against 3.176 mm2 of macros with keep-outs, flat (runs, record keepout-1)
+     - made
+   * - Switch input store from 12 to 8 words
+     - top
+     - the top-level bench fails: back-to-back 24-byte frames give 9.9935 Gb/s against 10.0, and under contention ``mac0_rx_ready`` falls after 272 words where the bench expects 278, because its stall rule needs 11 words of store
+     - not made
 
-The only cut made is the counters' width, because it follows from a rule that
-the interface can state, and it costs no function, timing or verification. The
-other cuts change the architecture, a requirement or the test strategy, and
-their sum, about 0.7 mm2, would still leave the block above the budget. So no
-value of ``METER_CONTEXTS`` from 8 to 36 keeps the 62% outline within 7.0 mm2,
-and it takes the smallest accepted value, 8. The cell count is not short of
-128,000.
+Clock-gated banks
+^^^^^^^^^^^^^^^^^
+
+In the partition, a bank that holds its value takes its clock from a clock gate
+(``clock_gate``, the kit's ``sg13g2_slgcp_1``), and its flops load on every
+gated edge. The enable is the OR of the bank's load conditions, and a
+synchronous clear is one of them. The gate samples its enable while the clock
+is low, so the enable path ends at the gate's own setup arc in the Liberty view.
+It has the period less the uncertainty, the gate's setup and the difference
+between the gate's and its registers' clock arrival, and static timing checks it
+at every corner with no further constraint. A bank with an asynchronous reset
+also opens while the reset is asserted (``enable || !rst_n``), because a
+simulator applies a reset held from time zero only at a clock edge. The test
+enable of every gate is ``scan_en``, so every gate is open in shift and each
+chain shifts on every edge. In capture the gates follow their functional
+enables, so scan also tests the enable logic. Registers at a clock crossing and
+the registers that face the MAC keep the ungated clock.
+
+A step after global placement moves each bank's gate to the middle of its
+registers (at most 60 um away, held by the floorplan check), and the tree
+builder builds a subtree below each gate. The ringlet clock's gates sit behind
+the partition's clock mux, and their subtrees are built with the mux's tree. A
+gated register sees the gate's delay in its insertion, and the clock targets
+(Clocking) count every register, gated or not, so the clk_core window of 0.7 ns
+across both levels still holds them (Latency window).
+
+Latch files
+^^^^^^^^^^^
+
+Storage that is written one word at a time and read later can be held in a
+latch file (``latch_file``, or a unit's own copy of its pattern). A write
+presented in cycle t is loaded into a write stage of flops at the rising edge
+that ends cycle t. The word's clock gate, enabled by the write alone, opens the
+word's active-high latches (``sg13g2_dlhrq_1``) for the high phase that
+follows, and they close at the falling edge. The write stage loads every cycle
+and next changes at the rising edge after that, so the hold margin after the
+closing edge is half a period. A reader sees the new word from cycle t+1 on, as
+it would see a flop array written at the same edge, and a read in cycle t sees
+the old word. The write, the word gates and every reader of a file are on one
+clock, and no latch output crosses to another clock or drives a clock, reset or
+gate enable.
+
+Because the write stage launches at the edge that opens the latch, the data
+arrives after the latch opens, and static timing borrows time at every latch
+input. The constraints bound the borrow at 2.0 ns, a quarter of the core period,
+so a write path that needs more fails setup and a read path keeps at least the
+rest of the cycle.
+
+A latch is cleared by its unit's reset through ``RESET_B``, so a word reads as
+zero until it is written. A word gate never opens for the reset, because it
+would load the write stage into the word as the reset is released. The meter
+settings reset to 0x0280 and 0x0640, so their file holds each setting XOR its
+reset value. Settings that must survive a port stop (the meter settings) stay
+on the partition's always-on clock and reset, as their flops were.
+
+Latches are not scan elements. In shift every word gate is open, so every latch
+follows its write stage, which is in a chain, and holds a known value when the
+shift ends. In capture the latches act as they do in function, so scan tests
+the write stage, the word gates and the read logic, and the latch cells
+themselves are tested by the chip's functional patterns through the ports. The
+scan stitch's lockup latches are active-low cells (``sg13g2_dllrq_1``), which no
+latch file uses, so the scan shift check tells the two apart. Each latch file
+has a sign-off allow row of kind ``latch`` with its reason. The equivalence
+check compares latches as latches, since the RTL instantiates the kit cell, and
+gate-level simulation runs the kit's latch model without delays.
 
 Outline in use
 ~~~~~~~~~~~~~~
 
-The figures below are from synthesis and from the layouts of commit b54bca7
-(runs, record signoff-4). The start of placement is the layout after the
-floorplan, with scan flops and tie cells in place.
+The measured netlists take 2.399 mm2 of cells with scan flat, more than the
+2.32 mm2 that a 7.0 mm2 die holds at 62%. The outline therefore takes the
+utilization that the changes need within the 62 +- 5% band: the outline script
+sizes the partition at 66.5% and the top at 62% (``OUTLINE_OPTIONS`` in the
+Makefile). The top's placeable core counts its port bands and channel, where
+its logic does not sit, so it takes the lower figure and the spine gets the
+room. Of the outlines within 7.0 mm2, one with the partition at 66% and the top
+at 63% (spine 268.4 um) left 3,505 routing violations at the switch in the
+spine's centre, and this one routed with none (runs, record outline-2).
+
+The figures below are from the layouts of commit 971e1a5 (runs, record
+release-3). The start of placement is the layout after the floorplan, with scan
+flops and shared tie cells in place.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells, estimate at 32 contexts
      - cells, synthesis at 8 contexts
-     - cell area with scan
-     - macros, with halos
+     - cell area with scan, synthesis
+     - macros, with keep-outs
      - outline in use
      - utilization at the start of placement, after placement
    * - partition, each
-     - 27,000
-     - 26,757
-     - 0.532 mm2
-     - 0.586 mm2, 0.679 mm2
-     - 2,825.76 x 555.66 um
-     - 65.0%, 66.1%
+     - 19,495
+     - 0.421 mm2
+     - 0.586 mm2, 0.654 mm2
+     - 2,606.88 x 502.74 um
+     - 66.8%, 72.8%
    * - top, own logic
-     - 20,000
-     - 27,713
-     - 0.828 mm2
-     - 0.399 mm2, 0.461 mm2
-     - spine of 283.5 um and two bands
-     - 63.4%, 67.1%
+     - 26,618
+     - 0.715 mm2
+     - 0.399 mm2, 0.453 mm2
+     - spine of 275.94 um and two bands
+     - 61.4%, 67.0%
    * - block, flat
-     - 128,000
-     - 134,741
-     - 2.958 mm2
-     - 2.743 mm2, 3.176 mm2
-     - 5,730.72 x 1,432.62 um, 8.21 mm2
-     - 64.6%, 66.4%
+     - 104,598
+     - 2.399 mm2
+     - 2.743 mm2, 3.068 mm2
+     - 5,277.12 x 1,319.22 um, 6.962 mm2
+     - 65.1%, 71.0%
 
-The outline in use is the 62% outline, 1.21 mm2 over the chip's allotment. At
-7.0 mm2 the same netlists need 83% at the start of placement, and there the
-partition failed global routing, with 11% of it asking for more tracks than
-detailed routing can fill (runs, record place-7mm2-2). This is open.
+``METER_CONTEXTS`` stays at 8. By its rule it takes the value from 8 to 36
+nearest 128,000 placed cells for which the outline stays within 7.0 mm2, and
+at 8 the die is 6.962 mm2 with the partition already at 66.8% of the 67%
+ceiling, so no larger value fits. The top-level bench writes and reads back every
+meter word of contexts 0 to 7, meters frames in contexts drawn from them, and
+checks that context 63, which no accepted value reaches, reads as zero.
 
 The size limits hold synthesis of each level to twice its estimate.
 
