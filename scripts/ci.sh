@@ -23,48 +23,12 @@ run_step() {
     fi
 }
 
-# Run a step in the background, for steps that build no flow stage and so can run beside one
-# Its output is held in a log and printed when collect_steps waits for it.
-background=()
-start_step() {
-    local name="$1"
-    shift
-    mkdir -p build/ci
-    ( start=$SECONDS
-      if "$@" > "build/ci/${name}.log" 2>&1; then
-          echo "passed in $((SECONDS - start)) s" > "build/ci/${name}.status"
-      else
-          echo "FAILED in $((SECONDS - start)) s" > "build/ci/${name}.status"
-      fi ) &
-    background+=("${name}:$!")
-    echo "=== ${name}: $* (in the background)"
-}
-
-collect_steps() {
-    local entry name
-    for entry in "${background[@]+"${background[@]}"}"; do
-        name="${entry%%:*}"
-        wait "${entry##*:}"
-        echo "=== ${name}: output"
-        cat "build/ci/${name}.log"
-        if grep -q '^passed' "build/ci/${name}.status" 2>/dev/null; then
-            passed=$((passed + 1))
-        else
-            failed=$((failed + 1))
-            failures+=("${name}")
-        fi
-        echo "=== ${name}: $(cat "build/ci/${name}.status" 2>/dev/null || echo 'FAILED, no status')"
-    done
-    background=()
-}
-
 for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist handoff}; do
     case "${step}" in
         lock)      run_step lock make signoff-lock ;;
-        function)  start_step function-ringlet_port make function-ringlet_port
-                   start_step function-tonopah_mrb make function-tonopah_mrb ;;
-        flow)      run_step flow make flow
-                   collect_steps ;;
+        function)  run_step function-ringlet_port make function-ringlet_port
+                   run_step function-tonopah_mrb make function-tonopah_mrb ;;
+        flow)      run_step flow make flow ;;
         layout)    run_step layout-ringlet_port make layout-ringlet_port
                    run_step layout-tonopah_mrb make layout-tonopah_mrb ;;
         early)     run_step early-ringlet_port make early-ringlet_port
@@ -83,8 +47,6 @@ for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist 
         *)         run_step "${step}" false ;;
     esac
 done
-
-collect_steps
 
 for name in "${failures[@]+"${failures[@]}"}"; do
     echo "failed: ${name}"
