@@ -396,3 +396,36 @@ included.
      - not run
      - 1.022 synthesized with macros
      - `latch-1 <latch-1.rst>`_
+   * - area-2
+     - 64e1535 to de87009
+     - both
+     - synthesis, and the partition's and top's layouts after the clock tree
+     - estimate met
+     -
+     - not run
+     - not run
+     - not run
+     - 0.421 partition, 0.715 top, with scan
+     - `area-2 <area-2.rst>`_
+   * - outline-2
+     - de87009 to 971e1a5
+     - top
+     - detailed routing of six outlines
+     - not judged
+     -
+     - not run
+     - 130% to 164% at the tightest area
+     - 0 to 3,505 violations
+     - 2.399 flat, with scan
+     - `outline-2 <outline-2.rst>`_
+   * - signoff-6
+     - 971e1a5
+     - both
+     - whole sign-off with --record
+     - top -0.111 (scan_in paths); partition met
+     - top -0.352
+     - met
+     - none
+     - 0 at both levels
+     - 0.463 partition, 0.783 top, after placement
+     - `signoff-6 <signoff-6.rst>`_

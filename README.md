@@ -11,12 +11,12 @@ four at once, 10 Gb/s in total.
 
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
-The picture is the routed top level (cell density, the layout of run release-2,
-commit b9a8971): the four partitions, the spine with the switch and counters at its
+The picture is the routed top level (cell density, the layout of commit 971e1a5,
+run signoff-6): the four partitions, the spine with the switch and counters at its
 centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: release 1.1, the partition signed off, the top open only on its die area.** In run release-2 (commit b9a8971, from a clean checkout) the partition's whole sign-off is SIGNOFF PASS, and `signoff run --release` passed on it too, also with the locked limits beside the checkout. The top's whole run passes every other check (timing, clocks, electrical, DRC, LVS, IR, gatesim, mutants and its levels check among them) and is SIGNOFF OPEN on one goal: its die is 8.21 mm2 against the 7.0 mm2 that the chip allots (see Closed and open). Since an open item fails the release bars, `--release` was not run on the top, and the block as a whole is not signed off. Every project check passes: floorplan and scan, scan shift, four-state, flat timing, the clock targets, equivalence, the stop-restart and workload figures on the final netlists, and the counter unit check.
+**Status: release 2.0 in progress; the die is within the chip's 7.0 mm2, the top is open on one setup path.** Commit 971e1a5 builds a 6.962 mm2 die (5277.12 x 1319.22 um), with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). On its layouts the partition's whole sign-off run passed every check but those still running when this was written (see Closed and open), and the top's whole run fails setup by 0.111 ns on six paths from the `scan_in` pins to the partitions' scan inputs in the functional mode. That item is listed in `tb/pending`, so the top is not signed off and `--release` was not run at this commit. Release 1.1 (commit b9a8971) remains the last release, and the table below gives its figures unless a row names commit 971e1a5.
 
 ## Targets and measured results
 
@@ -31,7 +31,7 @@ netlists rests on sign-off's slack and crossing checks of the extracted layout.
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | clk_core period, partition | 8.0 ns, every mode and corner | +0.613 ns setup, +0.092 ns hold (sign-off, worst of both modes and three corners) | release-2, b9a8971 | met |
-| clk_core period, top | 8.0 ns | +0.089 ns setup, +0.100 ns hold (sign-off, with the partitions' views) | release-2, b9a8971 | met |
+| clk_core period, top | 8.0 ns | -0.111 ns setup on six `scan_in` paths in the functional mode, slow corner (sign-off, with the partitions' views) | signoff-6, 971e1a5 | **open** |
 | hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check) | release-2, b9a8971 | met |
 | switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | every flat check passes in both modes at both corners; worst setup +0.456 ns (func, slow) | release-2, b9a8971 | met |
 | clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.282 ns, 0.586 ns | release-2, b9a8971 | met |
@@ -42,8 +42,8 @@ netlists rests on sign-off's slack and crossing checks of the extracted layout.
 | slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-2, b9a8971 | met |
 | cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 134,741 synthesized at 8 contexts (4 x 26,757 + 27,713) | release-2, b9a8971 | within the size limits of both levels |
 | SRAMs | 24 | 24 placed and routed | release-2, b9a8971 | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 8.21 mm2 (5730.72 x 1432.62 um) | release-2, b9a8971 | **open** |
-| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 65.0%, top 63.4%, flat 64.6% | release-2, b9a8971 | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | outline-2, 971e1a5 | met |
+| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.8%, top 61.4%, flat 65.1% | outline-2, 971e1a5 | met |
 | router DRC, kit DRC, LVS | none | 0 router violations; DRC (main rules, 590) and LVS pass at both levels | release-2, b9a8971 | met |
 | kit density rules | the kit's minimums | fail on Activ and every metal at both levels, since the layouts hold no fill | density-2, b9a8971 | the chip must add fill |
 | throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-2, b9a8971 | met |
@@ -59,6 +59,41 @@ netlists rests on sign-off's slack and crossing checks of the extracted layout.
 | no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-2, b9a8971 | met |
 | equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | release-2, b9a8971 | met; the top's direct proof is not run |
 | MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-2, b9a8971 | met |
+
+## Release 2.0
+
+Release 2.0 is an area derivative of release 1.1 with the same function,
+interface and top-level testbench. It changes how storage is built (Tonopah-MRB
+specification, Area plan; runs/area-2 and runs/outline-2):
+
+- The partition's register banks take their clock from clock gates (131 gates,
+  test enable `scan_en`) instead of holding their value through a multiplexer in
+  front of every bit. The top's banks keep their multiplexers: gated, they saved
+  0.025 mm2 in synthesis but cost 0.048 mm2 after the clock tree, and their
+  reset behaviour failed the bench from a random power-up state.
+- Storage written one word at a time and read later sits in latch files: a
+  flop write stage, a clock gate for each word and active-high latches (the
+  partition's lane rings, meter settings, receive check and ingress queues and
+  MAC transmit buffer; the top's four switch stores with their frame and
+  decision slots). The constraints bound the latches' time borrowing at 2.0 ns.
+- The memories' keep-outs are fitted to their pins, tie cells are shared among
+  up to eight loads, and the outline takes the partition at 66.5% and the top at
+  62% of the outline script's estimate, within the 62 +- 5% band.
+
+| figure | release 1.1 (b9a8971) | release 2.0 candidate (971e1a5) |
+|---|---|---|
+| die | 8.21 mm2, 5730.72 x 1432.62 um | 6.962 mm2, 5277.12 x 1319.22 um |
+| cells with scan, synthesis, flat | 2.958 mm2 | 2.399 mm2 |
+| partition cells, synthesis | 26,757 (0.532 mm2 with scan) | 19,495 (0.421 mm2 with scan) |
+| top cells, synthesis | 27,713 (0.828 mm2 with scan) | 26,618 (0.715 mm2 with scan) |
+| flops, partition and top | 5,328 and 10,440 | 3,673 and 6,972, with 1,942 and 3,840 latches |
+| utilization at the start of placement | partition 65.0%, top 63.4%, flat 64.6% | partition 66.8%, top 61.4%, flat 65.1% |
+| partition setup and hold, worst of both modes and three corners | +0.613 ns, +0.092 ns | met (sign-off slack 36 of 36); the setup figure reads 0 ns at the latch inputs, which borrow |
+| top setup | +0.089 ns | -0.111 ns (six `scan_in` paths, functional mode, slow corner) |
+| power on the workload, partition | 46.9 mW | 28.6 mW (typical corner) |
+
+To rebuild release 1.1, check out commit b9a8971 in a clean clone with `build/`
+empty and run `make NUM_CORES=8 signoff` (about 54 minutes on this machine).
 
 ## Release 1.1
 
@@ -96,75 +131,79 @@ the items below that sign-off does not judge.
 ## Closed and open
 
 Closed: the specification, the interface and the integration notes (`doc/`),
-with review rows R1 to R33; the RTL of both levels (below); the self-checking
+with review rows R1 to R48; the RTL of both levels (below); the self-checking
 testbench with its reference model, twelve runs, and the partition bench;
 constraints by mode and by clock and interface; synthesis, floorplan, macro and
 pin placement, power grid, scan, clock trees, global and detailed routing, an
 engineering change stage at both levels, antenna repair, fill cells and GDS at
-both levels; every check of sign-off at the partition, and every check but the
-die goal at the top; the floorplan and scan check, with the MAC-edge pin order
-of the integration notes; scan shift and four-state simulations of the final
+both levels; the floorplan and scan check, with the MAC-edge pin order of the
+integration notes; scan shift and four-state simulations of the final
 netlists; the stop-restart and workload figures on the final netlists; the
-counter unit check; flat timing and the clock tree check; equivalence of each
-final netlist with the RTL; the hand-off views of both levels, which repeat
-byte for byte but for time stamps (`make handoff-repeat`).
+counter unit check; equivalence of each final netlist with the RTL; the
+hand-off views. At commit 971e1a5 the die is 6.962 mm2, within the chip's 7.0
+mm2, and the floorplan check passes (runs/outline-2).
 
 Open, with the reasons:
-- The die is 8.21 mm2 against the 7.0 mm2 that the chip allots (release-2).
-  Since then the memories' keep-outs were fitted to their pins, and a scratch
-  run of the flow on the release's netlists gave 8.124 mm2 with the floorplan
-  check passing but for the die rows (runs/keepout-1); sign-off was not run on
-  that layout. A latch array trial (runs/latch-1) is recorded and not adopted. At the 62% start
-  utilization the standard cells with scan need 2.96 mm2 of placeable core
-  against the 2.23 mm2 that 7.0 mm2 holds, and `METER_CONTEXTS` is already 8,
-  the least accepted value. Three attempts were made: the buffer trim
-  (runs/trim), a trial placement at 7.0 mm2 (runs/place-7mm2) and, after the
-  area plan and the narrowed counters, a trial at 7.0 mm2 at 83% utilization,
-  in which the partition failed global routing (runs/place-7mm2-2). The area
-  plan (Tonopah-MRB specification, Area plan) identifies about 0.7 mm2 of
-  further cuts that change the architecture, a requirement (24 SRAMs) or the
-  test strategy; they were not made. Closing the die needs them and more, or a
-  larger allotment. Listed in `tb/pending` as the top's die goal and the
-  floorplan check's die and partition outline rows.
-- The top's setup slack is +0.089 ns at sign-off, on the recovery check of an
-  event counter's reset behind a chain of repair cells (runs/closure-2). It
-  passes with little in hand, and a change that moves the top's timing may
-  take it below zero.
-- The kit's density rules fail on both final GDS files, on Activ and on every
-  metal, since the layouts hold no fill (runs/density-2). The chip must add
-  fill. The kit's extra DRC rules were not run at either level (`[decks]
-  extra_rules = false`, as sign-off allows above 10,000 cells).
-- Four mutants of the partition's draw and three of the top's survive the
-  bench, each with its reason in runs/mutants-7; the top's frame counter carry
-  is reached only by the counter unit check.
+- The top's setup slack is -0.111 ns at the slow corner in the functional mode
+  on six paths from the top's `scan_in` pins to the partitions' scan inputs
+  (worst `scan_in[18]` to `u_port3/scan_in[2]`, 0.352 ns in all). In that mode
+  the pins carry no data, but the constraints time them with the switch pins'
+  budget, and the narrower die lengthened the wire to the far partition. It
+  needs either larger drivers on those wires in the top's engineering change
+  stage or a functional-mode exception with its proof, and a new layout. Listed
+  in `tb/pending`. Until it is closed the top is not signed off, and release 2.0
+  is not made.
+- The partition's and the top's whole runs at commit 971e1a5 were made with
+  `--record` (runs/signoff-6); their verdicts are given there.
+- The clean-checkout release run of commit 971e1a5 (runs/release-3) was stopped
+  after the partition's whole run had passed every check up to gate-level
+  simulation, to free the machine for the recorded runs on the same layouts
+  (byte for byte the same DEF files).
+- Latch files: the latch cells themselves are tested by the chip's functional
+  patterns, not by scan, and this project makes no fault coverage figure. The
+  sign-off setup figure reads 0 ns at every latch input, since those inputs
+  borrow; the bound of 2.0 ns is checked. That the latch files behave as the
+  flop arrays did rests on the two benches, since equivalence compares each
+  netlist with its own RTL.
+- The top's detailed routing of the outline in use reached no violations, but
+  the trials around it stopped with hundreds to thousands at the switch in the
+  spine's centre (runs/outline-2), so the margin there is small.
+- The kit's density rules were not run on the new GDS; on release 1.1's they
+  failed on Activ and every metal, since the layouts hold no fill
+  (runs/density-2). The chip must add fill. The kit's extra DRC rules were not
+  run at either level (`[decks] extra_rules = false`, as sign-off allows above
+  10,000 cells).
+- Mutant survivors by the top-level bench are listed in the whole runs'
+  reports (runs/signoff-6). A survivor that only the locked bench could catch
+  is not answered by a new test there, since that bench is locked.
 - Static IR drop is fed over every TopMetal1 pin of the top, which assumes a
   chip grid that reaches each of them (integration notes, Power and layers).
-- The equivalence checker does not decide the top's final netlist against the
-  RTL directly (exit 2, runs/equiv-1); it is proved through the placed netlist,
-  against the RTL and then register by register against the final netlist.
-  The scan path is not compared, and glitches on clocks and resets are not
-  looked for.
-- The netlist simulations have no cell or wire delays.
+- The netlist simulations have no cell or wire delays, and shift power with
+  every latch following its write stage is not estimated.
+- CI takes about 32 to 35 minutes with every step in turn, over the 30 minutes
+  aimed at. Running the function checks beside the flow was tried and taken
+  back, because on a loaded machine a bench run of the mutant check gave no
+  verdict in its 20 minutes.
 
 `tb/pending` lists every sign-off item that is open, with its figure.
 
 ## RTL freeze
 
-The RTL was frozen at commit 2867182 with the fixes of R27 and R28. Two changes
-have been made since, each with its reason: commit 2c91f2c makes the two RTL
-assertions wait for a reset to act (sign-off gatesim report), and commit
-1a5223d narrows the top's counters to 32 and 40 bits in two rings, which the
-interface now states with its wrap times, to bring the die toward the chip's
-allotment (area plan, runs/area-1).
+The RTL of release 2.0 was frozen at commit de87009, and the outline in use was
+fixed from it (commit d6cd24f). Each change since release 1.1 has its reason in
+its commit and in the Area plan: the partition's clock-gated banks, the latch
+files at both levels, the MAC-facing registers on the ungated clock (port skew),
+the counters' local reset stage (the top's reset recovery), and latches without
+a reset pin where a file has no reset (routing at the switch).
 
 | figure | value |
 |---|---|
-| cells, partition | 26,757 (0.455 mm2, 0.077 mm2 more with scan) |
-| cells, top | 27,713 (0.676 mm2, 0.152 mm2 more with scan) |
-| cells, flat | 134,741 |
+| cells, partition | 19,495 (0.368 mm2, 0.053 mm2 more with scan) |
+| cells, top | 26,618 (0.614 mm2, 0.101 mm2 more with scan) |
+| cells, flat | 104,598 |
 | METER_CONTEXTS | 8 |
-| standard cells with scan, flat | 2.958 mm2 |
-| outline at 62% | die 5730.72 x 1432.62 um (8.21 mm2), partition 2825.76 x 555.66 um, spine 283.5 um |
+| standard cells with scan, flat | 2.399 mm2 |
+| outline (partition 66.5%, top 62%) | die 5277.12 x 1319.22 um (6.962 mm2), partition 2606.88 x 502.74 um, spine 275.94 um |
 
 ## How to build and test
 
