@@ -11,10 +11,14 @@ notes tell you what the chip must provide for the block and what it must leave
 to it. The ports and registers are given in the Tonopah-MRB interface, and the
 design in the Tonopah-MRB specification.
 
-The die is 8.21 mm2, over the 7.0 mm2 that the chip allots. This is open, and
-the README states the block's sign-off status. The layout figures in these
-notes (positions, straps, chains, clock tree, power and IR drop) are those of
-the release build, run release-2, commit b9a8971.
+Release 2.0 work at commit 971e1a5 changes the outline to 5,277.12 x 1,319.22
+um (6.962 mm2), within the 7.0 mm2 that the chip allots, with partitions of
+2,606.88 x 502.74 um. The MAC-edge pin tables below give that layout's
+offsets, and the pin order is unchanged. The other layout figures in these
+notes (positions of the other pins, straps, chains, clock tree, power and IR
+drop) are still those of release 1.1, run release-2, commit b9a8971, on its
+5,730.72 x 1,432.62 um die, and have not been regenerated for the new outline.
+The README states the block's sign-off status.
 
 Clocks
 ------
