@@ -61,8 +61,24 @@ timed in the functional mode with the switch pins' budget. The narrower die
 lengthened the wire to port 3 to six inverters and about 2.1 ns. LVS ended in
 an error on the partition inside the top. It takes a signed-off partition,
 and the partition's run had failed on its mutant check. Electrical, clocks,
-routing, bench, coverage, power, IR, equivalence and crossings passed. The
-checks that had not ended when this stop landed are not reported here.
+routing, bench, coverage, power, IR, gatesim (24 of 24), equivalence and
+crossings passed. The top's mutant check and the partition's separate mutant
+run had not ended when this record was written. Their figures are not known,
+and the top's figures were not recorded into runs/signoff.csv.
+
+Project checks on the same layouts
+----------------------------------
+
+Each of these passed:
+
+- the floorplan check (FLOORPLAN PASS)
+- scan shift of both levels (4 and 20 chains)
+- the four-state simulations of both levels
+- the stop-restart and workload figures on the final netlists
+- the three equivalence proofs
+- the counter unit
+- ``signoff --early`` at both levels
+- ``make handoff``
 
 Not run on these layouts: the flat timing and clock tree checks (``make
 flat-timing clock-tree``), the density deck, and the hand-off repeat.
