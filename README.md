@@ -16,7 +16,7 @@ run signoff-6): the four partitions, the spine with the switch and counters at i
 centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: release 2.0 in progress; the die is within the chip's 7.0 mm2, the top is open on one setup path.** Commit 971e1a5 builds a 6.962 mm2 die (5277.12 x 1319.22 um), with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). On its layouts the partition's whole sign-off run passed every check but those still running when this was written (see Closed and open), and the top's whole run fails setup by 0.111 ns on six paths from the `scan_in` pins to the partitions' scan inputs in the functional mode. That item is listed in `tb/pending`, so the top is not signed off and `--release` was not run at this commit. Release 1.1 (commit b9a8971) remains the last release, and the table below gives its figures unless a row names commit 971e1a5.
+**Status: release 2.0 in progress; the die is within the chip's 7.0 mm2, the top is open on one setup path.** Commit 971e1a5 builds a 6.962 mm2 die (5277.12 x 1319.22 um), with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). On its layouts the partition's whole sign-off run passed 27 checks, and its mutant check ended in a time-out on a loaded machine (runs/signoff-6), and the top's whole run fails setup by 0.111 ns on six paths from the `scan_in` pins to the partitions' scan inputs in the functional mode. That item is listed in `tb/pending`, so the top is not signed off and `--release` was not run at this commit. Release 1.1 (commit b9a8971) remains the last release, and the table below gives its figures unless a row names commit 971e1a5.
 
 ## Targets and measured results
 
@@ -154,7 +154,10 @@ Open, with the reasons:
   in `tb/pending`. Until it is closed the top is not signed off, and release 2.0
   is not made.
 - The partition's and the top's whole runs at commit 971e1a5 were made with
-  `--record` (runs/signoff-6); their verdicts are given there.
+  `--record` (runs/signoff-6). The partition's mutant check gave no verdict on
+  one mutant-free bench run within 20 minutes on the loaded machine (75 s
+  alone), so its run is SIGNOFF FAIL. The top's LVS waits on a signed-off
+  partition, and the top's mutant figures were not known at landing.
 - The clean-checkout release run of commit 971e1a5 (runs/release-3) was stopped
   after the partition's whole run had passed every check up to gate-level
   simulation, to free the machine for the recorded runs on the same layouts
