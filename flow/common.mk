@@ -87,6 +87,12 @@ export ECO_REPAIR_TIMING ?= 1
 export ECO_SLEW_AIM = 0.9
 export ECO_CLOCK_SLEW_AIM = 0.135
 export ECO_LIMIT_ROUNDS = 3
+# Rounds that size up the slowest cell of each path still missing setup on the slow wires after the repair, and
+# how many endpoints a round looks at. Latch inputs that borrow read a slack of 0, so only a slack below
+# ECO_SETUP_SLACK counts as a miss.
+export ECO_SETUP_ROUNDS = 4
+export ECO_SETUP_PATHS = 200
+export ECO_SETUP_SLACK = -0.001
 # Buffers halfway along long wires: the top's repair had left inverters of size 16 driving single loads 1 mm away
 export ECO_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_BUFFER = sg13g2_buf_8

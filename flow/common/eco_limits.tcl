@@ -270,3 +270,71 @@ proc eco_report_slack {tag} {
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
 }
+
+# Find the setup misses left on the slow wires, as {instance {cell endpoints}}
+# The repair judges input ports against the register that the constraints pick as the clock's mean arrival, and
+# after the hold repair on the top it no longer saw the scan inputs' long spine wires that the full extraction
+# reads as misses. For the worst path into each missing endpoint, the cell with the longest delay from its input to
+# its output is taken, where it has a larger size: on the scan wires that is the last inverter, which drives the
+# partition's pin and its long internal wire.
+proc eco_setup_targets {} {
+    set block [ord::get_db_block]
+    set targets [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count $::env(ECO_SETUP_PATHS) -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_SLACK) -sort_by_slack]
+    foreach path $paths {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set points [get_property $path points]
+        set chosen {}
+        set longest 0.0
+        for {set i 1} {$i < [llength $points] - 1} {incr i} {
+            set pin [get_property [lindex $points $i] pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set cell [[$inst getMaster] getName]
+            if {[eco_larger_cells $cell] eq {}} {
+                continue
+            }
+            set stage [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points $i-1] arrival]}]
+            if {$stage > $longest} {
+                set longest $stage
+                set chosen [list $name $cell]
+            }
+        }
+        if {$chosen eq {}} {
+            puts [format "eco: setup %-60s %8.3f ns, no cell to size" $endpoint $slack]
+            continue
+        }
+        lassign $chosen name cell
+        puts [format "eco: setup %-60s %8.3f ns, cell %s (%s) %.3f ns" $endpoint $slack $name $cell $longest]
+        dict set targets $name $cell
+    }
+    return $targets
+}
+
+# Size each chosen cell up to at least twice its drive, or to the largest of its kind
+proc eco_mend_setup {targets round} {
+    set resized 0
+    dict for {name cell} $targets {
+        regexp {_([0-9]+)$} $cell -> drive
+        set choice {}
+        foreach candidate [eco_larger_cells $cell] {
+            lassign $candidate choice candidate_drive
+            if {$candidate_drive >= 2 * $drive} {
+                break
+            }
+        }
+        replace_cell $name $choice
+        puts "eco: setup round $round: $name $cell -> $choice"
+        incr resized
+    }
+    puts "eco: setup round $round: $resized cells sized up"
+    return $resized
+}
