@@ -35,6 +35,24 @@ if {$::env(ECO_REPAIR_TIMING)} {
     reread_constraints $::env(FLOW_SDC_FILE)
 }
 
+# Size up the slowest cell of each path that still misses setup on the slow wires
+# The repair can leave input-port paths that the full extraction reads as misses (eco_setup_targets).
+if {$::env(ECO_REPAIR_TIMING)} {
+    eco_read_parasitics
+    eco_report_slack "before setup"
+    set misses [eco_setup_targets]
+    for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS) && [dict size $misses] > 0} {incr round} {
+        follow_edits
+        eco_mend_setup $misses $round
+        set outcome [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+        puts "eco: setup round $round routed: $outcome"
+        global_route -end_incremental
+        eco_read_parasitics
+        set misses [eco_setup_targets]
+    }
+    puts "eco: setup misses left: [dict size $misses] cells"
+}
+
 # Mend every pin over a design-rule limit at its driver, whether or not timing gains
 # Each round resizes or buffers the drivers, then places the changed cells and routes the changed nets.
 eco_read_parasitics
