@@ -388,8 +388,10 @@ layout-%: final-%
 	signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/$*-layout
 
 # Whole sign-off of a level, on its final layout
+# SIGNOFF_ARGS passes options such as --record or --release to both levels' runs.
+SIGNOFF_ARGS ?=
 signoff-%: final-%
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 
 # Rebuild every level to GDS, then run sign-off on the partition and the top, and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
