@@ -1,8 +1,8 @@
 Tonopah-MRB integration notes
 =============================
 
-Tonopah-MRB is delivered as one hard block, ``tonopah_mrb``, of 5,730.72 x
-1,432.62 um. It contains four placed copies of the hardened partition
+Tonopah-MRB is delivered as one hard block, ``tonopah_mrb``, of 5,277.12 x
+1,319.22 um. It contains four placed copies of the hardened partition
 ``ringlet_port``, two in a north row and two in a south row, with the spine
 between them. Ring A's MAC faces the north edge and ring B's MAC the south edge.
 The AHB and scan pins, and every clock and reset pin but the ringlet ones,
@@ -11,14 +11,20 @@ notes tell you what the chip must provide for the block and what it must leave
 to it. The ports and registers are given in the Tonopah-MRB interface, and the
 design in the Tonopah-MRB specification.
 
-Release 2.0 work at commit 971e1a5 changes the outline to 5,277.12 x 1,319.22
-um (6.962 mm2), within the 7.0 mm2 that the chip allots, with partitions of
-2,606.88 x 502.74 um. The MAC-edge pin tables below give that layout's
-offsets, and the pin order is unchanged. The other layout figures in these
-notes (positions of the other pins, straps, chains, clock tree, power and IR
-drop) are still those of release 1.1, run release-2, commit b9a8971, on its
-5,730.72 x 1,432.62 um die, and have not been regenerated for the new outline.
-The README states the block's sign-off status.
+These notes describe the release 2.0 layout. Its die is 5,277.12 x 1,319.22 um
+(6.962 mm2), within the 7.0 mm2 that the chip allots, and each partition is
+2,606.88 x 502.74 um. The pin positions, supply straps, pin counts and scan
+chains are taken from this layout. ``scripts/integration_figures.py`` prints
+them from the final DEF of each level (``--top-def`` and ``--port-def``, by
+default those under ``build/``) and names the checksum of every file that it
+reads. The MAC-edge pin order is that of release 1.1, at new offsets.
+
+The figures that rest on a sign-off or flat timing run have not been
+regenerated for the new outline. They are still those of release 1.1 (run
+release-2, commit b9a8971, on its 5,730.72 x 1,432.62 um die): the clock
+insertion delays, skews and mean arrivals, the wire delay of ``port_up``, the
+power, the static IR drop, and the densities under Fill and density. The
+README states the block's sign-off status.
 
 Clocks
 ------
@@ -36,23 +42,23 @@ are those of the final layout.
      - source and conditions
    * - ``clk_core``
      - 125 MHz
-     - west edge, y = 688.80 um
+     - west edge, y = 632.10 um
      - from the chip's reference
    * - ``rclk0``, ``rclk1``
      - 78.125 MHz +-100 ppm
-     - north edge, x = 1,464.00 and 4,265.76 um
+     - north edge, x = 1,346.88 and 3,929.76 um
      - from each ringlet's MAC. Each may stop at any time, also in the middle of a frame, and return at any phase.
    * - ``rclk2``, ``rclk3``
      - 78.125 MHz +-100 ppm
-     - south edge, x = 1,464.00 and 4,265.76 um
+     - south edge, x = 1,346.88 and 3,929.76 um
      - as for ``rclk0`` and ``rclk1``
    * - ``hclk``
      - 50 MHz
-     - west edge, y = 690.48 um
+     - west edge, y = 633.78 um
      - fabric clock
    * - ``scan_clk``
      - 25 MHz
-     - west edge, y = 687.12 um
+     - west edge, y = 630.42 um
      - test clock, used in shift mode only
 
 All clocks are asynchronous to each other. ``clk_core`` and ``hclk`` pass a
@@ -405,12 +411,12 @@ lockup latch, which adds no shift cycle.
      - flops in each chain
    * - 0 to 3
      - the top's own
-     - 2,609 or 2,610
+     - 1,743
    * - 4+4N to 7+4N
      - port N's
-     - 1,332
+     - 918 or 919
 
-A full load therefore takes 2,610 ``scan_clk`` cycles, 104.4 us at 25 MHz.
+A full load therefore takes 1,743 ``scan_clk`` cycles, 69.7 us at 25 MHz.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and hold them there for the
 whole shift, because the block times them as static. Hold ``rclk0`` to
@@ -433,10 +439,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. On the workload it takes
 by the four partitions and the top's SRAMs.
 
 The supply pins are TopMetal1 straps, 2.2 um wide and running north to south.
-``VDD`` straps stand every 72.96 um with their centres at x = 55.92 + 72.96 k um
-(k = 0 to 77). ``VSS`` straps stand midway between them, at x = 92.40 + 72.96 k
-um (k = 0 to 77). The partitions carry their own straps on the same tracks, but
-these are not pins of the block, and the abstract covers them with its
+Only the two ``VDD`` edge straps at the east end are narrower, at 1.64 um.
+``VDD`` straps stand every 72.96 um with their centres at x = 48.24 + 72.96 k um
+(k = 0 to 71). ``VSS`` straps stand midway between them, at x = 84.72 + 72.96 k
+um (k = 0 to 71). The partitions carry their own straps, 36 of each net, on the
+same tracks, apart from one short ``VSS`` strap at one end of each partition.
+These are not pins of the block, and the abstract covers them with its
 obstruction. Each track is therefore a pin in the spine and in each port band,
 as the table shows.
 
@@ -451,40 +459,40 @@ as the table shows.
    * - spine straps
      - ``VDD``
      - every ``VDD`` track
-     - 574.28 to 858.34
-     - 78
+     - 521.36 to 797.86
+     - 72
    * - spine straps
      - ``VSS``
-     - every ``VSS`` track except k = 38 and 77
-     - 574.69 to 857.93
-     - 76
+     - every ``VSS`` track except k = 35 and 71
+     - 521.36 to 797.86, and 521.77 to 797.45 for k = 33, 34, 36 and 37
+     - 70
    * - north port band
      - ``VDD``, ``VSS``
      - as in the spine
-     - 1,413.85 to 1,429.47 (``VDD``), 1,413.44 to 1,429.06 (``VSS``)
-     - 78, 76
+     - 1,300.45 to 1,316.07 (``VDD``), 1,300.04 to 1,315.66 (``VSS``)
+     - 72, 70
    * - south port band
      - ``VDD``, ``VSS``
      - as in the spine
      - 3.56 to 18.77 (``VDD``), 3.15 to 19.18 (``VSS``)
-     - 78, 76
+     - 72, 70
    * - full-height straps
      - ``VSS``
-     - 2,864.88 and 5,710.32 (k = 38 and 77)
-     - 3.15 to 1,429.06
+     - 2,638.32 and 5,264.88 (k = 35 and 71)
+     - 3.15 to 1,315.66
      - 2
    * - edge and channel straps
      - ``VDD``
-     - 12.86, 2,858.30 and 5,703.74, two each
-     - one beside each partition row, within 11.12 to 582.75 (south) and 850.28 to 1,421.91 (north)
+     - 10.58, 2,632.58 and 5,259.14, two each
+     - one beside each partition row, within 11.12 to 529.83 (south) and 789.80 to 1,308.51 (north)
      - 6
    * - edge straps
      - ``VSS``
-     - 17.42, two
-     - one beside each partition row, 10.71 to 582.34 and 849.87 to 1,421.50
+     - 15.14, two
+     - one beside each partition row, 10.71 to 529.42 and 789.39 to 1,308.10
      - 2
 
-That is 240 ``VDD`` and 232 ``VSS`` pin shapes.
+That is 222 ``VDD`` and 214 ``VSS`` pin shapes.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -504,12 +512,12 @@ points are given. The results at the workload's power are listed below.
      - ``VSS``
      - limit
    * - top
-     - all 240 and 232 pin shapes above
+     - every ``VDD`` and ``VSS`` pin shape
      - 0.224% (2.68 mV)
      - 0.229% (2.75 mV)
      - 1.0%
    * - partition
-     - its own 40 and 39 TopMetal1 straps
+     - its own TopMetal1 straps
      - 0.142% (1.71 mV)
      - 0.080% (0.96 mV)
      - 2.0%
@@ -527,15 +535,17 @@ Your TopMetal2 grid must connect to every ``VDD`` and ``VSS`` pin shape through
 TopVia2. A grid that comes close to the analysed feed is as follows.
 
 * One ``VDD`` and one ``VSS`` strap along each port band, inside the span that
-  both nets' pins share (y = 1,413.85 to 1,429.06 um in the north and 3.56 to
+  both nets' pins share (y = 1,300.45 to 1,315.66 um in the north and 3.56 to
   18.77 um in the south). TopMetal2 needs 2.0 um of width and 2.0 um of space,
   so two straps of about 5 um fit.
 * ``VDD`` and ``VSS`` straps across the spine on the block's own pitch of
   72.96 um, ``VSS`` 36.48 um from ``VDD``. This places four pairs within the
-  spine's 284 um, so every spine strap is fed at four points for each net.
+  spine's 277 um, so every spine strap is fed at four points for each net.
 * TopVia2 at every crossing of a strap with a pin of its own net, that is every
   72.96 um along each strap. One column of cuts (0.9 um, 1.06 um apart, 0.5 um
-  enclosure) fits the 2.2 um width of a pin.
+  enclosure) fits the 2.2 um width of a pin. It does not fit the two 1.64 um
+  ``VDD`` edge straps at the east end, since a cut with its enclosure needs
+  1.9 um.
 * Vias onto the full-height, edge and channel straps from every TopMetal2 strap
   of the same net that crosses them.
 
@@ -590,7 +600,7 @@ chip's own checks must cover it.
   rules ran for over 50 minutes without ending.
 * Density, inside sign-off. The kit's density deck was run once outside it on
   the release layouts, and fails as described under Fill and density. The
-  partition, 555.66 um high, holds no whole 800 um window, so no window rule
+  partition, 502.74 um high, holds no whole 800 um window, so no window rule
   can judge it.
 * The kit's own antenna deck. Antennas were checked with the technology LEF's
   rules only.
