@@ -429,3 +429,14 @@ included.
      - 0 at both levels
      - 0.463 partition, 0.783 top, after placement
      - `signoff-6 <signoff-6.rst>`_
+   * - closure-3
+     - 29fb277
+     - top
+     - engineering change and sign-off's layout checks of the top
+     - met (scan_in paths +0.150 with sign-off's parasitics)
+     - 0.00
+     - +0.106
+     - none
+     - 0
+     -
+     - `closure-3 <closure-3.rst>`_
