@@ -34,3 +34,8 @@ set partition_reset_pins [get_pins {u_port*/core_rst_n u_port*/rrst_n}]
 set_max_delay 8.0 -ignore_clock_latency -to $partition_reset_pins
 # Leave the release to the partitions' reset synchronizers
 set_false_path -hold -to $partition_reset_pins
+
+# Latch files
+# Bound the borrow at the switch stores' latches as in the partition, at a quarter of the core period. Flat, the
+# bound covers the partitions' latches as well.
+set_max_time_borrow 2.0 [all_registers -level_sensitive]
