@@ -140,11 +140,13 @@ proc copy_exception {command args} {
 # Read a partition's own exceptions for one copy
 # The partition's SDC for the mode is read in a child interpreter. Its object queries take the copy's prefix and
 # its clock names the top's, and only its path exceptions reach the timer. Clocks, port budgets, drivers, loads,
-# derates and case analysis come from the top's SDC, which drives the copy in the flat design.
+# derates, case analysis and the latches' borrow bound come from the top's SDC, which drives the copy in the flat
+# design.
 proc read_copy_exceptions {sdc copy mode} {
     set child [interp create]
     foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_driving_cell set_load
-        set_timing_derate set_max_fanout set_max_transition set_case_analysis set_clock_groups set_sense} {
+        set_timing_derate set_max_fanout set_max_transition set_case_analysis set_clock_groups set_sense
+        set_max_time_borrow all_registers} {
         $child eval [list proc $command args {}]
     }
     foreach command {all_inputs all_outputs current_design} {
