@@ -235,6 +235,11 @@ proc eco_mend_targets {targets round} {
                 insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $moved -location [list $x $y] \
                     -buffer_name $name -net_name $net_name
                 puts "eco: $::env(ECO_BUFFER) takes [llength $moved] loads of $pin (fanout)"
+            } elseif {$sta_pin ne {} && [get_property $sta_pin direction] eq "input"
+                    && [[$block findInst [get_full_name [get_cells -of_objects $sta_pin]]] isDoNotTouch]} {
+                # A held cell, such as a latch word's clock gate, takes no buffer in front of its pin
+                puts "eco: $pin ($check) is on a held cell, left to the report"
+                continue
             } elseif {$sta_pin ne {} && [get_property $sta_pin direction] eq "input"} {
                 # Halfway along the wire, since a long wire's far half is what slows the edge
                 lassign [eco_location $sta_pin] x y
