@@ -377,8 +377,9 @@ signoff-lock:
 	signoff lock
 # Each sign-off run gets a folder of its own, since a run empties its folder first
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_ARGS ?=
 function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*-function
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) $(FUNCTION_ARGS) --out $(BUILD)/signoff/$*-function
 early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(BUILD)/signoff/$*-early
 

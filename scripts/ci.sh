@@ -23,12 +23,54 @@ run_step() {
     fi
 }
 
+# Function checks of both levels, in the background beside the flow, which they do not touch
+# The mutant checks are left out: at this size they take about 45 minutes a level, and the whole sign-off runs
+# make them.
+CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage}
+function_pid=
+function_logs=build/ci-function
+start_function() {
+    mkdir -p "${function_logs}"
+    rm -f "${function_logs}"/*.status
+    echo "=== function: ${CI_FUNCTION_CHECKS} on both levels, in the background"
+    (
+        for level in ringlet_port tonopah_mrb; do
+            start=$SECONDS
+            make function-${level} FUNCTION_CHECKS="${CI_FUNCTION_CHECKS}" FUNCTION_ARGS="-j 4" \
+                > "${function_logs}/${level}.log" 2>&1
+            echo "$? $((SECONDS - start))" > "${function_logs}/${level}.status"
+        done
+    ) &
+    function_pid=$!
+}
+
+# Wait for the function checks and count each level as a step
+finish_function() {
+    [ -n "${function_pid}" ] || return 0
+    wait "${function_pid}"
+    function_pid=
+    for level in ringlet_port tonopah_mrb; do
+        local status=1 seconds=0
+        [ -f "${function_logs}/${level}.status" ] && read -r status seconds < "${function_logs}/${level}.status"
+        echo "=== function-${level}: make function-${level} FUNCTION_CHECKS=${CI_FUNCTION_CHECKS}"
+        cat "${function_logs}/${level}.log" 2>/dev/null
+        if [ "${status}" = 0 ]; then
+            passed=$((passed + 1))
+            echo "=== function-${level}: passed in ${seconds} s"
+        else
+            failed=$((failed + 1))
+            failures+=("function-${level}")
+            echo "=== function-${level}: FAILED in ${seconds} s"
+        fi
+    done
+}
+
 for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist handoff}; do
     case "${step}" in
         lock)      run_step lock make signoff-lock ;;
-        function)  run_step function-ringlet_port make function-ringlet_port
-                   run_step function-tonopah_mrb make function-tonopah_mrb ;;
-        flow)      run_step flow make flow ;;
+        function)  start_function ;;
+        flow)      run_step flow make flow
+                   finish_function ;;
         layout)    run_step layout-ringlet_port make layout-ringlet_port
                    run_step layout-tonopah_mrb make layout-tonopah_mrb ;;
         early)     run_step early-ringlet_port make early-ringlet_port
@@ -47,6 +89,8 @@ for step in ${CI_STEPS:-lock function flow layout early equiv floorplan netlist 
         *)         run_step "${step}" false ;;
     esac
 done
+
+finish_function
 
 for name in "${failures[@]+"${failures[@]}"}"; do
     echo "failed: ${name}"

@@ -221,16 +221,21 @@ The test command, which CI runs:
     make ci
 
 It runs, each as a make target: `signoff lock`; `signoff run --only
-lock,design,bench,coverage,mutants` on each level; the flow of both levels at
-full size through detailed routing, the engineering change of each level, fill
-and GDS (`make flow`); `signoff run --only
+lock,design,bench,coverage` on each level, in the background beside the flow;
+the flow of both levels at full size through detailed routing, the engineering
+change of each level, fill and GDS (`make flow`); `signoff run --only
 placement,macros,grid,routing,antenna,constrained,exceptions,slack` on each
 final layout; `signoff run --early` on each placed level; the equivalence
 proofs of the final netlists; the floorplan and scan check (`make
 check-floorplan`); the scan shift and four-state simulations, the stop-restart
 and workload figures of the final netlists and the counter unit check; and the
 hand-off views (`make handoff`). It ends with a line `N passed, N failed`.
-A run of `.ci/run` from a clean clone of commit 56eb27a (release 1.1 with its records), with an empty HOME and the machine otherwise idle, ended with `19 passed, 0 failed` in 32 minutes.
+
+CI leaves out the mutant check. With the latch files the partition's mutant
+check took 2,934 s on four cores (run port-mut4, runs/signoff-7), against 349 s
+at release 1.1 (runs/mutants-7), and the CI of the last landing, which ran it at
+both levels, took 136 minutes. The mutant check runs in each level's whole
+sign-off run and in the release run (`make signoff`).
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on the
 partition and then on the top, and runs every project check: the floorplan and
