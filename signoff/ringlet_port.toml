@@ -169,4 +169,4 @@ extra_rules = false
 [[extra_bench]]
 top = "ringlet_port_tb"
 files = ["model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/ringlet_port_tb.sv"]
-plusargs = ["+test=rx_fill"]
+plusargs = ["+test=rx_fill", "+test=egress_rollback", "+test=lane_share", "+test=reset_cut", "+test=scan_capture"]

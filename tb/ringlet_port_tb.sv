@@ -24,6 +24,15 @@ module ringlet_port_tb;
 
   localparam int FRAME_BYTES = 1600;
 
+  // Words of one lane taken while the other stays full, with both lanes writing one queue
+  // memory. Lanes that take turns there give 3, and a lane left out waits for a whole frame.
+  localparam int LANE_HOLD_WORDS = 16;
+
+  // Cycles of capture in which a port stopped before it has no datapath clock: the returned
+  // clock's first change needs the two-flop synchronizer and the detector, and the gate opens
+  // a cycle after the third change
+  localparam int SCAN_GATED_CYCLES = 4;
+
   // Design ports
 
   logic        clk_core;
@@ -175,6 +184,31 @@ module ringlet_port_tb;
   int       data_faults = 0;
   int       rx_events = 0;
   bit       unknown_reported = 0;
+  bit       rclk_held = 0;
+  int       port_falls = 0;
+  bit       port_up_seen = 0;
+
+  // Egress stream and MAC transmit side
+  typedef struct packed {
+    logic [63:0] data;
+    logic        sof;
+    logic        eof;
+    logic        aborted;
+    logic [1:0]  frame_class;
+    logic [10:0] length;
+    logic [7:0]  ttl;
+    logic        ringlet;
+    logic        flood;
+  } egress_word;
+
+  egress_word lane0_words[$];
+  egress_word lane1_words[$];
+  bit         lane1_next = 0;
+  int         lane_words_sent [2];
+  mrb_frame   tx_frames[$];
+  mrb_frame   tx_current;
+  bit         tx_busy = 0;
+  int         tx_events = 0;
 
   // Errors and progress
 
@@ -205,7 +239,8 @@ module ringlet_port_tb;
     #(rclk_phase);
     forever begin
       #(rclk_period / 2.0);
-      rclk = ~rclk;
+      if (!rclk_held || rclk)
+        rclk = ~rclk;
     end
   end
 
@@ -267,14 +302,80 @@ module ringlet_port_tb;
       end
       if (evt_rx_valid === 1'b1) begin
         rx_events++;
-        if (evt_rx_class !== expected_class[1:0] || evt_rx_len !== FRAME_BYTES)
+        if (evt_rx_class !== expected_class[1:0] || evt_rx_len !== frame.length())
           fail($sformatf("evt_rx class %0d LEN %0d, expected class %0d LEN %0d", evt_rx_class, evt_rx_len,
-                         expected_class, FRAME_BYTES));
+                         expected_class, frame.length()));
       end
       if (evt_drop !== 4'b0000)
         fail($sformatf("evt_drop %b", evt_drop));
+      if (evt_tx_valid === 1'b1)
+        tx_events++;
+      if (port_up_seen && port_up !== 1'b1)
+        port_falls++;
     end
     stall_sampled = {stall_sampled[0], ing_stall === 1'b1};
+    port_up_seen = port_up === 1'b1;
+  end
+
+  // Switch side, transmit stream
+
+  // Send the lanes' words in turn, one word a cycle in all, as the switch does, and hold a
+  // lane for the cycle after egr_full is sampled high
+  always @(posedge clk_core) begin
+    bit         send0;
+    bit         send1;
+    egress_word word;
+
+    send0 = lane0_words.size() != 0 && egr_full[0] === 1'b0;
+    send1 = lane1_words.size() != 0 && egr_full[1] === 1'b0;
+    if (send0 && send1) begin
+      send0 = !lane1_next;
+      send1 = lane1_next;
+    end
+    word = '0;
+    if (send0)
+      word = lane0_words.pop_front();
+    if (send1)
+      word = lane1_words.pop_front();
+    if (send0 || send1) begin
+      lane1_next <= send0;
+      lane_words_sent[send1]++;
+    end
+    egr_valid <= send0 || send1;
+    egr_lane <= send1;
+    egr_data <= word.data;
+    egr_sof <= word.sof;
+    egr_eof <= word.eof;
+    egr_abort <= word.aborted;
+    egr_class <= word.frame_class;
+    egr_len <= word.length;
+    egr_ttl <= word.ttl;
+    egr_ringlet <= word.ringlet;
+    egr_flood <= word.flood;
+  end
+
+  // MAC transmit side, which abandons a frame once it sees port_up low
+  always @(posedge rclk) begin
+    if (!mac_up)
+      tx_busy = 0;
+    if (mac_tx_valid === 1'b1 && mac_tx_ready === 1'b1) begin
+      if (mac_tx_sof === 1'b1) begin
+        if (tx_busy)
+          fail("mac_tx sof inside a frame");
+        tx_current = new();
+        tx_busy = 1;
+      end
+      if (!tx_busy) begin
+        fail($sformatf("mac_tx word %08h outside a frame", mac_tx_data));
+      end else begin
+        tx_current.words.push_back(mac_tx_data);
+        if (mac_tx_eof === 1'b1) begin
+          tx_current.wire_bytes = 4 * (tx_current.words.size() - 1) + $countones(mac_tx_bvalid);
+          tx_frames.push_back(tx_current);
+          tx_busy = 0;
+        end
+      end
+    end
   end
 
   function automatic void ing_word();
@@ -295,8 +396,8 @@ module ringlet_port_tb;
       progress("first ing word");
       if (ing_class !== expected_class[1:0])
         fail($sformatf("ing_class %0d, expected %0d", ing_class, expected_class));
-      if (ing_len !== FRAME_BYTES)
-        fail($sformatf("ing_len %0d, expected %0d", ing_len, FRAME_BYTES));
+      if (ing_len !== frame.length())
+        fail($sformatf("ing_len %0d, expected %0d", ing_len, frame.length()));
     end
     expected = {frame.words[2 * ing_words], frame.words[2 * ing_words + 1]};
     if (ing_data !== expected) begin
@@ -430,6 +531,338 @@ module ringlet_port_tb;
     fill_frame(4, config_state, meter, 6, 37);
   endtask
 
+
+  // Receive one frame with the ingress free, and check that it passes whole
+  task automatic receive_frame(int number, mrb_config config_state, mrb_meter meter, int context_number,
+                               int length);
+    frame = build_frame(48'h025E_0001_0003, 48'h025F_0000_0001, 9, 1'b0, 1'b0, 16'h0, context_number, length,
+                        number);
+    expected_class = meter.color(config_state, 0, context_number, length);
+    rx_index = 0;
+    words_taken = 0;
+    ready_fell = 0;
+    ready_rose = 0;
+    ing_words = 0;
+    ing_done = 0;
+    data_faults = 0;
+    rx_events = 0;
+    stall_after = -1;
+    rx_start = 1;
+    wait_rclk_until(ing_done, frame.words.size() + 200, $sformatf("frame %0d did not end on ing", number));
+    repeat (64)
+      @(posedge clk_core);
+    rx_start = 0;
+    if (words_taken != frame.words.size())
+      fail($sformatf("%0d words taken, %0d sent", words_taken, frame.words.size()));
+    if (ing_words != frame.words.size() / 2)
+      fail($sformatf("%0d ing words, expected %0d", ing_words, frame.words.size() / 2));
+    if (rx_events != 1)
+      fail($sformatf("%0d evt_rx pulses, expected 1", rx_events));
+    progress($sformatf("frame %0d out whole, class %0d, LEN %0d", number, expected_class, length));
+  endtask
+
+  // Queue a frame on a lane as 64-bit words. A frame with an abort_at of 0 or more ends at that
+  // word with eof and abort.
+  function automatic void queue_egress(int lane, mrb_frame egress_frame, int frame_class, int ttl,
+                                       bit ringlet, bit flood, int abort_at);
+    egress_word word;
+    int         count;
+    count = (egress_frame.words.size() + 1) / 2;
+    for (int i = 0; i < count; i++) begin
+      word.data[63:32] = egress_frame.words[2 * i];
+      word.data[31:0] = 2 * i + 1 < egress_frame.words.size() ? egress_frame.words[2 * i + 1] : 32'h0;
+      word.sof = i == 0;
+      word.eof = i == count - 1 || i == abort_at;
+      word.aborted = i == abort_at;
+      word.frame_class = frame_class[1:0];
+      word.length = egress_frame.length();
+      word.ttl = ttl[7:0];
+      word.ringlet = ringlet;
+      word.flood = flood;
+      if (lane == 0)
+        lane0_words.push_back(word);
+      else
+        lane1_words.push_back(word);
+      if (i == abort_at)
+        break;
+    end
+  endfunction
+
+  function automatic string tx_describe(mrb_frame tx_frame);
+    if (tx_frame.words.size() < 5)
+      return $sformatf("%0d words", tx_frame.words.size());
+    return tx_frame.describe();
+  endfunction
+
+  // Wait for the expected frames at mac_tx, then a while for any other, and compare
+  task automatic check_tx(mrb_frame expected[$], string what);
+    int cycles;
+    cycles = 0;
+    while (tx_frames.size() < expected.size() && cycles < 4000) begin
+      @(posedge rclk);
+      cycles++;
+    end
+    repeat (100)
+      @(posedge rclk);
+    if (tx_frames.size() != expected.size())
+      fail($sformatf("%s: %0d frames at mac_tx, %0d expected", what, tx_frames.size(), expected.size()));
+    for (int i = 0; i < tx_frames.size() && i < expected.size(); i++)
+      if (!tx_frames[i].same_as(expected[i]))
+        fail($sformatf("%s: mac_tx frame %0d is %s, expected %s", what, i, tx_describe(tx_frames[i]),
+                       expected[i].describe()));
+    tx_frames.delete();
+  endtask
+
+  task automatic wait_port_up();
+    wait_rclk_until(mac_up, 400, "port_up did not rise");
+    if (mac_up)
+      progress($sformatf("port up after %0d core cycles", core_cycles));
+  endtask
+
+  // Run egress_rollback
+
+  // Each class queue on each lane takes a good frame, an aborted one and a good one. The
+  // aborted region is skipped, and both good frames leave rewritten, in order.
+  task automatic test_egress_rollback();
+    mrb_frame expected[$];
+    mrb_frame first;
+    mrb_frame cut;
+    mrb_frame last;
+    int       number;
+    int       abort_at;
+
+    mac_fair_rate = 16'h0400;
+    wait_port_up();
+    if (!mac_up)
+      return;
+    repeat (32)
+      @(posedge clk_core);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int frame_class = 0; frame_class < 4; frame_class++) begin
+        number = 16 * lane + 4 * frame_class;
+        first = build_frame(48'h025E_0002_0010 + number, 48'h025F_0000_0002, 7, 1'b0, 1'b0, 16'h0, 1,
+                            96 + 8 * frame_class, number);
+        cut = build_frame(48'h025E_0002_0011 + number, 48'h025F_0000_0002, 7, 1'b0, 1'b0, 16'h0, 2, 120,
+                          number + 1);
+        last = build_frame(48'h025E_0002_0012 + number, 48'h025F_0000_0002, 7, 1'b0, 1'b0, 16'h0, 3, 61,
+                           number + 2);
+
+        // abort early in even classes and on the last word in odd ones
+        abort_at = frame_class[0] ? 14 : 3;
+        progress($sformatf("lane %0d, class %0d: good, aborted at word %0d, good", lane, frame_class, abort_at));
+        tx_events = 0;
+        queue_egress(lane, first, frame_class, 40 + number, lane[0], 1'b1, -1);
+        queue_egress(lane, cut, frame_class, 41 + number, lane[0], 1'b0, abort_at);
+        queue_egress(lane, last, frame_class, 42 + number, !lane[0], 1'b0, -1);
+        expected.delete();
+        expected.push_back(first.rewritten(40 + number, lane[0], 1'b1));
+        expected.push_back(last.rewritten(42 + number, !lane[0], 1'b0));
+        check_tx(expected, $sformatf("lane %0d class %0d", lane, frame_class));
+        if (tx_events != 2)
+          fail($sformatf("%0d evt_tx pulses, expected 2", tx_events));
+      end
+    end
+  endtask
+
+  // Run lane_share
+
+  // A long B-excess frame is read from queue memory B while both lanes write a B-committed
+  // frame into it. The lanes take turns at the memory, so neither is held long while the
+  // other's words are taken.
+  task automatic test_lane_share();
+    mrb_frame expected[$];
+    mrb_frame frames [3];
+    int       held [2];
+    int       longest [2];
+    int       sent [2];
+    bit       first_lane;
+
+    mac_fair_rate = 16'h0400;
+    wait_port_up();
+    if (!mac_up)
+      return;
+    repeat (32)
+      @(posedge clk_core);
+    frames[0] = build_frame(48'h025E_0003_0010, 48'h025F_0000_0003, 7, 1'b0, 1'b0, 16'h0, 1, 1600, 100);
+    frames[1] = build_frame(48'h025E_0003_0011, 48'h025F_0000_0003, 7, 1'b0, 1'b0, 16'h0, 1, 800, 101);
+    frames[2] = build_frame(48'h025E_0003_0012, 48'h025F_0000_0003, 7, 1'b0, 1'b0, 16'h0, 1, 800, 102);
+    queue_egress(0, frames[0], 2, 50, 1'b0, 1'b0, -1);
+    wait (lane0_words.size() == 0);
+    repeat (8)
+      @(posedge clk_core);
+    // The lane whose turn it is sends its sof first and reserves first
+    first_lane = lane1_next;
+    queue_egress(0, frames[1], 1, 51, 1'b0, 1'b0, -1);
+    queue_egress(1, frames[2], 1, 52, 1'b1, 1'b0, -1);
+    held = '{0, 0};
+    longest = '{0, 0};
+    while (lane0_words.size() != 0 || lane1_words.size() != 0) begin
+      sent = lane_words_sent;
+      @(posedge clk_core);
+      #1.0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (egr_full[lane] === 1'b1 && lane_words_sent[1 - lane] != sent[1 - lane])
+          held[lane]++;
+        else if (egr_full[lane] !== 1'b1)
+          held[lane] = 0;
+        if (held[lane] > longest[lane])
+          longest[lane] = held[lane];
+      end
+    end
+    progress($sformatf("longest hold while the other lane moved: lane 0 %0d words, lane 1 %0d", longest[0],
+                       longest[1]));
+    for (int lane = 0; lane < 2; lane++)
+      if (longest[lane] > LANE_HOLD_WORDS)
+        fail($sformatf("lane %0d held full while %0d words of the other lane were taken, at most %0d expected",
+                       lane, longest[lane], LANE_HOLD_WORDS));
+    expected.push_back(frames[0].rewritten(50, 1'b0, 1'b0));
+    expected.push_back(frames[1 + first_lane].rewritten(51 + first_lane, first_lane, 1'b0));
+    expected.push_back(frames[2 - first_lane].rewritten(52 - first_lane, !first_lane, 1'b0));
+    check_tx(expected, "lane share");
+  endtask
+
+  // Run reset_cut
+
+  // Assert rrst_n at its minimum length while a frame's word waits in the header check. The
+  // header check clears at once, so the frame is neither checked nor passed, and the port
+  // takes the next frame after its restart.
+  task automatic cut_frame(int number, mrb_config config_state, mrb_meter meter, int length, bit bad_hec,
+                           int cut_words, int cut_edges);
+    frame = build_frame(48'h025E_0001_0003, 48'h025F_0000_0001, 9, 1'b0, 1'b0, 16'h0, number, length, number);
+    if (bad_hec)
+      frame.words[4][0] = !frame.words[4][0];
+    else
+      expected_class = meter.color(config_state, 0, number, length);
+    rx_index = 0;
+    words_taken = 0;
+    ing_words = 0;
+    ing_done = 0;
+    rx_events = 0;
+    port_falls = 0;
+    stall_after = -1;
+    rx_start = 1;
+
+    // Count edges from the one that took the last word wanted, after the driver has counted it
+    wait (words_taken >= cut_words);
+    repeat (cut_edges)
+      @(posedge rclk);
+    #1.0;
+    rrst_n = 1'b0;
+    rx_start = 0;
+    progress($sformatf("frame %0d, rrst_n low after %0d words and %0d more edges, %0d ing words out", number,
+                       words_taken, cut_edges, ing_words));
+    #(RESET_NS);
+    rrst_n = 1'b1;
+    progress($sformatf("rrst_n high, %0d ing words of frame %0d out", ing_words, number));
+    if (port_falls == 0)
+      fail("port_up did not fall for rrst_n");
+    if (ing_done)
+      fail($sformatf("frame %0d ended on ing, although its last word was in the header check at rrst_n", number));
+    wait_port_up();
+    meter.fill(config_state, 0);
+  endtask
+
+  task automatic test_reset_cut();
+    mrb_config config_state;
+    mrb_meter  meter;
+
+    config_state = new();
+    meter = new(config_state);
+    ing_stall <= 1'b0;
+    wait_port_up();
+    if (!mac_up)
+      return;
+    receive_frame(1, config_state, meter, 1, 64);
+
+    // a bad header whose fifth word is in the skid buffer, which must not count as a drop
+    cut_frame(2, config_state, meter, 64, 1'b1, 5, 0);
+    receive_frame(3, config_state, meter, 3, 64);
+
+    // a good frame whose last word has entered the header queue but not the receive FIFO
+    cut_frame(4, config_state, meter, 256, 1'b0, 64, 1);
+    receive_frame(5, config_state, meter, 5, 64);
+  endtask
+
+  // Run scan_capture
+
+  // In capture (scan_mode high, scan_en low) the resets are held off and the ringlet side runs
+  // on clk_core. A port stopped before it keeps its datapath clock gated until the controller
+  // has counted three changes of the returned clock, so egr_full holds its reset value, and
+  // the port then comes up.
+  task automatic test_scan_capture();
+    mrb_config config_state;
+    mrb_meter  meter;
+    mrb_frame  expected[$];
+    mrb_frame  egress_frame;
+    int        cycles;
+
+    config_state = new();
+    meter = new(config_state);
+    ing_stall <= 1'b0;
+    wait_port_up();
+    if (!mac_up)
+      return;
+
+    // stop rclk and wait for the stop
+    port_falls = 0;
+    rclk_held = 1;
+    cycles = 0;
+    while (port_falls == 0 && cycles < 40) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (port_falls == 0)
+      fail("port_up did not fall with rclk stopped");
+    repeat (40)
+      @(posedge clk_core);
+    if (egr_full !== 2'b11)
+      fail($sformatf("egr_full %b with the port down", egr_full));
+    progress("port down with rclk stopped");
+
+    // enter capture between core edges
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    progress("scan_mode high, scan_en low");
+    for (int i = 1; i <= SCAN_GATED_CYCLES; i++) begin
+      @(posedge clk_core);
+      #1.0;
+      if (egr_full !== 2'b11)
+        fail($sformatf("egr_full %b in cycle %0d of capture, before the controller can have counted the clock",
+                       egr_full, i));
+    end
+    cycles = 0;
+    while (port_up !== 1'b1 && cycles < 200) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (port_up !== 1'b1) begin
+      fail("port_up did not rise in scan mode, with clk_core as the ringlet clock");
+      return;
+    end
+    progress($sformatf("port up in scan mode, %0d cycles after the check", cycles));
+    port_falls = 0;
+    repeat (64)
+      @(posedge clk_core);
+    if (port_falls != 0)
+      fail("port_up fell in scan mode");
+
+    // leave capture with rclk running again, and pass a frame each way
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    rclk_held = 0;
+    progress("scan_mode low, rclk running");
+    repeat (64)
+      @(posedge rclk);
+    if (port_falls != 0 || port_up !== 1'b1)
+      fail($sformatf("port_up %b after scan mode, %0d falls", port_up, port_falls));
+    receive_frame(1, config_state, meter, 1, 64);
+    egress_frame = build_frame(48'h025E_0004_0010, 48'h025F_0000_0004, 7, 1'b0, 1'b0, 16'h0, 1, 72, 1);
+    queue_egress(1, egress_frame, 0, 60, 1'b1, 1'b0, -1);
+    expected.push_back(egress_frame.rewritten(60, 1'b1, 1'b0));
+    check_tx(expected, "after scan mode");
+  endtask
+
   // Main
 
   initial begin
@@ -485,6 +918,10 @@ module ringlet_port_tb;
 
     case (test_name)
       "rx_fill": test_rx_fill();
+      "egress_rollback": test_egress_rollback();
+      "lane_share": test_lane_share();
+      "reset_cut": test_reset_cut();
+      "scan_capture": test_scan_capture();
       default:   fail($sformatf("no run named %s", test_name));
     endcase
 
