@@ -440,3 +440,25 @@ included.
      - 0
      -
      - `closure-3 <closure-3.rst>`_
+   * - signoff-7
+     - 29fb277 to c0ba882
+     - both
+     - partition mutants alone; top layout checks and figures; flat timing and clock trees
+     - met at sign-off; flat clk_core window 0.918 ns and rclk skew 1.016 ns over target
+     - 0.00
+     - +0.106 top; flat AHB hold in shift -0.183
+     - none
+     - 0
+     - 0.856 top (placed and routed cell area)
+     - `signoff-7 <signoff-7.rst>`_
+   * - mutants-8
+     - de87009 to e5eaebb
+     - both
+     - survivors of the latch-file RTL's draws, and partition bench runs for them
+     - not judged
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - `mutants-8 <mutants-8.rst>`_
