@@ -443,10 +443,10 @@ included.
    * - signoff-7
      - 29fb277 to c0ba882
      - both
-     - partition mutants alone; top layout checks and figures; flat timing and clock trees
-     - met at sign-off; flat clk_core window 0.918 ns and rclk skew 1.016 ns over target
+     - partition mutants alone; top layout checks and figures; flat timing and clock trees, which miss the clk_core window (0.918 ns) and rclk skew (1.016 ns)
+     - 0.00 (latch inputs borrow)
      - 0.00
-     - +0.106 top; flat AHB hold in shift -0.183
+     - +0.106 top at sign-off; flat AHB hold in shift -0.183
      - none
      - 0
      - 0.856 top (placed and routed cell area)
