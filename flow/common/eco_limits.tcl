@@ -343,3 +343,65 @@ proc eco_mend_setup {targets round} {
     puts "eco: setup round $round: $resized cells sized up"
     return $resized
 }
+
+# Instance that drives a net, or NULL
+proc eco_net_driver_inst {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Find each synchronizer first stage that scan stitching left last before a lockup latch
+# There its output also drives the latch, which scan_en does not block, and the crossing check takes that for a
+# second load of the first stage. The stage trades places in its chain with the nearest flop before it that is no
+# first stage; no lockup latch lies between them, so both are on the same clock. Each move is {stage middle flop
+# latch}, with the first stages between the two, in chain order, as middle.
+proc eco_scan_sync_moves {} {
+    set moves {}
+    foreach latch [[ord::get_db_block] getInsts] {
+        if {![string match scan_lockup_* [$latch getName]] || [$latch findITerm D] eq "NULL"} {
+            continue
+        }
+        set stage [eco_net_driver_inst [[$latch findITerm D] getNet]]
+        if {$stage eq "NULL" || ![string match *sync_stage1* [$stage getName]]} {
+            continue
+        }
+        set middle {}
+        set flop [eco_net_driver_inst [[$stage findITerm SCD] getNet]]
+        while {$flop ne "NULL" && [regexp {^sg13g2_sdf} [[$flop getMaster] getName]] && [string match *sync_stage1* [$flop getName]]} {
+            set middle [linsert $middle 0 $flop]
+            set flop [eco_net_driver_inst [[$flop findITerm SCD] getNet]]
+        }
+        if {$flop eq "NULL" || ![regexp {^sg13g2_sdf} [[$flop getMaster] getName]]} {
+            error "eco: [$stage getName] drives [$latch getName], and no flop before it in its chain can take its place"
+        }
+        puts "eco: scan order: [$stage getName] trades places with [$flop getName] before [$latch getName]"
+        lappend moves [list $stage $middle $flop $latch]
+    }
+    return $moves
+}
+
+# Make each move: ... -> flop -> middle -> stage -> latch becomes ... -> stage -> middle -> flop -> latch
+proc eco_scan_sync_apply {moves} {
+    foreach move $moves {
+        lassign $move stage middle flop latch
+        set order [concat [list $stage] $middle [list $flop]]
+        set previous [[$flop findITerm SCD] getNet]
+        set links {}
+        foreach inst $order {
+            lappend links [$inst findITerm SCD] $previous
+            set previous [[$inst findITerm Q] getNet]
+        }
+        lappend links [$latch findITerm D] $previous
+        foreach {iterm net} $links {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
