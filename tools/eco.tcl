@@ -17,6 +17,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $fillers filler cells taken out"
 
+# Keep synchronizer first stages off the scan chains' lockup latches, ahead of the timing repair
+set moves [eco_scan_sync_moves]
+if {[llength $moves] > 0} {
+    follow_edits
+    eco_scan_sync_apply $moves
+    set outcome [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    puts "eco: scan order routed: $outcome"
+    global_route -end_incremental
+}
+
 if {$::env(ECO_REPAIR_TIMING)} {
     # Hold slews to the change's own limit, where the level sets one
     if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
