@@ -462,3 +462,14 @@ included.
      - not run
      -
      - `mutants-8 <mutants-8.rst>`_
+   * - release-3
+     - f53230b
+     - both, clean checkout
+     - make signoff with --release; partition released, top stopped after its crossing check failed
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.066 partition, +0.106 top
+     - none
+     - 0 at both levels
+     - 0.496 partition, 0.856 top (placed and routed cell area)
+     - `release-3 <release-3.rst>`_
