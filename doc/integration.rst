@@ -19,12 +19,12 @@ them from the final DEF of each level (``--top-def`` and ``--port-def``, by
 default those under ``build/``) and names the checksum of every file that it
 reads. The MAC-edge pin order is that of release 1.1, at new offsets.
 
-The figures that rest on a sign-off or flat timing run have not been
-regenerated for the new outline. They are still those of release 1.1 (run
-release-2, commit b9a8971, on its 5,730.72 x 1,432.62 um die): the clock
-insertion delays, skews and mean arrivals, the wire delay of ``port_up``, the
-power, the static IR drop, and the densities under Fill and density. The
-README states the block's sign-off status.
+The clock insertion delays, skews and mean arrivals come from the flat timing
+and sign-off runs of the release 2.0 layouts (runs signoff-7 and release-3),
+and so do the partition's power and IR drop. The top's power and IR drop, the
+wire delay of ``port_up`` and the densities under Fill and density are still
+those of release 1.1 (run release-2, commit b9a8971, on its 5,730.72 x
+1,432.62 um die). The README states the block's sign-off status.
 
 Clocks
 ------
@@ -83,33 +83,38 @@ typical and fast corners.
      - mean arrival at the port registers
    * - ``clk_core``
      - at most 5.1 ns
-     - 3.282 ns
+     - 4.445 ns
      - at most 0.7 ns
-     - 0.586 ns
-     - 3.438, 2.217 and 1.520 ns
+     - 0.918 ns, over the target
+     - 4.676, 2.947 and 1.945 ns
    * - ``rclk0`` to ``rclk3``
      - at most 4.6 ns
-     - 1.815 ns
+     - 2.259 ns
      - at most 0.5 ns
-     - 0.392 ns
-     - 1.925, 1.206 and 0.803 ns from the partition's ``rclk`` pin
+     - 1.016 ns, over the target
+     - 1.896, 1.179 and 0.776 ns from the partition's ``rclk`` pin
    * - ``hclk``
      - at most 2.7 ns
-     - 0.780 ns
+     - 1.304 ns
      - at most 0.5 ns
-     - 0.012 ns
-     - 0.824, 0.536 and 0.372 ns
+     - 0.009 ns
+     - 1.307, 0.795 and 0.502 ns
    * - ``scan_clk``, shift mode
      -
      -
      -
      -
-     - 3.482, 2.240 and 1.535 ns
+     - 4.640, 2.915 and 1.922 ns
 
-Within each clock the port registers lie close to their mean arrival. At the
-slow corner the largest distance is 0.088 ns on ``clk_core``, 0.235 ns on
-``rclk`` and 0.007 ns on ``hclk``, against 0.5 ns (0.6 ns on ``hclk``). In
-shift mode it is 0.469 ns against 1.2 ns.
+The ``clk_core`` and ``rclk`` skews miss their targets on this layout. The
+top's registers take ``clk_core`` 4.142 to 4.445 ns after the pin and the
+partitions' 3.528 to 3.871 ns, and the earliest ``rclk`` pin is the receive
+FIFO's SRAM. Time a path between the block's two levels, or into the block,
+with these spreads until the README lists them as closed.
+
+Within each clock the port registers lie close to their mean arrival.
+Sign-off's clock check holds every port register within 0.5 ns of it (0.6 ns on
+``hclk``, 1.2 ns in shift mode) at every corner, at both levels.
 
 The MAC, AHB and ``port_up`` budgets count from the mean arrival at the port
 registers. When you time the chip side of such a path, take the block's
@@ -518,12 +523,12 @@ points are given. The results at the workload's power are listed below.
      - 1.0%
    * - partition
      - its own TopMetal1 straps
-     - 0.142% (1.71 mV)
-     - 0.080% (0.96 mV)
+     - 0.083% (1.00 mV)
+     - 0.072% (0.86 mV)
      - 2.0%
 
-The worst point of the top lies inside ``u_port2`` at (1,406.4, 300.8) um,
-because each partition's straps join the top's straps only at the partition's
+At release 1.1 the worst point of the top lay inside ``u_port2`` at
+(1,406.4, 300.8) um, because each partition's straps join the top's straps only at the partition's
 spine-side edge. These figures hold only for a chip grid that reaches every pin
 shape and adds no drop of its own. The drop in the chip's grid down to the pins
 comes on top of them and must fit within the 3% per rail.
