@@ -473,3 +473,14 @@ included.
      - 0 at both levels
      - 0.496 partition, 0.856 top (placed and routed cell area)
      - `release-3 <release-3.rst>`_
+   * - signoff-8
+     - 70ff806
+     - both
+     - whole runs on the build in use; partition SIGNOFF PASS, top at the release bars with 26 checks passed and gatesim and mutants not ended
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.066 partition
+     - none
+     - 0 at both levels
+     - 0.496 partition
+     - `signoff-8 <signoff-8.rst>`_

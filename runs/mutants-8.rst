@@ -127,11 +127,18 @@ these.
 The bound of 16 words in ``lane_share`` comes from the plan's rule that the
 egress port alternates its lanes. The interface states no number for it.
 
-Not run
--------
+With the new runs
+-----------------
 
-The mutant check was not rerun with the new partition bench runs: run
-port-mut5 (runs/signoff-7) was stopped in its mutant check. Each new run's
-verdict on its mutant above comes from a run of that mutant alone. The new runs
-are not used at a release, where only the top-level bench counts, and they came
-after the release commit.
+The partition's whole run on the build of commit 70ff806 (runs/signoff-8),
+whose extra bench has the new runs, gave::
+
+    pass all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    pass control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    note: all: 86.7% by the design's own bench alone, which is what binds at a release
+    note: survivor 12 (all): rtl/port/rp_queue_desc.v:132: bit 0 of a constant inverted in 'aborted[done0_index] <= done0_aborted', in the logic of u_egress.g_queue[2].u_desc.aborted
+
+So every partition survivor but 12, which cannot be seen, is caught. The new
+runs are not used at a release, where only the top-level bench counts (86.7%
+and 95.0% here, as in the release run), and they came after the release
+commit f53230b.

@@ -49,6 +49,16 @@ its slow extraction, against its own aim of 0.9 ns. They are on held cells, so
 the stage takes no buffer there. Sign-off's electrical check, with its 1.0 ns
 limit, passed.
 
+Latch borrow at the top
+-----------------------
+
+The top's constraints had no bound on the switch stores' latches. On the
+layout of 29fb277, timed with sign-off's slow parasitics of run top-eco3 and
+the functional and shift constraints, the largest borrow was 0.768 ns
+(functional) and 1.118 ns (shift), and with ``set_max_time_borrow 2.0`` on
+every latch no latch input missed. Commit 2d278d9 adds that bound to the top's
+constraints, as the partition's have it.
+
 Top figures (top-record)
 ------------------------
 
