@@ -476,7 +476,7 @@ included.
    * - signoff-8
      - 70ff806
      - both
-     - whole runs on the build in use; partition SIGNOFF PASS, top at the release bars with 26 checks passed and gatesim and mutants not ended
+     - whole runs on the build in use; partition SIGNOFF PASS, top at the release bars with 27 checks passed and the mutant check not ended
      - 0.00 (latch inputs borrow)
      - 0.00
      - +0.066 partition

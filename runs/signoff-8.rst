@@ -45,11 +45,12 @@ so it was stopped and started again. The second run passed, in this order,
 lock, design, size, placement, structure, grid, antenna, crossings (8 of 8),
 parasitics, electrical, slack (42 of 42), corners, equiv, rtl, clocks,
 constrained, exceptions, sdc, bench (20 of 20), routing, macros, coverage,
-power, DRC, IR and LVS (12 of 12)::
+power, DRC, IR, LVS (12 of 12) and gatesim (24 of 24)::
 
     PASS  crossings    8 of 8 items passed
     PASS  drc          3 of 3 items passed, 1473 s
     PASS  lvs          12 of 12 items passed, 1821 s
+    PASS  gatesim      24 of 24 items passed, 2278 s
 
-Its gate-level simulation and mutant checks had not ended when this record was
-written, so the run has no verdict here.
+Its mutant check had not ended when this record was written, so the run has no
+verdict here.

@@ -16,7 +16,7 @@ c0ba882, runs signoff-7 and release-3): the four partitions, the spine with the
 switch and counters at its centre, and the remap and topology tables at its two
 ends. `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: the partition of release 2.0 is released; the top is not yet signed off.** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The clean-clone release run of commit f53230b (runs/release-3) signed the partition off at the release bars (`signoff run --release`, SIGNOFF PASS). Its top run failed the crossing check, because scan stitching had left the fabric reset synchronizer's first stage in front of a lockup latch. The top's engineering change stage now moves such a stage (commit 70ff806); its whole run on that layout had passed 26 checks, with gate-level simulation and mutants still running, when this was written (runs/signoff-8). The project's flat timing fails the clk_core window and the rclk skew (runs/signoff-7). Release 1.1 (commit b9a8971) remains the last release of the top.
+**Status: the partition of release 2.0 is released; the top is not yet signed off.** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The clean-clone release run of commit f53230b (runs/release-3) signed the partition off at the release bars (`signoff run --release`, SIGNOFF PASS). Its top run failed the crossing check, because scan stitching had left the fabric reset synchronizer's first stage in front of a lockup latch. The top's engineering change stage now moves such a stage (commit 70ff806); its whole run on that layout had passed 27 checks, gate-level simulation (24 of 24) among them, with the mutant check still running when this was written (runs/signoff-8). The project's flat timing fails the clk_core window and the rclk skew (runs/signoff-7). Release 1.1 (commit b9a8971) remains the last release of the top.
 
 ## Targets and measured results
 
@@ -166,9 +166,10 @@ Open, with the reasons:
   chain with the nearest earlier flop, on the routed layout (commit 70ff806).
   On that layout the top's whole run at the release bars (`signoff run
   --release` on the build of commit 70ff806, after the partition's whole run
-  there had passed; runs/signoff-8) passed 26 checks, among them crossings,
-  slack, electrical, clocks, DRC, LVS, IR, power, bench and coverage. Its
-  gate-level simulation and mutant checks had not ended when this was written,
+  there had passed; runs/signoff-8) passed 27 checks, among them crossings,
+  slack, electrical, clocks, DRC, LVS, IR, power, bench, coverage and
+  gate-level simulation (24 of 24). Its mutant check had not ended when this
+  was written,
   so the top has no verdict yet, and no clean-clone release run of that commit
   was made. Release 1.1 remains the top's last release.
 - Flat timing (`make flat-timing clock-tree`, the project's own check) fails on
