@@ -12,7 +12,7 @@ EQUIV_WORK := $(shell readlink -f $(BUILD))/equiv
 ringlet_port_EQUIV_NETLIST ?= $(BUILD)/ringlet_port/final/ringlet_port.v
 # The top's final netlist stays undecided (exit 2) against the RTL within 1800 s, with or without its resets
 # named. Its placed netlist is proved against the RTL instead, and the final one against the placed one,
-# register by register (equiv-step-tonopah_mrb), so that the two proofs chain.
+# from the first frame with the registers free (equiv-step-tonopah_mrb), so that the two proofs chain.
 tonopah_mrb_EQUIV_NETLIST ?= $(BUILD)/tonopah_mrb/place/tonopah_mrb.v
 tonopah_mrb_EQUIV_STEP_NETLIST ?= $(BUILD)/tonopah_mrb/final/tonopah_mrb.v
 EQUIV_STEP_JOB := $(abspath tools/equiv_step_job.yaml)
@@ -87,7 +87,7 @@ equiv-$(1): $(EQUIV_WORK)/$(1)/input/stages/ladder.txt $(EQUIV_WORK)/$(1)/input/
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
-# Prove a later netlist of a level equal to the one that the proof above takes, register by register
+# Prove a later netlist of a level equal to the one that the proof above takes, from the first frame
 define equiv_step_rules
 $(EQUIV_WORK)/$(1)-step/input/golden.v: $$($(1)_EQUIV_NETLIST) tools/drop_ports.py FORCE
 	@mkdir -p $$(dir $$@)
