@@ -24,6 +24,133 @@ source $::env(REREAD_CONSTRAINTS_TCL)
 reread_constraints $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Hang late clock gates higher on their tree
+# The tree builder takes a clock gate for a register and hangs it at a leaf, so the registers behind the gate come
+# the gate and its own tree later than the rest: on the ringlet clock the latch files' gates came 0.5 ns late and
+# the header CRC gate 0.9 ns, against a skew target of 0.5 ns. Each gate of a clock named in CTS_GATE_BALANCE
+# whose registers come more than 0.1 ns after the clock's ungated registers moves up its branch, to the net of
+# the same polarity, driven by a cell of the tree, whose arrival is nearest to the gate's clock pin arrival less
+# that lateness.
+proc pin_mean_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+# The clock gate above a register clock net, or {} where buffers and inverters lead to something else
+proc gate_above {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            return $inst
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return {}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) ne ""} {
+    set block [ord::get_db_block]
+    # A second pass takes the gates that a move left late, as the first pass's moves load the upper nets
+    foreach {clock pass} [concat {*}[lmap clock $::env(CTS_GATE_BALANCE) {list $clock 1 $clock 2}]] {
+        set ungated {}
+        set gated [dict create]
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || ![string match sg13g2_* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set gate [gate_above [$iterm getNet]]
+            if {$gate eq {}} {
+                lappend ungated [pin_mean_arrival $pin]
+            } else {
+                dict lappend gated [$gate getName] [pin_mean_arrival $pin]
+            }
+        }
+        if {$ungated eq {}} {
+            puts "clock gate balance: $clock has no ungated registers"
+            continue
+        }
+        set reference [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+        puts [format "clock gate balance: %s, %d ungated registers at %.3f ns, %d gates" $clock [llength $ungated] \
+            $reference [dict size $gated]]
+        set hoisted 0
+        dict for {name arrivals} $gated {
+            set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $reference}]
+            if {$late <= 0.1} {
+                continue
+            }
+            set gate [$block findInst $name]
+            set clk_iterm [$gate findITerm CLK]
+            set clk_arrival [pin_mean_arrival [get_pins $name/CLK]]
+            set target [expr {$clk_arrival - $late}]
+            # Nets up the branch, with the inversions between each and the gate's own clock net
+            set best {}
+            set best_error $late
+            set net [$clk_iterm getNet]
+            set inversions 0
+            while {1} {
+                set driver [net_driver $net]
+                if {$driver eq {}} {
+                    break
+                }
+                set inst [$driver getInst]
+                if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                    break
+                }
+                if {$kind eq "inv"} {
+                    incr inversions
+                }
+                set net [[$inst findITerm A] getNet]
+                # Only a net that the tree's own cells drive: the mux at the root is too weak for another load
+                set upper [net_driver $net]
+                if {$upper eq {} || ![regexp {^sg13g2_(buf|inv)_} [[[$upper getInst] getMaster] getName]]} {
+                    break
+                }
+                if {$inversions % 2} {
+                    continue
+                }
+                set arrival [pin_mean_arrival [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]]]
+                set error [expr {abs($arrival - $target)}]
+                if {$error < $best_error} {
+                    set best $net
+                    set best_error $error
+                }
+            }
+            if {$best eq {}} {
+                puts [format "clock gate balance: %s %.3f ns late, no net of its branch is earlier" $name $late]
+                continue
+            }
+            puts [format "clock gate balance: %s %.3f ns late, clock pin from %s to %s" $name $late \
+                [[$clk_iterm getNet] getName] [$best getName]]
+            set kept [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            $clk_iterm disconnect
+            $clk_iterm connect $best
+            $gate setDoNotTouch $kept
+            incr hoisted
+        }
+        puts "clock gate balance: $clock, pass $pass, $hoisted gates moved up"
+        if {$hoisted > 0} {
+            estimate_parasitics -placement
+        }
+    }
+}
+
 # Delay the test clock into a short tree so that, in shift mode, its registers come with the main tree's
 # SCAN_CLOCK_BALANCE names the mux of the short tree, the mux of the main tree and the clocks that each serves in
 # functional mode. In shift mode the test clock reaches both muxes from one net, and the short tree's registers
@@ -103,6 +230,53 @@ if {[info exists ::env(SCAN_CLOCK_BALANCE)] && [llength $::env(SCAN_CLOCK_BALANC
         puts [format "scan clock balance: %s adds %.3f ns, gap now %.3f ns" $name $step $gap]
     }
     puts [format "scan clock balance: %d delay cells on %s/A1, %.3f ns left" $count $short_mux $gap]
+}
+
+# Delay a clock into the hardened partitions
+# The tree builder hangs a partition's clock pin early by the latency that its timing view gives, but the view's
+# latest clock tree path is longer than most of its registers' latency: at the slow corner the partitions'
+# registers came at 3.53 to 3.87 ns and the top's at 4.14 to 4.45 ns, a flat clk_core window of 0.92 ns against
+# the 0.7 ns target. BLOCK_CLOCK_DELAY names a pin of the partitions, a delay cell and a count: that many cells
+# go in series in front of the pin on each partition, beside the pin. The fewer the better: each tenth of a
+# nanosecond there takes hold buffers on the switch's paths into the partitions, where the switch's wiring is
+# tightest (a cell of 0.9 ns added 312 hold buffers there and left the router 1,847 violations).
+if {[info exists ::env(BLOCK_CLOCK_DELAY)] && [llength $::env(BLOCK_CLOCK_DELAY)] == 3} {
+    lassign $::env(BLOCK_CLOCK_DELAY) block_pin delay_cell delay_count
+    set block [ord::get_db_block]
+    set delay_master [[ord::get_db] findMaster $delay_cell]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm $block_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set before [pin_mean_arrival [get_pins [$inst getName]/$block_pin]]
+        # Beside the pin, so that the delay cell drives a short wire and the tree's own cell the long one
+        set source [$iterm getNet]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set i 0} {$i < $delay_count} {incr i} {
+            set name "block_clock_delay_[$inst getName]_$i"
+            regsub -all {[^A-Za-z0-9_]} $name _ name
+            set cell [odb::dbInst_create $block $delay_master $name]
+            set net [odb::dbNet_create $block "${name}_out"]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect $source
+            [$cell findITerm X] connect $net
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            $cell setDoNotTouch 1
+            set source $net
+        }
+        $iterm disconnect
+        $iterm connect $source
+        estimate_parasitics -placement
+        puts [format "block clock delay: %d %s before %s/%s, %.3f ns later" $delay_count $delay_cell \
+            [$inst getName] $block_pin [expr {[pin_mean_arrival [get_pins [$inst getName]/$block_pin]] - $before}]]
+    }
 }
 
 # Move stray register clock pins to the nearest leaf of their own tree

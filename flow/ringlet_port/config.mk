@@ -29,6 +29,9 @@ export CTS_SINK_REACH = 150
 # their trees with the mux's own (pre_cts.tcl)
 export CTS_MUX_GATE_TREES = 1
 
+# Clock tree: gates on the ringlet clock whose registers come late move up their branch (post_cts.tcl)
+export CTS_GATE_BALANCE = rclk
+
 # Routing: Metal1 to Metal5, with the grid on Metal5 and TopMetal1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -61,6 +61,9 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 # Delay the test clock into the fabric tree, so that in shift mode it comes with the core tree (post_cts.tcl)
 export SCAN_CLOCK_BALANCE = u_fabric_clock_mux.u_cell hclk u_core_clock_mux.u_cell clk_core
 
+# Delay clk_core into the partitions by one short delay cell, so that their registers come within the clk_core
+# window of the top's (post_cts.tcl)
+export BLOCK_CLOCK_DELAY = clk_core sg13g2_dlygate4sd1_1 1
 
 # Engineering change after routing
 include $(FLOW_DIR)/tonopah_mrb/eco.mk
