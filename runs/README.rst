@@ -484,3 +484,14 @@ included.
      - 0 at both levels
      - 0.496 partition
      - `signoff-8 <signoff-8.rst>`_
+   * - closure-4
+     - aec56b7 to 690a016
+     - both
+     - clock tree changes, both layouts again; flat timing and clock trees pass (clk_core window 0.470 ns, rclk skew 0.457 ns); figures recorded; layout check subsets of both levels pass
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.082 partition, +0.079 top (sign-off); flat AHB hold in shift +0.060 fast
+     - none
+     - 0 at both levels (router)
+     - 0.497 partition, 0.856 top (placed and routed cell area)
+     - `closure-4 <closure-4.rst>`_
