@@ -495,3 +495,14 @@ included.
      - 0 at both levels (router)
      - 0.497 partition, 0.856 top (placed and routed cell area)
      - `closure-4 <closure-4.rst>`_
+   * - density-3
+     - 308f6d9 (layouts)
+     - both
+     - the kit's density deck on the final GDS
+     -
+     -
+     -
+     -
+     - fails the density minimums at both levels (no fill)
+     -
+     - `density-3 <density-3.rst>`_
