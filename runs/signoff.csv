@@ -28,7 +28,7 @@ tonopah_mrb,exceptions,18
 tonopah_mrb,hold_slack_ns,0.0794
 tonopah_mrb,max_delays_ns,8
 tonopah_mrb,period_ns,8
-tonopah_mrb,power_mw,59.5061
+tonopah_mrb,power_mw,174.039
 tonopah_mrb,setup_slack_ns,0
 tonopah_mrb,synth_cells,26630
 tonopah_mrb,timed_endpoints,44087
