@@ -19,12 +19,12 @@ them from the final DEF of each level (``--top-def`` and ``--port-def``, by
 default those under ``build/``) and names the checksum of every file that it
 reads. The MAC-edge pin order is that of release 1.1, at new offsets.
 
-The clock insertion delays, skews and mean arrivals come from the flat timing
-and sign-off runs of the release 2.0 layouts (runs signoff-7 and release-3),
-and so do the partition's power and IR drop. The top's power and IR drop, the
-wire delay of ``port_up`` and the densities under Fill and density are still
-those of release 1.1 (run release-2, commit b9a8971, on its 5,730.72 x
-1,432.62 um die). The README states the block's sign-off status.
+The clock insertion delays, skews and mean arrivals, the power and the IR drop
+of both levels come from the flat timing and sign-off runs of the release 2.0
+layouts (runs closure-4 and release-4, the layouts of commit 308f6d9), and the
+densities from runs/density-3. The wire delay of ``port_up`` is still that of
+release 1.1 (run release-2, commit b9a8971, on its 5,730.72 x 1,432.62 um die).
+The README states the block's sign-off status.
 
 Clocks
 ------
@@ -83,34 +83,33 @@ typical and fast corners.
      - mean arrival at the port registers
    * - ``clk_core``
      - at most 5.1 ns
-     - 4.445 ns
+     - 3.961 ns
      - at most 0.7 ns
-     - 0.918 ns, over the target
-     - 4.676, 2.947 and 1.945 ns
+     - 0.470 ns
+     - 3.899, 2.477 and 1.662 ns
    * - ``rclk0`` to ``rclk3``
      - at most 4.6 ns
-     - 2.259 ns
+     - 1.863 ns
      - at most 0.5 ns
-     - 1.016 ns, over the target
-     - 1.896, 1.179 and 0.776 ns from the partition's ``rclk`` pin
+     - 0.457 ns
+     - 1.775, 1.116 and 0.742 ns from the partition's ``rclk`` pin
    * - ``hclk``
      - at most 2.7 ns
-     - 1.304 ns
+     - 0.924 ns
      - at most 0.5 ns
-     - 0.009 ns
-     - 1.307, 0.795 and 0.502 ns
+     - 0.012 ns
+     - 0.971, 0.631 and 0.438 ns
    * - ``scan_clk``, shift mode
      -
      -
      -
      -
-     - 4.640, 2.915 and 1.922 ns
+     - 3.923, 2.488 and 1.671 ns
 
-The ``clk_core`` and ``rclk`` skews miss their targets on this layout. The
-top's registers take ``clk_core`` 4.142 to 4.445 ns after the pin and the
-partitions' 3.528 to 3.871 ns, and the earliest ``rclk`` pin is the receive
-FIFO's SRAM. Time a path between the block's two levels, or into the block,
-with these spreads until the README lists them as closed.
+The top's registers take ``clk_core`` 3.491 to 3.845 ns after the pin and the
+partitions' 3.509 to 3.961 ns; each partition's ``clk_core`` pin passes one
+delay cell at the top, so that both levels share one window. Each ringlet clock
+reaches its partition's registers 1.406 to 1.863 ns after its pin.
 
 Within each clock the port registers lie close to their mean arrival.
 Sign-off's clock check holds every port register within 0.5 ns of it (0.6 ns on
@@ -119,7 +118,7 @@ Sign-off's clock check holds every port register within 0.5 ns of it (0.6 ns on
 The MAC, AHB and ``port_up`` budgets count from the mean arrival at the port
 registers. When you time the chip side of such a path, take the block's
 launching or capturing clock at that arrival. A MAC that clocks its own
-registers from ``rclkN`` sees the block's registers about 1.9 ns after the pin at
+registers from ``rclkN`` sees the block's registers about 1.8 ns after the pin at
 the slow corner, and must allow for it.
 
 Resets
@@ -440,7 +439,7 @@ the die outline. The abstract obstructs TopMetal1 over the whole block apart
 from the supply pins.
 
 The block has one supply pair, ``VDD`` and ``VSS``. On the workload it takes
-247.6 mW at the typical corner (1.2 V), about 206 mA. Of this, 190.0 mW is taken
+174.0 mW at the typical corner (1.2 V), about 145 mA. Of this, 117.1 mW is taken
 by the four partitions and the top's SRAMs.
 
 The supply pins are TopMetal1 straps, 2.2 um wide and running north to south.
@@ -518,17 +517,17 @@ points are given. The results at the workload's power are listed below.
      - limit
    * - top
      - every ``VDD`` and ``VSS`` pin shape
-     - 0.224% (2.68 mV)
-     - 0.229% (2.75 mV)
+     - 0.137% (1.65 mV)
+     - 0.140% (1.68 mV)
      - 1.0%
    * - partition
      - its own TopMetal1 straps
-     - 0.083% (1.00 mV)
-     - 0.072% (0.86 mV)
+     - 0.080% (0.96 mV)
+     - 0.076% (0.92 mV)
      - 2.0%
 
-At release 1.1 the worst point of the top lay inside ``u_port2`` at
-(1,406.4, 300.8) um, because each partition's straps join the top's straps only at the partition's
+On the release 2.0 layout the worst point of the top lies inside ``u_port2``
+at (1,325.0, 270.1) um, because each partition's straps join the top's straps only at the partition's
 spine-side edge. These figures hold only for a chip grid that reaches every pin
 shape and adds no drop of its own. The drop in the chip's grid down to the pins
 comes on top of them and must fit within the 3% per rail.
@@ -563,10 +562,10 @@ Fill and density
 
 The block's GDS holds filler cells but no fill shapes on Activ, GatPoly or any
 metal. The kit's density rules were run once on the release layouts of both
-levels (runs, density-2). Both levels fail the kit's minimum global density on
-Activ and on every metal from Metal1 to TopMetal2, and the top fails the
-minimum of 25% in 800 x 800 um windows on Metal2 to Metal5. No maximum is
-exceeded, and GatPoly passes.
+levels (runs, density-3). Both levels fail the kit's minimum global density on
+every metal from Metal1 to TopMetal2, the top also on Activ (the partition's
+Activ passes at 35.17%), and the top fails the minimum of 25% in 800 x 800 um
+windows on Metal2 to Metal5. No maximum is exceeded, and GatPoly passes.
 
 .. list-table::
    :header-rows: 1
@@ -583,9 +582,9 @@ exceeded, and GatPoly passes.
      - 25%
 
 The kit also asks for 25% of each metal in every 800 x 800 um window. On the
-release layout 35, 11, 28 and 42 windows fall short on Metal2 to Metal5, while
+release layout 30, 2, 21 and 34 windows fall short on Metal2 to Metal5, while
 Metal1 and Activ meet their window limits. The top's global densities are
-33.7% on Activ, 32.3% on Metal1, 18.0% to 25.5% on Metal2 to Metal5 and 7.0% on
+34.7% on Activ, 33.8% on Metal1, 20.5% to 28.3% on Metal2 to Metal5 and 6.8% on
 TopMetal1.
 
 You must therefore add fill over the whole block outline, on Activ and on

@@ -506,3 +506,14 @@ included.
      - fails the density minimums at both levels (no fill)
      -
      - `density-3 <density-3.rst>`_
+   * - release-4
+     - 8c698e9, 48ac21c
+     - both, clean checkout
+     - make signoff with --release; partition SIGNOFF PASS (29 passed); top 30 passed, record failed on its power figure (recorded without the partitions); every project check passed
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.082 partition, +0.079 top
+     - none
+     - 0 at both levels
+     - 0.497 partition, 0.856 top (placed and routed cell area)
+     - `release-4 <release-4.rst>`_

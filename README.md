@@ -12,18 +12,19 @@ four at once, 10 Gb/s in total.
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
 The picture is the routed top level (cell density, the layout of commit
-c0ba882, runs signoff-7 and release-3): the four partitions, the spine with the
+308f6d9, runs closure-4 and release-4): the four partitions, the spine with the
 switch and counters at its centre, and the remap and topology tables at its two
 ends. `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: the partition of release 2.0 is released; the top is not yet signed off.** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The clean-clone release run of commit f53230b (runs/release-3) signed the partition off at the release bars (`signoff run --release`, SIGNOFF PASS). Its top run failed the crossing check, because scan stitching had left the fabric reset synchronizer's first stage in front of a lockup latch. The top's engineering change stage now moves such a stage (commit 70ff806); its whole run on that layout had passed 27 checks, gate-level simulation (24 of 24) among them, with the mutant check still running when this was written (runs/signoff-8). The project's flat timing fails the clk_core window and the rclk skew (runs/signoff-7). Release 1.1 (commit b9a8971) remains the last release of the top.
+**Status: the partition of release 2.0 is released; the top passed every check of its release run but the figure record, whose power figure had been recorded without the partitions.** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The release run of commit 8c698e9 (runs/release-4) cloned it into an empty folder with `build/` empty and an empty HOME and ran `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`: the partition is SIGNOFF PASS at the release bars (29 passed), every project check passed (flat timing, clock trees, equivalence, scan shift, four-state, floorplan, netlist figures, counter unit), and the top passed 30 checks, DRC, LVS, gate-level simulation (24 of 24) and mutants (27 of 30, 18 of 20) among them, and failed only the record check: the recorded power counted the top's own cells (59.5 mW) where the whole run counts the block (174.0 mW). The figure was recorded again (commit 48ac21c), and the top's whole run at the release bars on that build had not ended when this was written (runs/release-4). Release 1.1 (commit b9a8971) remains the last release of the top. The clock trees of both levels were changed for the project's flat timing, which now passes (clk_core window 0.470 ns, rclk skew 0.457 ns; runs/closure-4).
 
 ## Targets and measured results
 
-Figures come from the run named (records in `runs/`). Release-3 was made from
-a clean checkout of the commit given with `build/` empty; signoff-6 and
-signoff-7 on the build in use, whose final DEF files equal a clean-clone
-build's of the same commit. Sign-off figures are from
+Figures come from the run named (records in `runs/`), and all are from the
+layouts of commit 308f6d9 unless another is named. Release-4 was made from a
+clean checkout of commit 8c698e9 with `build/` empty; closure-4 on a scratch
+build of 308f6d9 with seven threads, whose final DEF files equal the release
+run's, dates aside. Sign-off figures are from
 `signoff run` on the final layouts, flat figures from `make flat-timing
 clock-tree` (both netlists, each copy's extracted parasitics), and the
 stop-restart and workload figures on the netlists from `make netlist-figures`,
@@ -32,35 +33,35 @@ netlists rests on sign-off's slack and crossing checks of the extracted layout.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| clk_core period, partition | 8.0 ns, every mode and corner | met; setup 0 ns at the latch inputs, which borrow within the 2.0 ns bound; hold +0.066 ns (sign-off at the release bars, worst of both modes and three corners) | release-3, f53230b | met |
-| clk_core period, top | 8.0 ns | met; setup 0 ns at the latch inputs, hold +0.106 ns (sign-off, with the partitions' views) | signoff-7, c0ba882 | met on that layout |
-| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check of both levels) | release-3, signoff-7 | met |
-| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | met in func at both corners; AHB input hold in shift mode -0.183 ns (slow) and -0.072 ns (fast) | signoff-7, c0ba882 | **open** |
-| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.445 ns, 0.918 ns (top's registers 4.142 to 4.445 ns, partitions' 3.528 to 3.871 ns) | signoff-7, c0ba882 | **open** |
-| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 2.259 ns, 1.016 ns (SRAM clock pin 1.242 ns, latest register 2.257 ns) | signoff-7, c0ba882 | **open** |
-| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 1.304 ns, 0.009 ns | signoff-7, c0ba882 | met |
-| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-3, signoff-7 | met |
-| clock pin slew | at most 150 ps at the typical corner | partition 72.7 ps, top 72.6 ps (worst register clock pin) | release-3, signoff-7 | met |
-| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-3, signoff-7 | met |
-| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 104,590 synthesized at 8 contexts (4 x 19,490 + 26,630) | release-3, f53230b | within the size limits of both levels |
-| SRAMs | 24 | 24 placed and routed | release-3, f53230b | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | outline-2, release-3 | met |
+| clk_core period, partition | 8.0 ns, every mode and corner | met; setup 0 ns at the latch inputs, which borrow within the 2.0 ns bound; hold +0.082 ns (sign-off at the release bars, worst of both modes and three corners) | release-4, 8c698e9 | met |
+| clk_core period, top | 8.0 ns | met; setup 0 ns at the latch inputs, hold +0.079 ns (sign-off, with the partitions' views) | release-4, 8c698e9 | met |
+| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check of both levels) | release-4 | met |
+| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | met in both modes at both corners; least hold +0.060 ns (AHB inputs, shift, fast) | closure-4, 308f6d9 | met |
+| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.961 ns, 0.470 ns (top's registers 3.491 to 3.845 ns, partitions' 3.509 to 3.961 ns) | closure-4, 308f6d9 | met |
+| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.863 ns, 0.457 ns (each copy; 1.406 to 1.863 ns) | closure-4, 308f6d9 | met |
+| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 0.924 ns, 0.012 ns | closure-4, 308f6d9 | met |
+| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-4 | met |
+| clock pin slew | at most 150 ps at the typical corner | partition 75.6 ps, top 72.1 ps (worst register clock pin) | release-4, 8c698e9 | met |
+| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-4, 8c698e9 | met |
+| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 104,590 synthesized at 8 contexts (4 x 19,490 + 26,630) | release-4, 8c698e9 | within the size limits of both levels |
+| SRAMs | 24 | 24 placed and routed | release-4, 8c698e9 | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | outline-2, release-4 | met |
 | utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.8%, top 61.4%, flat 65.1% | outline-2, 971e1a5 | met |
-| router DRC, kit DRC, LVS | none | partition: 0 router violations, DRC (main rules) and LVS pass; top: 0 router violations, DRC and LVS not run to the end on the release 2.0 layout | release-3, f53230b | partition met; top open |
-| kit density rules | the kit's minimums | not run on the release 2.0 GDS; on release 1.1's they failed on Activ and every metal, since the layouts hold no fill | density-2, b9a8971 | the chip must add fill |
-| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-3, f53230b | met |
-| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-3, f53230b | met |
-| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-3, f53230b | met |
-| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-3, f53230b | met |
-| bench on the netlists | all runs pass | partition gatesim 24 of 24; top gatesim 24 of 24 on the layout of 971e1a5 | release-3, signoff-6 | partition met; top not run on the release 2.0 layout |
-| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (scratch build of the frozen RTL) | release-3, mutants-8 | met |
-| coverage | 90% of lines and branches | partition 98.2% and 97.5%, top 98.4% and 97.4% | release-3, CI run of e5eaebb | met |
-| power on the workload | reported | partition 28.6 mW, top's own cells and SRAMs 57.9 mW, about 172 mW for the block (typical corner) | release-3, signoff-7 | reported |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.083% and 0.072%; top 0.124% and 0.150% on the layout of 971e1a5, fed at every TopMetal1 pin | release-3, signoff-6 | partition met; top not run on the release 2.0 layout |
-| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-3, f53230b | met |
-| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-3, f53230b | met |
-| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one register by register | release-3, f53230b | met; the top's direct proof is not run |
-| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-3, f53230b | met |
+| router DRC, kit DRC, LVS | none | 0 router violations, DRC (main rules) and LVS pass at both levels | release-4, 8c698e9 | met |
+| kit density rules | the kit's minimums | fail the global minimums of Metal1 to TopMetal2 at both levels, and Activ and the Metal2 to Metal5 windows at the top, since the layouts hold no fill; no maximum fails | density-3, layouts of 308f6d9 | the chip must add fill |
+| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-4, 8c698e9 | met |
+| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-4, 8c698e9 | met |
+| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-4, 8c698e9 | met |
+| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-4, 8c698e9 | met |
+| bench on the netlists | all runs pass | partition gatesim 24 of 24, top gatesim 24 of 24 | release-4, 8c698e9 | met |
+| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | release-4, 8c698e9 | met |
+| coverage | 90% of lines and branches | partition 98.2% and 97.5%, top 98.4% and 97.4% | release-4, 8c698e9 | met |
+| power on the workload | reported | partition 28.6 mW; block 174.0 mW, of which the top's own cells 59.5 mW (typical corner) | release-4, 8c698e9 | reported |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.080% and 0.076%; top 0.137% and 0.140%, fed at every TopMetal1 pin | release-4, 8c698e9 | met |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-4, 8c698e9 | met |
+| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-4, 8c698e9 | met |
+| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one from the first frame, registers free | CI run of 8c698e9 | met; the top's direct proof is not run |
+| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-4, 8c698e9 | met |
 
 ## Release 2.0
 
@@ -82,7 +83,7 @@ specification, Area plan; runs/area-2 and runs/outline-2):
   up to eight loads, and the outline takes the partition at 66.5% and the top at
   62% of the outline script's estimate, within the 62 +- 5% band.
 
-| figure | release 1.1 (b9a8971) | release 2.0 (partition f53230b; top c0ba882) |
+| figure | release 1.1 (b9a8971) | release 2.0 (8c698e9) |
 |---|---|---|
 | die | 8.21 mm2, 5730.72 x 1432.62 um | 6.962 mm2, 5277.12 x 1319.22 um |
 | cells with scan, synthesis, flat | 2.958 mm2 | 2.399 mm2 |
@@ -90,16 +91,18 @@ specification, Area plan; runs/area-2 and runs/outline-2):
 | top cells, synthesis | 27,713 (0.828 mm2 with scan) | 26,630 (0.715 mm2 with scan) |
 | flops, partition and top | 5,328 and 10,440 | 3,673 and 6,972, with 1,942 and 3,840 latches |
 | utilization at the start of placement | partition 65.0%, top 63.4%, flat 64.6% | partition 66.8%, top 61.4%, flat 65.1% |
-| cell area after routing, partition and top | 612,690 and 962,327 um2 | 495,988 and 856,302 um2 |
-| partition setup and hold, worst of both modes and three corners | +0.613 ns, +0.092 ns | 0 ns at the borrowing latch inputs, +0.066 ns |
-| top setup and hold | +0.089 ns, +0.100 ns | 0 ns at the borrowing latch inputs, +0.106 ns |
+| cell area after routing, partition and top | 612,690 and 962,327 um2 | 496,921 and 855,609 um2 |
+| partition setup and hold, worst of both modes and three corners | +0.613 ns, +0.092 ns | 0 ns at the borrowing latch inputs, +0.082 ns |
+| top setup and hold | +0.089 ns, +0.100 ns | 0 ns at the borrowing latch inputs, +0.079 ns |
 | power on the workload, partition | 46.9 mW | 28.6 mW (typical corner) |
-| flat clk_core window and rclk skew | 0.586 ns, 0.392 ns | 0.918 ns, 1.016 ns (open) |
+| flat clk_core window and rclk skew | 0.586 ns, 0.392 ns | 0.470 ns, 0.457 ns |
 
 The setup figure of both levels reads 0 ns, since sign-off reports the slack of
-a latch input that borrows as 0. The largest borrow at the top was 0.768 ns in
-the functional mode and 1.118 ns in shift (runs/signoff-7), under the 2.0 ns
-bound that the constraints of both levels set.
+a latch input that borrows as 0. On the earlier layout of commit c0ba882 the
+largest borrow at the top was 0.768 ns in the functional mode and 1.118 ns in
+shift (runs/signoff-7), under the 2.0 ns bound that the constraints of both
+levels set; it was not measured again on the release layout, whose slack check
+passes with the same bound.
 
 To rebuild release 1.1, check out commit b9a8971 in a clean clone with `build/`
 empty and run `make NUM_CORES=8 signoff` (about 54 minutes on this machine).
@@ -151,53 +154,33 @@ netlists; the stop-restart and workload figures on the final netlists; the
 counter unit check; equivalence of each final netlist with the RTL; the
 hand-off views. The die is 6.962 mm2, within the chip's 7.0 mm2
 (runs/outline-2). The partition of release 2.0 is signed off at the release
-bars from a clean checkout of commit f53230b (runs/release-3). The top's
+bars from a clean checkout of commit 8c698e9 (runs/release-4). The top's
 functional-mode setup on the `scan_in` wires is closed by the engineering
-change stage's setup sizing (runs/closure-3).
+change stage's setup sizing (runs/closure-3). Flat timing and the clock tree
+targets are met on the release layouts: late clock gates on the ringlet clock
+move up their tree, and `clk_core` enters each partition through one delay cell
+(runs/closure-4).
 
 Open, with the reasons:
-- The top is not signed off. In the release run its crossing check failed:
-  scan stitching had left `u_fabric_reset.sync_stage1` last before a lockup
-  latch in chain 0, so the first stage also drove the latch. The layout had
-  moved with the 16 synthesis cells of the top's latch borrow bound. A first
-  fix in the scan stitcher itself changed the top's placement, and its
-  detailed routing ended with 19 violations at the switch, so it was taken
-  back. The engineering change stage now trades such a stage's place in its
-  chain with the nearest earlier flop, on the routed layout (commit 70ff806).
-  On that layout the top's whole run at the release bars (`signoff run
-  --release` on the build of commit 70ff806, after the partition's whole run
-  there had passed; runs/signoff-8) passed 27 checks, among them crossings,
-  slack, electrical, clocks, DRC, LVS, IR, power, bench, coverage and
-  gate-level simulation (24 of 24). Its mutant check had not ended when this
-  was written,
-  so the top has no verdict yet, and no clean-clone release run of that commit
-  was made. Release 1.1 remains the top's last release.
-- Flat timing (`make flat-timing clock-tree`, the project's own check) fails on
-  the layouts of release 2.0 (runs/signoff-7). The clk_core window is 0.918 ns
-  against 0.7 ns: the top's registers take the clock 4.142 to 4.445 ns after
-  the pin, the partitions' 3.528 to 3.871 ns. The rclk skew is 1.016 ns against
-  0.5 ns, from the receive FIFO's SRAM clock pin (1.242 ns) to a receive check
-  register (2.257 ns). In shift mode the AHB inputs miss hold by 0.183 ns
-  (slow) and 0.072 ns (fast), since flat timing takes their budget's reference
-  at the mean of both levels' `scan_clk` sinks. Sign-off, which times each
-  level with the partitions' views, passes both modes at both levels. The fix
-  is to delay the partitions' clock pins at the top after the tree, as the test
-  clock already is at the fabric mux, and to balance the partition's SRAM clock
-  pins with its registers, and then both layouts again. These checks were not
-  run on the layouts of 971e1a5, which had the same partition.
-- The kit's density deck was not run on the release 2.0 GDS files. On release
-  1.1's it failed on Activ and every metal, since the layouts hold no fill
-  (runs/density-2). The chip must add fill. The kit's extra DRC rules were not
+- The top is not signed off. In the release run of commit 8c698e9 it passed
+  30 checks at the release bars and failed the record check on its power
+  figure alone, which had been recorded in a run that did not see the
+  partition's report (runs/release-4). The figure is recorded again in commit
+  48ac21c; the top's whole run at the release bars on the release run's build,
+  at that commit, had not ended when this was written.
+- The kit's density deck fails on the release 2.0 GDS files, since the
+  layouts hold no fill: the global minimums of Metal1 to TopMetal2 at both
+  levels, and Activ and 30, 2, 21 and 34 windows of Metal2 to Metal5 at the top
+  (runs/density-3). The chip must add fill. The kit's extra DRC rules were not
   run at either level (`[decks] extra_rules = false`, as sign-off allows above
   10,000 cells).
-- The top's engineering change stage leaves two scan enable pins of the switch
-  stores' word clock gates at 0.917 and 0.915 ns of slew at its own slow
-  extraction, above its 0.9 ns aim, because a clock gate is a held cell that
-  takes no buffer in front of it. Sign-off's limit of 1.0 ns is met.
+- The ringlet clock skew is 0.457 ns against 0.5 ns, with little margin: four
+  clock gates on `rclk` stay 0.11 to 0.19 ns late, since no earlier net of
+  their branch is left (runs/closure-4).
 - The two east edge `VDD` straps are 1.64 um wide, too narrow for a column of
   TopVia2 cuts with their enclosure (integration notes, Feeding the straps).
 - Mutant survivors: four of the partition's (11, 16, 30, and 91 in control)
-  now have partition bench runs that catch them, and the rest are argued with
+  have partition bench runs that catch them, and the rest are argued with
   simulations or a proof (runs/mutants-8). Top mutant 0 (port 3 lane 0's flood
   flag) can be seen at the pins, but only the locked top-level bench counts at
   the top; a run that holds port 2 stopped while port 0 sends group and missed
@@ -213,14 +196,18 @@ Open, with the reasons:
 - The netlist simulations have no cell or wire delays, and shift power with
   every latch following its write stage is not estimated.
 - CI leaves out the mutant check (How to build and test). A run of `.ci/run`
-  from a clean clone of commit e5eaebb took 42 minutes beside the release run,
-  over the 30 minutes aimed at; its flow step alone took 23 minutes.
-- The integration notes' clock, power and IR figures for the top are still
-  those of release 1.1 or of the layout of 971e1a5, as they say.
+  from a clean clone of commit 8c698e9 took 36 minutes beside the release run,
+  over the 30 minutes aimed at; its flow step alone took 16.5 minutes.
+- The largest latch borrow was not measured on the release layouts (Release
+  2.0).
+- The top's engineering change stage ends with -0.008 ns of setup on its own
+  slow extraction; sign-off's slack check, on its own extraction, passes (42 of
+  42 items).
 
 `tb/pending` lists every sign-off item that is open, with its figure. It is
-empty: no sign-off check of either level is known to fail on the layouts of
-commit 70ff806.
+empty: on the layouts of commit 308f6d9 no sign-off check of either level is
+known to fail with the figures of commit 48ac21c; the top's record check failed
+with the earlier power figure (runs/release-4).
 
 ## RTL freeze
 
@@ -268,8 +255,8 @@ check took 2,934 s on four cores (run port-mut4, runs/signoff-7), against 349 s
 at release 1.1 (runs/mutants-7), and the CI of the last landing, which ran it at
 both levels, took 136 minutes. The mutant check runs in each level's whole
 sign-off run and in the release run (`make signoff`). A run of `.ci/run` from a
-clean clone of commit e5eaebb, with an empty HOME and the locked files beside
-it, ended with `19 passed, 0 failed` in 42 minutes, while the release run
+clean clone of commit 8c698e9, with an empty HOME and the locked files beside
+it, ended with `19 passed, 0 failed` in 36 minutes, while the release run
 shared the machine.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on the
