@@ -82,7 +82,13 @@ recorded again in this run's own tree, with the partition's report in place
     figures: ... cell_area_um2=8.5561e+05 wire_length_um=3.5731e+06 power_mw=174.04 ... hold_slack_ns=0.0794 ...
 
 and the top's whole run at the release bars was started again in that tree at
-commit 48ac21c, on the same build (runs/release-4b below).
+commit 48ac21c, on the same build, with ``-j 15``. When this record was
+written it had passed 27 checks (lock, design, size, placement, structure,
+antenna, grid, crossings, parasitics, equiv, electrical, corners, slack, rtl,
+exceptions, clocks, constrained, sdc, bench, macros, coverage, routing, power,
+gatesim, LVS, IR and DRC), and its mutant check, which took 7,799 s in the
+first run, was still running; levels, goals and record follow it. Its verdict
+is not part of this record.
 
 .. list-table::
    :header-rows: 1
