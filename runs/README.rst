@@ -509,7 +509,7 @@ included.
    * - release-4
      - 8c698e9, 48ac21c
      - both, clean checkout
-     - make signoff with --release; partition SIGNOFF PASS (29 passed); top 30 passed, record failed on its power figure (recorded without the partitions); every project check passed
+     - make signoff with --release; partition SIGNOFF PASS (29 passed); top 30 passed, record failed on its power figure (recorded without the partitions); every project check passed; top again at 48ac21c on the same build: SIGNOFF PASS (31 passed)
      - 0.00 (latch inputs borrow)
      - 0.00
      - +0.082 partition, +0.079 top

@@ -82,13 +82,16 @@ recorded again in this run's own tree, with the partition's report in place
     figures: ... cell_area_um2=8.5561e+05 wire_length_um=3.5731e+06 power_mw=174.04 ... hold_slack_ns=0.0794 ...
 
 and the top's whole run at the release bars was started again in that tree at
-commit 48ac21c, on the same build, with ``-j 15``. When this record was
-written it had passed 27 checks (lock, design, size, placement, structure,
-antenna, grid, crossings, parasitics, equiv, electrical, corners, slack, rtl,
-exceptions, clocks, constrained, sdc, bench, macros, coverage, routing, power,
-gatesim, LVS, IR and DRC), and its mutant check, which took 7,799 s in the
-first run, was still running; levels, goals and record follow it. Its verdict
-is not part of this record.
+commit 48ac21c, on the same build, with ``-j 15``::
+
+    signoff run signoff/tonopah_mrb.toml --release -j 15
+    PASS  mutants      2 of 2 items passed, 5458 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tonopah_mrb: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top of release 2.0 is this layout. The run used the clean clone's build of
+8c698e9; commit 48ac21c changes only runs/signoff.csv, and no fresh clone of it
+was built.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ The picture is the routed top level (cell density, the layout of commit
 switch and counters at its centre, and the remap and topology tables at its two
 ends. `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: the partition of release 2.0 is released; the top passed every check of its release run but the figure record, whose power figure had been recorded without the partitions.** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The release run of commit 8c698e9 (runs/release-4) cloned it into an empty folder with `build/` empty and an empty HOME and ran `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`: the partition is SIGNOFF PASS at the release bars (29 passed), every project check passed (flat timing, clock trees, equivalence, scan shift, four-state, floorplan, netlist figures, counter unit), and the top passed 30 checks, DRC, LVS, gate-level simulation (24 of 24) and mutants (27 of 30, 18 of 20) among them, and failed only the record check: the recorded power counted the top's own cells (59.5 mW) where the whole run counts the block (174.0 mW). The figure was recorded again (commit 48ac21c), and the top's whole run at the release bars on that build, at that commit, had passed 27 checks with the mutant check still running when this was written (runs/release-4). Release 1.1 (commit b9a8971) remains the last release of the top. The clock trees of both levels were changed for the project's flat timing, which now passes (clk_core window 0.470 ns, rclk skew 0.457 ns; runs/closure-4).
+**Status: release 2.0 is signed off at both levels: the partition from a clean checkout of commit 8c698e9, the top on that checkout's build at commit 48ac21c (SIGNOFF PASS at the release bars, 31 passed).** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The release run of commit 8c698e9 (runs/release-4) cloned it into an empty folder with `build/` empty and an empty HOME and ran `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`: the partition is SIGNOFF PASS at the release bars (29 passed), every project check passed (flat timing, clock trees, equivalence, scan shift, four-state, floorplan, netlist figures, counter unit), and the top passed 30 checks, DRC, LVS, gate-level simulation (24 of 24) and mutants (27 of 30, 18 of 20) among them, and failed only the record check: the recorded power counted the top's own cells (59.5 mW) where the whole run counts the block (174.0 mW). The figure was recorded again (commit 48ac21c), and the top's whole run at the release bars on that same build, at that commit, is SIGNOFF PASS with 31 checks passed, the record check among them (runs/release-4). No fresh clone of 48ac21c was built; its layout inputs are those of 8c698e9. The clock trees of both levels were changed for the project's flat timing, which now passes (clk_core window 0.470 ns, rclk skew 0.457 ns; runs/closure-4).
 
 ## Targets and measured results
 
@@ -153,8 +153,9 @@ integration notes; scan shift and four-state simulations of the final
 netlists; the stop-restart and workload figures on the final netlists; the
 counter unit check; equivalence of each final netlist with the RTL; the
 hand-off views. The die is 6.962 mm2, within the chip's 7.0 mm2
-(runs/outline-2). The partition of release 2.0 is signed off at the release
-bars from a clean checkout of commit 8c698e9 (runs/release-4). The top's
+(runs/outline-2). Release 2.0 is signed off at the release bars: the partition
+from a clean checkout of commit 8c698e9, the top on that checkout's build at
+commit 48ac21c (runs/release-4). The top's
 functional-mode setup on the `scan_in` wires is closed by the engineering
 change stage's setup sizing (runs/closure-3). Flat timing and the clock tree
 targets are met on the release layouts: late clock gates on the ringlet clock
@@ -162,14 +163,9 @@ move up their tree, and `clk_core` enters each partition through one delay cell
 (runs/closure-4).
 
 Open, with the reasons:
-- The top is not signed off. In the release run of commit 8c698e9 it passed
-  30 checks at the release bars and failed the record check on its power
-  figure alone, which had been recorded in a run that did not see the
-  partition's report (runs/release-4). The figure is recorded again in commit
-  48ac21c; the top's whole run at the release bars on the release run's build,
-  at that commit, had passed 27 checks (all but mutants and the levels, goals
-  and record checks that follow it) with the mutant check still running when
-  this was written. No clean-clone run of 48ac21c was made.
+- The top's SIGNOFF PASS comes from a second whole run on the release run's
+  build, at commit 48ac21c, which changes only the recorded power figure; no
+  fresh clone of 48ac21c was built (runs/release-4).
 - The kit's density deck fails on the release 2.0 GDS files, since the
   layouts hold no fill: the global minimums of Metal1 to TopMetal2 at both
   levels, and Activ and 30, 2, 21 and 34 windows of Metal2 to Metal5 at the top
@@ -207,9 +203,8 @@ Open, with the reasons:
   42 items).
 
 `tb/pending` lists every sign-off item that is open, with its figure. It is
-empty: on the layouts of commit 308f6d9 no sign-off check of either level is
-known to fail with the figures of commit 48ac21c; the top's record check failed
-with the earlier power figure (runs/release-4).
+empty: both levels are SIGNOFF PASS at the release bars on the layouts of
+commit 308f6d9 (runs/release-4).
 
 ## RTL freeze
 
