@@ -169,4 +169,5 @@ extra_rules = false
 [[extra_bench]]
 top = "ringlet_port_tb"
 files = ["model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/ringlet_port_tb.sv"]
-plusargs = ["+test=rx_fill", "+test=egress_rollback", "+test=lane_share", "+test=reset_cut", "+test=scan_capture"]
+plusargs = ["+test=rx_fill", "+test=egress_rollback", "+test=lane_share", "+test=reset_cut", "+test=scan_capture",
+            "+test=shaper_zero_rate", "+test=refused_rate"]

@@ -28,6 +28,18 @@ module ringlet_port_tb;
   // memory. Lanes that take turns there give 3, and a lane left out waits for a whole frame.
   localparam int LANE_HOLD_WORDS = 16;
 
+  // Port register words
+  localparam bit [9:0] PORT_STATUS = 10'h000;
+  localparam bit [9:0] SHAPER_BURST = 10'h001;
+
+  // Cycles that the transmit side may spend on a frame apart from its words, such as a lane's
+  // reservation of its region. A refused frame gets none, because egr_full never rises for it.
+  localparam int FRAME_START_CYCLES = 3;
+
+  // Cycles after a lane's last word in which egr_full is still watched, which covers the
+  // partition's input register, the lane buffer and the flag's own register
+  localparam int LANE_TAIL_CYCLES = 8;
+
   // Cycles of capture in which a port stopped before it has no datapath clock: the returned
   // clock's first change needs the two-flop synchronizer and the detector, and the gate opens
   // a cycle after the third change
@@ -209,6 +221,10 @@ module ringlet_port_tb;
   mrb_frame   tx_current;
   bit         tx_busy = 0;
   int         tx_events = 0;
+  int         tx_class_events [4];
+  bit         shaper_holds = 0;
+  bit         refusals_expected = 0;
+  int         refusals = 0;
 
   // Errors and progress
 
@@ -306,10 +322,18 @@ module ringlet_port_tb;
           fail($sformatf("evt_rx class %0d LEN %0d, expected class %0d LEN %0d", evt_rx_class, evt_rx_len,
                          expected_class, frame.length()));
       end
-      if (evt_drop !== 4'b0000)
+      if (evt_drop === 4'b1000 && refusals_expected)
+        refusals++;
+      else if (evt_drop !== 4'b0000)
         fail($sformatf("evt_drop %b", evt_drop));
-      if (evt_tx_valid === 1'b1)
+      if (evt_tx_valid === 1'b1) begin
         tx_events++;
+        if (!$isunknown(evt_tx_class))
+          tx_class_events[evt_tx_class]++;
+        if (shaper_holds && evt_tx_class[1] !== 1'b0)
+          fail($sformatf("class %0d frame of LEN %0d started toward the MAC while the shaper must hold",
+                         evt_tx_class, evt_tx_len));
+      end
       if (port_up_seen && port_up !== 1'b1)
         port_falls++;
     end
@@ -613,6 +637,114 @@ module ringlet_port_tb;
     tx_frames.delete();
   endtask
 
+  // Wait for the expected frames at mac_tx, then a while for any other, and match them in any order
+  task automatic check_tx_any(mrb_frame expected[$], string what);
+    int cycles;
+    bit found;
+    cycles = 0;
+    while (tx_frames.size() < expected.size() && cycles < 1000) begin
+      @(posedge rclk);
+      cycles++;
+    end
+    repeat (100)
+      @(posedge rclk);
+    foreach (tx_frames[i]) begin
+      found = 0;
+      foreach (expected[j]) begin
+        if (tx_frames[i].same_as(expected[j])) begin
+          expected.delete(j);
+          found = 1;
+          break;
+        end
+      end
+      if (!found)
+        fail($sformatf("%s: mac_tx frame %0d is %s, not one expected", what, i, tx_describe(tx_frames[i])));
+    end
+    foreach (expected[j])
+      fail($sformatf("%s: no frame at mac_tx for %s", what, expected[j].describe()));
+    tx_frames.delete();
+  endtask
+
+  // One request on the configuration bus, answered within 8 cycles. Drive the request 1 ns after
+  // an edge and sample the answer 1 ns after each edge. Driven at the edge itself, the request
+  // reached the partition's ungated registers at that edge in Verilator but its clock-gated
+  // address register only at the next, so the answer came from the previous address.
+  task automatic config_access(bit write, bit [9:0] address, bit [31:0] data, output bit [31:0] read_data);
+    int cycles;
+    @(posedge clk_core);
+    #1.0;
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    @(posedge clk_core);
+    #1.0;
+    cfg_valid = 1'b0;
+    cycles = 0;
+    while (cfg_ack !== 1'b1 && cycles < 8) begin
+      @(posedge clk_core);
+      #1.0;
+      cycles++;
+    end
+    read_data = cfg_rdata;
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("no cfg_ack within 8 cycles for word %03h", address));
+  endtask
+
+  // Follow the queued words of one lane on the wires. The bench sends a word in every cycle that
+  // the lane rule allows, so each cycle of egr_full costs a cycle. egr_full is counted from the
+  // first word until LANE_TAIL_CYCLES after the last, and both counts may exceed the words by at
+  // most the allowance.
+  task automatic follow_lane(int lane, int words, int allowance, string what);
+    int     seen;
+    int     idle;
+    int     tail;
+    int     span;
+    int     full_cycles;
+    longint first_cycle;
+
+    seen = 0;
+    idle = 0;
+    tail = 0;
+    span = 0;
+    full_cycles = 0;
+    first_cycle = 0;
+
+    // Sample each cycle just after its edge, starting with the current one, whose word the
+    // sender may have launched already
+    while (seen < words || tail < LANE_TAIL_CYCLES) begin
+      #1.0;
+      if (egr_valid === 1'b1 && egr_lane === lane[0]) begin
+        seen++;
+        idle = 0;
+        if (seen == 1)
+          first_cycle = core_cycles;
+        if (seen == words)
+          span = core_cycles - first_cycle + 1;
+      end else if (seen < words) begin
+        idle++;
+        if (idle > 1000) begin
+          fail($sformatf("%s: lane %0d sent %0d of %0d words, then none for 1000 cycles", what, lane, seen,
+                         words));
+          return;
+        end
+      end
+      if (seen > 0 && egr_full[lane] !== 1'b0)
+        full_cycles++;
+      if (seen == words)
+        tail++;
+      @(posedge clk_core);
+    end
+    progress($sformatf("%s: %0d words in %0d cycles, egr_full[%0d] high in %0d cycles", what, words, span, lane,
+                       full_cycles));
+    if (full_cycles > allowance)
+      fail($sformatf("%s: egr_full[%0d] high in %0d cycles, at most %0d expected", what, lane, full_cycles,
+                     allowance));
+    if (span > words + allowance)
+      fail($sformatf("%s: %0d words took %0d cycles, at most %0d expected", what, words, span,
+                     words + allowance));
+  endtask
+
   task automatic wait_port_up();
     wait_rclk_until(mac_up, 400, "port_up did not rise");
     if (mac_up)
@@ -863,6 +995,162 @@ module ringlet_port_tb;
     check_tx(expected, "after scan mode");
   endtask
 
+  // Run shaper_zero_rate
+
+  // The MAC's fair rate is 0 from reset, with S full at the reset burst. Two frames of each class
+  // come in random order on both lanes. Class A and B committed frames leave, and B-excess and C
+  // frames wait until the rate is raised.
+  task automatic test_shaper_zero_rate();
+    bench_random random;
+    mrb_frame    frames [8];
+    mrb_frame    passed[$];
+    mrb_frame    held[$];
+    int          classes [8];
+    int          pick;
+    int          swap;
+    int          lane;
+    bit [31:0]   status;
+
+    mac_fair_rate = 16'h0000;
+    wait_port_up();
+    if (!mac_up)
+      return;
+    shaper_holds = 1;
+    repeat (40)
+      @(posedge clk_core);
+    config_access(1'b0, PORT_STATUS, 32'h0, status);
+    progress($sformatf("PORT_STATUS %08h", status));
+    if (status[31:16] !== 16'h0000 || status[0] !== 1'b1)
+      fail($sformatf("PORT_STATUS %08h, expected fair rate 0000 and port_up", status));
+
+    // shuffle the classes, and draw the lengths
+    random = new(64'd5);
+    classes = '{0, 0, 1, 1, 2, 2, 3, 3};
+    for (int i = 7; i > 0; i--) begin
+      pick = random.range(0, i);
+      swap = classes[i];
+      classes[i] = classes[pick];
+      classes[pick] = swap;
+    end
+    for (int i = 0; i < 8; i++) begin
+      lane = i % 2;
+      frames[i] = build_frame(48'h025E_0005_0010 + i, 48'h025F_0000_0005, 7, 1'b0, 1'b0, 16'h0, 1,
+                              random.range(24, 200), 200 + i);
+      progress($sformatf("frame %0d: lane %0d, class %0d, LEN %0d", i, lane, classes[i], frames[i].length()));
+      queue_egress(lane, frames[i], classes[i], 70 + i, lane[0], 1'b0, -1);
+      if (classes[i] < 2)
+        passed.push_back(frames[i].rewritten(70 + i, lane[0], 1'b0));
+      else
+        held.push_back(frames[i].rewritten(70 + i, lane[0], 1'b0));
+    end
+
+    // expect class A and B committed only, and give the others time to show
+    check_tx_any(passed, "fair rate 0");
+    repeat (256)
+      @(posedge clk_core);
+    progress($sformatf("%0d frames started at fair rate 0: class A %0d, B committed %0d, B excess %0d, C %0d",
+                       tx_events, tx_class_events[0], tx_class_events[1], tx_class_events[2],
+                       tx_class_events[3]));
+    if (tx_class_events[2] + tx_class_events[3] != 0)
+      fail($sformatf("%0d B-excess and C frames started toward the MAC at a fair rate of 0",
+                     tx_class_events[2] + tx_class_events[3]));
+
+    // raise the fair rate, which the shaper sees within 16 cycles, and release the held frames
+    shaper_holds = 0;
+    @(posedge rclk);
+    mac_fair_rate <= 16'h0100;
+    repeat (16)
+      @(posedge clk_core);
+    config_access(1'b0, PORT_STATUS, 32'h0, status);
+    progress($sformatf("fair rate 0100 at the MAC, PORT_STATUS %08h", status));
+    if (status[31:16] !== 16'h0100)
+      fail($sformatf("PORT_STATUS %08h 16 cycles after the fair rate changed to 0100", status));
+    check_tx_any(held, "fair rate 0100");
+  endtask
+
+  // Run refused_rate
+
+  // At a fair rate of 1 a long class C frame takes S far below 0, and four short B-excess frames
+  // then take the queue's descriptors. A long B-excess frame is refused, and its words must be
+  // taken at one per cycle without egr_full. Ordinary frames then stream on the other lane.
+  task automatic test_refused_rate();
+    mrb_frame  expected[$];
+    mrb_frame  long_frame;
+    mrb_frame  short_frame;
+    mrb_frame  refused;
+    mrb_frame  ordinary [2];
+    bit [31:0] value;
+    int        cycles;
+
+    mac_fair_rate = 16'h0001;
+    wait_port_up();
+    if (!mac_up)
+      return;
+
+    // cut the burst to 24 bytes
+    config_access(1'b1, SHAPER_BURST, 32'd24, value);
+    config_access(1'b0, SHAPER_BURST, 32'h0, value);
+    if (value[15:0] !== 16'd24)
+      fail($sformatf("SHAPER_BURST reads %08h after a write of 24", value));
+    repeat (40)
+      @(posedge clk_core);
+    config_access(1'b0, PORT_STATUS, 32'h0, value);
+    progress($sformatf("SHAPER_BURST 24, PORT_STATUS %08h", value));
+    if (value[31:16] !== 16'h0001)
+      fail($sformatf("PORT_STATUS %08h, expected fair rate 0001", value));
+
+    // start a long class C frame while S is above 0
+    long_frame = build_frame(48'h025E_0006_0010, 48'h025F_0000_0006, 7, 1'b0, 1'b0, 16'h0, 1, 1600, 300);
+    queue_egress(0, long_frame, 3, 80, 1'b0, 1'b0, -1);
+    expected.push_back(long_frame.rewritten(80, 1'b0, 1'b0));
+    cycles = 0;
+    while (tx_class_events[3] == 0 && cycles < 1000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (tx_class_events[3] == 0) begin
+      fail("class C frame of LEN 1600 did not start with S above 0");
+      return;
+    end
+    shaper_holds = 1;
+    progress("class C frame of LEN 1600 started, S now far below 0");
+
+    // fill the B-excess descriptors
+    for (int i = 0; i < 4; i++) begin
+      short_frame = build_frame(48'h025E_0006_0011 + i, 48'h025F_0000_0006, 7, 1'b0, 1'b0, 16'h0, 1, 48,
+                                301 + i);
+      queue_egress(0, short_frame, 2, 81 + i, 1'b0, 1'b0, -1);
+    end
+    wait (lane0_words.size() == 0);
+    repeat (16)
+      @(posedge clk_core);
+    progress("four B-excess frames of LEN 48 queued");
+
+    // refuse a long B-excess frame
+    refusals = 0;
+    refusals_expected = 1;
+    refused = build_frame(48'h025E_0006_0015, 48'h025F_0000_0006, 7, 1'b0, 1'b0, 16'h0, 1, 1600, 305);
+    queue_egress(0, refused, 2, 85, 1'b0, 1'b0, -1);
+    follow_lane(0, 200, 0, "refused B-excess frame");
+    repeat (8)
+      @(posedge clk_core);
+    refusals_expected = 0;
+    progress($sformatf("%0d evt_drop bit 3 pulses", refusals));
+    if (refusals != 1)
+      fail($sformatf("%0d evt_drop bit 3 pulses for the refused frame, expected 1", refusals));
+
+    // stream into the empty A and B-committed queues on lane 1 alone, whose memories nothing reads
+    // meanwhile
+    ordinary[0] = build_frame(48'h025E_0006_0016, 48'h025F_0000_0006, 7, 1'b0, 1'b0, 16'h0, 1, 1600, 306);
+    ordinary[1] = build_frame(48'h025E_0006_0017, 48'h025F_0000_0006, 7, 1'b0, 1'b0, 16'h0, 1, 800, 307);
+    queue_egress(1, ordinary[0], 0, 86, 1'b1, 1'b0, -1);
+    queue_egress(1, ordinary[1], 1, 87, 1'b1, 1'b0, -1);
+    follow_lane(1, 300, 2 * FRAME_START_CYCLES, "class A and B-committed stream");
+    expected.push_back(ordinary[0].rewritten(86, 1'b1, 1'b0));
+    expected.push_back(ordinary[1].rewritten(87, 1'b1, 1'b0));
+    check_tx(expected, "refused rate");
+  endtask
+
   // Main
 
   initial begin
@@ -922,6 +1210,8 @@ module ringlet_port_tb;
       "lane_share": test_lane_share();
       "reset_cut": test_reset_cut();
       "scan_capture": test_scan_capture();
+      "shaper_zero_rate": test_shaper_zero_rate();
+      "refused_rate": test_refused_rate();
       default:   fail($sformatf("no run named %s", test_name));
     endcase
 
@@ -931,6 +1221,7 @@ module ringlet_port_tb;
     end else begin
       progress($sformatf("done with %0d errors", errors));
       $display("BENCH FAIL");
+      $fatal(1, "%s: %0d errors", test_name, errors);
     end
     $finish;
   end
@@ -942,7 +1233,7 @@ module ringlet_port_tb;
     #(watchdog_us * 1000.0);
     $display("[%t] %s: watchdog expired", $realtime, test_name);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "%s: watchdog expired", test_name);
   end
 
 endmodule
