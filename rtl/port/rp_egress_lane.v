@@ -97,6 +97,7 @@ module rp_egress_lane #(
     wire                  ring_labelled;
     wire                  refill;
     wire                  bypass;
+    wire                  ring_write;
     wire                  ring_push;
     wire                  ring_pop;
     wire [63:0]           head_data;
@@ -208,12 +209,15 @@ module rp_egress_lane #(
     assign done_index   = index;
     assign done_aborted = cut || abort_word || discard || (words_left != 8'd1);
 
-    // Refill the oldest word from the ring, or straight from the input while both are empty.
-    // The ring write does not wait for this cycle's pop, to keep the write path short.
+    // Refill the oldest word from the ring, or straight from the input when the ring is empty.
+    // The ring write enable does not wait for this cycle's pop, to keep the write path short. A
+    // word that the head takes at a pop is then also written to the free slot at the write
+    // pointer, which does not advance, so the next word overwrites it.
     assign refill        = !head_valid || pop;
-    assign bypass        = !head_valid && (stored == 3'd0);
+    assign bypass        = refill && (stored == 3'd0);
+    assign ring_write    = push && !(!head_valid && (stored == 3'd0));
     assign ring_push     = push && !bypass;
-    assign ring_pop      = refill && !bypass && (stored != 3'd0);
+    assign ring_pop      = refill && (stored != 3'd0);
     assign ring_labelled = ring_word[2] && !ring_word[0];
 
     // Select the oldest ring word, the pointer never passing 4
@@ -237,7 +241,7 @@ module rp_egress_lane #(
         .clk           (clk),
         .rst_n         (rst_n),
         .test_enable   (scan_en),
-        .write_enable  (ring_push),
+        .write_enable  (ring_write),
         .write_address (write_pointer),
         .write_data    (push_word),
         .words         (ring_words)
@@ -252,7 +256,7 @@ module rp_egress_lane #(
     endgenerate
 
     always @(posedge clk) begin
-        if (ring_push && push_labelled) begin
+        if (ring_write && push_labelled) begin
             labels[label_write] <= push_label;
         end
     end

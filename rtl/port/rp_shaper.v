@@ -31,7 +31,7 @@ module rp_shaper (
 
     // Find the cap from its own sum, so that no compare waits for the refill
     assign excess  = bucket + {10'd0, fair_rate} - ceiling - 26'sd1 - debit;
-    assign open    = primed && !pending && !bucket[25] && (bucket != 26'sd0);
+    assign open    = primed && !pending && !bucket[25] && (bucket != 26'sd0) && (fair_rate != 16'd0);
 
     // Report the queues as held while the bucket has no credit or the fair rate is zero
     assign holding = !primed || bucket[25] || (bucket == 26'sd0) || (fair_rate == 16'd0);
