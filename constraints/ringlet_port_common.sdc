@@ -19,8 +19,9 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
 set_load 0.020 [all_outputs]
 
 # Bound the asynchronous reset inputs to their synchronizers
-# core_rst_n and rrst_n assert asynchronously and release through reset_sync, so only their spread across the
-# partition matters. One core period keeps every synchronizer inside the same cycle of an assertion.
+# core_rst_n and rrst_n assert asynchronously and release through reset_sync, and rrst_n also passes
+# reset_edge_sync on rclk, so only their spread across the partition matters. One core period keeps every
+# synchronizer inside the same cycle of an assertion.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n rrst_n}]
 # Leave the release to the reset synchronizers
 set_false_path -hold -from [get_ports {core_rst_n rrst_n}]

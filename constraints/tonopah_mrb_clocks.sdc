@@ -72,7 +72,7 @@ set_max_delay 8.0 -ignore_clock_latency -from $request_words -to [get_clocks clk
 set_false_path -hold -from $request_words -to [get_clocks clk_core]
 
 # AHB read data
-# bus_rdata is set with the acknowledge toggle and held until the next request, which the fabric side takes two
+# bus_rdata is set with the acknowledge toggle and held until the next request, which the fabric side takes three
 # fabric cycles later at the earliest. One core period bounds it.
 set response_words [get_pins {u_register_block.bus_rdata*/CLK}]
 set_max_delay 8.0 -ignore_clock_latency -from $response_words -to [get_clocks hclk]

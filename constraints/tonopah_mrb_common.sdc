@@ -19,10 +19,12 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
 set_load 0.020 [all_outputs]
 
 # Bound the asynchronous reset inputs to the top's own synchronizers
-# Each reset asserts asynchronously and releases through reset_sync, so only its spread matters. One core period
-# keeps every synchronizer of a domain inside the same cycle of an assertion.
+# The core side's synchronizers assert at once and release through reset_sync, and the AHB side's take both edges
+# on hclk through reset_edge_sync, so only the spread matters. One core period keeps every synchronizer of a domain
+# inside the same cycle of an assertion, and keeps the AHB side's view of core_rst_n within one hclk cycle of the
+# core side's acknowledge toggle, which the AHB slave relies on.
 set top_reset_pins [get_pins {u_west_reset.sync_stage*/RESET_B u_centre_reset.sync_stage*/RESET_B
-    u_counter_reset.sync_stage*/RESET_B u_fabric_reset.sync_stage*/RESET_B u_fabric_core_reset.sync_stage*/RESET_B}]
+    u_counter_reset.sync_stage*/RESET_B u_fabric_reset.sync_stage1*/D u_fabric_core_reset.sync_stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to $top_reset_pins
 # Leave the release to the reset synchronizers
 set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $top_reset_pins

@@ -4,6 +4,7 @@
     "rtl/common/bit_sync.v",
     "rtl/common/bus_sync.v",
     "rtl/common/reset_sync.v",
+    "rtl/common/reset_edge_sync.v",
     "rtl/common/clock_gate.v",
     "rtl/common/latch_file.v",
     "rtl/common/clock_mux.v",

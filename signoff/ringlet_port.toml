@@ -108,9 +108,17 @@ reason = "frame status bits, read only once the Gray write pointer that covers t
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rrst_n"]
+from = ["core_rst_n"]
+to = ["u_core_reset.*"]
 modes = ["func"]
-reason = "asserted asynchronously and released through each domain's reset synchronizer"
+reason = "enters the core side's reset synchronizer alone, which asserts at once and releases on a clk_core edge; the ringlet side sees the core reset only through the controller's request, which crosses on an rclk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n"]
+to = ["u_toggle_reset.*", "u_mac_reset.*"]
+modes = ["func"]
+reason = "clears the stop detector's toggle and the MAC-facing registers at once through u_toggle_reset, and only the pins and a synchronizer read them; the rest of the ringlet side takes rrst_n through the two-flop u_mac_reset, so its assertion too arrives just after an rclk edge"
 
 
 # Inputs that the design reads in part or not at all

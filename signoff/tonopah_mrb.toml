@@ -85,17 +85,24 @@ reason = "read data held from the acknowledge toggle until the next request"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn"]
-to = ["u_west_reset.*", "u_centre_reset.*", "u_counter_reset.*", "u_fabric_reset.*", "u_fabric_core_reset.*"]
+from = ["core_rst_n"]
+to = ["u_west_reset.*", "u_centre_reset.*", "u_counter_reset.*", "u_fabric_core_reset.*"]
 modes = ["func"]
-reason = "asserted asynchronously and released through each domain's reset synchronizer"
+reason = "asserts the core side's synchronizers at once and releases on a clk_core edge; the AHB side takes it through the two-flop u_fabric_core_reset, so that it asserts there too just after an hclk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.*"]
+modes = ["func"]
+reason = "taken through the two-flop u_fabric_reset, so that the AHB state machine, which the request registers sample, enters and leaves reset on hclk edges"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb_slave.state", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.core_wait", "u_ahb_slave.phase_in_reset"]
+to = ["u_ahb_slave.hreadyout", "u_ahb_slave.hresp"]
 modes = ["func"]
-reason = "hresetn clears the AHB state machine at once; at the first edge after its release every input of these registers equals its reset value, because the master leaves reset on the same hresetn and can drive a transfer no sooner than that edge"
+reason = "hresetn drives HREADYOUT high and HRESP OKAY at once, and no register samples them; at the first edge after its release both inputs equal their reset values, because the master leaves reset on the same hresetn and can drive a transfer no sooner than that edge"
 
 [[crossing]]
 scheme = "other"

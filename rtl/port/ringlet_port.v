@@ -122,6 +122,7 @@ module ringlet_port #(
     // crosses by the controller alone, and the rest of the ringlet side by both
     wire rclk_run;
     wire ringlet_run;
+    wire mac_reset_n;
     wire toggle_reset_n;
     wire crossing_reset_n;
     wire ringlet_reset_n;
@@ -131,6 +132,16 @@ module ringlet_port #(
         .arst_n    (rrst_n),
         .scan_mode (scan_mode),
         .rst_n     (toggle_reset_n)
+    );
+
+    // Take rrst_n on rclk edges for the rest of the ringlet side. It then asserts just after an
+    // edge, so the FIFO write sides, the drop counts and the tx FIFO read side, which only the
+    // controller resets, never see the header check or MAC transmit change between edges.
+    reset_edge_sync u_mac_reset (
+        .clk       (rclk_muxed),
+        .arst_n    (rrst_n),
+        .scan_mode (scan_mode),
+        .rst_n     (mac_reset_n)
     );
 
     // Take the controller's request on an rclk edge, so that the MAC outputs, which it clears
@@ -152,7 +163,7 @@ module ringlet_port #(
 
     reset_sync u_ringlet_reset (
         .clk       (rclk_muxed),
-        .arst_n    (rrst_n & ringlet_run),
+        .arst_n    (mac_reset_n & ringlet_run),
         .scan_mode (scan_mode),
         .rst_n     (ringlet_reset_n)
     );

@@ -48,6 +48,7 @@ module rp_mac_tx (
     reg [8:0]  next_words;
 
     reg        sending;
+    reg        sent;
 
     wire        push;
     wire        push_first;
@@ -182,7 +183,7 @@ module rp_mac_tx (
     assign available  = {6'd0, count} + {1'd0, txf_read_count};
     assign enough     = (available >= START_WORDS) || (available >= {1'b0, next_words});
     assign send       = sending ? head_valid : (head_valid && head_first && next_known && enough);
-    assign advance    = !mac_tx_valid || mac_tx_ready;
+    assign advance    = !sent || mac_tx_ready;
     assign pop        = advance && send;
 
     always @(posedge rclk or negedge rst_n) begin
@@ -214,6 +215,16 @@ module rp_mac_tx (
                 sending      <= !head_last;
             end
             count <= count + {3'd0, push} - {3'd0, pop};
+        end
+    end
+
+    // Track the word on the MAC pins by a copy of the valid flag that follows the ringlet reset
+    // alone, because the pins also clear at once for rrst_n
+    always @(posedge rclk or negedge rst_n) begin
+        if (!rst_n) begin
+            sent <= 1'b0;
+        end else if (advance) begin
+            sent <= send;
         end
     end
 

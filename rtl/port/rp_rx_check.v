@@ -37,6 +37,7 @@ module rp_rx_check (
     reg  [33:0] skid_entry0;
     reg  [33:0] skid_entry1;
     reg  [1:0]  skid_count;
+    reg         ready;
     wire        skid_load;
     wire        skid_take;
     wire [1:0]  skid_count_next;
@@ -46,7 +47,7 @@ module rp_rx_check (
     wire        word_eof;
     wire        word_present;
 
-    assign skid_load = mac_rx_valid & mac_rx_ready;
+    assign skid_load = mac_rx_valid & ready;
     assign word_present = (skid_count != 2'd0);
     assign word_data = skid_entry0[31:0];
     assign word_sof  = skid_entry0[32];
@@ -231,17 +232,33 @@ module rp_rx_check (
     assign skid_take = take;
 
     // Update frame state
+    reg crc_drop_seen;
+    reg length_drop_seen;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= STATE_IDLE;
-            word_index      <= 9'd0;
+            state            <= STATE_IDLE;
+            word_index       <= 9'd0;
+            crc_drop_seen    <= 1'b0;
+            length_drop_seen <= 1'b0;
+        end else begin
+            state            <= state_next;
+            word_index       <= word_index_next;
+            crc_drop_seen    <= crc_drop_next;
+            length_drop_seen <= length_drop_next;
+        end
+    end
+
+    // Pass each drop on one edge late. rrst_n reaches this logic two edges after it falls, so a
+    // drop decided in the cycle before it fell is still cleared here, as an rrst_n that cuts the
+    // header should.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             header_crc_drop <= 1'b0;
             length_drop     <= 1'b0;
         end else begin
-            state           <= state_next;
-            word_index      <= word_index_next;
-            header_crc_drop <= crc_drop_next;
-            length_drop     <= length_drop_next;
+            header_crc_drop <= crc_drop_seen;
+            length_drop     <= length_drop_seen;
         end
     end
 
@@ -283,13 +300,22 @@ module rp_rx_check (
         end
     end
 
-    // Clear ready on an rclk edge while the ringlet reset holds the logic behind it, and at once
-    // only for rrst_n, which the MAC shares
+    // Clear ready on an rclk edge while the ringlet reset holds the logic behind it. The pin
+    // also clears at once for rrst_n, which the MAC shares, and the logic here takes words by
+    // its own copy, which follows the ringlet reset alone.
     always @(posedge clk or negedge mac_rst_n) begin
         if (!mac_rst_n) begin
             mac_rx_ready <= 1'b0;
         end else begin
             mac_rx_ready <= rst_n && (skid_count_next != 2'd2) && (state_next != STATE_PAD);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= (skid_count_next != 2'd2) && (state_next != STATE_PAD);
         end
     end
 
@@ -344,14 +370,34 @@ module rp_rx_check (
     // Write committed words to the rx FIFO, and the status with each last word
     wire [33:0] head_entry;
     wire        head_last;
+    wire        status_free;
+    reg  [1:0]  status_stage_valid;
+    reg  [1:0]  status_stage_bad;
 
     assign head_entry = queue_entry[queue_head[2:0]];
     assign head_last = head_entry[32];
-    assign queue_pop = (queue_head != queue_commit) && fifo_write_ready && (!head_last || status_ready);
+    assign status_free = status_ready && (status_stage_valid == 2'd0);
+    assign queue_pop = (queue_head != queue_commit) && fifo_write_ready && (!head_last || status_free);
 
     assign fifo_write_valid = queue_pop;
     assign fifo_write_data  = head_entry[31:0];
-    assign status_write     = queue_pop & head_last;
-    assign status_bad       = head_entry[33];
+
+    // Hold each frame status for two edges before it is written. rrst_n reaches this logic two
+    // edges after it falls, so a frame whose last word leaves in the cycle before it fell is
+    // still cut off here, and its words wait in the FIFO without a status until the stop
+    // clears them. One status at a time is in flight, and the FIFO had room for it when its
+    // word left, since only this side fills it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_stage_valid <= 2'd0;
+            status_stage_bad   <= 2'd0;
+        end else begin
+            status_stage_valid <= {status_stage_valid[0], queue_pop & head_last};
+            status_stage_bad   <= {status_stage_bad[0], head_entry[33]};
+        end
+    end
+
+    assign status_write = status_stage_valid[1];
+    assign status_bad   = status_stage_bad[1];
 
 endmodule

@@ -37,6 +37,11 @@ module ahb_slave (
     localparam CORE_WAIT_LIMIT = 2'd3;
 
     reg  [1:0]  state;
+    reg  [1:0]  state_next;
+    reg         hreadyout_next;
+    reg         hresp_next;
+    reg  [1:0]  core_wait_next;
+    reg         phase_in_reset_next;
     reg  [15:2] phase_address;
     reg         phase_write;
     reg         phase_size_error;
@@ -44,6 +49,7 @@ module ahb_slave (
     reg  [1:0]  core_wait;
     reg         core_ready;
     wire        acknowledge_sync;
+    reg         acknowledge_seen;
     wire        handshake_idle;
     wire        accept;
     wire        launch;
@@ -56,92 +62,114 @@ module ahb_slave (
         .q     (acknowledge_sync)
     );
 
-    // Track the core reset as seen on this clock
+    // Track the core reset as seen on this clock, and take the acknowledge one edge after its
+    // synchronizer. A core reset clears the acknowledge toggle, which can look like the end of an
+    // access. Both pass two-flop synchronizers from the same pin, and the extra edge makes
+    // core_ready fall first, so such an access ends with ERROR.
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            core_ready <= 1'b0;
+            core_ready       <= 1'b0;
+            acknowledge_seen <= 1'b0;
         end else begin
-            core_ready <= 1'b1;
+            core_ready       <= 1'b1;
+            acknowledge_seen <= acknowledge_sync;
         end
     end
 
-    assign handshake_idle = (acknowledge_sync == request);
+    assign handshake_idle = (acknowledge_seen == request);
     assign accept         = hsel & hready & htrans[1];
     assign launch         = rst_n && state == STATE_DATA && !phase_size_error && core_ready && handshake_idle;
 
-    // Clear the state machine at once with hresetn, so that no state left from power-up holds
-    // HREADYOUT low in reset or starts an access afterwards. The release needs no synchronizer:
-    // the master leaves reset with the same hresetn and samples it on the same edges, so its first
-    // transfer can reach this slave no sooner than the second edge after the release, and at the
-    // first edge every input of these registers equals its reset value.
-    wire state_clear_n;
+    // Drive HREADYOUT high and HRESP OKAY at once with hresetn, so that no state left from
+    // power-up holds the bus in reset. No register here samples them. The release needs no
+    // synchronizer: the master leaves reset with the same hresetn and samples it on the same
+    // edges, so its first transfer can reach this slave no sooner than the second edge after the
+    // release, and at the first edge both inputs equal their reset values.
+    wire response_clear_n;
 
-    assign state_clear_n = arst_n | scan_mode;
+    assign response_clear_n = arst_n | scan_mode;
 
-    // Run the transfer state machine. Its synchronized reset is applied on the clock edge so that
-    // an address phase in the first cycle after hresetn rises, while the synchronizer still holds
-    // the reset, is captured and served once the reset is released.
-    always @(posedge clk or negedge state_clear_n) begin
-        if (!state_clear_n) begin
-            hreadyout      <= 1'b1;
-            hresp          <= 1'b0;
-            core_wait      <= 2'd0;
-            phase_in_reset <= 1'b0;
-            state          <= STATE_IDLE;
-        end else if (!rst_n) begin
+    always @(posedge clk or negedge response_clear_n) begin
+        if (!response_clear_n) begin
+            hreadyout <= 1'b1;
             hresp     <= 1'b0;
-            core_wait <= 2'd0;
+        end else begin
+            hreadyout <= hreadyout_next;
+            hresp     <= hresp_next;
+        end
+    end
+
+    // Run the transfer state machine on the synchronized reset, which asserts and releases on
+    // clock edges, so that the request registers, which follow the core reset, never see its
+    // state change between edges. An address phase in the first cycle after hresetn rises, while
+    // the synchronizer still holds the reset, is captured and served once the reset is released.
+    always @(*) begin
+        state_next          = state;
+        hreadyout_next      = hreadyout;
+        hresp_next          = hresp;
+        core_wait_next      = core_wait;
+        phase_in_reset_next = phase_in_reset;
+
+        if (!rst_n) begin
+            hresp_next     = 1'b0;
+            core_wait_next = 2'd0;
             if (accept) begin
-                phase_in_reset <= 1'b1;
-                hreadyout      <= 1'b0;
-                state          <= STATE_DATA;
+                phase_in_reset_next = 1'b1;
+                hreadyout_next      = 1'b0;
+                state_next          = STATE_DATA;
             end else if (state == STATE_DATA && phase_in_reset) begin
-                hreadyout <= 1'b0;
+                hreadyout_next = 1'b0;
             end else begin
-                phase_in_reset <= 1'b0;
-                hreadyout      <= 1'b1;
-                state          <= STATE_IDLE;
+                phase_in_reset_next = 1'b0;
+                hreadyout_next      = 1'b1;
+                state_next          = STATE_IDLE;
             end
         end else begin
             case (state)
                 STATE_IDLE: begin
-                    hreadyout <= 1'b1;
-                    hresp     <= 1'b0;
-                    core_wait <= 2'd0;
+                    hreadyout_next = 1'b1;
+                    hresp_next     = 1'b0;
+                    core_wait_next = 2'd0;
                     if (accept) begin
-                        phase_in_reset <= 1'b0;
-                        hreadyout      <= 1'b0;
-                        state          <= STATE_DATA;
+                        phase_in_reset_next = 1'b0;
+                        hreadyout_next      = 1'b0;
+                        state_next          = STATE_DATA;
                     end
                 end
 
                 STATE_DATA: begin
                     if (phase_size_error || (!core_ready && core_wait == CORE_WAIT_LIMIT)) begin
-                        hresp <= 1'b1;
-                        state <= STATE_ERROR;
+                        hresp_next = 1'b1;
+                        state_next = STATE_ERROR;
                     end else if (!core_ready) begin
-                        core_wait <= core_wait + 2'd1;
+                        core_wait_next = core_wait + 2'd1;
                     end else if (handshake_idle) begin
-                        state <= STATE_WAIT;
+                        state_next = STATE_WAIT;
                     end
                 end
 
                 STATE_WAIT: begin
                     if (!core_ready) begin
-                        hresp <= 1'b1;
-                        state <= STATE_ERROR;
+                        hresp_next = 1'b1;
+                        state_next = STATE_ERROR;
                     end else if (handshake_idle) begin
-                        hreadyout <= 1'b1;
-                        state     <= STATE_IDLE;
+                        hreadyout_next = 1'b1;
+                        state_next     = STATE_IDLE;
                     end
                 end
 
                 default: begin
-                    hreadyout <= 1'b1;
-                    state     <= STATE_IDLE;
+                    hreadyout_next = 1'b1;
+                    state_next     = STATE_IDLE;
                 end
             endcase
         end
+    end
+
+    always @(posedge clk) begin
+        state          <= state_next;
+        core_wait      <= core_wait_next;
+        phase_in_reset <= phase_in_reset_next;
     end
 
     // Capture the address phase and the read data

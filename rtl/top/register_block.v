@@ -134,6 +134,25 @@ module register_block (
         endcase
     end
 
+    // Hold the read data without a reset, so that a core reset never changes it while the AHB
+    // side may be capturing it. It loads with each acknowledge.
+    wire register_access;
+
+    assign register_access = !port_page &&
+                             !(top_page && write && word == WORD_REMAP_CMD && table_command) &&
+                             !(top_page && write && word == WORD_TOPO_CMD && table_command) &&
+                             !(top_page && write && word == WORD_CNT_CMD && count_command);
+
+    always @(posedge clk) begin
+        case (state)
+            STATE_DECODE:     if (register_access) bus_rdata <= (top_page && !write) ? read_value : 32'd0;
+            STATE_WAIT_PORT:  if (cfg_ack) bus_rdata <= write ? 32'd0 : cfg_rdata;
+            STATE_WAIT_TABLE: if (table_ack) bus_rdata <= 32'd0;
+            STATE_WAIT_COUNT: if (count_ack) bus_rdata <= 32'd0;
+            default:          ;
+        endcase
+    end
+
     // Run the access state machine
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -142,7 +161,6 @@ module register_block (
             write           <= 1'b0;
             wdata           <= 32'd0;
             bus_acknowledge <= 1'b0;
-            bus_rdata       <= 32'd0;
             flood_select    <= 2'd0;
             remap_index     <= 10'd0;
             remap_low       <= 32'd0;
@@ -209,7 +227,6 @@ module register_block (
                                 default:          ;
                             endcase
                         end
-                        bus_rdata       <= (top_page && !write) ? read_value : 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
                     end
@@ -217,7 +234,6 @@ module register_block (
 
                 STATE_WAIT_PORT: begin
                     if (cfg_ack) begin
-                        bus_rdata       <= write ? 32'd0 : cfg_rdata;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
                     end
@@ -232,7 +248,6 @@ module register_block (
                             remap_low  <= table_rdata[31:0];
                             remap_high <= table_rdata[63:32];
                         end
-                        bus_rdata       <= 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
                     end
@@ -241,7 +256,6 @@ module register_block (
                 STATE_WAIT_COUNT: begin
                     if (count_ack) begin
                         snapshot        <= count_value[39:0];
-                        bus_rdata       <= 32'd0;
                         bus_acknowledge <= ~bus_acknowledge;
                         state           <= STATE_IDLE;
                     end

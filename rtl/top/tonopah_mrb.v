@@ -230,7 +230,9 @@ module tonopah_mrb (
         .rst_n     (counter_rst_n)
     );
 
-    reset_sync u_fabric_reset (
+    // Take both resets of the AHB side on hclk edges, so that neither changes, between edges, what
+    // the registers of the other sample
+    reset_edge_sync u_fabric_reset (
         .clk       (fabric_clock),
         .arst_n    (hresetn),
         .scan_mode (scan_mode),
@@ -238,7 +240,7 @@ module tonopah_mrb (
     );
 
     // Core reset as seen by the AHB side, so that transfers end with ERROR while the core is in reset
-    reset_sync u_fabric_core_reset (
+    reset_edge_sync u_fabric_core_reset (
         .clk       (fabric_clock),
         .arst_n    (core_rst_n),
         .scan_mode (scan_mode),
