@@ -158,6 +158,18 @@ proc eco_location {sta_pin} {
     set unit [$block getDbUnitsPerMicron]
     set inst [$block findInst [get_full_name [get_cells -of_objects $sta_pin]]]
     lassign [$inst getLocation] x y
+
+    # Take a macro's pin where it lies, since the macro's origin can be hundreds of microns away
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm [get_property $sta_pin lib_pin_name]]
+        if {$iterm ne "NULL"} {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {$found} {
+                set x $pin_x
+                set y $pin_y
+            }
+        }
+    }
     return [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
 }
 
