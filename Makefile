@@ -74,9 +74,9 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # Outline of both levels from the synthesized area
 OUTLINE = $(BUILD)/flow/outline.mk
-# The partition starts at 66.5% and the top at 62%, the least that keeps the die within 7.0 mm2 with the
+# The partition starts at 66.7% and the top at 62%, the least that keeps the die within 7.0 mm2 with the
 # specification's 62 +- 5% at each level (Tonopah-MRB specification, Outline in use). A trial may give others.
-OUTLINE_OPTIONS ?= --utilization 66.5 --top-utilization 62
+OUTLINE_OPTIONS ?= --utilization 66.7 --top-utilization 62
 OUTLINE_COMMAND = $(PYTHON) flow/outline.py --port-netlist $(BUILD)/ringlet_port/synth/ringlet_port.v \
 	--top-netlist $(BUILD)/tonopah_mrb/synth/tonopah_mrb.v $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	$(OUTLINE_OPTIONS)
