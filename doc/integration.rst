@@ -144,11 +144,11 @@ block's state is unknown until a reset has acted.
    * - ``hresetn``
      - west edge
      - 100 ns
-     - the AHB side resets. An access already passed to the core side completes there.
+     - HREADYOUT goes high and HRESP to OKAY at once, and the rest of the AHB side resets on the second ``hclk`` edge. An access already passed to the core side completes there.
    * - ``rrstN_n``
      - over its partition, beside ``rclkN``
      - 200 ns
-     - port N goes through a stop and a restart. Other ports are untouched.
+     - port N's MAC outputs clear at once and the rest of its ringlet side on the second ``rclkN`` edge. Port N goes through a stop and a restart. Other ports are untouched.
 
 Each minimum comes from the slowest observer of that reset in another clock
 domain (Tonopah-MRB interface, Resets). A shorter ``rrstN_n`` pulse can leave
@@ -161,6 +161,17 @@ coming no sooner than the first ``hclk`` edge after ``hresetn`` rises.
 once, and every other change of those outputs comes on a rising edge of
 ``rclkN``. No interface of the block accepts a transfer while the logic behind
 it is in reset.
+
+``hresetn`` reaches the AHB state machine, and ``rrstN_n`` reaches port N's
+header check and MAC transmit, through two-flop synchronizers, so both act from
+the second edge of their clock after they fall. This keeps a reset from
+changing, between edges, what the registers of another reset sample. Until then
+the block goes on sampling the bus and the MAC as they stand. A write whose data
+phase ``hresetn`` cuts is therefore passed to the core side with the
+``ahb_hwdata`` that the bus carries at the end of that phase, so hold the
+master's write data through its reset, or assert ``hresetn`` with no write in
+progress. Likewise a MAC that clears its outputs at once on ``rrstN_n`` must not
+let them change within the input setup window of an ``rclkN`` edge.
 
 Port timing
 -----------

@@ -85,10 +85,11 @@ its header cannot be checked. A frame with a good HEC and LEN outside 24 to 1600
 is dropped whole and counted under length. Every other frame is passed on as
 ceil(LEN/4) words. When its eof comes early, or a new sof arrives before LEN is
 reached, the frame is padded with zero words to LEN, and when it runs past LEN,
-the extra words are discarded. A padded or cut frame is counted as received,
-then dropped whole at its egress port and counted under cut or padded, so it
-never leaves the bridge. Words that arrive outside a frame are discarded. The
-receive side takes the length from LEN and does not check ``macN_rx_bvalid``.
+the extra words are discarded. A frame whose last word by LEN lacks eof is cut,
+whatever follows. A padded or cut frame is counted as received, then dropped
+whole at its egress port and counted under cut or padded, so it never leaves the
+bridge. Words that arrive outside a frame are discarded. The receive side takes
+the length from LEN and does not check ``macN_rx_bvalid``.
 
 Top-level ports
 ---------------
@@ -369,7 +370,8 @@ Counter number {kind, port, sub}:
      - frames from port N dropped at the switch: egress port down, unreachable, flood not taken during a wrap, returned
      - 32
 
-Numbers 0x60 to 0x7F read 0.
+A frame is counted as received when its first word passes to the switch, also
+when its port's stop then cuts it off. Numbers 0x60 to 0x7F read 0.
 
 A counter wraps to 0 after its largest value. The snapshot holds the counter in
 its low bits and 0 above them, so CNT_HI reads 0 for a 32-bit counter and
@@ -453,7 +455,8 @@ Port registers (word W in each partition):
      - peak burst of context C, bytes
 
 Words of a context C >= ``METER_CONTEXTS`` read 0 and ignore writes. Other
-unmapped words read 0.
+unmapped words read 0. Bits that a register does not define read 0 and ignore
+writes.
 
 Metering
 --------
@@ -520,14 +523,16 @@ Forwarding
 ----------
 
 For a frame received on port P of ring R, the far ring F is the other ring.
-Far ring F is wrapped while either of its ports reports wrap.
+Far ring F is wrapped while either of its ports reports wrap. A port that is
+down reports no wrap.
 
 1. A frame whose BR is set has already passed this bridge. It is dropped whole
    and counted as returned at its source port, whatever its address.
 2. A group address, or a miss in both remap tables, floods. A flood goes to
    the port of F with the same ringlet number as P, or the other port of F
    when that one is down. Its TTL is the flood count of the chosen ringlet in
-   F's station 255 entry (the wrapped count while F is wrapped).
+   F's station 255 entry (the wrapped count while F is wrapped). A flood count
+   of 0 makes that ringlet unusable, as in rules 4 and 5.
 3. While R is wrapped a flood is taken only from R's ringlet that FLOOD_SEL
    names, or from the other ringlet while that port is down. Other floods are
    dropped and counted.
@@ -539,10 +544,10 @@ Far ring F is wrapped while either of its ports reports wrap.
    no hop count is usable, or as egress port down otherwise.
 
 The forwarded frame leaves with the new TTL, RI set to the chosen ringlet, FL
-set for a flood, BR set, and a new HEC. Every other bit is unchanged. No frame
-leaves on the ring it came from, and because BR marks every forwarded frame,
-none that comes back to the bridge on the far ring is sent to its source ring,
-whatever the wrap state was when its TTL was chosen.
+set for a flood and cleared for a hit, BR set, and a new HEC. Every other bit is
+unchanged. No frame leaves on the ring it came from, and because BR marks every
+forwarded frame, none that comes back to the bridge on the far ring is sent to
+its source ring, whatever the wrap state was when its TTL was chosen.
 
 Software writes the wrapped flood counts of station 255 to cover the whole
 wrapped loop, up to 2*(stations-1) hops and at most 255. A wrapped flood then
@@ -558,16 +563,16 @@ down, and at the egress port only by the shaping rule of Shaping.
 Port stop and restart
 ---------------------
 
-A port is stopped when its ringlet clock has shown no edge for 8 core cycles,
-and ``port_up`` then falls within 24 core cycles of the last edge. A frame in
-progress from or to a stopped port is aborted, and no part of it is delivered
-to another port. Frames queued for a stopped port are discarded and are not
-counted as dropped, and a frame that the port was sending to its MAC ends there
-without eof. Configuration survives a stop. A port whose clock returns raises
-``port_up`` and takes a new frame within 300 core cycles of the first returning
-edge. It keeps ``port_up`` low for at least 8 rising edges of its ``rclk``
-after the first returning edge, and a stop shorter than the 8-cycle threshold
-never lowers ``port_up``.
+A port is stopped when its ringlet clock has shown no rising edge for 8 core
+cycles, and ``port_up`` then falls within 24 core cycles of the last edge. A
+frame in progress from or to a stopped port is aborted, and no part of it is
+delivered to another port. Frames queued for a stopped port are discarded and
+are not counted as dropped, and a frame that the port was sending to its MAC
+ends there without eof. Configuration survives a stop. A port whose clock
+returns raises ``port_up`` and takes a new frame within 300 core cycles of the
+first returning edge. It keeps ``port_up`` low for at least 8 rising edges of
+its ``rclk`` after the first returning edge, and a stop shorter than the 8-cycle
+threshold never lowers ``port_up``.
 
 The MAC must follow these rules:
 
@@ -593,15 +598,20 @@ Resets
      - effect when it is asserted alone
    * - ``core_rst_n``
      - 200 ns
-     - every port goes down and the core side returns to its reset state, configuration included; each ringlet side enters reset on an edge of its own clock and stays there until its port restarts; AHB transfers meanwhile end with ERROR
+     - every port goes down and the core side returns to its reset state, configuration included, and every remap and topology entry is cleared, which takes 512 core cycles, during which table commands and lookups wait; each ringlet side enters reset on an edge of its own clock and stays there until its port restarts; the AHB side sees the reset from the second ``hclk`` edge, and transfers meanwhile end with ERROR
    * - ``hresetn``
      - 100 ns
-     - the AHB side resets; an access already passed to the core side completes there (a write takes effect, read data is dropped), and no access is made that the master did not issue
+     - ``ahb_hreadyout`` goes high and ``ahb_hresp`` to OKAY at once, and the rest of the AHB side resets on the second ``hclk`` edge; an access already passed to the core side completes there (a write takes effect, read data is dropped), an access in its data phase is passed whole or not at all, and no access is made that the master did not issue
    * - ``rrstN_n``
      - 200 ns
-     - port N goes through a stop and a restart; frames of other ports are untouched
+     - port N's MAC outputs clear at once and the rest of its ringlet side on the second ``rclkN`` edge; port N goes through a stop and a restart; frames of other ports are untouched
 
 No interface accepts a transfer while the logic behind it is in reset.
+
+``hresetn`` and ``rrstN_n`` reach the AHB state machine and the header check
+through two-flop synchronizers. A frame status or a header drop that the header
+check decides at the last ``rclkN`` edge before ``rrstN_n`` falls, or later, is
+cancelled, and the words of that frame are discarded at the stop.
 
 Requests that meet
 ------------------

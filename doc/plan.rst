@@ -263,17 +263,18 @@ ring of 512 words.
 
 When the first word of a frame arrives on a lane, the egress unit reserves a
 region of ceil(LEN/8) words at the tail of its class queue and one of the
-queue's four descriptors. Regions are reserved in the order in which frames
-began to wait, lane 0 first when both begin in one cycle. A register per lane
-records that its frame waited in the previous cycle, and one more records which
-lane began first, so a frame that waits for a full descriptor ring is never
-overtaken by a later frame of the other lane (finding R24). The lane then
-writes its frame word by word into its region as space frees. A word
-may be written once it no longer overlaps unread data, and the unread words of
-the frame being sent count as space that frees as they are read. Each lane has
-its own input buffer, so a lane that waits for space does not hold the other.
-A lane raises ``egr_full`` while it has room for 4 words or fewer, and the
-switch then holds the frame.
+queue's four descriptors. A frame frees its descriptor when the scheduler starts
+it, and its words as they are read. Regions are reserved in the order in which
+frames began to wait, lane 0 first when both begin in one cycle. A register per
+lane records that its frame waited in the previous cycle, and one more records
+which lane began first, so a frame that waits for a full descriptor ring is
+never overtaken by a later frame of the other lane (finding R24). The lane then
+writes its frame word by word into its region as space frees. A word may be
+written once it no longer overlaps unread data, and the unread words of the
+frame being sent count as space that frees as they are read. Each lane has its
+own input buffer, so a lane that waits for space does not hold the other. A lane
+raises ``egr_full`` while it has room for 4 words or fewer, and the switch then
+holds the frame.
 
 Toward the scheduler the queues are store-and-forward. A frame becomes visible
 only when its last word is written.
@@ -622,30 +623,53 @@ Resets
 ------
 
 The resets are ``core_rst_n``, ``hresetn`` and ``rrst0_n`` to ``rrst3_n``, all
-active low. Each asserts asynchronously and releases through a synchronizer of
-its own clock, placed beside each group of registers that it serves, so no
-synchronized reset runs the length of the die. The resets that the port
-controller makes also pass a reset synchronizer of their clock. Every reset
-synchronizer is held off by ``scan_mode``, so no reset moves while the chains
-shift (finding R16).
+active low, and each may assert asynchronously. Each is synchronized to its own
+clock beside each group of registers that it serves, so no synchronized reset
+runs the length of the die. A reset never changes, between clock edges, what a
+register of another reset samples. Where registers of another reset sample the
+ones that a reset clears, that reset passes a two-flop synchronizer with no
+reset of its own (``reset_edge_sync``), which asserts and releases just after
+clock edges. Elsewhere it passes ``reset_sync``, which asserts at once and
+releases on the second edge. The resets that the port controller makes also
+pass a reset synchronizer of their clock. Every reset synchronizer is held off
+by ``scan_mode``, so no reset moves while the chains shift (finding R16).
 
-A port's rclk side has three reset trees. The stop detector's toggle and the
-MAC-facing output registers follow ``rrst_n`` alone. The FIFO pointers, the
-status FIFO write side, the drop-event counts and the fair-rate crossing follow
-the controller alone. The rest of the rclk side (header check and MAC
-transmit) follows either. The controller's request reaches both of its trees
-through a two-flop synchronizer on rclk that has no reset of its own, so
-``rrst_n`` alone never clears a crossing. The MAC-facing output registers
-(``mac_rx_ready`` and ``mac_tx_*``) clear on the next rclk edge while the
-header check and MAC transmit are in reset, so only ``rrst_n``, which the MAC
-shares, changes them between edges. The core-side FIFO pointers and the rest of
-the datapath follow the controller's datapath reset.
+On the core side ``core_rst_n`` asserts every tree at once, the partitions'
+datapath resets through their controllers. Registers without a reset, latch
+files and SRAM words that a core reset catches in a write are written again
+before they are read after it.
+
+A port's rclk side has three reset trees:
+
+- The stop detector's toggle and the MAC-facing output registers follow
+  ``rrst_n`` at once. Only the pins and the toggle's synchronizer read them.
+- The FIFO pointers and write sides, the tx FIFO read side, the drop-event
+  counts and the fair-rate crossing follow the controller alone, so ``rrst_n``
+  alone never moves a pointer under a reader that is still running.
+- The header check and MAC transmit follow either. ``rrst_n`` reaches them
+  through ``reset_edge_sync`` on rclk, and the controller's request through a
+  two-flop synchronizer on rclk, so both assert just after an rclk edge and the
+  FIFO sides never see them change between edges. They track the MAC pins by
+  their own copies of ``mac_rx_ready`` and ``mac_tx_valid``. A word that the
+  header check takes in the two edges before its reset, while the pin is
+  already low, reaches no FIFO, because the reset clears it first.
+
+The MAC-facing output registers clear on the next rclk edge while the header
+check and MAC transmit are in reset, so only ``rrst_n``, which the MAC shares,
+changes them between edges.
+
+The AHB side has two trees. HREADYOUT and HRESP follow ``hresetn`` at once, and
+only the bus reads them. The state machine, the held address phase and the read
+data take ``hresetn`` through ``reset_edge_sync``, and the request toggle, its
+held fields, ``core_ready`` and the acknowledge synchronizer take ``core_rst_n``
+through another. The core side clears its acknowledge toggle at once, which can
+look like the end of an access. The AHB side therefore takes the acknowledge one
+hclk edge after its synchronizer, so that ``core_ready`` falls first and such an
+access ends with ERROR, and the core side's read data has no reset.
 
 What each reset does alone is given in Tonopah-MRB interface, Resets. The
 minimum lengths given there come from the slowest observer of each reset in
-another clock domain. Every flop that a reset clears is cleared asynchronously,
-so no reset needs a clock edge to take effect, except the MAC-facing outputs,
-which take the controller's reset on the rclk edge after it.
+another clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -660,11 +684,11 @@ which take the controller's reset on the rclk edge after it.
      - 200 ns
    * - ``core_rst_n``
      - the hclk side, which must clear its request toggle before the core side leaves reset
-     - 3 hclk cycles through a plain synchronizer and 1 to clear, 80 ns. The planned synchronizer asserts at once, which needs less.
+     - 3 hclk cycles through its two-flop synchronizer and 1 to clear, 80 ns
      - 200 ns
    * - ``hresetn``
-     - nothing in another domain, because the registers that the core side reads follow the core reset only
-     - the cells' minimum reset pulse width
+     - the AHB state machine, through its two-flop synchronizer. Nothing in another domain sees it, because the registers that the core side reads follow the core reset only.
+     - 3 hclk cycles through the synchronizer and 1 to clear, 80 ns
      - 100 ns, five hclk cycles
 
 Modes
@@ -857,8 +881,8 @@ Outline
 
 The die is 4:1. The outline script derives it from the synthesized cell area at
 the start utilization of 62% (Area and utilization), and it is fixed at RTL
-freeze. The outline in use is 5,730.72 x 1,432.62 um, 8.21 mm2, which is over
-the chip's 7.0 mm2 (5,292 x 1,323 um at most).
+freeze. The outline in use, given under Outline in use, lies within the chip's
+7.0 mm2 (5,292 x 1,323 um at most).
 
 .. list-table::
    :header-rows: 1
@@ -870,20 +894,21 @@ the chip's 7.0 mm2 (5,292 x 1,323 um at most).
      - top cells, port buffers and antenna cells, ring A MAC pins
      - 15
    * - north row
-     - ``u_port0`` (R0) and ``u_port1`` (MY), each 2,826 wide, 20 um apart
-     - 556
+     - ``u_port0`` (R0) and ``u_port1`` (MY)
+     - 502.74
    * - spine
      - AHB slave, register decode and clock muxes at the west end, tables, forwarding engine, switch and counters at the centre
-     - 284
+     - 275.94
    * - south row
      - ``u_port2`` (MX) and ``u_port3`` (R180)
-     - 526
+     - 502.74
    * - south port band
      - top cells, ring B MAC pins
      - 15
 
 The channel between the two partitions of a row is 20 um, under the 30 um
-limit, and the two partitions and the channel take the whole width of the die.
+limit. Each row stands in the middle of the core, 17.76 um from its west edge
+and 18.24 um from its east edge.
 
 Partition
 ~~~~~~~~~
@@ -891,20 +916,21 @@ Partition
 Drawn in R0, a partition has its MAC pins, rclk and ``rrst_n``, 99 pins in all,
 on the north edge in the order that the floorplan script writes, 2.88 um apart
 (282 um in all). The receive and transmit FIFO macros lie in a row inside the
-north band of rclk logic (1,406 um of the 2,826 um edge), with their pins facing
+north band of rclk logic (1,406 um of the north edge), with their pins facing
 south into the logic. They stand apart by the pin group's span plus their halos
-and 10 um at each end, so that no MAC pin lies over a FIFO or its halo. The three
-class queue macros lie in a row inside the south band, flipped so that their
-pins face north into the logic. The meter contexts fill the middle. Stacked
-with 20 um between each macro row and its edge and 10 um halos, the rows leave
-a middle band about 140 um high.
+and 10 um at each end, so that no MAC pin lies over a FIFO or its halo. The
+three class queue macros lie in a row inside the south band, flipped so that
+their pins face north into the logic. The meter contexts fill the middle. The
+FIFO row stands 33 um below the core's north edge and the queue row on its south
+edge, so with the 10 um halos on their pin edges the rows leave a middle band
+110 um high.
 
 The switch, configuration, event, status, clock, reset and scan pins, 299 in
 all, sit together at the east end of the south edge. The queue macros take
-2,353.5 um of that edge, so with a 30 um standoff at the west end and 20 um
-between macros and halos, about 380 um remain, and the pins take 286 um of it
-at a pitch of 0.96 um on Metal2. No pin lies within a macro's span or halo
-(finding R12).
+2,353.5 um of that edge, so with a 30 um standoff at the west end and 4 um
+between neighbours, 208 um remain east of the last halo, and the pins take
+143 um of it at a pitch of 0.48 um on Metal2 and Metal4 in turn. No pin lies
+within a macro's span or halo (finding R12).
 
 After the mirrored placements (MY, MX, R180), the four pin groups and the four
 clk_core pins meet around the switch at the die centre, and each partition's
@@ -914,15 +940,16 @@ Spine
 ~~~~~
 
 The spine takes clk_core, hclk, scan_clk, the resets, ``port_up`` and the AHB
-and scan ports at its west end, 164 pins within its 284 um, 0.84 um apart on
-Metal3. The switch, forwarding engine and counters sit at the centre between the
-four switch pin groups. Ring A's topology table and remap table 0 sit at the
-west end of the spine, and ring B's topology table and remap table 1 at the east
-end, against its north edge with their pins facing south, and leave the centre open for the north-to-south
-switch paths, about 180 wires for each partition. The west tables stand 100 um
-from the west edge, so that no AHB pin lies over a table or its halo. The macros block Metal1 to Metal4, so past them the spine's
-east-west wiring runs on Metal5 and in the strip beside them, which is why the
-configuration bus is shared.
+and scan ports at its west end, 164 pins 0.84 um apart on Metal3, which take
+138 um at the middle of the spine. The switch, forwarding engine and counters
+sit at the centre between the four switch pin groups. Ring A's topology table
+and remap table 0 sit at the west end of the spine, and ring B's topology table
+and remap table 1 at the east end, against its north edge with their pins facing
+south, and leave the centre open for the north-to-south switch paths, about 180
+wires for each partition. The west tables stand 100 um from the west edge, so
+that no AHB pin lies over a table or its halo. The macros block Metal1 to
+Metal4, so past them the spine's east-west wiring runs on Metal5 and in the
+strip beside them, which is why the configuration bus is shared.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1098,11 +1125,11 @@ gate-level simulation runs the kit's latch model without delays.
 Outline in use
 ~~~~~~~~~~~~~~
 
-The measured netlists take 2.399 mm2 of cells with scan flat, more than the
+The measured netlists take 2.402 mm2 of cells with scan flat, more than the
 2.32 mm2 that a 7.0 mm2 die holds at 62%. The outline therefore takes the
 utilization that the changes need within the 62 +- 5% band: the outline script
-sizes the partition at 66.5% and the top at 62% (``OUTLINE_OPTIONS`` in the
-Makefile). The top's placeable core counts its port bands and channel, where
+sizes the partition at 66.7% and the top at 62% (``OUTLINE_OPTIONS`` in the
+Makefile). At 66.6% the partition takes one more row and the die 7.001 mm2. The top's placeable core counts its port bands and channel, where
 its logic does not sit, so it takes the lower figure and the spine gets the
 room. Of the outlines within 7.0 mm2, one with the partition at 66% and the top
 at 63% (spine 268.4 um) left 3,505 routing violations at the switch in the
