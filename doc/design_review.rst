@@ -12,7 +12,9 @@ first full pass of the layout, findings R30 to R33 from a review of the
 area plan (Tonopah-MRB specification, Area and utilization) and of the
 narrowed counters that it made, and findings from R34 on from an independent
 review of the changed area plan of release 2.0 (clock-gated banks and latch
-files), made with only the requirements and the changed plan.
+files), made with only the requirements and the changed plan. Findings R49 to
+R52 came from reading the RTL of release 2.0 against the interface, and led
+to a review of every reset's assertion at both levels.
 Each fix is part of the Tonopah-MRB specification or the Tonopah-MRB interface,
 and no target was eased. The last column names the testbench run, script or
 flow step that covers the finding.
@@ -266,3 +268,23 @@ flow step that covers the finding.
      - minor
      - The Area plan states each. Sign-off's slack and clocks checks cover the gates' arcs, insertion and skew at three corners. Equivalence compares the latches as latches. Gate-level simulation runs without delays, and a simulation with delays is not made (open).
      - slack, clocks, equiv, gatesim
+   * - R49
+     - Fair rate 0 from reset with SHAPER_BURST at 0x0640. The bucket starts full, and the shaper's start enable tested only the bucket, so up to SHAPER_BURST bytes and one frame of queues 2 and 3 left at a fair rate of 0 after every reset and restart.
+     - serious
+     - The start enable also needs a non-zero fair rate, as the holding state already did.
+     - partition bench run ``shaper_zero_rate``; shaper
+   * - R50
+     - A refused 1,600-byte B-excess frame sent at the lane rule's full rate. The lane's oldest-word register refilled from the input only while the ring was empty too, so a word that came with a pop waited a cycle, the lane held two words and raised ``egr_full``, and every stream took about 0.6 words per cycle.
+     - serious
+     - The head refills from the input whenever the ring is empty. The ring's write enable still ignores the pop, and a word that the head takes is written to a free slot that the pointer does not count.
+     - partition bench run ``refused_rate``; workload, contention (Switch fill)
+   * - R51
+     - ``hresetn`` alone a few hundred picoseconds before the launch edge of a write, and ``core_rst_n`` alone while a read waits. Registers of one reset sampled registers that the other reset cleared between edges, so the request toggle could flip with part of the previous access's fields, or a read could end OKAY with data that the reset was clearing.
+     - serious
+     - ``hresetn`` and the core reset as seen on hclk pass two-flop synchronizers that assert on hclk edges. Only HREADYOUT and HRESP, which no register samples, follow ``hresetn`` at once. The core side's read data has no reset, and the acknowledge is taken one edge after its synchronizer, so that ``core_ready`` falls first.
+     - crossings (reset rows), resets, ahb_regs; Tonopah-MRB specification, Resets
+   * - R52
+     - ``rrstN_n`` alone just before the rclk edge that pushes a frame's last word. The header check cleared at once, while the FIFO write sides that it drives through logic follow only the controller, so a write pointer could advance with cleared or mixed data and a cut frame reach the far ring.
+     - serious
+     - ``rrst_n`` reaches the header check and MAC transmit through a two-flop synchronizer on rclk, and they follow the MAC pins by their own copies of ready and valid. Frame status and drops wait two and one edges, so that an ``rrst_n`` in the cycle after them still cancels them.
+     - crossings (reset rows), partition bench run ``reset_cut``, resets, stop_restart
