@@ -100,9 +100,9 @@ reason = "taken through the two-flop u_fabric_reset, so that the AHB state machi
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb_slave.hreadyout", "u_ahb_slave.hresp"]
+to = ["u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state", "u_ahb_slave.core_wait", "u_ahb_slave.phase_in_reset"]
 modes = ["func"]
-reason = "hresetn drives HREADYOUT high and HRESP OKAY at once, and no register samples them; at the first edge after its release both inputs equal their reset values, because the master leaves reset on the same hresetn and can drive a transfer no sooner than that edge"
+reason = "hresetn drives HREADYOUT high and HRESP OKAY at once, and no register samples them; the state machine is cleared only just after the hclk edge at which u_fabric_reset falls, and hresetn releases all of them at once; at the first edge after the release every input of these registers equals its reset value, because the master leaves reset on the same hresetn and can drive a transfer no sooner than that edge"
 
 [[crossing]]
 scheme = "other"

@@ -100,9 +100,8 @@ module ahb_slave (
     end
 
     // Run the transfer state machine on the synchronized reset, which asserts and releases on
-    // clock edges, so that the request registers, which follow the core reset, never see its
-    // state change between edges. An address phase in the first cycle after hresetn rises, while
-    // the synchronizer still holds the reset, is captured and served once the reset is released.
+    // clock edges. An address phase in the first cycle after hresetn rises, while the
+    // synchronizer still holds the reset, is captured and served once the reset is released.
     always @(*) begin
         state_next          = state;
         hreadyout_next      = hreadyout;
@@ -166,10 +165,24 @@ module ahb_slave (
         end
     end
 
-    always @(posedge clk) begin
-        state          <= state_next;
-        core_wait      <= core_wait_next;
-        phase_in_reset <= phase_in_reset_next;
+    // Clear the state just after the edge at which the synchronized reset falls, so that it
+    // never changes between edges while the request registers sample it, and so that no state
+    // left from power-up survives the reset. Release it at once when hresetn rises: at the
+    // first edge after that its inputs hold it in reset, as for HREADYOUT.
+    wire state_clear_n;
+
+    assign state_clear_n = rst_n | arst_n;
+
+    always @(posedge clk or negedge state_clear_n) begin
+        if (!state_clear_n) begin
+            state          <= STATE_IDLE;
+            core_wait      <= 2'd0;
+            phase_in_reset <= 1'b0;
+        end else begin
+            state          <= state_next;
+            core_wait      <= core_wait_next;
+            phase_in_reset <= phase_in_reset_next;
+        end
     end
 
     // Capture the address phase and the read data
