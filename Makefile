@@ -166,7 +166,7 @@ $(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/grt.key FORCE
 	$$(call stage_key,$(1),route,$(BUILD)/$(1)/keys/grt.key)
 
 $(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/keys/route.key $(ECO_RULES) FORCE
-	$$(call stage_key,$(1),eco,$(BUILD)/$(1)/keys/route.key,$(ECO_TCL) flow/common/reread_constraints.tcl $(ECO_RULES))
+	$$(call stage_key,$(1),eco,$(BUILD)/$(1)/keys/route.key,$(ECO_TCL) flow/common/eco_limits.tcl flow/common/reread_constraints.tcl $(ECO_RULES))
 
 $(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/$$($(1)_ROUTED_STAGE).key FORCE
 	$$(call stage_key,$(1),final,$(BUILD)/$(1)/keys/$$($(1)_ROUTED_STAGE).key)

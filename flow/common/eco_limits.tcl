@@ -248,7 +248,8 @@ proc eco_mend_targets {targets round} {
                     -buffer_name $name -net_name $net_name
                 puts "eco: $::env(ECO_BUFFER) takes [llength $moved] loads of $pin (fanout)"
             } elseif {$sta_pin ne {} && [get_property $sta_pin direction] eq "input"
-                    && [[$block findInst [get_full_name [get_cells -of_objects $sta_pin]]] isDoNotTouch]} {
+                    && [[$block findInst [get_full_name [get_cells -of_objects $sta_pin]]] isDoNotTouch]
+                    && [get_property $sta_pin lib_pin_name] ne "SCE"} {
                 # A held cell, such as a latch word's clock gate, takes no buffer in front of its pin
                 puts "eco: $pin ($check) is on a held cell, left to the report"
                 continue
@@ -260,9 +261,20 @@ proc eco_mend_targets {targets round} {
                     set x [expr {($x + $driver_x) / 2.0}]
                     set y [expr {($y + $driver_y) / 2.0}]
                 }
+
+                # Free a held clock gate for the buffer in front of its test enable, which is static in
+                # the functional mode, and hold it again after
+                set load_inst [$block findInst [get_full_name [get_cells -of_objects $sta_pin]]]
+                set held [$load_inst isDoNotTouch]
+                if {$held} {
+                    $load_inst setDoNotTouch 0
+                }
                 set buffer_cell [expr {$check eq "clock" ? $::env(ECO_CLOCK_BUFFER) : $::env(ECO_BUFFER)}]
                 insert_buffer -buffer_cell $buffer_cell -load_pins [list $sta_pin] -location [list $x $y] \
                     -buffer_name $name -net_name $net_name
+                if {$held} {
+                    $load_inst setDoNotTouch 1
+                }
                 puts [format "eco: %s in front of %s (%s) at %.1f %.1f" $buffer_cell $pin $check $x $y]
             } elseif {$sta_pin ne {}} {
                 set net [get_nets -of_objects $sta_pin]
