@@ -3,19 +3,19 @@ ringlet_port,bench_frame_errors,0
 ringlet_port,bench_isolation_cycles,12
 ringlet_port,bench_restart_cycles,52
 ringlet_port,bench_throughput_gbps,10
-ringlet_port,cell_area_um2,496921
+ringlet_port,cell_area_um2,512270
 ringlet_port,core_area_um2,1.28707e+06
 ringlet_port,die_area_um2,1.31058e+06
-ringlet_port,excepted_endpoints,166
+ringlet_port,excepted_endpoints,164
 ringlet_port,exceptions,21
-ringlet_port,hold_slack_ns,0.081667
+ringlet_port,hold_slack_ns,0.074737
 ringlet_port,max_delays_ns,12
 ringlet_port,period_ns,8
-ringlet_port,power_mw,28.6332
+ringlet_port,power_mw,28.8036
 ringlet_port,setup_slack_ns,0
-ringlet_port,synth_cells,19490
-ringlet_port,timed_endpoints,23520
-ringlet_port,wire_length_um,2.11237e+06
+ringlet_port,synth_cells,19530
+ringlet_port,timed_endpoints,23567
+ringlet_port,wire_length_um,2.15851e+06
 tonopah_mrb,bench_frame_errors,0
 tonopah_mrb,bench_isolation_cycles,12
 tonopah_mrb,bench_restart_cycles,52
