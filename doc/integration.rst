@@ -170,7 +170,8 @@ the block goes on sampling the bus and the MAC as they stand. A write whose data
 phase ``hresetn`` cuts is therefore passed to the core side with the
 ``ahb_hwdata`` that the bus carries at the end of that phase, so hold the
 master's write data through its reset, or assert ``hresetn`` with no write in
-progress. Likewise a MAC that clears its outputs at once on ``rrstN_n`` must not
+progress. Leave ``hresetn`` high for at least three ``hclk`` cycles before you
+assert it again. Likewise a MAC that clears its outputs at once on ``rrstN_n`` must not
 let them change within the input setup window of an ``rclkN`` edge.
 
 Port timing

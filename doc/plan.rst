@@ -660,7 +660,10 @@ changes them between edges.
 
 The AHB side has two trees. HREADYOUT and HRESP follow ``hresetn`` at once, and
 only the bus reads them. The state machine, the held address phase and the read
-data take ``hresetn`` through ``reset_edge_sync``, and the request toggle, its
+data take ``hresetn`` through ``reset_edge_sync``. The state machine is cleared
+just after the edge at which that synchronizer falls, so that no state from
+power-up survives, and is released at once when ``hresetn`` rises, since its
+inputs then hold it in reset until the synchronizer follows. The request toggle, its
 held fields, ``core_ready`` and the acknowledge synchronizer take ``core_rst_n``
 through another. The core side clears its acknowledge toggle at once, which can
 look like the end of an access. The AHB side therefore takes the acknowledge one
