@@ -11,7 +11,7 @@ notes tell you what the chip must provide for the block and what it must leave
 to it. The ports and registers are given in the Tonopah-MRB interface, and the
 design in the Tonopah-MRB specification.
 
-These notes describe the release 2.0 layout. Its die is 5,277.12 x 1,319.22 um
+These notes describe the release 2.1 layout. Its die is 5,277.12 x 1,319.22 um
 (6.962 mm2), within the 7.0 mm2 that the chip allots, and each partition is
 2,606.88 x 502.74 um. The pin positions, supply straps, pin counts and scan
 chains are taken from this layout. ``scripts/integration_figures.py`` prints
@@ -20,9 +20,9 @@ default those under ``build/``) and names the checksum of every file that it
 reads. The MAC-edge pin order is that of release 1.1, at new offsets.
 
 The clock insertion delays, skews and mean arrivals, the power and the IR drop
-of both levels come from the flat timing and sign-off runs of the release 2.0
-layouts (runs closure-4 and release-4, the layouts of commit 308f6d9), and the
-densities from runs/density-3. The wire delay of ``port_up`` is still that of
+of both levels come from the flat timing and sign-off runs of the release 2.1
+layouts (run release-5, the layouts of commit a05c598), and the densities from
+runs/density-3, on the release 2.0 layouts. The wire delay of ``port_up`` is still that of
 release 1.1 (run release-2, commit b9a8971, on its 5,730.72 x 1,432.62 um die).
 The README states the block's sign-off status.
 
@@ -83,33 +83,34 @@ typical and fast corners.
      - mean arrival at the port registers
    * - ``clk_core``
      - at most 5.1 ns
-     - 3.961 ns
+     - 4.315 ns
      - at most 0.7 ns
-     - 0.470 ns
-     - 3.899, 2.477 and 1.662 ns
+     - 0.515 ns
+     - 4.150, 2.600 and 1.719 ns
    * - ``rclk0`` to ``rclk3``
      - at most 4.6 ns
-     - 1.863 ns
+     - 1.667 ns
      - at most 0.5 ns
      - 0.457 ns
-     - 1.775, 1.116 and 0.742 ns from the partition's ``rclk`` pin
+     - 1.710, 1.107 and 0.764 ns from the partition's ``rclk`` pin
    * - ``hclk``
      - at most 2.7 ns
-     - 0.924 ns
+     - 1.443 ns
      - at most 0.5 ns
-     - 0.012 ns
-     - 0.971, 0.631 and 0.438 ns
+     - 0.006 ns
+     - 1.480, 0.901 and 0.563 ns
    * - ``scan_clk``, shift mode
      -
      -
      -
      -
-     - 3.923, 2.488 and 1.671 ns
+     - 4.172, 2.605 and 1.726 ns
 
-The top's registers take ``clk_core`` 3.491 to 3.845 ns after the pin and the
-partitions' 3.509 to 3.961 ns; each partition's ``clk_core`` pin passes one
-delay cell at the top, so that both levels share one window. Each ringlet clock
-reaches its partition's registers 1.406 to 1.863 ns after its pin.
+The top's and the partitions' registers share one ``clk_core`` window of
+0.515 ns that ends 4.315 ns after the pin; each partition's ``clk_core`` pin
+passes one delay cell at the top, so that both levels share it. Each ringlet
+clock reaches its partition's registers at most 1.667 ns after its pin, within
+0.457 ns.
 
 Within each clock the port registers lie close to their mean arrival.
 Sign-off's clock check holds every port register within 0.5 ns of it (0.6 ns on
@@ -118,7 +119,7 @@ Sign-off's clock check holds every port register within 0.5 ns of it (0.6 ns on
 The MAC, AHB and ``port_up`` budgets count from the mean arrival at the port
 registers. When you time the chip side of such a path, take the block's
 launching or capturing clock at that arrival. A MAC that clocks its own
-registers from ``rclkN`` sees the block's registers about 1.8 ns after the pin at
+registers from ``rclkN`` sees the block's registers about 1.7 ns after the pin at
 the slow corner, and must allow for it.
 
 Resets
@@ -427,12 +428,12 @@ lockup latch, which adds no shift cycle.
      - flops in each chain
    * - 0 to 3
      - the top's own
-     - 1,743
+     - 1,743 or 1,744
    * - 4+4N to 7+4N
      - port N's
-     - 918 or 919
+     - 920 or 921
 
-A full load therefore takes 1,743 ``scan_clk`` cycles, 69.7 us at 25 MHz.
+A full load therefore takes 1,744 ``scan_clk`` cycles, 69.8 us at 25 MHz.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and hold them there for the
 whole shift, because the block times them as static. Hold ``rclk0`` to
@@ -451,7 +452,7 @@ the die outline. The abstract obstructs TopMetal1 over the whole block apart
 from the supply pins.
 
 The block has one supply pair, ``VDD`` and ``VSS``. On the workload it takes
-174.0 mW at the typical corner (1.2 V), about 145 mA. Of this, 117.1 mW is taken
+174.5 mW at the typical corner (1.2 V), about 145 mA. Of this, 117.6 mW is taken
 by the four partitions and the top's SRAMs.
 
 The supply pins are TopMetal1 straps, 2.2 um wide and running north to south.
@@ -529,16 +530,16 @@ points are given. The results at the workload's power are listed below.
      - limit
    * - top
      - every ``VDD`` and ``VSS`` pin shape
-     - 0.137% (1.65 mV)
-     - 0.140% (1.68 mV)
+     - 0.138% (1.65 mV)
+     - 0.141% (1.69 mV)
      - 1.0%
    * - partition
      - its own TopMetal1 straps
-     - 0.080% (0.96 mV)
-     - 0.076% (0.92 mV)
+     - 0.086% (1.03 mV)
+     - 0.076% (0.91 mV)
      - 2.0%
 
-On the release 2.0 layout the worst point of the top lies inside ``u_port2``
+On the release 2.1 layout the worst point of the top lies inside ``u_port2``
 at (1,325.0, 270.1) um, because each partition's straps join the top's straps only at the partition's
 spine-side edge. These figures hold only for a chip grid that reaches every pin
 shape and adds no drop of its own. The drop in the chip's grid down to the pins

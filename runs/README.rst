@@ -517,3 +517,25 @@ included.
      - 0 at both levels
      - 0.497 partition, 0.856 top (placed and routed cell area)
      - `release-4 <release-4.rst>`_
+   * - faults-1
+     - fe6fd37 to 4fad159
+     - both
+     - four RTL faults of release 2.0 mended; partition bench runs shaper_zero_rate and refused_rate fail on release 2.0 and pass; top-level bench and partition bench pass on the fixed RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults-1 <faults-1.rst>`_
+   * - release-5
+     - 874cced, 4fad159, a05c598
+     - both, clean clones
+     - partition SIGNOFF PASS at the release bars (29 passed) on the final layout; top on the final layout: every check run passed in several runs, no whole run; whole top run of 4fad159 failed electrical (two test-enable slews, mended in a05c598), levels, and DRC and LVS (memory, partition report); project checks and CI 19 of 19 passed
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.075 partition, +0.104 top
+     - none
+     - 0 at both levels
+     - 0.512 partition, 0.852 top (placed and routed cell area)
+     - `release-5 <release-5.rst>`_

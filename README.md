@@ -12,56 +12,115 @@ four at once, 10 Gb/s in total.
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
 The picture is the routed top level (cell density, the layout of commit
-308f6d9, runs closure-4 and release-4): the four partitions, the spine with the
-switch and counters at its centre, and the remap and topology tables at its two
-ends. `doc/ringlet_port_routed.png` shows the routed partition.
+a05c598, run release-5): the four partitions, the spine with the switch and
+counters at its centre, and the remap and topology tables at its two ends.
+`doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: release 2.0 is signed off at both levels: the partition from a clean checkout of commit 8c698e9, the top on that checkout's build at commit 48ac21c (SIGNOFF PASS at the release bars, 31 passed).** The die is 6.962 mm2 (5277.12 x 1319.22 um), within the chip's 7.0 mm2, with clock-gated banks and latch files in place of most hold multiplexers and flop arrays (see Release 2.0). The release run of commit 8c698e9 (runs/release-4) cloned it into an empty folder with `build/` empty and an empty HOME and ran `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`: the partition is SIGNOFF PASS at the release bars (29 passed), every project check passed (flat timing, clock trees, equivalence, scan shift, four-state, floorplan, netlist figures, counter unit), and the top passed 30 checks, DRC, LVS, gate-level simulation (24 of 24) and mutants (27 of 30, 18 of 20) among them, and failed only the record check: the recorded power counted the top's own cells (59.5 mW) where the whole run counts the block (174.0 mW). The figure was recorded again (commit 48ac21c), and the top's whole run at the release bars on that same build, at that commit, is SIGNOFF PASS with 31 checks passed, the record check among them (runs/release-4). No fresh clone of 48ac21c was built; its layout inputs are those of 8c698e9. The clock trees of both levels were changed for the project's flat timing, which now passes (clk_core window 0.470 ns, rclk skew 0.457 ns; runs/closure-4).
+**Status: release 2.1 (layout of commit a05c598): the partition is SIGNOFF PASS at the release bars (29 passed); the top is not signed off as a whole. Every check of the top's sign-off passed on release 2.1, DRC, LVS, gatesim (24 of 24), levels, goals and record among them, but in several runs and not in one whole run on its final layout (runs/release-5).** It mends four faults of
+release 2.0's RTL (Release 2.1 below, runs/faults-1): the shaper let B-excess
+and C frames start at a fair rate of 0, the egress lane took about 0.6 words
+per cycle, and `hresetn`, `core_rst_n` and `rrstN_n` could change, between
+clock edges, what registers of another reset sample. Both levels were laid out
+again from the fixed RTL, on the outline of release 2.0 (die 6.962 mm2,
+5277.12 x 1319.22 um), in clean clones with `build/` empty (runs/release-5).
+The partition's layout is the same in all of them. A whole run of the top on
+the layout of commit 4fad159 failed on two test-enable pins over the slew
+limit, which commit a05c598 mends in the engineering change stage, on the
+partition's report, which was not yet a PASS beside it (levels, LVS), and on
+DRC decks that ran out of memory on the shared machine. On the final layout
+every check of the top passed in runs of its own; its bench, coverage and
+mutant checks, which work on the RTL alone, come from the whole run of
+4fad159, whose RTL is the same. No single `make signoff` ran from a clean clone
+of the final commit.
 
 ## Targets and measured results
 
 Figures come from the run named (records in `runs/`), and all are from the
-layouts of commit 308f6d9 unless another is named. Release-4 was made from a
-clean checkout of commit 8c698e9 with `build/` empty; closure-4 on a scratch
-build of 308f6d9 with seven threads, whose final DEF files equal the release
-run's, dates aside. Sign-off figures are from
-`signoff run` on the final layouts, flat figures from `make flat-timing
-clock-tree` (both netlists, each copy's extracted parasitics), and the
-stop-restart and workload figures on the netlists from `make netlist-figures`,
-which simulates without cell or wire delays, so that timing on the routed
-netlists rests on sign-off's slack and crossing checks of the extracted layout.
+layouts of commit a05c598 (run release-5) unless another is named. Sign-off
+figures are from `signoff run` on the final layouts, flat figures from `make
+flat-timing clock-tree` (both netlists, each copy's extracted parasitics), and
+the stop-restart and workload figures on the netlists from `make
+netlist-figures`, which simulates without cell or wire delays, so that timing
+on the routed netlists rests on sign-off's slack and crossing checks of the
+extracted layout.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| clk_core period, partition | 8.0 ns, every mode and corner | met; setup 0 ns at the latch inputs, which borrow within the 2.0 ns bound; hold +0.082 ns (sign-off at the release bars, worst of both modes and three corners) | release-4, 8c698e9 | met |
-| clk_core period, top | 8.0 ns | met; setup 0 ns at the latch inputs, hold +0.079 ns (sign-off, with the partitions' views) | release-4, 8c698e9 | met |
-| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check of both levels) | release-4 | met |
-| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | met in both modes at both corners; least hold +0.060 ns (AHB inputs, shift, fast) | closure-4, 308f6d9 | met |
-| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.961 ns, 0.470 ns (top's registers 3.491 to 3.845 ns, partitions' 3.509 to 3.961 ns) | closure-4, 308f6d9 | met |
-| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.863 ns, 0.457 ns (each copy; 1.406 to 1.863 ns) | closure-4, 308f6d9 | met |
-| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 0.924 ns, 0.012 ns | closure-4, 308f6d9 | met |
-| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-4 | met |
-| clock pin slew | at most 150 ps at the typical corner | partition 75.6 ps, top 72.1 ps (worst register clock pin) | release-4, 8c698e9 | met |
-| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-4, 8c698e9 | met |
-| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 104,590 synthesized at 8 contexts (4 x 19,490 + 26,630) | release-4, 8c698e9 | within the size limits of both levels |
-| SRAMs | 24 | 24 placed and routed | release-4, 8c698e9 | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | outline-2, release-4 | met |
-| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.8%, top 61.4%, flat 65.1% | outline-2, 971e1a5 | met |
-| router DRC, kit DRC, LVS | none | 0 router violations, DRC (main rules) and LVS pass at both levels | release-4, 8c698e9 | met |
-| kit density rules | the kit's minimums | fail the global minimums of Metal1 to TopMetal2 at both levels, and Activ and the Metal2 to Metal5 windows at the top, since the layouts hold no fill; no maximum fails | density-3, layouts of 308f6d9 | the chip must add fill |
-| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-4, 8c698e9 | met |
-| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-4, 8c698e9 | met |
-| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-4, 8c698e9 | met |
-| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-4, 8c698e9 | met |
-| bench on the netlists | all runs pass | partition gatesim 24 of 24, top gatesim 24 of 24 | release-4, 8c698e9 | met |
-| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | release-4, 8c698e9 | met |
-| coverage | 90% of lines and branches | partition 98.2% and 97.5%, top 98.4% and 97.4% | release-4, 8c698e9 | met |
-| power on the workload | reported | partition 28.6 mW; block 174.0 mW, of which the top's own cells 59.5 mW (typical corner) | release-4, 8c698e9 | reported |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.080% and 0.076%; top 0.137% and 0.140%, fed at every TopMetal1 pin | release-4, 8c698e9 | met |
-| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-4, 8c698e9 | met |
-| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-4, 8c698e9 | met |
-| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one from the first frame, registers free | CI run of 8c698e9 | met; the top's direct proof is not run |
-| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-4, 8c698e9 | met |
+| clk_core period, partition | 8.0 ns, every mode and corner | met; setup 0 ns at the latch inputs, which borrow within the 2.0 ns bound; hold +0.075 ns (sign-off at the release bars, worst of both modes and three corners) | release-5 | met |
+| clk_core period, top | 8.0 ns | met; setup 0 ns at the latch inputs, hold +0.104 ns (sign-off, with the partitions' views) | release-5 | met |
+| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check of both levels) | release-5 | met |
+| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | met in both modes at both corners (0 failed checks) | release-5 | met |
+| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.315 ns, 0.515 ns | release-5 | met |
+| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.667 ns, 0.457 ns (each copy) | release-5 | met |
+| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 1.443 ns, 0.006 ns | release-5 | met |
+| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-5 | met |
+| clock pin slew | at most 150 ps at the typical corner | partition 87.4 ps, top 63.0 ps (worst register clock pin) | release-5 | met |
+| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-5 | met |
+| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 104,792 synthesized at 8 contexts (4 x 19,530 + 26,672) | release-5 | within the size limits of both levels |
+| SRAMs | 24 | 24 placed and routed | release-5 | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | release-5 | met |
+| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.9%, top 61.4%, flat 65.2% (floorplan check) | release-5 | met |
+| router DRC, kit DRC, LVS | none | 0 router violations, DRC (main rules) and LVS pass at both levels | release-5 | met |
+| kit density rules | the kit's minimums | fail the global minimums of Metal1 to TopMetal2 at both levels, and Activ and the Metal2 to Metal5 windows at the top, since the layouts hold no fill; no maximum fails | density-3, layouts of 308f6d9 (release 2.0) | the chip must add fill |
+| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-5 | met |
+| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-5 | met |
+| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-5 | met |
+| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-5 | met |
+| bench on the netlists | all runs pass | partition gatesim 24 of 24; top gatesim 24 of 24 on the final layout | release-5 | met |
+| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 20 of 20; top 28 of 30 and 20 of 20, of which 11 and 13 are runs that hung or timed out on a loaded machine | release-5 | met |
+| coverage | 90% of lines and branches | partition 98.7% and 97.8%, top 98.7% and 97.6% | release-5 | met |
+| power on the workload | reported | partition 28.8 mW; block 174.5 mW, of which the top's own cells 59.3 mW (typical corner) | release-5 | reported |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.086% and 0.076%; top 0.138% and 0.141%, fed at every TopMetal1 pin | release-5 | met |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-5 | met |
+| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-5 | met |
+| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one from the first frame, registers free | release-5 | met; the top's direct proof is not run |
+| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-5 | met |
+
+The setup figure of both levels reads 0 ns, since sign-off reports the slack of
+a latch input that borrows as 0. On the earlier layout of commit c0ba882 the
+largest borrow at the top was 0.768 ns in the functional mode and 1.118 ns in
+shift (runs/signoff-7), under the 2.0 ns bound that the constraints of both
+levels set; it was not measured again on the release layouts, whose slack check
+passes with the same bound.
+
+## Release 2.1
+
+Release 2.1 has the interface, testbench and outline of release 2.0 and mends
+four faults of its RTL (runs/faults-1; design review rows R49 to R52):
+
+- The shaper now holds the B-excess and C queues at a fair rate of 0 as well.
+  Before, it let up to SHAPER_BURST bytes and a frame of them leave after every
+  reset and restart.
+- The egress lane's oldest-word register refills from the input whenever the
+  ring is empty, so a lane takes one word per cycle. Before, every stream
+  through a lane, refused frames included, was paced to about 0.6 words per
+  cycle by `egr_full`.
+- `hresetn` and the core reset as seen on hclk pass a two-flop synchronizer that
+  asserts on an hclk edge (`reset_edge_sync`), and `rrst_n` reaches each
+  partition's header check and MAC transmit through one on rclk. No reset now
+  changes, between edges, what registers of another reset sample. HREADYOUT,
+  HRESP, the MAC-facing outputs and the stop detector's toggle, which no other
+  register samples, still follow their reset at once.
+- The partition bench has two more runs, `shaper_zero_rate` and
+  `refused_rate`, which fail on release 2.0. The sign-off crossing rows of the
+  three resets name only the synchronizers that each reaches.
+- The outline takes the partition at 66.7%, which keeps release 2.0's outline
+  with the fixes' 45 more partition cells, and the engineering change stage
+  places a buffer behind a macro's output pin beside that pin.
+
+| figure | release 2.0 (8c698e9) | release 2.1 (a05c598) |
+|---|---|---|
+| refused frame on a lane, cycles for 200 words (partition bench) | 317, `egr_full` high in 120 | 200, `egr_full` low |
+| B-excess and C frames started at a fair rate of 0 (partition bench) | 4 of 4 | 0 of 4 |
+| cells, partition and top | 19,490 and 26,630 | 19,530 and 26,672 |
+| cell area after routing, partition and top | 496,921 and 855,609 um2 | 512,270 and 852,414 um2 |
+| hold, partition and top | +0.082 and +0.079 ns | +0.075 and +0.104 ns |
+| power on the workload, partition and block | 28.6 and 174.0 mW | 28.8 and 174.5 mW |
+| flat clk_core window and rclk skew | 0.470 and 0.457 ns | 0.515 and 0.457 ns |
+| mutants, partition (all, control) | 26 of 30, 19 of 20 | 26 of 30, 20 of 20 |
+
+To rebuild release 2.1, check out commit a05c598 or later in a clean clone with
+`build/` empty and run `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`.
 
 ## Release 2.0
 
@@ -143,48 +202,65 @@ the items below that sign-off does not judge.
 ## Closed and open
 
 Closed: the specification, the interface and the integration notes (`doc/`),
-with review rows R1 to R48; the RTL of both levels (below); the self-checking
-testbench with its reference model, twelve runs, and the partition bench;
-constraints by mode and by clock and interface; synthesis, floorplan, macro and
-pin placement, power grid, scan, clock trees, global and detailed routing, an
-engineering change stage at both levels, antenna repair, fill cells and GDS at
-both levels; the floorplan and scan check, with the MAC-edge pin order of the
-integration notes; scan shift and four-state simulations of the final
-netlists; the stop-restart and workload figures on the final netlists; the
-counter unit check; equivalence of each final netlist with the RTL; the
-hand-off views. The die is 6.962 mm2, within the chip's 7.0 mm2
-(runs/outline-2). Release 2.0 is signed off at the release bars: the partition
-from a clean checkout of commit 8c698e9, the top on that checkout's build at
-commit 48ac21c (runs/release-4). The top's
-functional-mode setup on the `scan_in` wires is closed by the engineering
-change stage's setup sizing (runs/closure-3). Flat timing and the clock tree
-targets are met on the release layouts: late clock gates on the ringlet clock
-move up their tree, and `clk_core` enters each partition through one delay cell
-(runs/closure-4).
+with review rows R1 to R52; the RTL of both levels (below); the self-checking
+testbench with its reference model, twelve runs, and the partition bench with
+seven runs; constraints by mode and by clock and interface; synthesis,
+floorplan, macro and pin placement, power grid, scan, clock trees, global and
+detailed routing, an engineering change stage at both levels, antenna repair,
+fill cells and GDS at both levels; the floorplan and scan check, with the
+MAC-edge pin order of the integration notes; scan shift and four-state
+simulations of the final netlists; the stop-restart and workload figures on
+the final netlists; the counter unit check; equivalence of each final netlist
+with the RTL; the hand-off views. The die is 6.962 mm2, within the chip's 7.0
+mm2. The four RTL faults of release 2.0 are mended and laid out
+(runs/faults-1, runs/release-5): the shaper at a fair rate of 0, the egress
+lane's rate, and the reset assertion crossings of `hresetn`, `core_rst_n` and
+`rrstN_n`. Flat timing and every clock tree target are met on the release 2.1
+layouts. The top's engineering change stage now ends with no setup miss on its
+own slow extraction.
 
 Open, with the reasons:
-- The top's SIGNOFF PASS comes from a second whole run on the release run's
-  build, at commit 48ac21c, which changes only the recorded power figure; no
-  fresh clone of 48ac21c was built (runs/release-4).
-- The kit's density deck fails on the release 2.0 GDS files, since the
-  layouts hold no fill: the global minimums of Metal1 to TopMetal2 at both
-  levels, and Activ and 30, 2, 21 and 34 windows of Metal2 to Metal5 at the top
-  (runs/density-3). The chip must add fill. The kit's extra DRC rules were not
-  run at either level (`[decks] extra_rules = false`, as sign-off allows above
-  10,000 cells).
+- The top of release 2.1 is not signed off: no whole run of its sign-off was
+  made on the final layout (commit a05c598), since one takes about two hours
+  and the partition's report, which the top's levels and power checks need,
+  passed too late for it before this landing. Each check passed in one of the
+  runs of runs/release-5, and the next whole run of `make signoff` from a clean
+  clone closes this. No single `make signoff` ran from a clean clone of the
+  final commit.
+- The AHB side now takes `hresetn`, and the header check `rrstN_n`, two clock
+  edges after they fall. A write whose data phase `hresetn` cuts is passed on
+  with the HWDATA that the bus carries then, and a MAC that clears its outputs
+  at once on `rrstN_n` within the setup window of an `rclkN` edge can present a
+  mixed word there. Release 2.0 cleared both at once and discarded such a
+  transfer, at the cost of the crossings that release 2.1 removes. The
+  integration notes (Resets) state what the master and the MAC must do, and an
+  `hresetn` that falls again within two hclk edges of its release reaches the
+  state machine at once (runs/faults-1).
+- Sign-off does not judge reset-domain crossings. That no reset changes
+  between edges what a register of another reset samples rests on the
+  structure, which the narrowed crossing rows hold in place, and on a reading
+  of both levels; static timing leaves the paths through the registers' clear
+  arcs untimed.
+- The kit's density deck fails on the GDS of release 2.0, since the layouts
+  hold no fill: the global minimums of Metal1 to TopMetal2 at both levels, and
+  Activ and 30, 2, 21 and 34 windows of Metal2 to Metal5 at the top
+  (runs/density-3); it was not run on release 2.1's GDS, which also holds no
+  fill. The chip must add fill. The kit's extra DRC rules were not run at either
+  level (`[decks] extra_rules = false`, as sign-off allows above 10,000 cells).
 - The ringlet clock skew is 0.457 ns against 0.5 ns, with little margin: four
-  clock gates on `rclk` stay 0.11 to 0.19 ns late, since no earlier net of
-  their branch is left (runs/closure-4).
+  clock gates on `rclk` stay late, since no earlier net of their branch is left
+  (runs/closure-4). The flat clk_core window is 0.515 ns against 0.7 ns.
 - The two east edge `VDD` straps are 1.64 um wide, too narrow for a column of
   TopVia2 cuts with their enclosure (integration notes, Feeding the straps).
-- Mutant survivors: four of the partition's (11, 16, 30, and 91 in control)
-  have partition bench runs that catch them, and the rest are argued with
-  simulations or a proof (runs/mutants-8). Top mutant 0 (port 3 lane 0's flood
-  flag) can be seen at the pins, but only the locked top-level bench counts at
-  the top; a run that holds port 2 stopped while port 0 sends group and missed
-  frames would catch it. With the new runs the partition's draw is 29 of 30 and
-  20 of 20, survivor 12 alone being one that cannot be seen (runs/signoff-8);
-  at a release only the top-level bench counts, 26 of 30 and 19 of 20.
+- Mutant survivors of the partition: 11, 12, 16 and 31 of this draw, all with
+  the top-level bench alone (26 of 30, 20 of 20). The partition bench runs of
+  runs/mutants-8 catch the forms of 11, 16 and the ringlet clock mux's input
+  (there 30), and 12 cannot be seen; this draw was not run against the
+  partition bench. The top's survivors are 0 (port 3 lane 0's flood flag, as at
+  release 2.0) and 21 (a bit of port 1's held MAC status word), which the
+  locked top-level bench alone must catch at the top. Many of both levels'
+  catches in this release are hung runs, and on a machine as loaded as this
+  run's a time-out looks the same (runs/release-5).
 - Latch files: the latch cells themselves are tested by the chip's functional
   patterns, not by scan, and this project makes no fault coverage figure. That
   the latch files behave as the flop arrays did rests on the two benches, since
@@ -194,22 +270,24 @@ Open, with the reasons:
 - The netlist simulations have no cell or wire delays, and shift power with
   every latch following its write stage is not estimated.
 - CI leaves out the mutant check (How to build and test). A run of `.ci/run`
-  from a clean clone of commit 8c698e9 took 36 minutes beside the release run,
-  over the 30 minutes aimed at; its flow step alone took 16.5 minutes.
-- The largest latch borrow was not measured on the release layouts (Release
-  2.0).
-- The top's engineering change stage ends with -0.008 ns of setup on its own
-  slow extraction; sign-off's slack check, on its own extraction, passes (42 of
-  42 items).
+  from a clean clone of commit 35e7bfa ended with `19 passed, 0 failed` after
+  85 minutes, on a machine that three sign-off runs shared; with one run beside
+  it, at release 2.0, it took 36 minutes, over the 30 minutes aimed at.
+- The largest latch borrow was not measured on the release layouts.
+- The port_up wire delay in the integration notes is still that of release
+  1.1.
 
 `tb/pending` lists every sign-off item that is open, with its figure. It is
-empty: both levels are SIGNOFF PASS at the release bars on the layouts of
-commit 308f6d9 (runs/release-4).
+empty: the partition is SIGNOFF PASS at the release bars, and no check of the
+top failed on its final layout, although the top's whole run that would sign it
+off was not made (see above).
 
 ## RTL freeze
 
 The RTL of release 2.0 was frozen at commit de87009, and the outline in use was
-fixed from it (commit d6cd24f). Each change since release 1.1 has its reason in
+fixed from it (commit d6cd24f). Release 2.1 changes the RTL only to mend the
+four faults of runs/faults-1, and keeps the outline with the partition at
+66.7% (commit 874cced). Each change since release 1.1 has its reason in
 its commit and in the Area plan: the partition's clock-gated banks, the latch
 files at both levels, the MAC-facing registers on the ungated clock (port skew),
 the counters' local reset stage (the top's reset recovery), and latches without
@@ -221,8 +299,8 @@ a reset pin where a file has no reset (routing at the switch).
 | cells, top | 26,618 (0.614 mm2, 0.101 mm2 more with scan); 26,630 once the top's constraints bound the latch borrow (commit 2d278d9) |
 | cells, flat | 104,598 |
 | METER_CONTEXTS | 8 |
-| standard cells with scan, flat | 2.399 mm2 |
-| outline (partition 66.5%, top 62%) | die 5277.12 x 1319.22 um (6.962 mm2), partition 2606.88 x 502.74 um, spine 275.94 um |
+| standard cells with scan, flat | 2.399 mm2 (2.402 mm2 at release 2.1) |
+| outline (partition 66.7%, top 62%) | die 5277.12 x 1319.22 um (6.962 mm2), partition 2606.88 x 502.74 um, spine 275.94 um |
 
 ## How to build and test
 
@@ -252,9 +330,9 @@ check took 2,934 s on four cores (run port-mut4, runs/signoff-7), against 349 s
 at release 1.1 (runs/mutants-7), and the CI of the last landing, which ran it at
 both levels, took 136 minutes. The mutant check runs in each level's whole
 sign-off run and in the release run (`make signoff`). A run of `.ci/run` from a
-clean clone of commit 8c698e9, with an empty HOME and the locked files beside
-it, ended with `19 passed, 0 failed` in 36 minutes, while the release run
-shared the machine.
+clean clone of commit 35e7bfa, with an empty HOME and the locked files beside
+it, ended with `19 passed, 0 failed` after 85 minutes, while three sign-off
+runs shared the machine (runs/release-5).
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on the
 partition and then on the top, and runs every project check: the floorplan and
