@@ -29,6 +29,14 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -
 # Leave the release to the reset synchronizers
 set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $top_reset_pins
 
+# Bound hresetn to the register decode's synchronizer
+# The decode drops a request that the AHB side launched after hresetn fell. That holds while hresetn reaches this
+# synchronizer within one clk_core period of the pin, since the request toggle leaves its register after the fall
+# and then passes a synchronizer of the same depth. Half a period leaves room for setup and clock skew.
+set decode_reset_pins [get_pins u_register_block.u_bus_reset_sync.sync_stage1*/D]
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports hresetn] -to $decode_reset_pins
+set_false_path -hold -from [get_ports hresetn] -to $decode_reset_pins
+
 # Bound the resets that pass on to the partitions' own synchronizers
 # core_rst_n runs from the west end to the four partitions at the centre, about 2.8 mm, and each rrstN_n comes
 # in at its partition's MAC edge.

@@ -288,3 +288,8 @@ flow step that covers the finding.
      - serious
      - ``rrst_n`` reaches the header check and MAC transmit through a two-flop synchronizer on rclk, and they follow the MAC pins by their own copies of ready and valid. Frame status and drops wait two and one edges, so that an ``rrst_n`` in the cycle after them still cancels them.
      - crossings (reset rows), partition bench run ``reset_cut``, resets, stop_restart
+   * - R53
+     - ``hresetn`` alone 1 to 15 ns after the address phase of a write, with a master that drives HTRANS IDLE and HWDATA 0 as soon as it enters reset. The AHB state machine, which sees ``hresetn`` through its edge synchronizer, launched the write at the next edge with the master's reset data, and the register read 0 afterwards.
+     - serious
+     - The register decode takes ``hresetn`` through a two-flop synchronizer on clk_core, bounded to 4.0 ns from the pin, and drops a request that finds it low. Every access that sampled the bus after ``hresetn`` fell is dropped, with no cycle added to an access. A MAC that clears its outputs at once on ``rrstN_n`` needs no rule either, because the reset cancels the frame of any word taken as they change.
+     - AHB reset bench run ``hresetn_cut``, partition bench run ``mac_reset_window``, crossings (``hresetn`` row), meters

@@ -145,7 +145,7 @@ block's state is unknown until a reset has acted.
    * - ``hresetn``
      - west edge
      - 100 ns
-     - HREADYOUT goes high and HRESP to OKAY at once, and the rest of the AHB side resets on the second ``hclk`` edge. An access already passed to the core side completes there.
+     - HREADYOUT goes high and HRESP to OKAY at once, and the rest of the AHB side resets on the second ``hclk`` edge. An access that the register decode has already taken completes, and one that the reset cuts is made whole or not at all.
    * - ``rrstN_n``
      - over its partition, beside ``rclkN``
      - 200 ns
@@ -167,13 +167,13 @@ it is in reset.
 header check and MAC transmit, through two-flop synchronizers, so both act from
 the second edge of their clock after they fall. This keeps a reset from
 changing, between edges, what the registers of another reset sample. Until then
-the block goes on sampling the bus and the MAC as they stand. A write whose data
-phase ``hresetn`` cuts is therefore passed to the core side with the
-``ahb_hwdata`` that the bus carries at the end of that phase, so hold the
-master's write data through its reset, or assert ``hresetn`` with no write in
-progress. Leave ``hresetn`` high for at least three ``hclk`` cycles before you
-assert it again. Likewise a MAC that clears its outputs at once on ``rrstN_n`` must not
-let them change within the input setup window of an ``rclkN`` edge.
+the AHB slave goes on sampling the bus. The register decode also takes
+``hresetn`` through a synchronizer of its own and drops every access that the
+slave launched after ``hresetn`` fell, so a master may change its outputs at
+once when it enters reset. Leave ``hresetn`` high for at least three ``hclk``
+cycles before you assert it again. A MAC may likewise clear its outputs at once
+on ``rrstN_n``. A word that an ``rclkN`` edge takes while they change belongs to
+a frame that the reset cancels, and no ring receives it.
 
 Port timing
 -----------

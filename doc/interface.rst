@@ -601,7 +601,7 @@ Resets
      - every port goes down and the core side returns to its reset state, configuration included, and every remap and topology entry is cleared, which takes 512 core cycles, during which table commands and lookups wait; each ringlet side enters reset on an edge of its own clock and stays there until its port restarts; the AHB side sees the reset from the second ``hclk`` edge, and transfers meanwhile end with ERROR
    * - ``hresetn``
      - 100 ns
-     - ``ahb_hreadyout`` goes high and ``ahb_hresp`` to OKAY at once, and the rest of the AHB side resets on the second ``hclk`` edge; an access already passed to the core side completes there (a write takes effect, read data is dropped), an access in its data phase is passed whole or not at all, and no access is made that the master did not issue
+     - ``ahb_hreadyout`` goes high and ``ahb_hresp`` to OKAY at once, and the rest of the AHB side resets on the second ``hclk`` edge; an access that the register decode has already taken completes (a write takes effect, read data is dropped); an access in its data phase is made whole, with the address and data that the bus carried before ``hresetn`` fell, or not at all, and no access is made that the master did not issue
    * - ``rrstN_n``
      - 200 ns
      - port N's MAC outputs clear at once and the rest of its ringlet side on the second ``rclkN`` edge; port N goes through a stop and a restart; frames of other ports are untouched
@@ -609,9 +609,13 @@ Resets
 No interface accepts a transfer while the logic behind it is in reset.
 
 ``hresetn`` and ``rrstN_n`` reach the AHB state machine and the header check
-through two-flop synchronizers. A frame status or a header drop that the header
-check decides at the last ``rclkN`` edge before ``rrstN_n`` falls, or later, is
-cancelled, and the words of that frame are discarded at the stop.
+through two-flop synchronizers, which take two or three edges of their clock.
+A frame status or a header drop that the header check decides from a word taken
+at the ``rclkN`` edge at which ``rrstN_n`` falls, or later, is cancelled, and
+the frame's words are discarded at the stop. One decided from the words before
+is delivered or counted, unless the reset reaches the header check first. A
+word that the MAC changes as it enters reset therefore reaches no port's ring,
+whatever an edge samples of it.
 
 Requests that meet
 ------------------

@@ -612,6 +612,9 @@ Other crossings
    * - core reset state
      - clk_core to hclk
      - reset synchronizer on hclk, asserted at once
+   * - ``hresetn`` into the register decode
+     - pin to clk_core
+     - two-flop synchronizer, bounded to 4.0 ns from the pin (Resets)
    * - reset inputs and the controller's datapath reset
      - any
      - reset synchronizer of the receiving clock
@@ -650,9 +653,12 @@ A port's rclk side has three reset trees:
   through ``reset_edge_sync`` on rclk, and the controller's request through a
   two-flop synchronizer on rclk, so both assert just after an rclk edge and the
   FIFO sides never see them change between edges. They track the MAC pins by
-  their own copies of ``mac_rx_ready`` and ``mac_tx_valid``. A word that the
-  header check takes in the two edges before its reset, while the pin is
-  already low, reaches no FIFO, because the reset clears it first.
+  their own copies of ``mac_rx_ready`` and ``mac_tx_valid``. The header
+  check holds each frame status two edges, and each drop one edge, before the
+  FIFO side takes them, so the reset cancels every one decided from a word
+  taken at the edge at which ``rrst_n`` falls or later. Such a word can still
+  reach the receive FIFO and the switch, inside a frame that the port's stop
+  cuts. The switch aborts that frame, and the far partition discards it.
 
 The MAC-facing output registers clear on the next rclk edge while the header
 check and MAC transmit are in reset, so only ``rrst_n``, which the MAC shares,
@@ -663,9 +669,20 @@ only the bus reads them. The state machine, the held address phase and the read
 data take ``hresetn`` through ``reset_edge_sync``. The state machine is cleared
 just after the edge at which that synchronizer falls, so that no state from
 power-up survives, and is released at once when ``hresetn`` rises, since its
-inputs then hold it in reset until the synchronizer follows. The request toggle, its
-held fields, ``core_ready`` and the acknowledge synchronizer take ``core_rst_n``
-through another. The core side clears its acknowledge toggle at once, which can
+inputs then hold it in reset until the synchronizer follows. Until then the
+slave goes on sampling the bus, which a master in reset may already have
+changed. The register decode therefore takes ``hresetn`` too, as data through a
+two-flop synchronizer on clk_core, and drops a request that finds it low. It
+acknowledges such a request and makes no access. ``hresetn`` falls before the
+request toggle of any access that sampled the bus after the fall, and the
+constraints bound it to that synchronizer within half a clk_core period. Its
+synchronizer therefore reads low, metastability included, by the time the
+decode takes the request, two clk_core edges after the toggle's synchronizer
+has passed it. This adds no cycle to an access.
+
+On hclk, the request toggle, its held fields, ``core_ready`` and the
+acknowledge synchronizer take ``core_rst_n`` through a ``reset_edge_sync`` of
+their own. The core side clears its acknowledge toggle at once, which can
 look like the end of an access. The AHB side therefore takes the acknowledge one
 hclk edge after its synchronizer, so that ``core_ready`` falls first and such an
 access ends with ERROR, and the core side's read data has no reset.
@@ -690,7 +707,7 @@ another clock domain.
      - 3 hclk cycles through its two-flop synchronizer and 1 to clear, 80 ns
      - 200 ns
    * - ``hresetn``
-     - the AHB state machine, through its two-flop synchronizer. Nothing in another domain sees it, because the registers that the core side reads follow the core reset only.
+     - the AHB state machine, through its two-flop synchronizer. The register decode on clk_core samples it through another, to drop a request, and the registers that the core side reads follow the core reset only.
      - 3 hclk cycles through the synchronizer and 1 to clear, 80 ns
      - 100 ns, five hclk cycles
 

@@ -93,9 +93,9 @@ reason = "asserts the core side's synchronizers at once and releases on a clk_co
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_fabric_reset.*"]
+to = ["u_fabric_reset.*", "u_register_block.u_bus_reset_sync.*"]
 modes = ["func"]
-reason = "taken through the two-flop u_fabric_reset, so that the AHB state machine, which the request registers sample, enters and leaves reset on hclk edges"
+reason = "taken through the two-flop u_fabric_reset, so that the AHB state machine, which the request registers sample, enters and leaves reset on hclk edges; the register decode takes it as data through u_bus_reset_sync on clk_core and drops a request launched after it fell"
 
 [[crossing]]
 scheme = "other"
@@ -142,3 +142,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # also leaves them out), so the extra rules stay unchecked at both levels.
 [decks]
 extra_rules = false
+

@@ -5,6 +5,7 @@ module register_block (
     input  wire        rst_n,
 
     // request and acknowledge from the fabric clock side
+    input  wire        bus_reset_n,
     input  wire        bus_request,
     input  wire [15:2] bus_address,
     input  wire        bus_write,
@@ -82,6 +83,7 @@ module register_block (
     reg  [39:0] snapshot;
 
     wire        request_sync;
+    wire        bus_active;
     wire        request_new;
     wire [3:0]  page;
     wire [9:0]  word;
@@ -98,6 +100,14 @@ module register_block (
         .rst_n (rst_n),
         .d     (bus_request),
         .q     (request_sync)
+    );
+
+    // Synchronize the AHB side's reset
+    bit_sync u_bus_reset_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (bus_reset_n),
+        .q     (bus_active)
     );
 
     assign request_new = (request_sync != bus_acknowledge) && (state == STATE_IDLE);
@@ -193,8 +203,14 @@ module register_block (
                     end
                 end
 
+                // Drop the access if hresetn fell before the request was launched, since the AHB side
+                // may then have taken the address or data from a master already in reset. The reset
+                // passes its synchronizer here before the request toggle passes its own.
                 STATE_DECODE: begin
-                    if (port_page) begin
+                    if (!bus_active) begin
+                        bus_acknowledge <= ~bus_acknowledge;
+                        state           <= STATE_IDLE;
+                    end else if (port_page) begin
                         cfg_valid[port_number] <= 1'b1;
                         cfg_write              <= write;
                         cfg_addr               <= word;

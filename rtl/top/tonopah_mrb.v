@@ -275,6 +275,7 @@ module tonopah_mrb (
     register_block u_register_block (
         .clk             (core_clock),
         .rst_n           (west_rst_n),
+        .bus_reset_n     (hresetn),
         .bus_request     (bus_request),
         .bus_address     (bus_address),
         .bus_write       (bus_write),
