@@ -396,8 +396,8 @@ signoff-%: final-%
 
 # Rebuild every level to GDS, then run sign-off on the partition and the top, and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS = signoff-ringlet_port signoff-tonopah_mrb check-floorplan \
-	scan-shift-ringlet_port scan-shift-tonopah_mrb four-state-ringlet_port four-state-tonopah_mrb \
+SIGNOFF_STEPS = signoff-ringlet_port signoff-tonopah_mrb extra-bench-ringlet_port extra-bench-tonopah_mrb \
+	check-floorplan scan-shift-ringlet_port scan-shift-tonopah_mrb four-state-ringlet_port four-state-tonopah_mrb \
 	flat-timing clock-tree equiv-ringlet_port equiv-tonopah_mrb equiv-step-tonopah_mrb netlist-figures counter-unit
 signoff: flow
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -405,6 +405,10 @@ signoff: flow
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
 	echo "signoff steps passed: $(words $(SIGNOFF_STEPS))"
+
+# Each level's further benches ([[extra_bench]]), which a release run leaves out, through sign-off's coverage check
+extra-bench-%:
+	signoff run signoff/$*.toml --only design,coverage -j 4 --out $(BUILD)/signoff/$*-extra
 
 ci:
 	bash scripts/ci.sh

@@ -178,4 +178,4 @@ extra_rules = false
 top = "ringlet_port_tb"
 files = ["model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/ringlet_port_tb.sv"]
 plusargs = ["+test=rx_fill", "+test=egress_rollback", "+test=lane_share", "+test=reset_cut", "+test=scan_capture",
-            "+test=shaper_zero_rate", "+test=refused_rate"]
+            "+test=shaper_zero_rate", "+test=refused_rate", "+test=mac_reset_window"]

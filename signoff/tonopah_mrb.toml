@@ -143,3 +143,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [decks]
 extra_rules = false
 
+# AHB reset bench, which cuts accesses with hresetn alone while its master resets at once
+[[extra_bench]]
+top = "tonopah_mrb_reset_tb"
+files = ["tb/tonopah_mrb_reset_tb.sv"]
+plusargs = ["+test=hresetn_cut"]

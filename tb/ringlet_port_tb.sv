@@ -200,6 +200,13 @@ module ringlet_port_tb;
   int       port_falls = 0;
   bit       port_up_seen = 0;
 
+  // MAC pins driven by a run between edges, and a frame that rrst_n cuts
+  bit       mac_by_run = 0;
+  bit       window_watch = 0;
+  int       window_words = 0;
+  int       window_mixed = 0;
+  int       window_ends = 0;
+
   // Egress stream and MAC transmit side
   typedef struct packed {
     logic [63:0] data;
@@ -282,18 +289,21 @@ module ringlet_port_tb;
       ing_at_fall = ing_words;
     end
 
-    if (rx_start && rx_index < frame.words.size()) begin
-      mac_rx_valid <= 1'b1;
-      mac_rx_sof <= rx_index == 0;
-      mac_rx_eof <= rx_index == frame.words.size() - 1;
-      mac_rx_bvalid <= rx_index == frame.words.size() - 1 ? frame.last_flags() : 4'hF;
-      mac_rx_data <= frame.words[rx_index];
-    end else begin
-      mac_rx_valid <= 1'b0;
-      mac_rx_sof <= 1'b0;
-      mac_rx_eof <= 1'b0;
-      mac_rx_bvalid <= 4'h0;
-      mac_rx_data <= 32'h0;
+    // Leave the pins to a run that drives them between edges
+    if (!mac_by_run) begin
+      if (rx_start && rx_index < frame.words.size()) begin
+        mac_rx_valid <= 1'b1;
+        mac_rx_sof <= rx_index == 0;
+        mac_rx_eof <= rx_index == frame.words.size() - 1;
+        mac_rx_bvalid <= rx_index == frame.words.size() - 1 ? frame.last_flags() : 4'hF;
+        mac_rx_data <= frame.words[rx_index];
+      end else begin
+        mac_rx_valid <= 1'b0;
+        mac_rx_sof <= 1'b0;
+        mac_rx_eof <= 1'b0;
+        mac_rx_bvalid <= 4'h0;
+        mac_rx_data <= 32'h0;
+      end
     end
   end
 
@@ -312,7 +322,10 @@ module ringlet_port_tb;
         fail("ing word two cycles after ing_stall was sampled high");
 
       if (ing_valid === 1'b1) begin
-        ing_word();
+        if (window_watch)
+          window_word();
+        else
+          ing_word();
         if (ing_words == stall_after)
           ing_stall <= 1'b1;
       end
@@ -433,6 +446,25 @@ module ringlet_port_tb;
     if (ing_eof === 1'b1) begin
       ing_done = 1;
       progress($sformatf("ing eof after %0d words", ing_words));
+    end
+  endfunction
+
+  // Word of a frame that rrst_n cuts. It may leave, since the switch aborts a frame that its
+  // port's stop cuts off, but it must never end the frame, with or without abort.
+  function automatic void window_word();
+    bit [63:0] expected;
+    if (ing_sof === 1'b1)
+      window_words = 0;
+    expected = '0;
+    if (2 * window_words + 1 < frame.words.size())
+      expected = {frame.words[2 * window_words], frame.words[2 * window_words + 1]};
+    if (ing_data !== expected)
+      window_mixed++;
+    window_words++;
+    if (ing_eof !== 1'b0 || ing_abort !== 1'b0) begin
+      window_ends++;
+      fail($sformatf("ing frame ended after %0d words (eof %b abort %b), although rrst_n cut it", window_words,
+                     ing_eof, ing_abort));
     end
   endfunction
 
@@ -916,6 +948,179 @@ module ringlet_port_tb;
     receive_frame(5, config_state, meter, 5, 64);
   endtask
 
+  // Run mac_reset_window
+
+  // Idle cycles that empty the header queue, so that the next word reaches the receive FIFO,
+  // and its frame status the stages behind it, as early as it can
+  localparam int DRAIN_CYCLES = 6;
+
+  // Drive one MAC word for the next rclk edge, from just after the current one
+  task automatic drive_word(bit [31:0] data, bit sof, bit eof);
+    #1.0;
+    if (mac_rx_ready !== 1'b1)
+      fail($sformatf("mac_rx_ready %b for word %08h", mac_rx_ready, data));
+    mac_rx_valid = 1'b1;
+    mac_rx_sof = sof;
+    mac_rx_eof = eof;
+    mac_rx_bvalid = eof ? frame.last_flags() : 4'hF;
+    mac_rx_data = data;
+    @(posedge rclk);
+  endtask
+
+  task automatic drive_idle(int cycles);
+    #1.0;
+    mac_rx_valid = 1'b0;
+    mac_rx_sof = 1'b0;
+    mac_rx_eof = 1'b0;
+    mac_rx_bvalid = 4'h0;
+    mac_rx_data = 32'h0;
+    repeat (cycles)
+      @(posedge rclk);
+  endtask
+
+  // A MAC that shares rrst_n clears its outputs at once. Where the clear reaches the pins inside
+  // an edge's window, that edge samples the old word with some bits cleared. Present such a
+  // word at the next edge. A negative fall_ns takes rrst_n low 0.5 ns before the edge, and the
+  // synchronizer takes it there. Otherwise rrst_n falls fall_ns after the edge and the
+  // synchronizer takes it one edge later, as it does for a fall just before the edge that leaves
+  // its first stage at 1. At 7.5 ns the reset net has used nearly all of its 8.0 ns from the pin,
+  // so the stop detector's toggle also stops as late as it can.
+  task automatic drive_mixed(bit [31:0] data, bit sof, bit eof, bit [2:0] keep_flags, bit [31:0] keep_data,
+                             real fall_ns);
+    #1.0;
+    mac_rx_valid = 1'b1;
+    mac_rx_sof = sof;
+    mac_rx_eof = eof;
+    mac_rx_bvalid = 4'hF;
+    mac_rx_data = data;
+
+    // clear part of the word just before the edge
+    #(rclk_period - 1.5);
+    mac_rx_valid = keep_flags[2];
+    mac_rx_sof = sof & keep_flags[1];
+    mac_rx_eof = eof & keep_flags[0];
+    mac_rx_data = data & keep_data;
+    if (fall_ns < 0.0)
+      rrst_n = 1'b0;
+    @(posedge rclk);
+
+    // finish the clear after it
+    #(fall_ns < 0.0 ? 0.5 : fall_ns);
+    rrst_n = 1'b0;
+    drive_idle(0);
+  endtask
+
+  // Cut a frame with a mixed word. A mixed_index inside the frame mixes that word after a
+  // drain. A mixed_index of -1 ends the frame after a drain at the last edge before rrst_n
+  // falls, so that its status is decided there, and mixes the sof word of the next frame, with
+  // eof as well for a lone_word. Neither frame may end on ing or count as a drop, and the port
+  // takes the next frame whole after its restart. An rclk period is 1.6 core periods, so five
+  // lead edges put the mixed word at five phases of clk_core, a fifth of a period apart. The
+  // phase decides whether the core side could finish the frame before the stop.
+  task automatic window_case(int number, string what, mrb_config config_state, mrb_meter meter,
+                             int mixed_index, bit lone_word, bit [2:0] keep_flags, bit [31:0] keep_data,
+                             real fall_ns, realtime hold, int lead);
+    mrb_frame next_frame;
+    int       last;
+    string    fall;
+
+    frame = build_frame(48'h025E_0001_0003, 48'h025F_0000_0001, 9, 1'b0, 1'b0, 16'h0, 1, 64, 400 + number);
+    next_frame = build_frame(48'h025E_0001_0004, 48'h025F_0000_0001, 9, 1'b0, 1'b0, 16'h0, 1, 64, 500 + number);
+    expected_class = meter.color(config_state, 0, 1, 64);
+    fall = fall_ns < 0.0 ? "0.5 ns before" : $sformatf("%.1f ns after", fall_ns);
+    last = frame.words.size() - 1;
+    window_words = 0;
+    window_mixed = 0;
+    window_ends = 0;
+    port_falls = 0;
+    repeat (16 + lead)
+      @(posedge rclk);
+    progress($sformatf("case %0d, lead %0d: %s, rrst_n low %s its edge for %0d ns", number, lead, what, fall,
+                       int'(hold)));
+    window_watch = 1;
+    mac_by_run = 1;
+    @(posedge rclk);
+
+    // send the frame up to the mixed word, or whole
+    if (mixed_index >= 0) begin
+      for (int i = 0; i < mixed_index; i++)
+        drive_word(frame.words[i], i == 0, 1'b0);
+      drive_idle(DRAIN_CYCLES);
+      drive_mixed(frame.words[mixed_index], mixed_index == 0, mixed_index == last, keep_flags, keep_data,
+                  fall_ns);
+    end else begin
+      for (int i = 0; i < last; i++)
+        drive_word(frame.words[i], i == 0, 1'b0);
+      drive_idle(DRAIN_CYCLES);
+      drive_word(frame.words[last], 1'b0, 1'b1);
+
+      // leave an idle edge, which is then the last before the fall
+      if (fall_ns < 0.0)
+        drive_idle(1);
+      drive_mixed(next_frame.words[0], 1'b1, lone_word, keep_flags, keep_data, fall_ns);
+    end
+    progress($sformatf("mixed word taken, rrst_n low, %0d ing words out", window_words));
+
+    // hold rrst_n, release it and wait for the restart
+    #(hold);
+    rrst_n = 1'b1;
+    progress($sformatf("rrst_n high, %0d ing words out", window_words));
+    if (port_falls == 0)
+      fail("port_up did not fall for rrst_n");
+    wait_port_up();
+
+    // watch a while longer for a late end
+    repeat (64)
+      @(posedge clk_core);
+    window_watch = 0;
+    mac_by_run = 0;
+    progress($sformatf("case %0d: %0d ing words of the cut frame out, %0d of them mixed, %0d ends", number,
+                       window_words, window_mixed, window_ends));
+
+    // take the next frame whole
+    meter.fill(config_state, 0);
+    receive_frame(number + 20, config_state, meter, 2, 64);
+  endtask
+
+  task automatic test_mac_reset_window();
+    mrb_config config_state;
+    mrb_meter  meter;
+
+    config_state = new();
+    meter = new(config_state);
+    ing_stall <= 1'b0;
+    wait_port_up();
+    if (!mac_up)
+      return;
+    receive_frame(20, config_state, meter, 2, 64);
+
+    // last word with eof kept and data cleared, at every phase against clk_core
+    for (int lead = 0; lead < 5; lead++)
+      window_case(1, "last word, eof kept, low half cleared", config_state, meter, 15, 1'b0, 3'b111,
+                  32'hFFFF_0000, 7.5, RESET_NS, lead);
+    window_case(2, "last word, eof kept, odd bits cleared", config_state, meter, 15, 1'b0, 3'b111,
+                32'h5555_5555, -0.5, RESET_NS, 0);
+
+    // last word without eof
+    window_case(3, "last word, eof cleared", config_state, meter, 15, 1'b0, 3'b110, 32'hFFFF_FFFF, 0.5,
+                RESET_NS + 120.0, 1);
+
+    // body word and header word with data cleared
+    window_case(4, "body word, valid kept, high half cleared", config_state, meter, 9, 1'b0, 3'b111,
+                32'h0000_FFFF, 7.5, RESET_NS, 2);
+    window_case(5, "LEN and HEC word, low byte cleared", config_state, meter, 4, 1'b0, 3'b111, 32'hFFFF_FF00,
+                0.5, RESET_NS, 3);
+
+    // sof word after a frame whose status is decided at the last edge before the fall
+    for (int lead = 0; lead < 5; lead++)
+      window_case(6, "sof word between frames, data cleared", config_state, meter, -1, 1'b0, 3'b111,
+                  32'h00FF_00FF, 7.5, RESET_NS, lead);
+    window_case(7, "sof word between frames, sof cleared", config_state, meter, -1, 1'b0, 3'b101,
+                32'hFFFF_FFFF, -0.5, RESET_NS + 120.0, 4);
+    window_case(8, "word with sof and eof, data cleared", config_state, meter, -1, 1'b1, 3'b111,
+                32'hF0F0_F0F0, 0.5, RESET_NS, 0);
+  endtask
+
   // Run scan_capture
 
   // In capture (scan_mode high, scan_en low) the resets are held off and the ringlet side runs
@@ -1209,6 +1414,7 @@ module ringlet_port_tb;
       "egress_rollback": test_egress_rollback();
       "lane_share": test_lane_share();
       "reset_cut": test_reset_cut();
+      "mac_reset_window": test_mac_reset_window();
       "scan_capture": test_scan_capture();
       "shaper_zero_rate": test_shaper_zero_rate();
       "refused_rate": test_refused_rate();
