@@ -36,6 +36,10 @@ FLOW_TOOL_VARIABLES = \
 	PNR_TOOL=laypnr \
 	POST_DETAIL_ROUTE_TCL=$(abspath tools/post_route.tcl)
 
+# Detailed route of the top, with the stock options, and its wires spread off the tracks once the route is clean
+# The die centre is the most crowded part of the layout, and spreading leaves more space between wires there.
+TOP_DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -spread_off_track
+
 # Own commands of the router, sourced by the flow's hooks through FLOW_TOOL_TCL
 FLOW_TOOL_TCL := $(abspath tools/pnr_settings.tcl)
 
