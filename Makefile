@@ -114,6 +114,7 @@ define orfs
 	    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
 	    PORT_ABSTRACT_DIR=$(PORT_ABSTRACT) \
 	    $(if $(filter tonopah_mrb,$(1)),PORT_GDS=$(call ORFS_RESULTS,ringlet_port)/6_final.gds) \
+	    $(if $(filter tonopah_mrb,$(1)),DETAILED_ROUTE_ARGS='$(TOP_DETAILED_ROUTE_ARGS)') \
 	    FLOW_TOOL_TCL=$(FLOW_TOOL_TCL) \
 	    $(FLOW_TOOL_VARIABLES) \
 	    -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
