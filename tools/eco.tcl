@@ -17,6 +17,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $fillers filler cells taken out"
 
+# Route again the nets that sign-off's extraction reads as open
+# The names are given without escapes, so they are split on spaces and compared with the escapes taken out.
+if {[info exists ::env(ECO_REROUTE_NETS)] && [string trim $::env(ECO_REROUTE_NETS)] ne ""} {
+    set wanted [split [string trim $::env(ECO_REROUTE_NETS)]]
+    set found {}
+    follow_edits
+    foreach net [[ord::get_db_block] getNets] {
+        set name [string map {\\ {}} [$net getName]]
+        if {$name in $wanted} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend found $name
+            puts "eco: $name routed again"
+        }
+    }
+    if {[llength $found] != [llength $wanted]} {
+        error "eco: of the nets to route again, only these were found: $found"
+    }
+    set outcome [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    puts "eco: nets routed again: $outcome"
+    global_route -end_incremental
+}
+
 # Keep synchronizer first stages off the scan chains' lockup latches, ahead of the timing repair
 set moves [eco_scan_sync_moves]
 if {[llength $moves] > 0} {
