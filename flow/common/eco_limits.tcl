@@ -226,6 +226,40 @@ proc eco_mend_targets {targets round} {
             }
         }
 
+        # A buffer at a port that drives the net, since the chip's own driver stands behind the pin
+        # A buffer in front of each load would still hang on the port's whole wire.
+        if {[dict get $group kind] eq "port"} {
+            set port [dict get $group driver]
+            set bterm [$block findBTerm $port]
+            set net [get_nets -of_objects [get_ports $port]]
+            if {$bterm ne "NULL" && $net ne {}} {
+                set unit [$block getDbUnitsPerMicron]
+                set port_box [$bterm getBBox]
+                set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+                set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+                set checks_of_port [lmap entry [dict get $group pins] {lindex $entry 0}]
+                set buffer_cell [expr {"clock" in $checks_of_port ? $::env(ECO_CLOCK_BUFFER) : $::env(ECO_BUFFER)}]
+
+                # Free held loads, such as a clock mux, for the move to the buffer's net, and hold them again after
+                set held {}
+                foreach iterm [[$bterm getNet] getITerms] {
+                    if {[[$iterm getInst] isDoNotTouch]} {
+                        lappend held [$iterm getInst]
+                        [$iterm getInst] setDoNotTouch 0
+                    }
+                }
+                insert_buffer -buffer_cell $buffer_cell -net $net \
+                    -location [list [expr {$port_x / double($unit)}] [expr {$port_y / double($unit)}]] \
+                    -buffer_name eco_limit_${round}_$inserted -net_name eco_limit_net_${round}_$inserted
+                foreach inst $held {
+                    $inst setDoNotTouch 1
+                }
+                puts "eco: $buffer_cell behind port $port takes its loads"
+                incr inserted
+                continue
+            }
+        }
+
         # Buffers where the driver cannot grow
         foreach entry [dict get $group pins] {
             lassign $entry check pin
