@@ -971,6 +971,15 @@ that no AHB pin lies over a table or its halo. The macros block Metal1 to
 Metal4, so past them the spine's east-west wiring runs on Metal5 and in the
 strip beside them, which is why the configuration bus is shared.
 
+The four switch pin groups are the most crowded part of the top. Their pins
+stand two to a micron, and every wire that leaves them turns east or west within
+the spine's 276 um. Each core-side input pin of a partition gets an antenna
+diode, because the partition's abstract carries no antenna figures. The diode
+stands 20 um into the spine on the pin's net, not in the first row, so that its
+via stack down to Metal1 leaves the tracks at the partition edge to the pin
+wires. With the diodes in the first row the top's detailed route did not
+converge.
+
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
