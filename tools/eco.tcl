@@ -17,28 +17,44 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $fillers filler cells taken out"
 
-# Route again the nets that sign-off's extraction reads as open
-# The names are given without escapes, so they are split on spaces and compared with the escapes taken out.
-if {[info exists ::env(ECO_REROUTE_NETS)] && [string trim $::env(ECO_REROUTE_NETS)] ne ""} {
-    set wanted [split [string trim $::env(ECO_REROUTE_NETS)]]
+# Split the nets that sign-off's extraction reads as open with a buffer at their driver, so that both halves are
+# routed anew
+# The router can draw a net whose paths meet only end to end, which it counts as joined and the extraction as
+# open, and routing such a net again drew the same paths. The names are given without escapes, so they are split on
+# spaces and compared with the escapes taken out.
+if {[info exists ::env(ECO_SPLIT_NETS)] && [string trim $::env(ECO_SPLIT_NETS)] ne ""} {
+    set wanted [split [string trim $::env(ECO_SPLIT_NETS)]]
     set found {}
     follow_edits
     foreach net [[ord::get_db_block] getNets] {
         set name [string map {\\ {}} [$net getName]]
-        if {$name in $wanted} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            lappend found $name
-            puts "eco: $name routed again"
+        if {$name ni $wanted} {
+            continue
         }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$driver eq {}} {
+            error "eco: net $name has no driver to split it at"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set index [llength $found]
+        insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [get_nets -of_objects $driver] \
+            -location [eco_location $driver] -buffer_name eco_split_$index -net_name eco_split_net_$index
+        lappend found $name
+        puts "eco: $name split by $::env(ECO_BUFFER) at its driver"
     }
     if {[llength $found] != [llength $wanted]} {
-        error "eco: of the nets to route again, only these were found: $found"
+        error "eco: of the nets to split, only these were found: $found"
     }
     set outcome [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
-    puts "eco: nets routed again: $outcome"
+    puts "eco: split nets routed: $outcome"
     global_route -end_incremental
 }
 
