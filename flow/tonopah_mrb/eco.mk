@@ -10,6 +10,6 @@ export ECO_MAX_TRANSITION = 0.75
 # The flat timing of the AHB inputs missed hold by 0.053 ns after a 0.08 ns hold margin on nominal wires, so the
 # change aims at 0.2 ns.
 export ECO_HOLD_MARGIN = 0.2
-# The route leaves one latch word's write net joined only through wires that meet mid-segment, which sign-off's
-# extraction reads as open (runs/release-6); the change routes it again.
-export ECO_REROUTE_NETS = u_frame_switch.g_source[2].u_buffer.u_word_file.write_stage[29]
+# The route joins one latch word's write net only where two of its paths end at one point, which sign-off's
+# extraction reads as open (runs/faults-2); the change splits it with a buffer.
+export ECO_SPLIT_NETS = u_frame_switch.g_source[2].u_buffer.u_word_file.write_stage[29]
