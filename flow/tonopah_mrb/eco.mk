@@ -13,3 +13,6 @@ export ECO_HOLD_MARGIN = 0.2
 # The route joins one latch word's write net only where two of its paths end at one point, which sign-off's
 # extraction reads as open (runs/faults-2); the change splits it with a buffer.
 export ECO_SPLIT_NETS = u_frame_switch.g_source[2].u_buffer.u_word_file.write_stage[29]
+
+# The top's own change procedures, which keep the partitions' clock pins together
+export ECO_LIMITS_TCL = $(FLOW_DIR)/tonopah_mrb/eco_limits.tcl
