@@ -16,3 +16,5 @@ export ECO_SPLIT_NETS = u_frame_switch.g_source[2].u_buffer.u_word_file.write_st
 
 # The top's own change procedures, which keep the partitions' clock pins together
 export ECO_LIMITS_TCL = $(FLOW_DIR)/tonopah_mrb/eco_limits.tcl
+# Delay cell in front of each AHB output (eco_limits.tcl)
+export ECO_OUTPUT_DELAY_CELL = sg13g2_dlygate4sd1_1
