@@ -20,16 +20,16 @@ tonopah_mrb,bench_frame_errors,0
 tonopah_mrb,bench_isolation_cycles,12
 tonopah_mrb,bench_restart_cycles,52
 tonopah_mrb,bench_throughput_gbps,10
-tonopah_mrb,cell_area_um2,852414
+tonopah_mrb,cell_area_um2,860370
 tonopah_mrb,core_area_um2,6.91171e+06
 tonopah_mrb,die_area_um2,6.96168e+06
-tonopah_mrb,excepted_endpoints,210
-tonopah_mrb,exceptions,18
-tonopah_mrb,hold_slack_ns,0.103799
-tonopah_mrb,max_delays_ns,8
+tonopah_mrb,excepted_endpoints,214
+tonopah_mrb,exceptions,20
+tonopah_mrb,hold_slack_ns,0.103212
+tonopah_mrb,max_delays_ns,12
 tonopah_mrb,period_ns,8
-tonopah_mrb,power_mw,174.549
+tonopah_mrb,power_mw,174.476
 tonopah_mrb,setup_slack_ns,0
-tonopah_mrb,synth_cells,26672
-tonopah_mrb,timed_endpoints,44065
-tonopah_mrb,wire_length_um,3.85124e+06
+tonopah_mrb,synth_cells,26635
+tonopah_mrb,timed_endpoints,44075
+tonopah_mrb,wire_length_um,3.81537e+06
