@@ -539,3 +539,25 @@ included.
      - 0 at both levels
      - 0.512 partition, 0.852 top (placed and routed cell area)
      - `release-5 <release-5.rst>`_
+   * - faults-2
+     - ac9b675 to 1cad33e
+     - both
+     - AHB write cut by hresetn mended in the register decode; AHB reset bench run hresetn_cut fails 30 of 56 on release 2.1 and passes; partition bench run mac_reset_window passes and fails on three broken copies; top layout runs that led to the diode offset and four engineering-change additions
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults-2 <faults-2.rst>`_
+   * - release-6
+     - 78c055a (working tree)
+     - both
+     - partition SIGNOFF PASS at the release bars (29 passed), top SIGNOFF PASS at the release bars (31 passed), each in one whole run on its final layout; every project check of make signoff passed; no clean clone of the final commit went through make signoff
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.075 partition, +0.103 top
+     - none
+     - 0 at both levels
+     - 0.512 partition, 0.860 top (placed and routed cell area)
+     - `release-6 <release-6.rst>`_

@@ -159,7 +159,39 @@ closed in its first call, where it had stalled at 804 to 1,069 violations.
      - 0, in the first call
 
 Only the diode offset and the off-track spreading, which acts once the route
-is clean, were kept. The engineering change stage then ran as before.
+is clean, were kept.
+
+Sign-off and the flat check then found four faults on the routed layout, each
+mended by the engineering change stage, which always starts again from the
+router's result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - mend
+   * - slew 1.099 ns at seven loads of the ``clk_core`` pin net (limit 1.0); the
+       change had put a buffer in front of each load, which left the port's
+       1.38 mm wire on the pin
+     - a net driven by a port gets one buffer beside the port that takes all
+       its loads
+   * - one latch word's write net read as open by sign-off's extraction
+       (``u_frame_switch.g_source[2]...write_stage[29]``); its paths met only
+       end to end, and routing it again drew the same paths
+     - the top lists it, and the change splits it with a buffer at its driver
+   * - flat clk_core window 0.729 ns (limit 0.7): only the north partitions'
+       clock pins got a buffer
+     - a clock target on one partition's clock pin is given to every copy
+       (window 0.499 ns)
+   * - hold -0.028 ns at ``ahb_hrdata[26]`` in the shift mode at the fast
+       corner (flat check): the fabric tree leads the core tree that the
+       output budget counts from, and the flow's constraints time the AHB
+       outputs in the functional mode only
+     - a delay cell in front of each of the 34 AHB outputs (+0.114 ns there)
+
+The last two live in the top's own change procedures
+(``flow/tonopah_mrb/eco_limits.tcl``), so the partition's change stage and
+layout stay release 2.1's.
 
 Left open
 ---------

@@ -12,31 +12,21 @@ four at once, 10 Gb/s in total.
 ![Routed top level, cell density](doc/tonopah_mrb_routed.png)
 
 The picture is the routed top level (cell density, the layout of commit
-a05c598, run release-5): the four partitions, the spine with the switch and
+78c055a, run release-6): the four partitions, the spine with the switch and
 counters at its centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: release 2.1 (layout of commit a05c598): the partition is SIGNOFF PASS at the release bars (29 passed); the top is not signed off as a whole. Every check of the top's sign-off passed on release 2.1, DRC, LVS, gatesim (24 of 24), levels, goals and record among them, but in several runs and not in one whole run on its final layout (runs/release-5).** It mends four faults of
-release 2.0's RTL (Release 2.1 below, runs/faults-1): the shaper let B-excess
-and C frames start at a fair rate of 0, the egress lane took about 0.6 words
-per cycle, and `hresetn`, `core_rst_n` and `rrstN_n` could change, between
-clock edges, what registers of another reset sample. Both levels were laid out
-again from the fixed RTL, on the outline of release 2.0 (die 6.962 mm2,
-5277.12 x 1319.22 um), in clean clones with `build/` empty (runs/release-5).
-The partition's layout is the same in all of them. A whole run of the top on
-the layout of commit 4fad159 failed on two test-enable pins over the slew
-limit, which commit a05c598 mends in the engineering change stage, on the
-partition's report, which was not yet a PASS beside it (levels, LVS), and on
-DRC decks that ran out of memory on the shared machine. On the final layout
-every check of the top passed in runs of its own; its bench, coverage and
-mutant checks, which work on the RTL alone, come from the whole run of
-4fad159, whose RTL is the same. No single `make signoff` ran from a clean clone
-of the final commit.
+**Status: release 2.2 (commit 78c055a): the partition is SIGNOFF PASS at the release bars (29 passed), and so is the top (31 passed), each in one whole run on its final layout. Every project check of `make signoff` passed on these layouts (runs/release-6). The runs were made in a working tree with the content of commit 78c055a; no clean clone of the final commit went through `make signoff`.** Release 2.2 mends an
+AHB write that `hresetn` alone cut in its first data-phase cycle, which release
+2.1 passed on with the data of a master already in reset (Release 2.2 below,
+runs/faults-2). The partition's RTL and layout are release 2.1's; the top was
+laid out again, on the same outline (die 6.962 mm2, 5277.12 x 1319.22 um).
 
 ## Targets and measured results
 
-Figures come from the run named (records in `runs/`), and all are from the
-layouts of commit a05c598 (run release-5) unless another is named. Sign-off
+Figures come from the run named (records in `runs/`). Release-6 figures are from
+the layouts of commit 78c055a, whose partition layout is that of commit a05c598
+(run release-5). Sign-off
 figures are from `signoff run` on the final layouts, flat figures from `make
 flat-timing clock-tree` (both netlists, each copy's extracted parasitics), and
 the stop-restart and workload figures on the netlists from `make
@@ -47,34 +37,34 @@ extracted layout.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clk_core period, partition | 8.0 ns, every mode and corner | met; setup 0 ns at the latch inputs, which borrow within the 2.0 ns bound; hold +0.075 ns (sign-off at the release bars, worst of both modes and three corners) | release-5 | met |
-| clk_core period, top | 8.0 ns | met; setup 0 ns at the latch inputs, hold +0.104 ns (sign-off, with the partitions' views) | release-5 | met |
-| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check of both levels) | release-5 | met |
-| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | met in both modes at both corners (0 failed checks) | release-5 | met |
-| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.315 ns, 0.515 ns | release-5 | met |
-| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.667 ns, 0.457 ns (each copy) | release-5 | met |
-| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 1.443 ns, 0.006 ns | release-5 | met |
-| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-5 | met |
-| clock pin slew | at most 150 ps at the typical corner | partition 87.4 ps, top 63.0 ps (worst register clock pin) | release-5 | met |
-| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-5 | met |
-| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 104,792 synthesized at 8 contexts (4 x 19,530 + 26,672) | release-5 | within the size limits of both levels |
-| SRAMs | 24 | 24 placed and routed | release-5 | met |
-| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | release-5 | met |
-| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.9%, top 61.4%, flat 65.2% (floorplan check) | release-5 | met |
-| router DRC, kit DRC, LVS | none | 0 router violations, DRC (main rules) and LVS pass at both levels | release-5 | met |
+| clk_core period, top | 8.0 ns | met; setup 0 ns at the latch inputs, hold +0.103 ns (sign-off at the release bars, with the partitions' views) | release-6 | met |
+| hclk, rclk periods | 20 ns, 12.8 ns | met in every mode and corner (sign-off slack check of both levels) | release-6 | met |
+| switch, configuration, MAC and AHB paths, flat | met in func and shift at both corners | met in both modes at both corners (0 failed checks) | release-6 | met |
+| clk_core insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.263 ns, 0.499 ns | release-6 | met |
+| rclk insertion and skew | at most 4.6 ns and 0.5 ns | 1.667 ns, 0.457 ns (each copy) | release-6 | met |
+| hclk insertion and skew | at most 2.7 ns and 0.5 ns | 1.482 ns, 0.010 ns | release-6 | met |
+| port skew at the port registers | 0.5 ns (0.6 ns on hclk) | every port register within its limit at every corner (sign-off clocks check of both levels) | release-6 | met |
+| clock pin slew | at most 150 ps at the typical corner | partition 87.4 ps, top 64.6 ps (worst register clock pin) | release-6 | met |
+| slew, capacitance, fanout | within the kit's limits | no pin over a limit at either level (sign-off electrical check) | release-6 | met |
+| cells | about 128,000 at the planned 32 contexts; about 70,400 estimated at 8 | 104,755 synthesized at 8 contexts (4 x 19,530 + 26,635) | release-6 | within the size limits of both levels |
+| SRAMs | 24 | 24 placed and routed | release-6 | met |
+| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | release-6 | met |
+| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.9%, top 61.3%, flat 65.2% (floorplan check) | release-6 | met |
+| router DRC, kit DRC, LVS | none | 0 router violations, DRC (main rules) and LVS pass at both levels | release-6 | met |
 | kit density rules | the kit's minimums | fail the global minimums of Metal1 to TopMetal2 at both levels, and Activ and the Metal2 to Metal5 windows at the top, since the layouts hold no fill; no maximum fails | density-3, layouts of 308f6d9 (release 2.0) | the chip must add fill |
-| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-5 | met |
-| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-5 | met |
-| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-5 | met |
-| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-5 | met |
-| bench on the netlists | all runs pass | partition gatesim 24 of 24; top gatesim 24 of 24 on the final layout | release-5 | met |
-| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 20 of 20; top 28 of 30 and 20 of 20, of which 11 and 13 are runs that hung or timed out on a loaded machine | release-5 | met |
-| coverage | 90% of lines and branches | partition 98.7% and 97.8%, top 98.7% and 97.6% | release-5 | met |
-| power on the workload | reported | partition 28.8 mW; block 174.5 mW, of which the top's own cells 59.3 mW (typical corner) | release-5 | reported |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.086% and 0.076%; top 0.138% and 0.141%, fed at every TopMetal1 pin | release-5 | met |
-| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-5 | met |
-| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-5 | met |
-| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one from the first frame, registers free | release-5 | met; the top's direct proof is not run |
-| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-5 | met |
+| throughput | at least 10.0 Gb/s | 10.0 on the RTL (workload, mixed and 24-byte windows), 10.0 on the final netlists | release-6 | met |
+| isolation | at most 24 core cycles | 12 on the RTL, 12 on the final netlists | release-6 | met |
+| restart | at most 300 core cycles | 52 on the RTL, 52 on the final netlists | release-6 | met |
+| frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-6 | met |
+| bench on the netlists | all runs pass | partition gatesim 24 of 24; top gatesim 24 of 24 | release-6 | met |
+| mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | release-6 | met |
+| coverage | 90% of lines and branches | partition 98.7% and 97.8%, top 98.7% and 97.6% | release-6 | met |
+| power on the workload | reported | partition 28.8 mW; block 174.5 mW, of which 117.6 mW in the partitions and memories (typical corner) | release-6 | reported |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.086% and 0.076%; top 0.138% and 0.141%, fed at every TopMetal1 pin | release-6 | met |
+| scan shift through every chain, netlist | every chain shifts | 4 of 4 partition chains, 20 of 20 top chains (final netlists) | release-6 | met |
+| no unknown control output after reset, netlist | none | every control output of both levels known after reset (final netlists) | release-6 | met |
+| equivalence with the RTL | proved | partition final netlist: equivalent; top placed netlist: equivalent, and top final netlist equivalent to the placed one from the first frame, registers free | release-6 | met; the top's direct proof is not run |
+| MAC-edge pin order | as the integration notes give it | 396 pins in place (floorplan check) | release-6 | met |
 
 The setup figure of both levels reads 0 ns, since sign-off reports the slack of
 a latch input that borrows as 0. On the earlier layout of commit c0ba882 the
@@ -82,6 +72,50 @@ largest borrow at the top was 0.768 ns in the functional mode and 1.118 ns in
 shift (runs/signoff-7), under the 2.0 ns bound that the constraints of both
 levels set; it was not measured again on the release layouts, whose slack check
 passes with the same bound.
+
+## Release 2.2
+
+Release 2.2 has the interface, testbench, outline and partition layout of
+release 2.1, and mends one fault of its top RTL (runs/faults-2; design review
+row R53):
+
+- With `hresetn` taken to the AHB state machine through its edge synchronizer,
+  a write whose first data-phase cycle `hresetn` cut was launched with the
+  HWDATA of a master already in reset, and the register read 0 afterwards. The
+  register decode on clk_core now takes `hresetn` through a two-flop
+  synchronizer, bounded to 4.0 ns from the pin, and drops every request that
+  the AHB side launched after `hresetn` fell. No cycle is added to an access. A
+  form that held the launch for three hclk edges moved every write 60 ns later
+  and failed the top-level bench's `meters` run.
+- The integration notes no longer ask anything of the master or the MAC at
+  their resets. A word that the MAC changes as `rrstN_n` falls belongs to a
+  frame that the reset cancels (partition bench run `mac_reset_window`), and the
+  interface now states which statuses and drops near the fall are kept.
+- A bench beside the top-level one, `tonopah_mrb_reset_tb` (run `hresetn_cut`),
+  cuts writes to REMAP_LO, a port's SHAPER_BURST and FLOOD_SEL with `hresetn`
+  and a master that resets at once; it fails 30 of 56 cases on release 2.1.
+  `make signoff` runs each level's further benches through sign-off's coverage
+  check, since a release run leaves them out.
+- Top layout: the antenna diodes of the partitions' core-side input pins stand
+  20 um into the spine, without which the top's detailed route did not
+  converge on the new netlist; the top's wires are spread off the tracks once
+  the route is clean; and the engineering change stage buffers a port-driven
+  net at its port, splits one net that sign-off's extraction read as open,
+  buffers every partition's clock pin or none, and puts a delay cell in front
+  of each AHB output (runs/faults-2).
+
+| figure | release 2.1 (a05c598) | release 2.2 (78c055a) |
+|---|---|---|
+| register after a write cut by `hresetn` in its first data-phase cycle (bench `hresetn_cut`) | 0 in 30 of 56 cases | old or new value in 56 of 56 |
+| cells, top | 26,672 | 26,635 |
+| cell area after routing, top | 852,414 um2 | 860,370 um2 |
+| hold, top | +0.104 ns | +0.103 ns |
+| power on the workload, block | 174.5 mW | 174.5 mW |
+| flat clk_core window | 0.515 ns | 0.499 ns |
+
+To rebuild release 2.2, check out commit 78c055a or later in a clean clone with
+`build/` empty and run `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`.
+This was not done for this release (Closed and open).
 
 ## Release 2.1
 
@@ -144,12 +178,12 @@ specification, Area plan; runs/area-2 and runs/outline-2):
 
 | figure | release 1.1 (b9a8971) | release 2.0 (8c698e9) |
 |---|---|---|
-| die | 8.21 mm2, 5730.72 x 1432.62 um | 6.962 mm2, 5277.12 x 1319.22 um |
+| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | release-6 | met |
 | cells with scan, synthesis, flat | 2.958 mm2 | 2.399 mm2 |
 | partition cells, synthesis | 26,757 (0.532 mm2 with scan) | 19,490 (0.421 mm2 with scan) |
 | top cells, synthesis | 27,713 (0.828 mm2 with scan) | 26,630 (0.715 mm2 with scan) |
 | flops, partition and top | 5,328 and 10,440 | 3,673 and 6,972, with 1,942 and 3,840 latches |
-| utilization at the start of placement | partition 65.0%, top 63.4%, flat 64.6% | partition 66.8%, top 61.4%, flat 65.1% |
+| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.9%, top 61.3%, flat 65.2% (floorplan check) | release-6 | met |
 | cell area after routing, partition and top | 612,690 and 962,327 um2 | 496,921 and 855,609 um2 |
 | partition setup and hold, worst of both modes and three corners | +0.613 ns, +0.092 ns | 0 ns at the borrowing latch inputs, +0.082 ns |
 | top setup and hold | +0.089 ns, +0.100 ns | 0 ns at the borrowing latch inputs, +0.079 ns |
@@ -202,40 +236,44 @@ the items below that sign-off does not judge.
 ## Closed and open
 
 Closed: the specification, the interface and the integration notes (`doc/`),
-with review rows R1 to R52; the RTL of both levels (below); the self-checking
-testbench with its reference model, twelve runs, and the partition bench with
-seven runs; constraints by mode and by clock and interface; synthesis,
-floorplan, macro and pin placement, power grid, scan, clock trees, global and
-detailed routing, an engineering change stage at both levels, antenna repair,
-fill cells and GDS at both levels; the floorplan and scan check, with the
-MAC-edge pin order of the integration notes; scan shift and four-state
-simulations of the final netlists; the stop-restart and workload figures on
-the final netlists; the counter unit check; equivalence of each final netlist
-with the RTL; the hand-off views. The die is 6.962 mm2, within the chip's 7.0
-mm2. The four RTL faults of release 2.0 are mended and laid out
-(runs/faults-1, runs/release-5): the shaper at a fair rate of 0, the egress
-lane's rate, and the reset assertion crossings of `hresetn`, `core_rst_n` and
-`rrstN_n`. Flat timing and every clock tree target are met on the release 2.1
-layouts. The top's engineering change stage now ends with no setup miss on its
-own slow extraction.
+with review rows R1 to R53; the RTL of both levels (below); the self-checking
+testbench with its reference model, twelve runs, the partition bench with
+eight runs and the AHB reset bench with one; constraints by mode and by clock
+and interface; synthesis, floorplan, macro and pin placement, power grid, scan,
+clock trees, global and detailed routing, an engineering change stage at both
+levels, antenna repair, fill cells and GDS at both levels; the floorplan and
+scan check, with the MAC-edge pin order of the integration notes; scan shift
+and four-state simulations of the final netlists; the stop-restart and
+workload figures on the final netlists; the counter unit check; equivalence of
+each final netlist with the RTL; the hand-off views. The die is 6.962 mm2,
+within the chip's 7.0 mm2. The RTL faults of release 2.0 (runs/faults-1) and
+the AHB write cut by `hresetn` of release 2.1 (runs/faults-2) are mended and
+laid out. Flat timing and every clock tree target are met on the release 2.2
+layouts, and both levels are SIGNOFF PASS at the release bars (runs/release-6).
 
 Open, with the reasons:
-- The top of release 2.1 is not signed off: no whole run of its sign-off was
-  made on the final layout (commit a05c598), since one takes about two hours
-  and the partition's report, which the top's levels and power checks need,
-  passed too late for it before this landing. Each check passed in one of the
-  runs of runs/release-5, and the next whole run of `make signoff` from a clean
-  clone closes this. No single `make signoff` ran from a clean clone of the
-  final commit.
-- The AHB side now takes `hresetn`, and the header check `rrstN_n`, two clock
-  edges after they fall. A write whose data phase `hresetn` cuts is passed on
-  with the HWDATA that the bus carries then, and a MAC that clears its outputs
-  at once on `rrstN_n` within the setup window of an `rclkN` edge can present a
-  mixed word there. Release 2.0 cleared both at once and discarded such a
-  transfer, at the cost of the crossings that release 2.1 removes. The
-  integration notes (Resets) state what the master and the MAC must do, and an
-  `hresetn` that falls again within two hclk edges of its release reaches the
-  state machine at once (runs/faults-1).
+- No clean clone of the final commit went through `make signoff`. The top's
+  first layouts of release 2.2 failed its route and then four sign-off and
+  flat-timing items in turn (runs/faults-2), and each whole run of a level
+  takes one to two hours, so the release runs were made one level at a time in
+  a working tree whose layout inputs equal commit 78c055a (runs/release-6).
+  The flow rebuilds the same layout from those inputs at eight threads, as the
+  partition's DEF, equal byte for byte to release 2.1's, shows, but this was
+  not repeated from a clean clone for the top.
+- The register decode's guarantee against an `hresetn` that cuts an access
+  rests on the 4.0 ns bound of `hresetn` to its synchronizer, which static
+  timing checks, and on the request toggle and `hresetn` passing synchronizers
+  of the same depth; no simulation with delays checks it. A write that
+  `hresetn` cuts just after its launch edge may be dropped as well.
+- The top's route needs the diode offset and converged in one call of 16
+  minutes; its global route still overflows in front of the partitions'
+  densest pin groups (about 5,000 tracks, as at release 2.1), so a later
+  change of the top's netlist may need another look at that area.
+- The top's engineering change names one net to split
+  (`ECO_SPLIT_NETS`), which belongs to this layout; a changed layout must be
+  checked for nets that sign-off's extraction reads as open.
+- An `hresetn` that falls again within two hclk edges of its release reaches
+  the AHB state machine at once, as at release 2.1 (runs/faults-1).
 - Sign-off does not judge reset-domain crossings. That no reset changes
   between edges what a register of another reset samples rests on the
   structure, which the narrowed crossing rows hold in place, and on a reading
@@ -249,18 +287,19 @@ Open, with the reasons:
   level (`[decks] extra_rules = false`, as sign-off allows above 10,000 cells).
 - The ringlet clock skew is 0.457 ns against 0.5 ns, with little margin: four
   clock gates on `rclk` stay late, since no earlier net of their branch is left
-  (runs/closure-4). The flat clk_core window is 0.515 ns against 0.7 ns.
+  (runs/closure-4). The flat clk_core window is 0.499 ns against 0.7 ns.
 - The two east edge `VDD` straps are 1.64 um wide, too narrow for a column of
   TopVia2 cuts with their enclosure (integration notes, Feeding the straps).
 - Mutant survivors of the partition: 11, 12, 16 and 31 of this draw, all with
   the top-level bench alone (26 of 30, 20 of 20). The partition bench runs of
   runs/mutants-8 catch the forms of 11, 16 and the ringlet clock mux's input
   (there 30), and 12 cannot be seen; this draw was not run against the
-  partition bench. The top's survivors are 0 (port 3 lane 0's flood flag, as at
-  release 2.0) and 21 (a bit of port 1's held MAC status word), which the
-  locked top-level bench alone must catch at the top. Many of both levels'
-  catches in this release are hung runs, and on a machine as loaded as this
-  run's a time-out looks the same (runs/release-5).
+  partition bench. The top's survivors are 0 (port 3 lane 0's flood flag) and
+  21 (a bit of port 1's held MAC status word) of all, and 91 (a switch source
+  buffer's end-of-frame state condition) and 94 (port 1's class B queue port
+  turn) of control, which the locked top-level bench alone must catch at the
+  top (28 of 30, 18 of 20; runs/release-6). They are listed, not answered, in
+  this release.
 - Latch files: the latch cells themselves are tested by the chip's functional
   patterns, not by scan, and this project makes no fault coverage figure. That
   the latch files behave as the flop arrays did rests on the two benches, since
@@ -278,16 +317,15 @@ Open, with the reasons:
   1.1.
 
 `tb/pending` lists every sign-off item that is open, with its figure. It is
-empty: the partition is SIGNOFF PASS at the release bars, and no check of the
-top failed on its final layout, although the top's whole run that would sign it
-off was not made (see above).
+empty: both levels are SIGNOFF PASS at the release bars.
 
 ## RTL freeze
 
 The RTL of release 2.0 was frozen at commit de87009, and the outline in use was
 fixed from it (commit d6cd24f). Release 2.1 changes the RTL only to mend the
 four faults of runs/faults-1, and keeps the outline with the partition at
-66.7% (commit 874cced). Each change since release 1.1 has its reason in
+66.7% (commit 874cced). Release 2.2 changes only the top's register decode and
+its instance (runs/faults-2, commit ac9b675) and keeps that outline. Each change since release 1.1 has its reason in
 its commit and in the Area plan: the partition's clock-gated banks, the latch
 files at both levels, the MAC-facing registers on the ungated clock (port skew),
 the counters' local reset stage (the top's reset recovery), and latches without
