@@ -148,3 +148,9 @@ extra_rules = false
 top = "tonopah_mrb_reset_tb"
 files = ["tb/tonopah_mrb_reset_tb.sv"]
 plusargs = ["+test=hresetn_cut"]
+
+# Switch path bench: flood flags, the status crossing, a cut frame dropped at the switch, two lanes into one queue memory
+[[extra_bench]]
+top = "tonopah_mrb_paths_tb"
+files = ["model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/tonopah_mrb_paths_tb.sv"]
+plusargs = ["+test=flood_lanes", "+test=status", "+test=restart_drain", "+test=lane_share_ringlet0", "+test=lane_share_ringlet1"]
