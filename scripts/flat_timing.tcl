@@ -304,12 +304,19 @@ foreach {group filter} $groups {
     foreach {check delay} {setup max hold min} {
         puts "flat timing: $group $check paths"
         set worst {}
+        # Count a latch input that borrows, whose slack reads exactly 0, apart from a miss
         set failing 0
+        set at_zero 0
         set total 0.0
         foreach end [find_timing_paths {*}$filter -path_delay $delay -sort_by_slack -group_path_count 1000000 \
                          -endpoint_path_count 1 -slack_max 0.0] {
-            incr failing
-            set total [expr {$total + [get_property $end slack]}]
+            set slack [get_property $end slack]
+            if {$slack < 0.0} {
+                incr failing
+                set total [expr {$total + $slack}]
+            } else {
+                incr at_zero
+            }
         }
         foreach end [find_timing_paths {*}$filter -path_delay $delay -sort_by_slack -group_path_count 1 \
                          -endpoint_path_count 1] {
@@ -324,7 +331,8 @@ foreach {group filter} $groups {
             continue
         }
         verdict [expr {$worst >= 0.0}] "$group $check" \
-            [format "WNS %7.3f ns  TNS %9.3f ns  %5d failing  worst at %s" $worst $total $failing $worst_end]
+            [format "WNS %7.3f ns  TNS %9.3f ns  %5d failing  %5d at 0 ns  worst at %s" $worst $total $failing $at_zero \
+                $worst_end]
         report_checks {*}$filter -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
             -format full_clock_expanded -fields {slew cap input_pins fanout} > $report_dir/paths/${group}_$check.txt
     }
