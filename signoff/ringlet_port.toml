@@ -179,3 +179,12 @@ top = "ringlet_port_tb"
 files = ["model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/ringlet_port_tb.sv"]
 plusargs = ["+test=rx_fill", "+test=egress_rollback", "+test=lane_share", "+test=reset_cut", "+test=scan_capture",
             "+test=shaper_zero_rate", "+test=refused_rate", "+test=mac_reset_window"]
+
+# Top path bench, with the rest of the top's RTL: flood flags, the status crossing, a cut frame dropped at the switch, two lanes into one queue memory
+[[extra_bench]]
+top = "tonopah_mrb_paths_tb"
+files = ["rtl/common/sram_1p_256x32.v", "rtl/top/ahb_slave.v", "rtl/top/config_relay.v", "rtl/top/egress_arbiter.v",
+         "rtl/top/event_counters.v", "rtl/top/forwarding_engine.v", "rtl/top/frame_switch.v", "rtl/top/ingress_buffer.v",
+         "rtl/top/register_block.v", "rtl/top/tonopah_mrb.v",
+         "model/mrb_model_pkg.sv", "tb/mrb_bench_pkg.sv", "tb/tonopah_mrb_paths_tb.sv"]
+plusargs = ["+test=flood_lanes", "+test=status", "+test=restart_drain", "+test=lane_share_ringlet0", "+test=lane_share_ringlet1"]
