@@ -1210,12 +1210,22 @@ Verification
 
 The self-checking testbench drives the top level and checks every frame
 against the reference model, which is written from this page and from
-Tonopah-MRB interface. The partition has no testbench of its own and is tested
-where it stands. Its runs are workload, stop_restart, resets, meters, shaper,
-remap_flood_wrap, header_errors, ahb_regs, contention, returned_frames,
-shaped_drop and mac_edges. The workload run
-measures throughput and gives the activity for power, and the stop_restart run
-gives the isolation and restart figures.
+Tonopah-MRB interface. The partition is tested where it stands. Its runs are
+workload, stop_restart, resets, meters, shaper, remap_flood_wrap,
+header_errors, ahb_regs, contention, returned_frames, shaped_drop and
+mac_edges. The workload run measures throughput and gives the activity for
+power, and the stop_restart run gives the isolation and restart figures.
+
+Sign-off runs three further benches beside it, which reach what the top-level
+bench does not; they count in the coverage and mutant checks of the level that
+runs them, but not at a release: the partition bench ``ringlet_port_tb``
+at the partition (rx_fill, egress_rollback, lane_share,
+reset_cut, scan_capture, shaper_zero_rate, refused_rate and mac_reset_window),
+the AHB reset bench ``tonopah_mrb_reset_tb`` (hresetn_cut) at the top, and the
+path bench ``tonopah_mrb_paths_tb`` at both levels (flood_lanes, status,
+restart_drain, lane_share_ringlet0 and lane_share_ringlet1: flood flags on
+every egress lane, the status crossing with short ringlet clock stops, a cut
+frame dropped at the switch, and two backlogged lanes into one queue memory).
 
 .. list-table::
    :header-rows: 1

@@ -561,3 +561,25 @@ included.
      - 0 at both levels
      - 0.512 partition, 0.860 top (placed and routed cell area)
      - `release-6 <release-6.rst>`_
+   * - release-7
+     - 8cc75be
+     - both, clean clone
+     - make signoff with --release from a clean clone: partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), each of the 16 steps passed; final DEF files equal to release-6's byte for byte
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.075 partition, +0.103 top
+     - none
+     - 0 at both levels
+     - 0.512 partition, 0.860 top (placed and routed cell area)
+     - `release-7 <release-7.rst>`_
+   * - mutants-9
+     - 16c9583 to b1fbe74
+     - both
+     - survivors of release 2.2's draws; path bench beside the top-level one catches the top's four and partition survivor 16; partition bench catches 11 and 31; 12 cannot be seen
+     - not judged
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - `mutants-9 <mutants-9.rst>`_
