@@ -583,3 +583,14 @@ included.
      - not run
      -
      - `mutants-9 <mutants-9.rst>`_
+   * - release-8
+     - b1fbe74
+     - both, clean clone
+     - make signoff with --release from a clean clone, with the path bench at both levels: partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), each of the 16 steps passed; final DEF files equal to release-6's byte for byte
+     - 0.00 (latch inputs borrow)
+     - 0.00
+     - +0.075 partition, +0.103 top
+     - none
+     - 0 at both levels
+     - 0.512 partition, 0.860 top (placed and routed cell area)
+     - `release-8 <release-8.rst>`_

@@ -16,7 +16,7 @@ The picture is the routed top level (cell density, the layout of commit
 counters at its centre, and the remap and topology tables at its two ends.
 `doc/ringlet_port_routed.png` shows the routed partition.
 
-**Status: release 2.2 (commit 78c055a): the partition is SIGNOFF PASS at the release bars (29 passed), and so is the top (31 passed), each in one whole run on its final layout. Every project check of `make signoff` passed on these layouts (runs/release-6). The runs were made in a working tree with the content of commit 78c055a; no clean clone of the final commit went through `make signoff`.** Release 2.2 mends an
+**Status: release 2.2 (commit 78c055a): the partition is SIGNOFF PASS at the release bars (29 passed), and so is the top (31 passed). `make signoff` from a clean clone passed with every project check, on commit 8cc75be (runs/release-7) and on commit b1fbe74 (runs/release-8), which adds the path bench and a flat-timing report label and leaves the RTL, constraints and layout of release 2.2 unchanged; both rebuilt the final layouts of both levels byte for byte.** Release 2.2 mends an
 AHB write that `hresetn` alone cut in its first data-phase cycle, which release
 2.1 passed on with the data of a master already in reset (Release 2.2 below,
 runs/faults-2). The partition's RTL and layout are release 2.1's; the top was
@@ -26,7 +26,8 @@ laid out again, on the same outline (die 6.962 mm2, 5277.12 x 1319.22 um).
 
 Figures come from the run named (records in `runs/`). Release-6 figures are from
 the layouts of commit 78c055a, whose partition layout is that of commit a05c598
-(run release-5). Sign-off
+(run release-5). Runs release-7 and release-8 rebuilt those layouts byte for
+byte from clean clones and gave every release-6 figure again. Sign-off
 figures are from `signoff run` on the final layouts, flat figures from `make
 flat-timing clock-tree` (both netlists, each copy's extracted parasitics), and
 the stop-restart and workload figures on the netlists from `make
@@ -58,6 +59,7 @@ extracted layout.
 | frame errors | 0 | 0 on the RTL, 0 on the final netlists | release-6 | met |
 | bench on the netlists | all runs pass | partition gatesim 24 of 24; top gatesim 24 of 24 | release-6 | met |
 | mutants, top-level bench alone | 85% of 30, 70% of 20 control | partition 26 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | release-6 | met |
+| mutants, with the further benches | not a release bar | partition 29 of 30 and 20 of 20 (survivor 12 cannot be seen); top 30 of 30 and 20 of 20 | mutants-9 | reported |
 | coverage | 90% of lines and branches | partition 98.7% and 97.8%, top 98.7% and 97.6% | release-6 | met |
 | power on the workload | reported | partition 28.8 mW; block 174.5 mW, of which 117.6 mW in the partitions and memories (typical corner) | release-6 | reported |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.086% and 0.076%; top 0.138% and 0.141%, fed at every TopMetal1 pin | release-6 | met |
@@ -113,9 +115,17 @@ row R53):
 | power on the workload, block | 174.5 mW | 174.5 mW |
 | flat clk_core window | 0.515 ns | 0.499 ns |
 
-To rebuild release 2.2, check out commit 78c055a or later in a clean clone with
-`build/` empty and run `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 8"`.
-This was not done for this release (Closed and open).
+After release 2.2, and with its RTL, constraints and layout unchanged, the path
+bench `tonopah_mrb_paths_tb` (runs `flood_lanes`, `status`, `restart_drain`,
+`lane_share_ringlet0` and `lane_share_ringlet1`) runs beside the top-level bench
+at both levels, and catches the mutant survivors of the release draws that can
+be seen at the pins (runs/mutants-9); and the flat timing report counts the
+latch inputs that borrow, whose slack reads exactly 0, apart from misses.
+
+To rebuild release 2.2, check out commit b1fbe74 or later in a clean clone with
+`build/` empty and run `make NUM_CORES=8 signoff SIGNOFF_ARGS="--release -j 11"`.
+Run release-8 did so (3 h 28 min, part of it beside other runs), and run
+release-7 did the same on commit 8cc75be with `-j 12` (2 h 36 min).
 
 ## Release 2.1
 
@@ -178,12 +188,12 @@ specification, Area plan; runs/area-2 and runs/outline-2):
 
 | figure | release 1.1 (b9a8971) | release 2.0 (8c698e9) |
 |---|---|---|
-| die | 4:1, at most 7.0 mm2 | 4:1, 6.962 mm2 (5277.12 x 1319.22 um) | release-6 | met |
+| die | 8.21 mm2, 5730.72 x 1432.62 um | 6.962 mm2, 5277.12 x 1319.22 um |
 | cells with scan, synthesis, flat | 2.958 mm2 | 2.399 mm2 |
 | partition cells, synthesis | 26,757 (0.532 mm2 with scan) | 19,490 (0.421 mm2 with scan) |
 | top cells, synthesis | 27,713 (0.828 mm2 with scan) | 26,630 (0.715 mm2 with scan) |
 | flops, partition and top | 5,328 and 10,440 | 3,673 and 6,972, with 1,942 and 3,840 latches |
-| utilization at the start of placement | 62% +- 5% (standard cells over the core less macros and halos) | partition 66.9%, top 61.3%, flat 65.2% (floorplan check) | release-6 | met |
+| utilization at the start of placement | partition 65.0%, top 63.4%, flat 64.6% | partition 66.8%, top 61.4%, flat 65.1% |
 | cell area after routing, partition and top | 612,690 and 962,327 um2 | 496,921 and 855,609 um2 |
 | partition setup and hold, worst of both modes and three corners | +0.613 ns, +0.092 ns | 0 ns at the borrowing latch inputs, +0.082 ns |
 | top setup and hold | +0.089 ns, +0.100 ns | 0 ns at the borrowing latch inputs, +0.079 ns |
@@ -238,7 +248,7 @@ the items below that sign-off does not judge.
 Closed: the specification, the interface and the integration notes (`doc/`),
 with review rows R1 to R53; the RTL of both levels (below); the self-checking
 testbench with its reference model, twelve runs, the partition bench with
-eight runs and the AHB reset bench with one; constraints by mode and by clock
+eight runs, the AHB reset bench with one and the path bench with five; constraints by mode and by clock
 and interface; synthesis, floorplan, macro and pin placement, power grid, scan,
 clock trees, global and detailed routing, an engineering change stage at both
 levels, antenna repair, fill cells and GDS at both levels; the floorplan and
@@ -249,17 +259,11 @@ each final netlist with the RTL; the hand-off views. The die is 6.962 mm2,
 within the chip's 7.0 mm2. The RTL faults of release 2.0 (runs/faults-1) and
 the AHB write cut by `hresetn` of release 2.1 (runs/faults-2) are mended and
 laid out. Flat timing and every clock tree target are met on the release 2.2
-layouts, and both levels are SIGNOFF PASS at the release bars (runs/release-6).
+layouts, and both levels are SIGNOFF PASS at the release bars (runs/release-6),
+also in `make signoff` from clean clones of commits 8cc75be and b1fbe74
+(runs/release-7, runs/release-8).
 
 Open, with the reasons:
-- No clean clone of the final commit went through `make signoff`. The top's
-  first layouts of release 2.2 failed its route and then four sign-off and
-  flat-timing items in turn (runs/faults-2), and each whole run of a level
-  takes one to two hours, so the release runs were made one level at a time in
-  a working tree whose layout inputs equal commit 78c055a (runs/release-6).
-  The flow rebuilds the same layout from those inputs at eight threads, as the
-  partition's DEF, equal byte for byte to release 2.1's, shows, but this was
-  not repeated from a clean clone for the top.
 - The register decode's guarantee against an `hresetn` that cuts an access
   rests on the 4.0 ns bound of `hresetn` to its synchronizer, which static
   timing checks, and on the request toggle and `hresetn` passing synchronizers
@@ -290,16 +294,37 @@ Open, with the reasons:
   (runs/closure-4). The flat clk_core window is 0.499 ns against 0.7 ns.
 - The two east edge `VDD` straps are 1.64 um wide, too narrow for a column of
   TopVia2 cuts with their enclosure (integration notes, Feeding the straps).
-- Mutant survivors of the partition: 11, 12, 16 and 31 of this draw, all with
-  the top-level bench alone (26 of 30, 20 of 20). The partition bench runs of
-  runs/mutants-8 catch the forms of 11, 16 and the ringlet clock mux's input
-  (there 30), and 12 cannot be seen; this draw was not run against the
-  partition bench. The top's survivors are 0 (port 3 lane 0's flood flag) and
-  21 (a bit of port 1's held MAC status word) of all, and 91 (a switch source
-  buffer's end-of-frame state condition) and 94 (port 1's class B queue port
-  turn) of control, which the locked top-level bench alone must catch at the
-  top (28 of 30, 18 of 20; runs/release-6). They are listed, not answered, in
-  this release.
+- Mutant survivors of the release draws, with the locked top-level bench
+  alone, which is what counts at a release: the partition's 11, 12, 16 and 31
+  (26 of 30, 20 of 20) and the top's 0, 21, 91 and 94 (28 of 30, 18 of 20;
+  runs/release-7). With the further benches, sign-off's own mutant checks
+  catch all but partition survivor 12 (partition 29 of 30 and 20 of 20, top 30
+  of 30 and 20 of 20, runs/mutants-9): the path bench `tonopah_mrb_paths_tb`
+  catches the top's four and the partition's 16, and the partition bench 11
+  and 31. Survivor 12 turns a write of a descriptor queue's aborted bit into an
+  OR, which gives the same bit, since the bit is cleared when the descriptor is
+  reserved (runs/mutants-8); it cannot be seen at the pins.
+- The locked reference model's forward() takes a flood count of 0 as a TTL,
+  where the interface (Forwarding, rule 2) makes that ringlet unusable. The
+  locked top-level bench never writes a flood count of 0, so its runs are not
+  affected; the path bench decides its floods itself.
+- The interface states no bound on how soon a change of `macN_fair_rate` or
+  `mac_wrap` shows in PORT_STATUS. The path bench's `status` run reads it 16
+  core cycles after the change, which holds with `rclk` running and with the
+  short stops it plays, not across a stop of the port.
+- The class B queue memory of an egress port serves two backlogged lanes with
+  little margin: reckoned from its port schedule, about 0.34 of its 64-bit
+  words a cycle for each lane, against the 0.3125 that the ringlet rate
+  needs. The path bench's `lane_share` runs pass with at most 8 held cycles
+  in 300; no run measures the margin.
+- The locked top-level bench's twelve runs take 611 s in all at the top
+  (sign-off's note in runs/release-8), against the 40 s that sign-off's
+  guidance gives for all runs of a bench together, which makes its gate-level
+  and mutant checks long; the bench is locked, so this is listed, not changed.
+- The path bench's `restart_drain` and `lane_share` runs place their stimulus
+  by the current design's timing (the cycle at which a cut frame reaches the
+  switch, the cycle at which the MAC is freed), so a change of latency may
+  need them retimed.
 - Latch files: the latch cells themselves are tested by the chip's functional
   patterns, not by scan, and this project makes no fault coverage figure. That
   the latch files behave as the flop arrays did rests on the two benches, since
